@@ -1,0 +1,162 @@
+Mallorca-RXP design review
+==========================
+
+The plan was reviewed against the requirements and the plan alone, before
+any design work. The review worked concrete cases through it step by step:
+area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. It
+recomputed the budgets and kept only the faults it could show with a
+failing case. The plan was then fixed, and this table keeps the result.
+
+The latency sums, the throughput arithmetic, the slot check on stale
+expires, credits that do not depend on the staging depth, the macro sizes
+and SRAM timing, the lane area at 54%, the port shares, the IR split and
+the cell limits were found sound.
+
+Bench runs are named by their ``+test`` plusarg. The status column says
+whether the covering test or run exists and has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 30 18 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1. Arm context not forwarded
+     - Message 37 is re-armed with a new base and count at cycle t, and its
+       fragment 2 at t + 1 reads the context before the arm's write lands,
+       so it is written to the old base.
+     - high
+     - The arm's context is forwarded to younger operations on the same
+       index until its SRAM write has landed.
+     - races (arm then fragment in every cycle offset), lane_pipeline model
+     - open
+   * - R2. Late fragment lands in the next use of its ID
+     - A fragment of message 37 delayed past its expiry and re-arm finds the
+       new use ARMED with its bit clear and is written to the new base,
+       while the real fragment is dropped as a duplicate.
+     - high
+     - The header and the arm carry a generation that the context keeps,
+       and a fragment of another generation is dropped and counted.
+     - races (stale fragment after re-arm), messages model
+     - open
+   * - R3. Held pipeline loses SRAM read data
+     - A fragment that has read bank 0 row 7 is held two cycles by staging,
+       a drain of row 12 changes the bank's output, and row 12's bits are
+       written into row 7.
+     - medium
+     - Every SRAM read lands in a register at the next edge, also while the
+       pipeline holds.
+     - axi (back-pressure during bitmap traffic)
+     - open
+   * - R4. APB arm rate caps small messages
+     - A descriptor of three APB writes limits 2 KB messages to about
+       205 Gb/s of ingress.
+     - medium
+     - The base is written once per ID, an arm is one write into a queue
+       that does not wait for the crossing, and line rate is stated for
+       messages of at least 22 fragments.
+     - workload (stated message size, ``ingress_gbps``)
+     - open
+   * - R5. Bank mapping serializes short messages
+     - With 64 consecutive fragments in each bank, four interleaved
+       32-fragment messages all use bank 0 and the lane runs at half rate.
+     - medium
+     - Fragment i goes to bank i[1:0], bit i[7:2], a write buffer hit skips
+       the read, and the guaranteed rate is stated.
+     - workload (interleaved short messages on one lane)
+     - open
+   * - R6. Write fence leaves out the record's own write
+     - A one-fragment message makes its record in the operation that stages
+       its only write, so the record leaves before that write's B response.
+     - high
+     - Records travel on ``out_`` behind their writes and are released when
+       the B responses of their AWID reach the writes issued before them.
+     - axi (one-fragment message with a slow B)
+     - open
+   * - R7. Wheel clear after reset erases an early arm
+     - An arm issued right after a core reset sets row 200 before the clear
+       reaches it, so the message never expires and its ID stays ARMED.
+     - high
+     - Descriptors wait in the queue until the clear ends, and ticks start
+       then.
+     - reset_core (arm in the first cycle after the core reset)
+     - open
+   * - R8. A reset of one domain replays or invents a crossing command
+     - After an arm, a core reset alone makes the held arm run again, and an
+       APB reset alone makes the core run zeroed data.
+     - high
+     - Each reset is brought into the other domain and clears that end of
+       every handshake. A command cut by a reset is dropped and its APB
+       access ends with PSLVERR.
+     - reset_crossing (each reset alone in every cycle of a crossing)
+     - open
+   * - R9. AXI and fence out of step after a core reset, and write errors
+       lost
+     - B responses of writes outstanding at a core reset arrive after
+       release and free a new record early, and a DECERR write still gives
+       an empty hole mask.
+     - high
+     - ``core_rst_n`` also resets the host's AXI and completion interfaces.
+       At most 32 writes per AWID are outstanding, each keeps its message
+       index, and an error sets the record's error flag and WRITE_ERRORS.
+     - reset_core (reset with writes outstanding), axi (error responses)
+     - open
+   * - R10. Synchronous reset misses gated flops, and a port accepts in
+       reset
+     - Message state behind a clock gate enabled only by its write strobe
+       keeps its power-up value through reset, and ``ing_ready`` is still
+       high at the first edge after reset asserts.
+     - high
+     - Clock gates are forced open during reset, and every valid and ready
+       at a port is forced low as soon as its reset asserts.
+     - gate-level runs from random starts (sign-off gatesim), reset_core
+       and reset_apb port checks in the first cycle of each reset
+     - open
+   * - R11. Tick interval does not bound the walk
+     - With ``axi_wready`` low for 10 us the walk of one row stops for about
+       10,600 cycles, and the ticks in that time are lost.
+     - medium
+     - Each sequencer counts the ticks it owes and walks rows in order until
+       none are owed, so an expiry can be late but is never skipped.
+     - axi (long back-pressure across several ticks)
+     - open
+   * - R12. The spine could not carry the top buses
+     - A horizontal spine 28 um tall had to carry about 2,550 signals
+       against about 1,020 tracks on M4 and M6.
+     - high
+     - The floorplan was turned so that the buses run north to south in a
+       vertical spine, records share ``out_``, and half of L2's ``out_``
+       crosses L3 on M7.
+     - bus plan cut table, top global-route overflow
+     - open
+   * - R13. ``STAGING_ENTRIES`` as a size knob
+     - Choosing the depth to approach 21,000 cells could add 576 flops only
+       for size, or cut absorption for area.
+     - medium
+     - None. The requirements accept 2 to 4 entries and ask for the depth
+       nearest the planned size, every entry serves back-pressure, and the
+       plan states what the chosen depth absorbs.
+     - axi (staging filled at its limit), cell counts at first synthesis
+     - open
+   * - R14. Lane pin edge too short
+     - About 1,580 ports on one 130-um edge on M5 need 152 um at every
+       second track.
+     - medium
+     - Records share ``out_``, so a lane has 1,220 ports, on a vertical
+       edge on M4 and M6 with 2,278 places at every second track on 125 um.
+     - pin placement script, CI floorplan check of pin sides
+     - open
+   * - R15. IR budget and supply voltage
+     - The shares of 0.7 V (7.0 and 14.0 mV) are not those of 0.63 V (6.3
+       and 12.6 mV), where the macros also draw 11% more current.
+     - medium
+     - The limit is a share of 0.7 V at the typical corner, where sign-off
+       analyses IR. The drop is also reported at 0.63 V with scaled macro
+       currents, and the grids are sized for 0.8% and 1.6%.
+     - IR figures of the first full pass, not yet run
+     - open

@@ -1,0 +1,459 @@
+Mallorca-RXP plan
+=================
+
+Mallorca-RXP is the receive placer of an inference-serving SmartNIC. The
+network sprays the fragments of a tensor message over many paths, and the
+block writes each fragment straight to its place in host memory over AXI4.
+A message is reported once on the completion port, when its last fragment
+has landed or when its deadline slot expires. The NIC carries two copies,
+one per 400G port.
+
+The block is built on ASAP7 as four hardened lane partitions (``rxp_lane``,
+instances ``u_lane0`` to ``u_lane3``, called L0 to L3 below) and a top
+(``rxp_top``) that holds the units the lanes share. The core clock runs at
+1.06 GHz at SS, 0.63 V, 100 C. What is seen at the ports and registers is
+specified in the Mallorca-RXP interface, and this plan does not repeat it.
+
+Units and data flow
+-------------------
+
+=================  =====  ==================================================================
+Unit               Level  Function
+=================  =====  ==================================================================
+ingress parser     top    registers ``ing_`` beats at the pins, decodes the header, picks
+                          the lane ``msg_id[1:0]``, holds the lanes' credits and broadcasts
+                          one bus to the four lanes
+lane pipeline      lane   one operation per cycle (fragment, expire, arm, base write), owns
+                          all state of its 256 messages
+context store      lane   one 256x128 SRAM with base, count, slot and generation per message
+arrival bitmap     lane   four 256x64 banks, fragment ``i`` in bank ``i[1:0]``, bit ``i[7:2]``
+staging            lane   FIFO of ``STAGING_ENTRIES`` write requests (address and 512 bits)
+control mux        top    one per lane, merges descriptors from APB and expires from the
+                          lane's walker onto the lane's ordered ``ctl_`` bus
+timing wheel       top    four 256x256 SRAMs, memory k for lane k, with a sequencer, a count
+                          of owed ticks and a walker for each
+merge unit         top    round robin over the four ``out_`` buses into the AXI write channel,
+                          records passed to the completion unit
+completion unit    top    write fence per AWID, error flags, round robin, ``cpl_`` register
+APB block          top    registers, descriptor queue, counters and the handshake crossings
+=================  =====  ==================================================================
+
+A fragment enters at the ``ing_`` pins on the south edge and is registered
+by the parser, which sends it up the spine to the lane that owns its
+message. The lane checks it against the message state, sets its bit in the
+arrival bitmap and puts the payload into staging with address
+``base + 64 * frag``. Staged writes leave on the lane's ``out_`` bus to the
+merge unit at the inner corner of the L, which issues one single-beat AXI
+write per fragment with AWID equal to the lane number.
+
+Software arms a message with one APB write. The descriptor crosses to the
+core clock and reaches the lane on its ``ctl_`` bus, and the lane asks its
+wheel memory to set the message's bit in the row of its deadline slot. At
+each tick the walker reads and clears one row and sends an expire for each
+set bit on the same ``ctl_`` bus. A record leaves the lane on ``out_``
+behind the writes of its own message, and the completion unit holds it until
+the B responses of those writes have arrived.
+
+Every decision about a message is taken at the state stage of its lane, so
+the races between arms, fragments and expires are settled in one pipeline.
+The outcome of each race is stated in the Mallorca-RXP interface, section
+"Message protocol". The protocol was model-checked in Murphi before the lane
+and wheel RTL was written, with one model of the messages and one of the
+lane pipeline.
+
+Clocking and test
+-----------------
+
+==========  ========  ==============================================================
+Clock       Period    Clocks
+==========  ========  ==============================================================
+core_clk    0.943 ns  the lanes and every top unit except the APB block
+apb_clk     10 ns     the APB block, asynchronous to ``core_clk``
+==========  ========  ==============================================================
+
+There are two modes. In ``func`` the clocks run at the periods above. In
+``shift`` both clocks run at 10 ns with ``scan_en`` and ``test_mode`` high.
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, with 5%
+OCV on cells and nets.
+
+Every crossing between the two clocks is a toggle handshake through
+``rxp_sync`` (two flops), with the data held in the sending domain until the
+request is seen. Constraints bound each crossing by one core period of
+delay and never cut it with a clock group.
+
+We use full scan. Plain flops are swapped for SDFH cells after the
+floorplan and stitched by location after global placement, each level with
+its own chains. Clock gates (``rxp_clock_gate``, ICGx1) take ``scan_en`` on
+SE, so shift opens every gate.
+
+=========  ========  ==========  ===========================================
+Chain      Clock     Level       Flops
+=========  ========  ==========  ===========================================
+0 to 15    core_clk  lanes       four chains a lane, lane k on 4k to 4k+3
+16 to 18   core_clk  top         core-domain flops of the top
+19         apb_clk   top         the APB block
+=========  ========  ==========  ===========================================
+
+No chain mixes clocks or ends on the first stage of a synchronizer. ASAP7's
+SDFH has only a QN output, so a chain inverts at every flop, and the stitch
+script records each chain's length and parity for the scan shift
+simulation.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are active low, asserted asynchronously
+and released through ``rxp_reset_sync`` in their own domain. Each is also
+brought into the other domain, where it clears that domain's end of every
+handshake, so a command cut by a reset is dropped and never replayed.
+Core logic uses a synchronous reset from the synchronizer, because no ASAP7
+scan flop has an asynchronous one. The lanes receive the synchronized core
+reset. Clock gates are forced open while their domain is in reset, so that
+gated flops are reset too. Every valid and ready at a port is forced low as
+soon as its reset asserts, without waiting for a clock edge. In ``shift``,
+``test_mode`` bypasses the reset synchronizers.
+
+The minimum lengths, what a reset of one domain alone does, and the first
+cycle after each reset are specified in the Mallorca-RXP interface, section
+"Resets".
+
+Memories
+--------
+
+==================  =====  ===========  ===========  ====================  ==========
+Macro               Count  Where        Size (um)    Wrapper               Power (mW)
+==================  =====  ===========  ===========  ====================  ==========
+fakeram_256x128     4      one a lane   16.72 x 84   ``rxp_sram_256x128``  5
+fakeram_256x64      16     four a lane  16.72 x 42   ``rxp_sram_256x64``   3
+fakeram7_256x256    4      top          33.25 x 84   ``rxp_sram_256x256``  9
+==================  =====  ===========  ===========  ====================  ==========
+
+All 24 are single port with no write mask, so every bitmap and wheel update
+is a read-modify-write. Every pin is on the macro's left edge on M4, so each
+macro is mirrored to face its logic. The power column is the figure that the
+IR analysis assumes for each instance.
+
+The kit's Liberty for these macros is typical only (218 ps clock to output,
+50 ps setup and hold). Every timing figure that rests on an SRAM pin is
+therefore an estimate, and we mark it so where it is reported. The
+testbench's own SRAM model overwrites on a write, because the kit's model
+ORs the new word into the old one.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+The SRAM inputs come from flops, at most one mux level away, and the macros
+need 50 ps of hold at every corner. We clock the SRAMs 40 ps ahead of the
+flops that drive them, which avoids a string of hold buffers on each of the
+macros' 74 to 266 inputs.
+
+=============================================  ===========
+Hold at an SRAM input, fast corner             ps
+=============================================  ===========
+flop clock to Q (SDFHx1 LVT, FF, 20 ps slew)   about 30
+mux and wire                                   about 5
+macro hold plus hold uncertainty               50 + 8
+slack without offset                           about -23
+slack with the SRAM clock 40 ps early          about +17
+=============================================  ===========
+
+The offset costs the SRAM input paths 40 ps of setup, which leaves them
+about 750 ps at the slow corner, and gives the same 40 ps to the paths from
+the SRAM outputs, whose data come 218 ps after the clock. The clock tree script hangs the
+SRAM clock pins on the register tree at an earlier tap rather than on a tree
+of their own.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates stand on wide register groups (input buffer entries, pipeline
+payload, staging entries, per-message state). Each gate's enable is the
+group's write enable ORed with the inverted synchronized reset, and comes
+from a register with at most a few gate levels. The gate sits ahead of its
+branch, so its enable has the period less the branch's insertion delay, the
+ICGx1 setup (about 42 ps at SS) and the setup uncertainty.
+
+Floorplan and partitions
+------------------------
+
+The top is an L around the host interface block, which sits in the
+north-east notch. The long leg is the west column and the short leg the
+south row. A vertical spine of top logic runs up the long leg beside the
+lanes, and every lane has all its ports on one vertical edge that faces the
+spine. ASAP7 leaves the top only M7 over a lane, and M7 runs north to
+south, so the long buses run north to south.
+
+The dimensions below are those of the first floorplan. The outline is set
+at RTL freeze from the lanes' 54% utilization, and this section is updated
+when the flow sets it.
+
+::
+
+   y (um)  x = 0          130      200  210               340
+    500    +-----------------------+
+           | wheel SRAMs, walkers, |   apb_ and scan pins on the west edge
+           | APB block, counters   |
+    399    +--------------+        |
+           |  L2 (R0)     |   s    |
+    274    +--------------+   p    |               notch
+           |  channel     |   i    |        host interface block
+    262    +--------------+   n    |
+           |  L3 (R0)     |   e    |<-- cpl_ pins on the notch's west edge
+    137    +--------------+        +----------------------+
+           |  channel     | merge, |  axi_ band           |<-- axi_ pins on the
+    125    +--------------+ compl. +----+-----------------+    notch's south edge
+           |  L0 (R0)     |        |    |  L1 (MY)        |
+           |              | parser |    |                 |
+      0    +--------------+--------+----+-----------------+
+                           ing_ pins
+
+* Lanes are 130 x 125 um. L0 is at the south-west corner, L3 and L2 stand
+  above it with 12 um channels between them, and L1 lies in the short leg,
+  mirrored (MY) so that its pin edge faces west toward the spine.
+* The spine is 70 um wide (x 130 to 200). The parser stands at its south
+  end over the ``ing_`` pins. The merge and completion units stand at the
+  inner corner, beside both notch edges, where the four ``out_`` buses
+  converge. The four wheel memories, their walkers and the APB block fill
+  the north end.
+* Each lane's five macros stand in three 84-um columns on the lane's west
+  edge, away from the spine.
+* L2 is the farthest lane. Half of its ``out_`` bus crosses L3 on M7 as a
+  feedthrough, so that the spine carries about one lane's ``out_`` traffic
+  at any cut. The Mallorca-RXP bus plan gives every top bus its stations,
+  layer and path and counts the tracks at every cut.
+
+==============  =====================================================================
+Layers          Use
+==============  =====================================================================
+M1 to M6        lane signals, lane supply pins on M6
+M1 to M7        top signals, M7 over a lane only for the top
+M8, M9          power only, fed from the bump points in the top's configuration
+==============  =====================================================================
+
+The top's M7 straps reach the lanes' M6 supply pins at a pitch that leaves
+the M7 tracks of the L2 feedthrough free.
+
+Sizes and margins
+-----------------
+
+Cells and lane area
+~~~~~~~~~~~~~~~~~~~
+
+We size the lane from the planned cell count. Utilization here is the
+area of the standard cells and macros over the core area, as OpenROAD's
+``report_design_area`` gives it. A lane of about 21,000 cells is roughly
+9,000 flops (input buffer, pipeline payload, staging, message state) and
+12,000 gates, and ``STAGING_ENTRIES`` moves it by about 1,200 cells an
+entry (576 flops and their muxes). The flop area is that of the
+scan flop SDFHx1 (1.35 x 0.27 um). For gates we assume a mean of 0.10 um2,
+which lies between NAND2xp5 (0.058) and AO22x1 (0.131).
+
+=====================================  ===================  ==================================
+Item                                   Estimate             Measured
+=====================================  ===================  ==================================
+lane cells                             21,000               to be measured at first synthesis
+lane flops                             9,000                to be measured at first synthesis
+top cells                              17,000               to be measured at first synthesis
+``STAGING_ENTRIES``                    3 (2 to 4 accepted)  to be set at first synthesis
+lane flop area (9,000 x 0.3645 um2)    3,280 um2
+lane gate area (12,000 x 0.10 um2)     1,200 um2
+lane macro area (16.72 x 84 x 3)       4,213 um2
+lane cells and macros                  8,694 um2
+core area at 54% utilization           16,100 um2
+=====================================  ===================  ==================================
+
+``STAGING_ENTRIES`` is set within 2 to 4 to come nearest 21,000 lane cells.
+The limits allow 42,000 cells a lane and 34,000 at the top, twice the plan.
+
+Lane outline
+~~~~~~~~~~~~
+
+A core of 130 x 125 um is 16,250 um2, or 53.5% utilization at the
+estimate. The height of 125 um holds the 84-um macro columns with 41 um of
+rows above them, and it sets the length of the pin edge. The width holds
+three macro columns of 16.72 um with their pin-side channels and leaves
+about 50 um of logic beside the pin edge. Placement, the tree and repair
+add about 8 to 24% of cell area. The standard-cell density in the area
+outside the macros is 4,480 / 12,037 = 37% at the estimate and about 46%
+after that growth.
+
+Lane pin edge
+~~~~~~~~~~~~~
+
+The interface's lane port table gives 1,220 ports.
+
+============================================  =====
+Group                                         Ports
+============================================  =====
+``frag_`` (535 in, 4 out)                     539
+``ctl_`` (69 in, 2 out)                       71
+``out_`` (580 out, ``out_ready`` in)          581
+``whl_``                                      18
+clock, reset, ``scan_en``, ``scan_in``,       11
+``scan_out``
+total                                         1,220
+============================================  =====
+
+Pins stand on M4 (pitch 48 nm) and M6 (pitch 64 nm) at every second track.
+That gives 10.4 pins per um on M4 and 7.8 on M6, or 18.2 per um together.
+The 125-um edge has 1,302 places on M4 and 976 on M6, 2,278 in all, so the
+ports fill 54% of it and need 67 um of edge. The Mallorca-RXP bus plan
+gives the order of the groups along the edge.
+
+Top outline
+~~~~~~~~~~~
+
+The long leg is one lane and the spine, 130 + 70 = 200 um wide. The spine
+width follows from the busiest cut in the bus plan, where 1,658 signals at
+70% of the free M5 and M7 tracks (34.1 a um) need 69.5 um. The short leg
+adds a 10-um strip for L1's stations and L1 itself, so the top is 340 um
+wide. The height is three lanes and two channels (3 x 125 + 2 x 12 = 399 um)
+plus 101 um at the north end for the wheel memories (84 um tall) and their
+logic, 500 um in all. The notch is 140 x 363 um.
+
+Port budgets
+~~~~~~~~~~~~
+
+=============  =========  ======================  ======================
+Ports          Period     Block's share           Outside (external)
+=============  =========  ======================  ======================
+``ing_``       0.943 ns   40%, 377 ps             60%, 566 ps
+``axi_``       0.943 ns   45%, 424 ps             55%, 519 ps
+``cpl_``       0.943 ns   45%, 424 ps             55%, 519 ps
+``apb_``       10 ns      50%, 5 ns               50%, 5 ns
+lane buses     0.943 ns   70%, 660 ps             30%, 283 ps
+lane reset,    0.943 ns   50%, 472 ps             50%, 472 ps
+scan data
+=============  =========  ======================  ======================
+
+Every top input is registered at the pin and every top output comes from a
+register, so the block's share holds a pin buffer, a short wire and the
+flop's setup or clock to Q. The shares are taken from the mean clock
+arrival at the port registers.
+
+Every ``frag_``, ``ctl_``, ``out_`` and ``whl_`` port of a lane faces a
+station register in the top's spine. Outside the lane that path is the
+station's clock to output (60 to 75 ps at SS), one repeater and up to 40 um
+of M4 or M6 to the pin (about 50 ps), and up to 50 ps of skew between the
+two levels' trees, about 17 to 19% of the period. We give the outside 30%,
+which keeps margin for the longer stubs of L1 and L2, and the lane 70%. The
+lane's ``core_rst_n`` crosses the die from the top's reset synchronizer and
+its scan data come from the chain ends, so each gets 50% outside.
+
+Latency
+~~~~~~~
+
+Both limits count ``core_clk`` edges without contention, from the ``ing_``
+transfer or the tick (edge e or t) to the first edge that samples
+``axi_awvalid`` or ``cpl_valid`` high. The tables name the edge at which
+each register is loaded, so its output is first sampled high one edge
+later. The lane's share is taken from the Lane pipeline note, section
+"Latency": an input sampled at edge k gives ``out_valid`` sampled high at
+k + 5 for a write and for an expire's record. The wheel's share is taken
+from the Timing wheel note, section "Expiry latency".
+
+=================================  ======  =====================================
+Fragment header to write request   Edge    Register loaded
+=================================  ======  =====================================
+``ing_`` transfer                  e       pin register
+parser                             e + 1   broadcast register
+``frag_`` station at the lane      e + 2   station
+lane input (k)                     e + 3   fragment buffer
+lane staging                       e + 7   ``out_valid``, sampled at k + 5
+``out_`` station                   e + 8   station
+merge                              e + 9   AW and W registers, ``axi_awvalid``
+first edge sampling it high        e + 10  10 cycles against 18
+=================================  ======  =====================================
+
+=================================  ======  =====================================
+Wheel tick to completion record    Edge    Register loaded
+=================================  ======  =====================================
+tick                               t       scan issues, row read
+row                                t + 1   walk register
+walk                               t + 2   control register, lowest set bit
+``ctl_`` station at the lane       t + 3   station
+lane input (k)                     t + 4   control buffer
+lane staging                       t + 8   ``out_valid``, sampled at k + 5
+``out_`` station                   t + 9   station
+merge                              t + 10  completion queue
+``cpl_`` register                  t + 11  ``cpl_valid``
+first edge sampling it high        t + 12  12 cycles against 14
+=================================  ======  =====================================
+
+The merge passes a request from the ``out_`` station straight to its AW
+and W registers or to the completion queue when its skid buffer is empty,
+which it is without contention. The fragment path keeps eight cycles of
+margin and the expiry path two, after the stations on ``ctl_`` and
+``out_`` have taken one cycle each. At most two more registers may
+therefore be added between the tick and ``cpl_valid``. The latency run
+measures both paths in RTL and netlist simulation.
+
+Throughput and arm rate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Ingress takes one 512-bit payload beat a cycle, 512 bits / 0.943 ns =
+543 Gb/s. The parser holds credits for each lane's input buffers
+(``FRAG_CREDITS`` 6), so a lane takes one fragment a cycle whatever its
+staging depth.
+
+An arm costs one APB write, two ``apb_clk`` cycles or 20 ns, and the
+descriptor queue drains one descriptor per 20 ns or better. In 20 ns
+ingress takes 20 / 0.943 = 21.2 beats, so line rate needs messages of at
+least 22 fragments on average. The sustained workload keeps to that size.
+
+Staging absorption
+~~~~~~~~~~~~~~~~~~
+
+Staging absorbs AXI back-pressure. When the host stops taking writes, each
+lane keeps accepting fragments until its staging is full, then its pipeline
+holds and its input buffer fills from the credits the parser still has.
+Only then does ``ing_ready`` fall for a beat of that lane. Because the merge
+serves the lanes round robin, an AXI stall stalls all four lanes at once.
+
+===================  =========================  ============================
+``STAGING_ENTRIES``  Stall absorbed, one lane   Stall absorbed, traffic
+                     at full rate (cycles)      spread over four lanes (cycles)
+===================  =========================  ============================
+2                    2                          8
+3                    3                          12
+4                    4                          16
+===================  =========================  ============================
+
+The input buffer adds up to six fragments a lane on top of these figures,
+less those in flight on the credit loop. The depth chosen at first
+synthesis is marked in the cell table above, and the axi run fills staging
+at its limit.
+
+IR drop
+~~~~~~~
+
+The drops of the lane grid and of the top grid add, so we share the 3%
+between them as 1% for the lane and 2% for the top, both of 0.7 V at the
+typical corner where the sign-off command analyses IR. That is 7.0 mV in a
+lane and 14.0 mV in the top. The project's IR script also reports the drop
+at 0.63 V with the macro currents scaled by 0.7 / 0.63.
+
+=======================  ==========  =============  ==============
+Macro current            Power (mW)  At 0.7 V (mA)  At 0.63 V (mA)
+=======================  ==========  =============  ==============
+one lane (5 + 4 x 3)     17          24.3           27.0
+wheel (4 x 9)            36          51.4           57.1
+whole block              104         148.6          165.1
+=======================  ==========  =============  ==============
+
+At 0.63 V the same grid carries 11% more current against a supply 10%
+lower, so a drop of p% of 0.7 V reads 1.23 p% of 0.63 V. To keep the
+0.63 V report within the same shares we size the grids for 0.8% in a lane
+and 1.6% in the top at 0.7 V. Cell power comes from the workload run at the
+first full pass, and both IR figures of that pass are still to be measured.
+
+Cells and channels
+~~~~~~~~~~~~~~~~~~
+
+* SLVT cells make at most 32% of the cells over both levels. LVT is named
+  first, so flops and clock buffers are never SLVT. With about 40% of the
+  cells being flops, SLVT may take at most about half of the gates.
+* Plain channels between partitions are at most 12 um. The two channels
+  between stacked lanes are 12 um and hold only the repeaters of the L2
+  feedthrough. The 10-um strip between the spine and L1 holds L1's station
+  registers and is not a plain channel.
