@@ -1,0 +1,370 @@
+Lane pipeline
+=============
+
+The lane partition ``rxp_lane`` owns the 256 messages of its lane. Every
+operation on a message (fragment, base write, arm, expire) passes one
+pipeline of three stages, and every change to a message is decided in the
+last of them, the state stage. The pipeline takes one operation per cycle.
+It stops only for staging, for bitmap write buffer space and for context
+writes, as listed under Stalls below. Ports, operations and their outcomes
+are given in "Mallorca-RXP interface", sections "Message protocol" and
+"Lane partition ports". This note gives the cycle-level design behind them.
+
+Cycles are counted as in the interface: a cycle is named by the rising edge
+of ``core_clk`` that ends it, and "in cycle c" means the value a register
+holds between edges c-1 and c.
+
+Parameters and storage
+----------------------
+
+==================  =======  ==================================================
+Parameter           Value    Meaning
+==================  =======  ==================================================
+STAGING_ENTRIES     3        staging entries, 2 to 4 accepted
+FRAG_CREDITS        6        fragment buffer entries
+CTL_CREDITS         4        control buffer entries
+WB_ENTRIES          4        write buffer entries per bitmap bank (fixed)
+==================  =======  ==================================================
+
+=====================  ===================  =====================================
+Store                  Kind                 Contents per message index
+=====================  ===================  =====================================
+state table            flip-flops           state (FREE, ARMED), arrived count
+                                            (8 bits)
+context store          one 256x128 SRAM     base[63:6] in bits 57:0, count_m1
+                                            in 65:58, slot in 73:66, gen in
+                                            79:74, zero above
+bitmap bank b (0..3)   one 256x64 SRAM      bit ``k`` of row ``m`` is fragment
+                                            ``4k + b`` of message ``m``
+=====================  ===================  =====================================
+
+Fragment ``i`` therefore lives in bank ``i[1:0]``, bit ``i[7:2]``. A bitmap
+word is only meaningful while its message is ARMED, because every arm
+clears the four words of its row. The SRAM contents after power-up are
+never used: every message is FREE after reset, and an arm writes the
+context fields it owns and clears the bitmap. The base is random until the
+first base write of the message.
+
+Pipeline
+--------
+
+An operation enters from the head of one of the two input buffers into the
+issue stage (IS), moves to the access stage (AC) and then to the state stage
+(ST). AC and ST advance at every edge that does not fall in a hold, and the
+IS operation moves on only when it fires (see Firing and holds). A stage
+without an operation holds a bubble.
+
+==========  ============================================  ===========================================
+Stage       Reads                                         Writes (at the edge that ends the cycle)
+==========  ============================================  ===========================================
+buffer      ``frag_`` and ``ctl_`` inputs                 fragment and control buffers
+issue       buffer heads, write buffer rows, claims       IS register (operation and its bank flags),
+(into IS)                                                 pops the buffer, credit pulse next cycle
+IS          IS register, drives the SRAM addresses        context read for every operation, bank 
+                                                          ``b`` read when the bank flag ``rd[b]`` is set
+AC          state table at ``msg`` (256:1 mux), with      ST register with state and arrived count,
+            the bypass from ST                            SRAM read data into ST (or into the
+                                                          landing registers during a hold)
+ST          context (with forwarding), bitmap words       state table, write buffers, context write
+            (write buffer hit, else read data), state     register, staging, ``whl_``,
+                                                          ``frag_drop``, ``ctl_reject``
+staging     head entry                                    ``out_`` (the head entry, selected)     
+==========  ============================================  ===========================================
+
+The state stage is the only place where a message changes. With no stall, an
+operation taken into a buffer at edge k is in IS in cycle k+2, in AC in
+cycle k+3 and in ST in cycle k+4, and its results are in their registers
+from edge k+4.
+
+Input buffers and credits
+-------------------------
+
+The fragment buffer (6 entries) and the control buffer (4 entries) are
+first-in first-out buffers. The control operations and the fragment headers
+move up so that the oldest is always in entry 0, and the issue logic reads
+the heads straight from flip-flops. Fragment payloads stay where they were
+written and are selected by a one-hot read pointer, which saves a 512-bit
+shift mux per entry. An input with ``frag_valid`` or
+``ctl_valid`` high at edge k is written at edge k and can be the head in
+cycle k+1. The top never offers more operations than it holds credits for.
+An arrival into a full buffer is an error, caught by an assertion.
+
+When an operation leaves a buffer at edge k (it is issued into IS),
+``frag_credit`` or ``ctl_credit`` is high in cycle k+1 for exactly one
+cycle. Both buffers can be written and popped at the same edge.
+
+Issue
+-----
+
+In each cycle the issue logic offers one candidate to IS. The candidate is
+the control buffer head when the control buffer is not empty, and otherwise
+the fragment buffer head. A fragment head never overtakes a waiting control
+operation, even when that operation cannot issue.
+
+The candidate is issued at the end of the cycle when IS is free (empty, or
+its operation fires in this cycle, see below) and its write buffer claims
+are granted. For each bank ``b`` the candidate touches, a hit is computed:
+row ``msg`` is in a valid entry of the bank's write buffer that is not
+draining in this cycle.
+
+=============  ===================  ======================  ===========================
+Operation      Context read         Bank ``b`` read         Claim on bank ``b``
+=============  ===================  ======================  ===========================
+fragment       yes                  ``b = frag[1:0]`` and   same as the read
+                                    no hit
+expire         yes                  every bank without hit  none
+arm            yes (for the base)   none                    every bank without hit
+base write     yes                  none                    none
+reserved (3)   yes                  none                    none
+=============  ===================  ======================  ===========================
+
+The claims on bank ``b`` in a cycle are its valid write buffer entries plus
+the operations in IS, AC and ST that hold a claim on ``b``. A candidate that
+needs a claim on bank ``b`` is issued only when that number is below
+``WB_ENTRIES``. A claim is held until the operation leaves ST, whether or
+not the operation then writes the bank. An entry that drains in the current
+cycle is still counted.
+
+Firing and holds
+----------------
+
+Two registers stop the pipeline. They are set at an edge and act in the
+following cycle, so every SRAM control comes from a register through at
+most one gate and one mux.
+
+* ``hold`` is set for cycle c+1 when staging will hold ``STAGING_ENTRIES``
+  entries after edge c and the operation in ST in cycle c+1 is a fragment
+  or an expire. While ``hold`` is set, IS does not fire, ST decides nothing
+  and no stage advances. IS may still be loaded if it is empty. Write
+  buffer drains and the context write go on.
+* ``cw_valid`` is set for cycle c+1 when the operation in ST in cycle c
+  writes the context (an arm or base write that acts). In that cycle the
+  context SRAM is written and IS does not fire. ST and AC still advance,
+  and a bubble enters AC.
+
+The IS operation fires in a cycle when IS is valid and neither ``hold`` nor
+``cw_valid`` is set. Only a firing operation reads SRAM, and it moves to AC
+at the end of that cycle. Every SRAM read lands in a register at the next
+edge: in the ST data registers when that edge advances the pipeline, and in
+the landing registers when ``hold`` is set. An operation that waited in AC
+takes its data from the landing registers when it moves on.
+
+Bitmap banks and write buffers
+------------------------------
+
+Each bank has a write buffer of four entries (valid, row, 64-bit word).
+Rows in one write buffer are distinct, so an entry holds the newest word of
+its row. A bank does at most one access per cycle: a read for the IS
+operation that fires, or else a drain. An entry drains in a cycle when it
+was chosen for that cycle and the bank is not read in it.
+
+Drain rule
+  In cycle c-1 the lane chooses the entry to drain in cycle c. It is the
+  lowest-numbered valid entry that is not draining in cycle c-1 and whose
+  row differs from the message index of every valid operation in IS, AC
+  and ST and of both buffer heads, all as seen in cycle c-1. The choice is
+  registered and made again in every cycle. In cycle c the chosen entry is
+  written to the SRAM and freed at edge c, unless the bank is read in cycle
+  c, in which case the entry stays valid.
+
+Hit rule
+  At issue, a hit skips the read (see Issue). In ST, the word of bank ``b``
+  for message ``msg`` is the write buffer entry of row ``msg`` when there
+  is one, and otherwise the word read when the operation fired. Because a
+  row is never drained while an operation on it is in flight, an operation
+  that skipped its read still finds the entry in ST, and an operation that
+  read a stale word finds the newer entry.
+
+ST writes a write buffer at its edge. An accepted fragment writes
+``word | (1 << frag[7:2])`` into bank ``frag[1:0]``, and an arm that acts
+writes zero into all four banks. The write goes into the entry of that row
+when there is one (replacing its word), and otherwise into the
+lowest-numbered invalid entry. The claims guarantee a free entry. An arm
+that finds an entry of the earlier use of its row overwrites it, so a word
+of the earlier use can never reach the SRAM after the arm's zero word.
+
+Context store and forwarding
+----------------------------
+
+The context SRAM is read by every operation when it fires from IS. It is
+written from the context write register in the cycle after an arm or base
+write acts in ST, and that write takes the cycle from IS (``cw_valid``).
+
+* A base write that acts writes ``{base, count_m1 = 0, slot = 0, gen = 0}``.
+* An arm that acts writes the base of the current context with the arm's
+  count_m1, slot and generation.
+
+For forwarding the lane keeps the two most recent context writes (row and
+word), CF0 the newest and CF1 the one before. They are cleared only by
+reset. In ST the context of ``msg`` is CF0 when its row
+matches, else CF1 when its row matches, else the word read when the
+operation fired. At most two operations (those in AC and ST when an
+operation fires) can decide a context write that the operation's read
+misses, so two registers cover the whole window from an arm's decision
+until its SRAM write has landed and every operation that read before it has
+left ST.
+
+State stage decisions
+---------------------
+
+The state and arrived count enter ST from the state table read in AC. When
+the operation in ST in that same cycle decides on the same index, its new
+state and count are taken instead (the state bypass). The operation in ST
+then acts as follows.
+
+=============  ===================================  ===================================================
+Operation      Acts when                            Result
+=============  ===================================  ===================================================
+base write     FREE                                 context write. When ARMED: ``ctl_reject`` pulse
+arm            FREE                                 context write, zero words into four write buffers,
+                                                    ARMED, arrived 0, wheel set (index, arm slot).
+                                                    When ARMED: ``ctl_reject`` pulse
+expire         ARMED and context slot equals        FREE, arrived 0, record entry into staging
+               the expire slot                      (``expired`` 1, holes). Otherwise nothing
+fragment       ARMED, gen equals context gen,       bit into the write buffer, arrived + 1, write
+               ``frag <= count_m1``, bit clear      entry into staging. If arrived equalled count_m1:
+                                                    FREE, arrived 0, record follows the write, wheel
+                                                    clear (index, context slot)
+=============  ===================================  ===================================================
+
+A control operation with ``ctl_op`` 3 is reserved. It passes the pipeline
+like the others and changes nothing.
+
+A fragment that fails is dropped with ``frag_drop`` and the code of the
+first failing check, in the order of the table (0 unarmed, 1 stale, 2 range,
+3 duplicate). The holes of an expire record are bit ``i`` set for every
+``i <= count_m1`` whose bit in bank ``i[1:0]`` is clear. The write address
+is ``base[63:6] + frag``, in units of 64 bytes. It is computed in ST for
+each of the three context sources in parallel with the forwarding match,
+using a prefix adder on the low byte and a selected increment above it.
+
+Staging and ``out_``
+--------------------
+
+Staging is a first-in first-out buffer of ``STAGING_ENTRIES`` entries,
+written in place and read through a one-hot read pointer, so ``out_`` is
+driven from flip-flops through one AND-OR level. ST adds at most one entry
+per cycle, and ``out_`` removes at most one. An entry is one of:
+
+* a write (address, payload) of an accepted fragment that did not close its
+  message,
+* a write of the closing fragment with its record attached (generation and
+  count_m1). When ``out_`` takes the write, the same entry turns into the
+  record (``expired`` 0, holes zero), which is offered from the next cycle
+  and frees the entry when it is taken,
+* an expire record.
+
+So ``out_`` carries writes and records in exactly the order that ST decided
+them, and a completion record always follows the write of its closing
+fragment, with no arbitration between the two kinds. A record's
+``out_addr`` is zero. The staging count after edge c, on which ``hold``
+depends, counts the entries that remain after that edge's transfer.
+
+Wheel requests and pulses
+-------------------------
+
+``whl_valid``, ``frag_drop``, ``frag_drop_code`` and ``ctl_reject`` are
+registers loaded at the edge that ends the ST cycle, so each is high for
+one cycle. An operation makes at most one wheel request. ``whl_`` has no
+ready, and the top's wheel sequencer takes a request in every cycle.
+
+Stalls and bypasses
+-------------------
+
+These are all of them.
+
+=============================  ================================================================
+Stall                          Condition
+=============================  ================================================================
+staging hold                   ``hold`` as above: staging full after the last edge and a
+                               fragment or expire in ST
+context write                  ``cw_valid``: IS does not fire in the cycle after an arm or
+                               base write acted
+write buffer claim             candidate needs a claim on a bank whose claims equal
+                               ``WB_ENTRIES``, so nothing is issued
+control first                  a waiting control operation blocks the fragment head
+=============================  ================================================================
+
+=============================  ================================================================
+Bypass                         From, to
+=============================  ================================================================
+state bypass                   decision in ST to the state read of AC, same index
+context forwarding             CF0 and CF1 to ST, same index
+bitmap                         write buffer entry to ST, same bank and row (hit rule)
+landing registers              SRAM read data held while ``hold`` is set
+=============================  ================================================================
+
+Rates
+-----
+
+* One operation per cycle for fragments while every claim is granted and
+  staging drains. Consecutive fragments of one message claim one entry in
+  each bank for the first fragment on that bank, and hit afterwards.
+  Interleaved fragments of up to four messages hit the same way.
+* An arm or base write that acts costs one extra cycle (``cw_valid``).
+* Worst case, every fragment on one bank in rows that miss its write
+  buffer: one fragment per two cycles.
+* With ``out_ready`` held low, staging fills after ``STAGING_ENTRIES``
+  writes or records, then the pipeline holds and the fragment buffer fills.
+  After a hold the lane loses one cycle, because ``hold`` is registered.
+
+Latency
+-------
+
+Counted with an empty lane, ``out_ready`` high and no stall. An input
+sampled at edge k:
+
+====================================  ==========================================
+Path                                  First edge with the output high
+====================================  ==========================================
+``frag_valid`` to ``frag_credit``     k+2
+``ctl_valid`` to ``ctl_credit``       k+2
+fragment to ``out_valid`` (write)     k+5, record of a closing fragment k+6
+expire to ``out_valid`` (record)      k+5
+arm to ``whl_valid`` (set)            k+5
+closing fragment to ``whl_valid``     k+5
+fragment to ``frag_drop``             k+5
+arm or base write to ``ctl_reject``   k+5
+====================================  ==========================================
+
+Every operation behind an arm or base write that acts waits one cycle for
+the context write.
+
+Reset
+-----
+
+``core_rst_n`` is synchronous. At the first edge at which it is sampled low
+every message becomes FREE with arrived count zero, and both buffers,
+the three stages, the write buffers, staging, the landing flags, the
+context write register, CF0, CF1, ``hold`` and every output pulse are
+cleared. ``out_valid``, ``whl_valid``, ``frag_credit``, ``ctl_credit``,
+``frag_drop`` and ``ctl_reject`` are also gated with ``core_rst_n``, so
+they are low for the whole reset. Payload registers are not reset. Clock
+gates of reset flip-flops are held open during reset. SRAM contents are
+left as they are, since no operation uses them before an arm or base write
+has written them.
+
+Unit bench
+----------
+
+``tests/lane/run.sh`` builds ``tests/lane/lane_tb.sv`` with Verilator and
+checks every ``out_``, ``whl_``, drop and reject output against a
+behavioural model of the message protocol. The model takes operations in
+the order the lane pops its buffers, so it checks outcomes and not the
+issue order itself. The bench covers in-order, reversed and duplicate
+fragments, stale generations, out-of-range and unarmed fragments, an arm
+followed by a fragment of the same index at offsets 0 to 5 cycles, a last
+fragment meeting its expire at offsets -4 to 4, address carries,
+back-pressure on ``out_``, and random traffic on 8 to 128 messages. It
+fails unless holds, landings in both SRAM paths, forwarding from CF1,
+claim stalls and context writes have all occurred.
+
+========================================  ========
+Figure (STAGING_ENTRIES 3)                Measured
+========================================  ========
+fragment to ``out_valid``                 5 edges
+expire to ``out_valid``                   5 edges
+consecutive fragments of one message      1.00 cycles per fragment
+four messages interleaved                 1.00 cycles per fragment
+every fragment on bank 0, rows missing    1.95 cycles per fragment
+========================================  ========

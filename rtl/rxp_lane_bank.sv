@@ -1,0 +1,224 @@
+// Arrival bitmap bank with its write buffer.
+module rxp_lane_bank #(
+  parameter int ENTRIES = 4
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic            hold,
+  input  logic            read_en,          // IS operation fires and reads this bank
+  input  logic [7:0]      read_row,
+  input  logic            capture,          // AC operation that read this bank moves to ST
+  input  logic [7:0]      issue_row,
+  output logic            issue_hit,
+  input  logic [1:0]      inflight_claims,
+  output logic            claim_ok,
+  input  logic [4:0]      block_valid,
+  input  logic [4:0][7:0] block_row,
+  input  logic [7:0]      state_row,
+  output logic [63:0]     state_word,
+  input  logic            write_en,
+  input  logic [63:0]     write_word
+);
+
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1) + 1;
+
+  logic [ENTRIES-1:0]    valid;
+  logic [7:0]            row [ENTRIES];
+  logic [63:0]           word [ENTRIES];
+
+  logic                  drain_go;
+  logic [INDEX_BITS-1:0] drain_index;
+  logic [7:0]            drain_row;
+  logic [63:0]           drain_word;
+  logic                  drained;
+
+  logic [63:0]           read_data;
+  logic                  read_pending;
+  logic                  land_valid;
+  logic [63:0]           land_word;
+  logic [63:0]           captured_word;
+
+  // SRAM PORT
+  assign drained = drain_go && !read_en;
+
+  rxp_sram_256x64 u_sram (
+    .clk   (clk),
+    .ce    (read_en | drain_go),
+    .we    (drained),
+    .addr  (read_en ? read_row : drain_row),
+    .wdata (drain_word),
+    .rdata (read_data)
+  );
+
+  // DRAIN CHOICE
+  // A row with an operation in flight or at a buffer head is never drained, so an
+  // operation that skipped its read, or read a stale word, still finds the entry in ST.
+  logic [ENTRIES-1:0]    drain_candidate;
+  logic                  drain_any;
+  logic [INDEX_BITS-1:0] drain_pick;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_candidate
+    logic [4:0] match;
+    for (genvar k = 0; k < 5; k++) begin : g_block
+      assign match[k] = block_valid[k] && (block_row[k] == row[e]);
+    end
+    assign drain_candidate[e] = valid[e]
+                                && !(drained && drain_index == INDEX_BITS'(e))
+                                && (match == '0);
+  end
+
+  always_comb begin
+    drain_any  = 1'b0;
+    drain_pick = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (drain_candidate[e]) begin
+        drain_any  = 1'b1;
+        drain_pick = INDEX_BITS'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_go    <= 1'b0;
+      drain_index <= '0;
+    end else begin
+      drain_go    <= drain_any;
+      drain_index <= drain_pick;
+    end
+  end
+
+  rxp_lane_gated_reg #(.WIDTH(72)) u_drain (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (drain_any),
+    .d       ({row[drain_pick], word[drain_pick]}),
+    .q       ({drain_row, drain_word})
+  );
+
+  // ISSUE LOOKUP
+  logic [ENTRIES-1:0]    issue_match;
+  logic [COUNT_BITS-1:0] claims;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_issue
+    assign issue_match[e] = valid[e]
+                            && (row[e] == issue_row)
+                            && !(drained && drain_index == INDEX_BITS'(e));
+  end
+
+  assign issue_hit = (issue_match != '0);
+
+  always_comb begin
+    claims = COUNT_BITS'(inflight_claims);
+    for (int e = 0; e < ENTRIES; e++) begin
+      claims = claims + COUNT_BITS'(valid[e]);
+    end
+  end
+
+  assign claim_ok = (claims < COUNT_BITS'(ENTRIES));
+
+  // STATE STAGE LOOKUP
+  logic [ENTRIES-1:0]    state_match;
+  logic [ENTRIES-1:0]    free_first;
+  logic [ENTRIES-1:0]    entry_load;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_state
+    assign state_match[e] = valid[e] && (row[e] == state_row);
+  end
+
+  always_comb begin
+    state_word = captured_word;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (state_match[e]) begin
+        state_word = word[e];
+      end
+    end
+  end
+
+  always_comb begin
+    free_first = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!valid[e]) begin
+        free_first    = '0;
+        free_first[e] = 1'b1;
+      end
+    end
+  end
+
+  assign entry_load = !write_en         ? '0 :
+                      (state_match != '0) ? state_match :
+                                            free_first;
+
+  // WRITE BUFFER ENTRIES
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid[e] <= 1'b0;
+      end else if (entry_load[e]) begin
+        valid[e] <= 1'b1;
+      end else if (drained && drain_index == INDEX_BITS'(e)) begin
+        valid[e] <= 1'b0;
+      end
+    end
+
+    rxp_lane_gated_reg #(.WIDTH(72)) u_entry (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .load    (entry_load[e]),
+      .d       ({state_row, write_word}),
+      .q       ({row[e], word[e]})
+    );
+  end
+
+  // READ LANDING
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      land_valid   <= 1'b0;
+    end else begin
+      read_pending <= read_en;
+      if (read_pending && hold) begin
+        land_valid <= 1'b1;
+      end else if (capture) begin
+        land_valid <= 1'b0;
+      end
+    end
+  end
+
+  rxp_lane_gated_reg #(.WIDTH(64)) u_land (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (read_pending && hold),
+    .d       (read_data),
+    .q       (land_word)
+  );
+
+  rxp_lane_gated_reg #(.WIDTH(64)) u_captured (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (capture),
+    .d       (land_valid ? land_word : read_data),
+    .q       (captured_word)
+  );
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write_en && state_match == '0 && free_first == '0))
+        else $error("bitmap write buffer overflow");
+      assert (!(write_en && drained && state_match[drain_index]))
+        else $error("bitmap write to a draining entry");
+      assert (!(read_pending && hold && land_valid))
+        else $error("bitmap landing register overrun");
+      assert (!(capture && !land_valid && !read_pending))
+        else $error("bitmap capture without a read");
+    end
+  end
+
+endmodule

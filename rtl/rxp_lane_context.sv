@@ -1,0 +1,183 @@
+// Context store with its write register and forwarding of recent writes.
+module rxp_lane_context (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        hold,
+  input  logic        read_en,          // IS operation fires
+  input  logic [7:0]  read_row,
+  input  logic        capture,          // AC operation moves to ST
+  output logic        write_pending,    // context write takes this cycle
+  input  logic [7:0]  state_row,
+  input  logic [7:0]  state_num,
+  output logic [79:0] state_context,
+  output logic [57:0] state_address,    // base + state_num, in 64-byte units
+  input  logic        write_en,
+  input  logic [79:0] write_context
+);
+
+  logic [127:0] read_data;
+  logic         read_pending;
+  logic         land_valid;
+  logic [79:0]  land_context;
+  logic [79:0]  captured_context;
+
+  logic [7:0]   write_row;
+  logic [79:0]  write_data;
+
+  logic         recent_valid [2];
+  logic [7:0]   recent_row [2];
+  logic [79:0]  recent_context [2];
+
+  // SRAM PORT
+  rxp_sram_256x128 u_sram (
+    .clk   (clk),
+    .ce    (read_en | write_pending),
+    .we    (write_pending),
+    .addr  (write_pending ? write_row : read_row),
+    .wdata ({48'd0, write_data}),
+    .rdata (read_data)
+  );
+
+  // WRITE REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= write_en;
+    end
+  end
+
+  rxp_lane_gated_reg #(.WIDTH(88)) u_write (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_en),
+    .d       ({state_row, write_context}),
+    .q       ({write_row, write_data})
+  );
+
+  // RECENT WRITES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_valid[0] <= 1'b0;
+      recent_valid[1] <= 1'b0;
+    end else if (write_en) begin
+      recent_valid[0] <= 1'b1;
+      recent_valid[1] <= recent_valid[0];
+    end
+  end
+
+  rxp_lane_gated_reg #(.WIDTH(88)) u_recent_newest (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_en),
+    .d       ({state_row, write_context}),
+    .q       ({recent_row[0], recent_context[0]})
+  );
+
+  rxp_lane_gated_reg #(.WIDTH(88)) u_recent_older (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (write_en),
+    .d       ({recent_row[0], recent_context[0]}),
+    .q       ({recent_row[1], recent_context[1]})
+  );
+
+  // FORWARDING
+  logic use_newest;
+  logic use_older;
+
+  assign use_newest = recent_valid[0] && recent_row[0] == state_row;
+  assign use_older  = recent_valid[1] && recent_row[1] == state_row;
+
+  always_comb begin
+    if (use_newest) begin
+      state_context = recent_context[0];
+    end else if (use_older) begin
+      state_context = recent_context[1];
+    end else begin
+      state_context = captured_context;
+    end
+  end
+
+  // WRITE ADDRESS
+  // Each candidate base gets its own adder so that the add runs beside the forwarding
+  // match instead of after it. The low byte uses a prefix adder and the upper bits
+  // select a precomputed increment.
+  function automatic logic [57:0] offset_address(logic [57:0] base, logic [7:0] num);
+    logic [7:0]  carry_generate;
+    logic [7:0]  carry_propagate;
+    logic [49:0] high_increment;
+    carry_generate  = base[7:0] & num;
+    carry_propagate = base[7:0] ^ num;
+    for (int distance = 1; distance < 8; distance = distance * 2) begin
+      for (int i = 7; i >= distance; i--) begin
+        carry_generate[i]  = carry_generate[i] | (carry_propagate[i] & carry_generate[i - distance]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - distance];
+      end
+    end
+    for (int i = 0; i < 50; i++) begin
+      high_increment[i] = base[8 + i] ^ (&(base[57:8] | ~({50{1'b1}} >> (50 - i))));
+    end
+    return {carry_generate[7] ? high_increment : base[57:8],
+            base[7:0] ^ num ^ {carry_generate[6:0], 1'b0}};
+  endfunction
+
+  logic [57:0] newest_address;
+  logic [57:0] older_address;
+  logic [57:0] captured_address;
+
+  assign newest_address   = offset_address(recent_context[0][57:0], state_num);
+  assign older_address    = offset_address(recent_context[1][57:0], state_num);
+  assign captured_address = offset_address(captured_context[57:0], state_num);
+  assign state_address    = use_newest ? newest_address :
+                            use_older  ? older_address :
+                                         captured_address;
+
+  // READ LANDING
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      land_valid   <= 1'b0;
+    end else begin
+      read_pending <= read_en;
+      if (read_pending && hold) begin
+        land_valid <= 1'b1;
+      end else if (capture) begin
+        land_valid <= 1'b0;
+      end
+    end
+  end
+
+  rxp_lane_gated_reg #(.WIDTH(80)) u_land (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (read_pending && hold),
+    .d       (read_data[79:0]),
+    .q       (land_context)
+  );
+
+  rxp_lane_gated_reg #(.WIDTH(80)) u_captured (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (capture),
+    .d       (land_valid ? land_context : read_data[79:0]),
+    .q       (captured_context)
+  );
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(read_en && write_pending))
+        else $error("context read during its write");
+      assert (!(read_pending && hold && land_valid))
+        else $error("context landing register overrun");
+    end
+  end
+
+endmodule

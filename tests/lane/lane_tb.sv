@@ -1,0 +1,734 @@
+// Self-checking unit bench of the lane partition against a behavioural model.
+`timescale 1ns/1ps
+
+module lane_tb;
+
+  parameter int STAGING_ENTRIES = 3;
+  localparam int FRAG_CREDITS    = 6;
+  localparam int CTL_CREDITS     = 4;
+
+  localparam logic [1:0] OP_BASE   = 2'd0;
+  localparam logic [1:0] OP_ARM    = 2'd1;
+  localparam logic [1:0] OP_EXPIRE = 2'd2;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+
+  logic         frag_valid = 1'b0;
+  logic [7:0]   frag_msg = '0;
+  logic [7:0]   frag_num = '0;
+  logic [5:0]   frag_gen = '0;
+  logic [511:0] frag_data = '0;
+  logic         frag_credit;
+  logic         frag_drop;
+  logic [1:0]   frag_drop_code;
+
+  logic         ctl_valid = 1'b0;
+  logic [1:0]   ctl_op = '0;
+  logic [7:0]   ctl_msg = '0;
+  logic [57:0]  ctl_arg = '0;
+  logic         ctl_credit;
+  logic         ctl_reject;
+
+  logic         out_valid;
+  logic         out_ready = 1'b1;
+  logic         out_record;
+  logic [7:0]   out_msg;
+  logic [57:0]  out_addr;
+  logic [511:0] out_data;
+
+  logic         whl_valid;
+  logic         whl_set;
+  logic [7:0]   whl_msg;
+  logic [7:0]   whl_slot;
+
+  logic [3:0]   scan_out;
+
+  always #0.5 clk = !clk;
+
+  rxp_lane #(
+    .STAGING_ENTRIES (STAGING_ENTRIES),
+    .FRAG_CREDITS    (FRAG_CREDITS),
+    .CTL_CREDITS     (CTL_CREDITS)
+  ) dut (
+    .core_clk       (clk),
+    .core_rst_n     (rst_n),
+    .scan_en        (1'b0),
+    .scan_in        (4'd0),
+    .scan_out       (scan_out),
+    .frag_valid     (frag_valid),
+    .frag_msg       (frag_msg),
+    .frag_num       (frag_num),
+    .frag_gen       (frag_gen),
+    .frag_data      (frag_data),
+    .frag_credit    (frag_credit),
+    .frag_drop      (frag_drop),
+    .frag_drop_code (frag_drop_code),
+    .ctl_valid      (ctl_valid),
+    .ctl_op         (ctl_op),
+    .ctl_msg        (ctl_msg),
+    .ctl_arg        (ctl_arg),
+    .ctl_credit     (ctl_credit),
+    .ctl_reject     (ctl_reject),
+    .out_valid      (out_valid),
+    .out_ready      (out_ready),
+    .out_record     (out_record),
+    .out_msg        (out_msg),
+    .out_addr       (out_addr),
+    .out_data       (out_data),
+    .whl_valid      (whl_valid),
+    .whl_set        (whl_set),
+    .whl_msg        (whl_msg),
+    .whl_slot       (whl_slot)
+  );
+
+  // REFERENCE MODEL
+  typedef struct {
+    bit        armed;
+    int        arrived;
+    bit [57:0] base;
+    bit [7:0]  count_m1;
+    bit [7:0]  slot;
+    bit [5:0]  gen;
+    bit [255:0] bitmap;
+  } message_t;
+
+  typedef struct {
+    bit         record;
+    bit [7:0]   msg;
+    bit [57:0]  addr;
+    bit [511:0] data;
+  } out_item_t;
+
+  typedef struct {
+    bit [7:0]   msg;
+    bit [7:0]   num;
+    bit [5:0]   gen;
+    bit [511:0] data;
+  } frag_item_t;
+
+  typedef struct {
+    bit [1:0]  op;
+    bit [7:0]  msg;
+    bit [57:0] arg;
+  } ctl_item_t;
+
+  message_t   model [256];
+  frag_item_t frag_queue [$];
+  ctl_item_t  ctl_queue [$];
+  out_item_t  out_expected [$];
+  bit [16:0]  whl_expected [$];
+  bit [1:0]   drop_expected [$];
+  int         reject_expected;
+  int         reject_seen;
+  int         errors;
+  int         cycle;
+  int         frag_credits;
+  int         ctl_credits;
+  int         out_count;
+  int         last_out_cycle;
+  int         first_out_cycle;
+
+  function automatic bit [511:0] payload(bit [7:0] msg, bit [7:0] num, bit [5:0] gen, int tag);
+    return {16{msg, num, 2'b00, gen, tag[7:0]}};
+  endfunction
+
+  function automatic void model_frag(frag_item_t f);
+    message_t m;
+    m = model[f.msg];
+    if (!m.armed) begin
+      drop_expected.push_back(2'd0);
+    end else if (f.gen != m.gen) begin
+      drop_expected.push_back(2'd1);
+    end else if (f.num > m.count_m1) begin
+      drop_expected.push_back(2'd2);
+    end else if (m.bitmap[f.num]) begin
+      drop_expected.push_back(2'd3);
+    end else begin
+      out_item_t w;
+      w.record = 1'b0;
+      w.msg    = f.msg;
+      w.addr   = m.base + 58'(f.num);
+      w.data   = f.data;
+      out_expected.push_back(w);
+      m.bitmap[f.num] = 1'b1;
+      if (m.arrived == int'(m.count_m1)) begin
+        out_item_t r;
+        r.record = 1'b1;
+        r.msg    = f.msg;
+        r.addr   = '0;
+        r.data   = {241'd0, 1'b0, m.count_m1, m.gen, 256'd0};
+        out_expected.push_back(r);
+        whl_expected.push_back({1'b0, f.msg, m.slot});
+        m.armed   = 1'b0;
+        m.arrived = 0;
+      end else begin
+        m.arrived++;
+      end
+    end
+    model[f.msg] = m;
+  endfunction
+
+  function automatic void model_ctl(ctl_item_t c);
+    message_t m;
+    m = model[c.msg];
+    if (c.op == OP_BASE) begin
+      if (m.armed) begin
+        reject_expected++;
+      end else begin
+        m.base     = c.arg;
+        m.count_m1 = '0;
+        m.slot     = '0;
+        m.gen      = '0;
+      end
+    end else if (c.op == OP_ARM) begin
+      if (m.armed) begin
+        reject_expected++;
+      end else begin
+        m.armed    = 1'b1;
+        m.arrived  = 0;
+        m.count_m1 = c.arg[7:0];
+        m.slot     = c.arg[15:8];
+        m.gen      = c.arg[21:16];
+        m.bitmap   = '0;
+        whl_expected.push_back({1'b1, c.msg, c.arg[15:8]});
+      end
+    end else if (c.op == OP_EXPIRE) begin
+      if (m.armed && m.slot == c.arg[7:0]) begin
+        out_item_t r;
+        bit [255:0] holes;
+        for (int i = 0; i < 256; i++) begin
+          holes[i] = !m.bitmap[i] && (i <= int'(m.count_m1));
+        end
+        r.record = 1'b1;
+        r.msg    = c.msg;
+        r.addr   = '0;
+        r.data   = {241'd0, 1'b1, m.count_m1, m.gen, holes};
+        out_expected.push_back(r);
+        m.armed   = 1'b0;
+        m.arrived = 0;
+      end
+    end
+    model[c.msg] = m;
+  endfunction
+
+  // MONITORS
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst_n) begin
+      // The model follows the lane's own issue order, taken from its buffer pops.
+      if (dut.ctl_pop) begin
+        model_ctl(ctl_queue.pop_front());
+      end
+      if (dut.frag_pop) begin
+        model_frag(frag_queue.pop_front());
+      end
+      if (dut.ctl_pop && dut.frag_pop) begin
+        $display("ERROR cycle %0d: both buffers popped", cycle);
+        errors++;
+      end
+      if (frag_credit) begin
+        frag_credits++;
+      end
+      if (ctl_credit) begin
+        ctl_credits++;
+      end
+      if (out_valid && out_ready) begin
+        out_item_t e;
+        if (out_expected.size() == 0) begin
+          $display("ERROR cycle %0d: unexpected out_ record=%0d msg=%0d addr=%h",
+                   cycle, out_record, out_msg, out_addr);
+          errors++;
+        end else begin
+          e = out_expected.pop_front();
+          if (e.record !== out_record || e.msg !== out_msg || e.addr !== out_addr
+              || e.data !== out_data) begin
+            $display("ERROR cycle %0d: out_ got record=%0d msg=%0d addr=%h data[279:0]=%h",
+                     cycle, out_record, out_msg, out_addr, out_data[279:0]);
+            $display("                 expected record=%0d msg=%0d addr=%h data[279:0]=%h",
+                     e.record, e.msg, e.addr, e.data[279:0]);
+            errors++;
+          end
+        end
+        out_count++;
+        last_out_cycle = cycle;
+      end
+      if (out_valid && first_out_cycle < 0) begin
+        first_out_cycle = cycle;
+      end
+      if (whl_valid) begin
+        if (whl_expected.size() == 0) begin
+          $display("ERROR cycle %0d: unexpected whl_ set=%0d msg=%0d", cycle, whl_set, whl_msg);
+          errors++;
+        end else if (whl_expected.pop_front() !== {whl_set, whl_msg, whl_slot}) begin
+          $display("ERROR cycle %0d: whl_ set=%0d msg=%0d slot=%0d differs", cycle, whl_set,
+                   whl_msg, whl_slot);
+          errors++;
+        end
+      end
+      if (frag_drop) begin
+        if (drop_expected.size() == 0) begin
+          $display("ERROR cycle %0d: unexpected drop code %0d", cycle, frag_drop_code);
+          errors++;
+        end else if (drop_expected.pop_front() !== frag_drop_code) begin
+          $display("ERROR cycle %0d: drop code %0d differs", cycle, frag_drop_code);
+          errors++;
+        end
+      end
+      if (ctl_reject) begin
+        reject_seen++;
+      end
+    end else if (out_valid || whl_valid || frag_credit || ctl_credit || frag_drop || ctl_reject) begin
+      $display("ERROR cycle %0d: output high in reset", cycle);
+      errors++;
+    end
+  end
+
+  // COVERAGE
+  int cover_hold;
+  int cover_bank_park;
+  int cover_context_park;
+  int cover_older_forward;
+  int cover_claim_stall;
+  int cover_context_write;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      cover_hold          += int'(dut.hold);
+      cover_context_write += int'(dut.write_pending);
+      cover_context_park  += int'(dut.u_context.read_pending && dut.hold);
+      cover_bank_park     += int'(dut.g_bank[0].u_bank.read_pending && dut.hold)
+                           + int'(dut.g_bank[1].u_bank.read_pending && dut.hold)
+                           + int'(dut.g_bank[2].u_bank.read_pending && dut.hold)
+                           + int'(dut.g_bank[3].u_bank.read_pending && dut.hold);
+      cover_claim_stall   += int'(dut.is_free && dut.candidate_valid && !dut.claims_granted);
+      cover_older_forward += int'(dut.decide && dut.u_context.recent_valid[1]
+                                  && dut.u_context.recent_row[1] == dut.st_op.msg
+                                  && !(dut.u_context.recent_valid[0]
+                                       && dut.u_context.recent_row[0] == dut.st_op.msg));
+    end
+  end
+
+  // DRIVERS
+  task automatic send_frag(bit [7:0] msg, bit [7:0] num, bit [5:0] gen);
+    frag_item_t f;
+    while (frag_credits == 0) begin
+      @(negedge clk);
+    end
+    f.msg  = msg;
+    f.num  = num;
+    f.gen  = gen;
+    f.data = payload(msg, num, gen, cycle);
+    frag_credits--;
+    frag_queue.push_back(f);
+    frag_valid = 1'b1;
+    frag_msg   = f.msg;
+    frag_num   = f.num;
+    frag_gen   = f.gen;
+    frag_data  = f.data;
+    @(negedge clk);
+    frag_valid = 1'b0;
+  endtask
+
+  task automatic send_ctl(bit [1:0] op, bit [7:0] msg, bit [57:0] arg);
+    ctl_item_t c;
+    while (ctl_credits == 0) begin
+      @(negedge clk);
+    end
+    c.op  = op;
+    c.msg = msg;
+    c.arg = arg;
+    ctl_credits--;
+    ctl_queue.push_back(c);
+    ctl_valid = 1'b1;
+    ctl_op    = op;
+    ctl_msg   = msg;
+    ctl_arg   = arg;
+    @(negedge clk);
+    ctl_valid = 1'b0;
+  endtask
+
+  task automatic arm(bit [7:0] msg, bit [7:0] count_m1, bit [7:0] slot, bit [5:0] gen);
+    send_ctl(OP_ARM, msg, {36'd0, gen, slot, count_m1});
+  endtask
+
+  task automatic expire(bit [7:0] msg, bit [7:0] slot);
+    send_ctl(OP_EXPIRE, msg, {50'd0, slot});
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic drain(string name);
+    int wait_cycles;
+    wait_cycles = 0;
+    while ((out_expected.size() != 0 || frag_queue.size() != 0 || ctl_queue.size() != 0
+            || whl_expected.size() != 0 || drop_expected.size() != 0) && wait_cycles < 5000) begin
+      @(negedge clk);
+      wait_cycles++;
+    end
+    idle(12);
+    if (out_expected.size() != 0 || frag_queue.size() != 0 || ctl_queue.size() != 0
+        || whl_expected.size() != 0 || drop_expected.size() != 0 || out_valid) begin
+      $display("ERROR %s: left out=%0d frag=%0d ctl=%0d whl=%0d drop=%0d", name,
+               out_expected.size(), frag_queue.size(), ctl_queue.size(), whl_expected.size(),
+               drop_expected.size());
+      errors++;
+    end
+    if (reject_seen != reject_expected) begin
+      $display("ERROR %s: %0d rejects, expected %0d", name, reject_seen, reject_expected);
+      errors++;
+    end
+    $display("%s done at cycle %0d, errors %0d", name, cycle, errors);
+  endtask
+
+  // Closes a message by expiring it, so that it can be armed again.
+  task automatic close(bit [7:0] msg);
+    expire(msg, model[msg].slot);
+  endtask
+
+  // TESTS
+  task automatic test_in_order();
+    send_ctl(OP_BASE, 8'd5, 58'h100_0000);
+    arm(8'd5, 8'd7, 8'd3, 6'd1);
+    for (int i = 0; i < 8; i++) begin
+      send_frag(8'd5, 8'(i), 6'd1);
+    end
+    drain("in order");
+  endtask
+
+  task automatic test_checks();
+    send_ctl(OP_BASE, 8'd9, 58'h3ff_ffff_ffff_ff80);
+    arm(8'd9, 8'd9, 8'd20, 6'd2);
+    send_frag(8'd9, 8'd7, 6'd2);
+    send_frag(8'd9, 8'd2, 6'd2);
+    send_frag(8'd9, 8'd7, 6'd2);
+    send_frag(8'd9, 8'd3, 6'd1);
+    send_frag(8'd9, 8'd10, 6'd2);
+    send_frag(8'd9, 8'd200, 6'd2);
+    send_frag(8'd11, 8'd0, 6'd0);
+    send_ctl(OP_BASE, 8'd9, 58'h5);
+    arm(8'd9, 8'd1, 8'd1, 6'd0);
+    send_frag(8'd9, 8'd9, 6'd2);
+    send_frag(8'd9, 8'd0, 6'd2);
+    expire(8'd9, 8'd21);
+    idle(3);
+    expire(8'd9, 8'd20);
+    send_frag(8'd9, 8'd1, 6'd2);
+    drain("checks");
+  endtask
+
+  // Low-byte carries into the upper address bits.
+  task automatic test_address_carry();
+    send_ctl(OP_BASE, 8'd12, 58'h0ff_ffff_ffff_fff0);
+    arm(8'd12, 8'd31, 8'd4, 6'd0);
+    for (int i = 31; i >= 0; i--) begin
+      send_frag(8'd12, 8'(i), 6'd0);
+    end
+    drain("address carry");
+  endtask
+
+  task automatic test_full_message();
+    send_ctl(OP_BASE, 8'd200, 58'h00ff_ffff_ff00);
+    arm(8'd200, 8'd255, 8'd7, 6'd63);
+    for (int i = 255; i >= 0; i--) begin
+      send_frag(8'd200, 8'(i), 6'd63);
+    end
+    drain("full message");
+  endtask
+
+  // An arm followed by a fragment of the same index at every cycle offset.
+  task automatic test_arm_race();
+    for (int offset = 0; offset <= 5; offset++) begin
+      bit [7:0] msg;
+      msg = 8'(40 + offset);
+      send_ctl(OP_BASE, msg, 58'h1000 + 58'(offset * 4096));
+      arm(msg, 8'd3, 8'd9, 6'd4);
+      send_frag(msg, 8'd0, 6'd4);
+      send_frag(msg, 8'd1, 6'd4);
+      close(msg);
+      drain("arm race setup");
+      // The next base write and arm follow the use just closed, with its bitmap still buffered.
+      send_ctl(OP_BASE, msg, 58'h2_0000 + 58'(offset * 4096));
+      fork
+        arm(msg, 8'd1, 8'd10, 6'd5);
+        begin
+          idle(offset);
+          send_frag(msg, 8'd1, 6'd5);
+        end
+      join
+      send_frag(msg, 8'd0, 6'd5);
+      drain($sformatf("arm race offset %0d", offset));
+    end
+    for (int offset = 0; offset <= 5; offset++) begin
+      bit [7:0] msg;
+      msg = 8'(40 + offset);
+      fork
+        arm(msg, 8'd0, 8'd11, 6'd6);
+        begin
+          idle(offset);
+          send_frag(msg, 8'd0, 6'd6);
+        end
+      join
+      drain($sformatf("arm race one fragment offset %0d", offset));
+    end
+  endtask
+
+  // The last fragment and the expire of a message meet at every offset.
+  task automatic test_last_meets_expire();
+    for (int offset = -4; offset <= 4; offset++) begin
+      bit [7:0] msg;
+      msg = 8'(60 + offset + 4);
+      send_ctl(OP_BASE, msg, 58'h9_0000 + 58'(msg));
+      arm(msg, 8'd2, 8'd30, 6'd1);
+      send_frag(msg, 8'd0, 6'd1);
+      send_frag(msg, 8'd2, 6'd1);
+      drain("last meets expire setup");
+      fork
+        begin
+          if (offset < 0) idle(-offset);
+          send_frag(msg, 8'd1, 6'd1);
+        end
+        begin
+          if (offset > 0) idle(offset);
+          expire(msg, 8'd30);
+        end
+      join
+      drain($sformatf("last meets expire offset %0d", offset));
+    end
+  endtask
+
+  // Two fragments in consecutive cycles on every bank pattern, with back-pressure.
+  task automatic test_back_pressure();
+    send_ctl(OP_BASE, 8'd100, 58'h77_0000);
+    arm(8'd100, 8'd63, 8'd50, 6'd9);
+    fork
+      begin
+        for (int i = 0; i < 64; i++) begin
+          send_frag(8'd100, 8'((i * 37) % 64), 6'd9);
+        end
+      end
+      begin
+        repeat (400) begin
+          @(negedge clk);
+          out_ready = ($urandom_range(0, 3) == 0);
+        end
+        out_ready = 1'b1;
+      end
+    join
+    drain("back-pressure");
+  endtask
+
+  task automatic test_random(int operations, int seed, int messages, int ready_percent);
+    int unused;
+    unused = $urandom(seed);
+    for (int m = 128; m < 128 + messages; m++) begin
+      send_ctl(OP_BASE, 8'(m), 58'(m) << 20);
+    end
+    fork
+      begin
+        for (int n = 0; n < operations; n++) begin
+          int kind;
+          bit [7:0] msg;
+          msg  = 8'(128 + $urandom_range(0, messages - 1));
+          kind = $urandom_range(0, 99);
+          if (kind < 6) begin
+            arm(msg, 8'($urandom_range(0, 11)), 8'($urandom_range(0, 3)),
+                6'($urandom_range(0, 2)));
+          end else if (kind < 11) begin
+            expire(msg, 8'($urandom_range(0, 3)));
+          end else if (kind < 12) begin
+            send_ctl(OP_BASE, msg, 58'($urandom));
+          end else begin
+            send_frag(msg, 8'($urandom_range(0, 12)), 6'($urandom_range(0, 2)));
+          end
+          if ($urandom_range(0, 3) == 0) begin
+            idle($urandom_range(1, 3));
+          end
+        end
+      end
+      begin
+        repeat (operations * 2) begin
+          @(negedge clk);
+          out_ready = ($urandom_range(1, 100) <= ready_percent);
+        end
+        out_ready = 1'b1;
+      end
+    join
+    drain($sformatf("random seed %0d", seed));
+  endtask
+
+  // Two context writes ahead of an operation that read the older context.
+  task automatic test_context_window();
+    for (int gap = 0; gap <= 2; gap++) begin
+      send_ctl(OP_BASE, 8'd30, 58'h10_0000);
+      send_ctl(OP_BASE, 8'd31, 58'h11_0000);
+      drain("context window setup");
+      // The arm reads row 30 while both base writes ahead of it are still to land.
+      send_ctl(OP_BASE, 8'd30, 58'h20_0000 + 58'(gap));
+      idle(gap);
+      send_ctl(OP_BASE, 8'd31, 58'h30_0000);
+      arm(8'd30, 8'd1, 8'd2, 6'd3);
+      send_frag(8'd30, 8'd1, 6'd3);
+      send_frag(8'd30, 8'd0, 6'd3);
+      drain($sformatf("context window gap %0d", gap));
+    end
+  endtask
+
+  // Bitmap reads that land while staging holds the pipeline.
+  task automatic test_held_reads();
+    for (int m = 0; m < 32; m++) begin
+      send_ctl(OP_BASE, 8'(m + 64), 58'h50_0000 + 58'(m * 256));
+      arm(8'(m + 64), 8'd7, 8'd12, 6'd2);
+    end
+    drain("held reads setup");
+    fork
+      for (int round = 0; round < 8; round++) begin
+        for (int m = 0; m < 32; m++) begin
+          send_frag(8'(m + 64), 8'((round * 5 + m) % 8), 6'd2);
+        end
+      end
+      repeat (700) begin
+        @(negedge clk);
+        out_ready = ($urandom_range(0, 2) == 0);
+      end
+    join
+    out_ready = 1'b1;
+    drain("held reads");
+  endtask
+
+  task automatic test_latency();
+    int start;
+    send_ctl(OP_BASE, 8'd20, 58'h4_0000);
+    arm(8'd20, 8'd3, 8'd5, 6'd0);
+    drain("latency setup");
+    // Inputs go up at a falling edge, so the lane samples them at the next rising edge.
+    first_out_cycle = -1;
+    start = cycle;
+    send_frag(8'd20, 8'd0, 6'd0);
+    drain("fragment latency");
+    if (first_out_cycle - start != 5) begin
+      $display("ERROR fragment latency %0d", first_out_cycle - start);
+      errors++;
+    end
+    $display("FIGURE lane_fragment_latency_edges %0d", first_out_cycle - start);
+    first_out_cycle = -1;
+    start = cycle;
+    expire(8'd20, 8'd5);
+    drain("expire latency");
+    if (first_out_cycle - start != 5) begin
+      $display("ERROR expire latency %0d", first_out_cycle - start);
+      errors++;
+    end
+    $display("FIGURE lane_expire_latency_edges %0d", first_out_cycle - start);
+  endtask
+
+  task automatic test_rate();
+    int start;
+    int writes;
+    send_ctl(OP_BASE, 8'd150, 58'h8_0000);
+    arm(8'd150, 8'd255, 8'd1, 6'd0);
+    for (int m = 0; m < 64; m++) begin
+      send_ctl(OP_BASE, 8'(m + 160), 58'h9_0000);
+      arm(8'(m + 160), 8'd3, 8'd1, 6'd0);
+    end
+    drain("rate setup");
+    // One message, consecutive fragments.
+    writes = out_count;
+    start = cycle;
+    fork
+      for (int i = 0; i < 120; i++) begin
+        send_frag(8'd150, 8'(i), 6'd0);
+      end
+    join
+    drain("rate consecutive");
+    $display("FIGURE lane_cycles_per_fragment_consecutive %0.2f",
+             real'(last_out_cycle - start - 5) / real'(out_count - writes - 1));
+    // Every fragment on bank 0 in a different row.
+    writes = out_count;
+    start = cycle;
+    for (int m = 0; m < 64; m++) begin
+      send_frag(8'(m + 160), 8'd0, 6'd0);
+    end
+    drain("rate one bank");
+    $display("FIGURE lane_cycles_per_fragment_one_bank %0.2f",
+             real'(last_out_cycle - start - 5) / real'(out_count - writes - 1));
+    // Four messages interleaved fragment by fragment.
+    for (int m = 0; m < 4; m++) begin
+      send_ctl(OP_BASE, 8'(m + 240), 58'ha_0000);
+      arm(8'(m + 240), 8'd255, 8'd1, 6'd0);
+    end
+    drain("rate interleaved setup");
+    writes = out_count;
+    start = cycle;
+    for (int i = 0; i < 30; i++) begin
+      for (int m = 0; m < 4; m++) begin
+        send_frag(8'(m + 240), 8'(i), 6'd0);
+      end
+    end
+    drain("rate interleaved");
+    $display("FIGURE lane_cycles_per_fragment_four_interleaved %0.2f",
+             real'(last_out_cycle - start - 5) / real'(out_count - writes - 1));
+  endtask
+
+  initial begin
+    errors          = 0;
+    cover_hold          = 0;
+    cover_bank_park     = 0;
+    cover_context_park  = 0;
+    cover_older_forward = 0;
+    cover_claim_stall   = 0;
+    cover_context_write = 0;
+    cycle           = 0;
+    frag_credits    = FRAG_CREDITS;
+    ctl_credits     = CTL_CREDITS;
+    reject_expected = 0;
+    reject_seen     = 0;
+    out_count       = 0;
+    first_out_cycle = 0;
+    for (int m = 0; m < 256; m++) begin
+      model[m] = '{default: '0};
+    end
+    idle(4);
+    @(negedge clk);
+    rst_n = 1'b1;
+    idle(2);
+
+    test_in_order();
+    test_checks();
+    test_address_carry();
+    test_full_message();
+    test_arm_race();
+    test_last_meets_expire();
+    test_back_pressure();
+    test_latency();
+    test_rate();
+    test_context_window();
+    test_held_reads();
+    test_random(3000, 1, 8, 80);
+    test_random(3000, 7, 8, 80);
+    test_random(4000, 3, 64, 35);
+    test_random(4000, 5, 128, 60);
+
+    $display("COVER hold %0d, bank park %0d, context park %0d, older forward %0d, claim stall %0d, context write %0d",
+             cover_hold, cover_bank_park, cover_context_park, cover_older_forward,
+             cover_claim_stall, cover_context_write);
+    if (cover_hold == 0 || cover_bank_park == 0 || cover_context_park == 0
+        || cover_older_forward == 0 || cover_claim_stall == 0 || cover_context_write == 0) begin
+      $display("ERROR a pipeline case was never reached");
+      errors++;
+    end
+    if (errors != 0) begin
+      $fatal(1, "FAIL lane bench, %0d errors", errors);
+    end
+    $display("PASS lane bench");
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $fatal(1, "FAIL lane bench, time-out");
+  end
+
+endmodule
