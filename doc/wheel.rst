@@ -1,0 +1,223 @@
+Timing wheel
+============
+
+The wheel holds the deadline of every armed message. It is four
+``rxp_sram_256x256`` memories at the top, memory k for lane k, with one row
+per deadline slot and one bit per message index of that lane. Each memory
+has its own sequencer, owed-tick counter and walker, so the four lanes are
+scanned independently. One tick timer is shared by all four. The walker of
+lane k feeds expires into lane k's control mux, where they share the
+``ctl_`` bus with the descriptors that software queued over APB.
+
+Cycles are named as in the interface note: cycle e is the cycle that ends
+at rising edge e, and edge 0 is the first ``core_clk`` edge at which
+``core_rst_n`` is sampled high. Every top register that is not in a
+synchronizer has a synchronous reset, so edge 2 is the first edge at
+which top registers leave their reset values.
+
+Sequencer
+---------
+
+The memory has one port, no write mask, and returns read data in the cycle
+after the read. Every operation on a row is therefore a read, a wait while
+the data leaves the macro, and a write. We call the three cycles of an
+operation issued in cycle e its stages:
+
+=======  =========  ==========================================================
+Cycle    Stage      Action
+=======  =========  ==========================================================
+e        issue      memory read of the row, captured at edge e
+e+1      data       read data leaves the memory and is captured at edge e+1
+                    in the row register (a set or clear) or in the walk
+                    register (a scan)
+e+2      write      memory write of the row, captured at edge e+2
+=======  =========  ==========================================================
+
+The written value is the row register with bit ``msg`` set (set request) or
+cleared (clear request). A scan writes zero, so a tick reads and clears its
+row in one operation.
+
+The port is shared by the read of one operation and the write of another.
+An operation may issue in cycle e only if no operation is in its write stage
+in cycle e, that is, only if none issued in cycle e-2. With requests always
+waiting, issues therefore come in pairs: cycles e and e+1 issue, e+2 and e+3
+carry the two writes, and e+4 issues again. The sequencer completes two
+operations every four cycles at best.
+
+Row forwarding
+~~~~~~~~~~~~~~
+
+Two operations issued in consecutive cycles e-1 and e overlap: the second
+reads its row at edge e, before the first writes at edge e+1. When both are
+on the same row, the second operation's row register (or the walk register,
+for a scan) takes the write data of the first at edge e+1 instead of the
+memory output. No other pair of operations overlaps, because an operation
+issued in e-2 blocks issue in e. With this one bypass every operation sees
+the effect of every operation issued before it, so the wheel behaves as if
+each operation were applied whole in its issue cycle, in issue order.
+
+Clear after reset
+~~~~~~~~~~~~~~~~~
+
+SRAM contents are random after power-up and in gate-level runs, so the
+sequencer clears all 256 rows after every core reset. It writes zero to row
+r in cycle r+3 (captured at edge r+3), rows 0 to 255 in turn, and nothing
+else uses the port meanwhile. The clear ends at edge 258, where the wheel
+becomes ready (STATUS bit 0) and the tick timer starts. The first operation
+can issue in cycle 259. No request can arrive during the clear, because
+descriptors are held in the APB domain until the wheel is ready, so no
+message is armed.
+
+Requests and queues
+~~~~~~~~~~~~~~~~~~~
+
+A lane sends set and clear requests on ``whl_``, which has no ready. Each
+request is captured in a station register at the top one edge after the
+lane drives it, and is entered in a queue at the next edge. A request that
+the lane drives in cycle x is in the station in cycle x+1, in its queue
+after edge x+1, and can issue in cycle x+2 at the earliest.
+
+* Sets go into an eight-entry set queue and are never refused.
+* Clears go into a four-entry clear queue. A clear that meets a full clear
+  queue (four entries in the cycle it is in the station, whatever leaves the
+  queue in that cycle) is dropped. A dropped clear only costs an expire that
+  the lane ignores, because the message is FREE or armed in another slot.
+* When a set is entered, every clear in the clear queue with the same row
+  and bit is cancelled, except one that issues in that same cycle. A
+  cancelled clear is removed when it reaches the head, in a cycle of its
+  own, without using the port.
+
+The cancel keeps a clear of an earlier use from landing after the set of a
+re-arm in the same slot, which the set-first priority below would otherwise
+allow. A clear that issued before the set is applied before it, and a clear
+made by the new use is made after its set, so it stays behind it.
+
+Issue priority
+~~~~~~~~~~~~~~
+
+In every cycle in which the port allows an issue, the sequencer takes the
+first of:
+
+1. the head of the set queue,
+2. a scan, when a tick is pulsing in this cycle or at least one tick is
+   owed, the walk register is empty, and no scan is in its data stage,
+3. the head of the clear queue, when it is not cancelled.
+
+Scans read rows in order. The first scan after a reset reads row 0, and the
+row number increases by one, modulo 256, with each scan.
+
+Why a set is never dropped
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the set queue holds an entry, its head issues within two cycles,
+because it waits at most for two write stages, and sets then issue at two
+every four cycles. A back-to-back run of b sets therefore never holds more
+than b/2 + 1 entries in the queue.
+
+Sets come only from arms, and arms reach a lane only through its control
+mux. A run of arms that reaches the lane without a gap is made of at most:
+
+* the two descriptors of the pair buffer and the two of the one handshake
+  that the core end can take as soon as that buffer empties,
+* ``CTL_CREDITS`` (4) operations in flight on the ``ctl_`` bus and in the
+  lane's control buffer,
+* the three operations that the lane holds in its issue, access and state
+  stages while its pipeline is held.
+
+That is 11 sets at most, so the queue never holds more than seven entries. The next
+handshake starts only after the APB domain has seen the acknowledge through
+its synchronizer and launched again, at least three ``apb_clk`` edges or 31
+``core_clk`` cycles after the previous launch, and by then the queue has
+drained. The RTL asserts that a set never meets a full set queue.
+
+Ticks
+-----
+
+The tick timer counts ``core_clk`` cycles. It is loaded with I-1 at edge
+258, where I is the TICK_INTERVAL register (1024 after a core reset). At
+every later edge it is reloaded with I-1 if it was zero and decremented
+otherwise. A tick pulses in every cycle in which the timer is zero, so tick
+n pulses in cycle 258 + (n+1)*I and is taken at that edge. The reload reads
+TICK_INTERVAL at the tick, so a new interval takes effect from the tick
+after the next one.
+
+Owed ticks
+~~~~~~~~~~
+
+Each sequencer keeps a count of owed ticks. At every edge the count rises by
+one if a tick pulsed in the ending cycle and falls by one if a scan issued
+in it, so a tick that finds the sequencer free is scanned in its own cycle
+and never counted. A scan waits for the walk of the previous row to finish,
+and back-pressure on ``ctl_`` stalls the walk, so ticks accumulate while a
+lane is held and are then scanned in order. An expire can thus be late by
+the time the walk was held, and no row is skipped. The count saturates at
+65535 owed ticks, about 1 ms at the smallest interval, and the RTL asserts
+that it never reaches that value.
+
+Walk
+----
+
+The walk register holds the 256 bits of the scanned row and its row number.
+In every cycle the walker offers the lowest set bit to the lane's control
+mux as an expire (``ctl_op`` 2, ``ctl_msg`` the bit index, ``ctl_arg[7:0]``
+the row). At the edge where the mux takes it, the bit is cleared. The walk
+register is empty when all 256 bits are zero, and the next scan can issue
+in the following cycle. A row with m set bits takes at least m cycles to
+walk, and longer when the lane's control credits run out.
+
+The find-first-set over 256 bits is done in one cycle as a two-level tree:
+the first non-empty group of 16 bits, then the first bit within it. It sits
+between the walk register and the control register.
+
+Control bus arbitration
+-----------------------
+
+Each lane has a control mux that drives the lane's ``ctl_`` bus through two
+registers: the control register beside the wheel and the station at the
+lane's end. An operation that the mux sends in cycle e is in the control
+register after edge e, in the station after edge e+1, and the lane samples
+``ctl_valid`` at edge e+2.
+
+* The mux holds a credit count for the lane's control buffer,
+  ``CTL_CREDITS`` (4) after a core reset. It sends at most one operation
+  per cycle, and only while the count is above zero or a credit is
+  returning in that cycle. A sent operation takes a credit at the edge it
+  is sent. Each ``ctl_credit`` pulse is captured in a return register at
+  the next edge, and its credit can be spent in the cycle that follows.
+* Its two sources are the walker's expire and the descriptor at the head of
+  the pair buffer, when that descriptor is for this lane (``msg_id[1:0]``).
+* When only one source has an operation, it is sent. When both have one,
+  the source that was not sent last goes first, so expires and descriptors
+  alternate under load and neither waits more than one turn.
+
+The pair buffer is the core end of the descriptor crossing. It takes up to
+two descriptors per handshake, but only while the pair buffer is empty and
+the wheel is ready, and releases them in queue order, one per cycle at
+most. Descriptors of one lane therefore reach the lane in the order
+software wrote them. Expires and descriptors meet on one ordered bus, so the
+lane sees an expire and an arm of the same index in the order the mux sent
+them, and the interface note gives the outcome of either order.
+
+Expiry latency
+--------------
+
+A lone expiry, with the lowest set bit of a row whose tick finds the
+sequencer and the walker free, reaches ``cpl_valid`` 11 cycles after its
+tick edge T. The limit is 14.
+
+=======  ==============================================================
+Edge     Step
+=======  ==============================================================
+T        tick pulses and the scan issues, memory read of the row
+T+1      row captured in the walk register
+T+2      lowest bit taken by the control mux, control register loaded
+T+3      station at the lane's end loaded, ``ctl_valid`` high
+T+4      lane samples ``ctl_valid``
+T+9      lane's ``out_valid`` sampled high, record taken into the
+         ``out_`` skid buffer at the lane's end (5 edges in the lane)
+T+10     merge unit moves the record into the lane's completion queue
+T+11     completion register loaded, ``cpl_valid`` high
+=======  ==============================================================
+
+The k-th set bit of a row leaves the walker k-1 cycles after the first,
+as long as the lane's control credits last.

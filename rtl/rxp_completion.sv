@@ -1,0 +1,263 @@
+// Completion unit: write fence per AWID, write error flags and the cpl_ record register.
+module rxp_completion (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // AXI write response
+  input  logic         axi_bvalid,
+  output logic         b_ready_q,         // gated with the reset at the top
+  input  logic [1:0]   axi_bid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]   axi_bresp,         // bit 0 only tells OKAY from EXOKAY
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [3:0]   b_done,
+
+  // merge unit
+  input  logic         issue_valid,
+  input  logic [1:0]   issue_lane,
+  input  logic [7:0]   issue_msg,
+  input  logic [5:0]   outstanding [4],
+  input  logic [3:0]   record_push,
+  input  logic [7:0]   record_msg [4],
+  input  logic [270:0] record_body [4],
+  output logic [3:0]   record_room,
+
+  // completion port
+  output logic         cpl_valid_q,       // gated with the reset at the top
+  input  logic         cpl_ready,
+  output logic [287:0] cpl_record,
+
+  // counters
+  output logic         write_error,
+  output logic         record_done,
+  output logic         record_expired
+);
+
+  localparam int QueueDepth = 2;
+
+  // RESPONSE REGISTER
+  logic       b_valid;
+  logic [1:0] b_id;
+  logic       b_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_ready_q <= 1'b0;
+      b_valid <= 1'b0;
+    end else begin
+      b_ready_q <= 1'b1;
+      b_valid <= axi_bvalid & b_ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_id <= axi_bid;
+    b_error <= axi_bresp[1];
+  end
+
+  assign b_done = {4{b_valid}} & (4'd1 << b_id);
+  assign write_error = b_valid & b_error;
+
+  // MESSAGE INDEX FIFOS AND ERROR FLAGS
+  logic [255:0] error_flag [4];
+  logic [3:0]   release_lane;
+  logic [7:0]   release_msg;
+  logic         release_now;
+
+  for (genvar k = 0; k < 4; k++) begin : g_index
+    logic [7:0] index_fifo [32];
+    logic [4:0] write_pointer;
+    logic [4:0] read_pointer;
+    logic       push;
+
+    assign push = issue_valid & (issue_lane == 2'(k));
+
+    for (genvar i = 0; i < 32; i++) begin : g_slot
+      logic slot_clk;
+      logic [7:0] msg;
+
+      rxp_clock_gate u_slot_gate (
+        .clk_in  (clk),
+        .enable  ((push & (write_pointer == 5'(i))) | !rst_n),
+        .scan_en (scan_en),
+        .clk_out (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        msg <= issue_msg;
+      end
+
+      assign index_fifo[i] = msg;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer <= 5'd0;
+        read_pointer <= 5'd0;
+      end else begin
+        write_pointer <= write_pointer + {4'd0, push};
+        read_pointer <= read_pointer + {4'd0, b_done[k]};
+      end
+    end
+
+    // A flag is set by an error response and cleared when the record of its
+    // message leaves for the completion register. The fence orders the two.
+    logic [255:0] set_mask;
+    logic [255:0] clear_mask;
+
+    assign set_mask = (b_done[k] & b_error) ? (256'd1 << index_fifo[read_pointer]) : 256'd0;
+    assign clear_mask = (release_now & release_lane[k]) ? (256'd1 << release_msg) : 256'd0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        error_flag[k] <= '0;
+      else
+        error_flag[k] <= set_mask | (error_flag[k] & ~clear_mask);
+    end
+  end
+
+  // RECORD QUEUES
+  // Each entry counts the writes of its lane still owed a response. It is
+  // taken from the merge unit's outstanding count at the push and falls with
+  // every response of that lane, so the record leaves only after every write
+  // issued before it has been answered.
+  logic [3:0]   eligible;
+  logic [7:0]   queue_msg [4];
+  logic [270:0] queue_body [4];
+  logic [3:0]   queue_pop;
+
+  for (genvar k = 0; k < 4; k++) begin : g_queue
+    logic [5:0]   entry_owed [QueueDepth];
+    logic         write_pointer;
+    logic         read_pointer;
+    logic [1:0]   count;
+
+    for (genvar i = 0; i < QueueDepth; i++) begin : g_entry
+      logic         entry_clk;
+      logic [7:0]   msg;
+      logic [270:0] body;
+
+      rxp_clock_gate u_entry_gate (
+        .clk_in  (clk),
+        .enable  ((record_push[k] & (write_pointer == 1'(i))) | !rst_n),
+        .scan_en (scan_en),
+        .clk_out (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        msg <= record_msg[k];
+        body <= record_body[k];
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          entry_owed[i] <= 6'd0;
+        else if (record_push[k] && write_pointer == 1'(i))
+          entry_owed[i] <= outstanding[k] - {5'd0, b_done[k]};
+        else if (b_done[k] && entry_owed[i] != 6'd0)
+          entry_owed[i] <= entry_owed[i] - 6'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer <= 1'b0;
+        read_pointer <= 1'b0;
+        count <= 2'd0;
+      end else begin
+        write_pointer <= write_pointer ^ record_push[k];
+        read_pointer <= read_pointer ^ queue_pop[k];
+        count <= count + {1'b0, record_push[k]} - {1'b0, queue_pop[k]};
+      end
+    end
+
+    assign record_room[k] = count != 2'(QueueDepth);
+    assign eligible[k] = (count != 2'd0) & (entry_owed[read_pointer] == 6'd0);
+    assign queue_msg[k] = read_pointer ? g_entry[1].msg : g_entry[0].msg;
+    assign queue_body[k] = read_pointer ? g_entry[1].body : g_entry[0].body;
+  end
+
+  // ROUND ROBIN
+  logic [1:0] last_lane;
+  logic [7:0] doubled;
+  logic [2:0] rotated;
+  logic [1:0] pick;
+  logic       any_eligible;
+  logic       load;
+
+  assign doubled = {eligible, eligible};
+  assign rotated = 3'(doubled >> (last_lane + 2'd1));
+  assign any_eligible = eligible != 4'd0;
+
+  always_comb begin
+    if (rotated[0])
+      pick = last_lane + 2'd1;
+    else if (rotated[1])
+      pick = last_lane + 2'd2;
+    else if (rotated[2])
+      pick = last_lane + 2'd3;
+    else
+      pick = last_lane;
+  end
+
+  assign load = !cpl_valid_q | cpl_ready;
+  assign release_now = load & any_eligible;
+  assign release_lane = 4'd1 << pick;
+  assign release_msg = queue_msg[pick];
+  assign queue_pop = {4{release_now}} & release_lane;
+
+  // COMPLETION REGISTER
+  logic [270:0] body;
+  logic         error;
+
+  assign body = queue_body[pick];
+  assign error = error_flag[pick][release_msg];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_valid_q <= 1'b0;
+      last_lane <= 2'd3;
+    end else if (load) begin
+      cpl_valid_q <= any_eligible;
+      if (any_eligible)
+        last_lane <= pick;
+    end
+  end
+
+  // Record fields: holes, msg_id, gen, count_m1, expired, error.
+  logic record_clk;
+
+  rxp_clock_gate u_record_gate (
+    .clk_in  (clk),
+    .enable  (release_now | !rst_n),
+    .scan_en (scan_en),
+    .clk_out (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    cpl_record <= {6'd0, error, body[270], body[269:262], body[261:256], release_msg, pick, body[255:0]};
+  end
+
+  // COUNTER PULSES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_done <= 1'b0;
+      record_expired <= 1'b0;
+    end else begin
+      record_done <= cpl_valid_q & cpl_ready & !cpl_record[280];
+      record_expired <= cpl_valid_q & cpl_ready & cpl_record[280];
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        assert (!(b_done[k] && outstanding[k] == 6'd0))
+          else $error("write response for AWID %0d with no write outstanding", k);
+      end
+    end
+  end
+
+endmodule

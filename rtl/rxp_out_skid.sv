@@ -1,0 +1,77 @@
+// Two-entry skid buffer on a lane's out_ bus, so that out_ready comes from a register.
+module rxp_out_skid (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         out_valid,
+  output logic         out_ready_q,
+  input  logic         out_record,
+  input  logic [7:0]   out_msg,
+  input  logic [57:0]  out_addr,
+  input  logic [511:0] out_data,
+
+  output logic         head_valid,
+  output logic         head_record,
+  output logic [7:0]   head_msg,
+  output logic [57:0]  head_addr,
+  output logic [511:0] head_data,
+  input  logic         pop
+);
+
+  logic       write_pointer;
+  logic       read_pointer;
+  logic [1:0] count;
+  logic [1:0] count_next;
+  logic       push;
+
+  // ENTRIES
+  // The free entry is written whenever ready is high, and out_valid only
+  // decides whether it is kept, so the wide enables come from registers.
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic         entry_clk;
+    logic         record;
+    logic [7:0]   msg;
+    logic [57:0]  addr;
+    logic [511:0] data;
+
+    rxp_clock_gate u_entry_gate (
+      .clk_in  (clk),
+      .enable  ((out_ready_q & (write_pointer == 1'(i))) | !rst_n),
+      .scan_en (scan_en),
+      .clk_out (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      record <= out_record;
+      msg <= out_msg;
+      addr <= out_addr;
+      data <= out_data;
+    end
+  end
+
+  assign head_valid = count != 2'd0;
+  assign head_record = read_pointer ? g_entry[1].record : g_entry[0].record;
+  assign head_msg = read_pointer ? g_entry[1].msg : g_entry[0].msg;
+  assign head_addr = read_pointer ? g_entry[1].addr : g_entry[0].addr;
+  assign head_data = read_pointer ? g_entry[1].data : g_entry[0].data;
+
+  // POINTERS
+  assign push = out_valid & out_ready_q;
+  assign count_next = count + {1'b0, push} - {1'b0, pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      count <= 2'd0;
+      out_ready_q <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer ^ push;
+      read_pointer <= read_pointer ^ pop;
+      count <= count_next;
+      out_ready_q <= count_next != 2'd2;
+    end
+  end
+
+endmodule
