@@ -1,0 +1,63 @@
+include = "signoff/rxp_lane.limits.toml"
+design = "designs/rxp_lane.json"
+
+[files]
+synth = "build/flow/rxp_lane/1_synth.v"
+odb = "build/flow/rxp_lane/6_final.odb"
+gds = "build/flow/rxp_lane/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxp_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxp_lane.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched by placement after synthesis"
+
+# Lane port budgets from the bus plan: station clock-to-output, one repeater,
+# up to 40 um of wire and the skew between levels take about 17% of the period
+# outside the lane, so 30% is kept outside for every bus.
+[[timing.port]]
+name = "frag_*"
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "ctl_*"
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "out_*"
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "whl_*"
+output_pct = [0, 30]
+
+[[timing.port]]
+name = "core_rst_n"
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
