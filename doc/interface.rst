@@ -153,29 +153,30 @@ apb_pslverr       out    1
 Registers
 ---------
 
-=======  ==============  ======  ===========  ===============================================
-Offset   Name            Access  Reset        Description
-=======  ==============  ======  ===========  ===============================================
-0x000    ID              RO      0x5258_5001  constant
-0x004    TICK_INTERVAL   RW      0x0000_0400  bits 15:0, core cycles per wheel tick, 16 to 65535
-0x008    STATUS          RO      --           bit 0 wheel ready, bits 7:4 free descriptor entries
-0x010    BASE_LO         RW      0            base address bits 31:6 (bits 5:0 read zero)
-0x014    BASE_HI         RW      0            base address bits 63:32
-0x018    BASE_SET        WO      --           bits 9:0 msg_id; queues a base descriptor
-0x01C    ARM             WO      --           bits 9:0 msg_id, 17:10 count_m1, 25:18 slot, 31:26 gen
-0x020    DROP_UNARMED    RO      0            fragments for a FREE message
-0x024    DROP_STALE      RO      0            fragments whose generation differs from the armed one
-0x028    DROP_RANGE      RO      0            fragments at or above the count
-0x02C    DROP_DUPLICATE  RO      0            fragments already accepted in this use
-0x030    CTL_REJECTED    RO      0            arms and base writes for an ARMED message
-0x034    WRITE_ERRORS    RO      0            B responses with SLVERR or DECERR
-0x038    RECORDS_DONE    RO      0            records of completed messages
-0x03C    RECORDS_EXPIRED RO      0            records of expired messages
-=======  ==============  ======  ===========  ===============================================
+======  ===============  ======  ===========  =====================================================================================
+Offset  Name             Access  Reset        Description
+======  ===============  ======  ===========  =====================================================================================
+0x000   ID               RO      0x5258_5001  constant
+0x004   TICK_INTERVAL    RW      0x0000_0400  bits 15:0, core cycles per wheel tick, 16 to 65535
+0x008   STATUS           RO      --           bit 0 wheel ready, bits 7:4 free descriptor entries, bits 15:8 row of the latest tick
+0x010   BASE_LO          RW      0            base address bits 31:6 (bits 5:0 read zero)
+0x014   BASE_HI          RW      0            base address bits 63:32
+0x018   BASE_SET         WO      --           bits 9:0 msg_id; queues a base descriptor
+0x01C   ARM              WO      --           bits 9:0 msg_id, 17:10 count_m1, 25:18 slot, 31:26 gen
+0x020   DROP_UNARMED     RO      0            fragments for a FREE message
+0x024   DROP_STALE       RO      0            fragments whose generation differs from the armed one
+0x028   DROP_RANGE       RO      0            fragments at or above the count
+0x02C   DROP_DUPLICATE   RO      0            fragments already accepted in this use
+0x030   CTL_REJECTED     RO      0            arms and base writes for an ARMED message
+0x034   WRITE_ERRORS     RO      0            B responses with SLVERR or DECERR
+0x038   RECORDS_DONE     RO      0            records of completed messages
+0x03C   RECORDS_EXPIRED  RO      0            records of expired messages
+======  ===============  ======  ===========  =====================================================================================
 
 * Counters are 32 bits, summed over the four lanes, wrap, and clear only on
   a core reset. Writes to read-only registers end with PSLVERR and change
-  nothing. Any other offset ends with PSLVERR and reads zero.
+  nothing. A read of BASE_SET or ARM returns zero without an error. Any
+  other offset ends with PSLVERR and reads zero.
 * ID, BASE_LO, BASE_HI and the descriptor queue live in the APB domain and
   complete with no wait state. TICK_INTERVAL, STATUS bit 0 and the counters
   live in the core domain. An access to them crosses by handshake and takes
@@ -184,6 +185,8 @@ Offset   Name            Access  Reset        Description
   from the tick after the next one.
 * STATUS bit 0 (wheel ready) is set when the wheel clear after a core reset
   has ended. It reads zero, with PSLVERR, while the core domain is in reset.
+  STATUS bits 15:8 give the row of the latest tick taken (zero before the
+  first tick), so software can choose a slot at least two ticks ahead.
 
 Descriptors
 ~~~~~~~~~~~
@@ -245,7 +248,10 @@ A fragment and an arm of the same message that reach the lane in
 neighbouring cycles are ordered by the lane's pipeline. The lane forwards
 context, state, count and bitmap between back-to-back operations on one
 message, so a fragment that follows an arm, however closely, sees the new
-context. A stale fragment of an earlier use is dropped by its generation.
+context. A stale fragment of an earlier use is dropped by its generation. The
+generation has six bits, so a fragment delayed across 64 uses of its
+message ID is taken as current. The network's lifetime for a fragment must
+stay below 64 uses of an ID.
 
 Wheel
 -----
@@ -275,9 +281,14 @@ set bit, lowest index first, to the lane that owns the row's memory.
   ticks ahead of the current one to avoid the second case.
 * An arm and an in-flight expire of the same index: expires and arms reach
   the lane on one ordered control bus, so an expire sent before a re-arm
-  finds the earlier use and is dropped when that use has closed. An expire
-  that finds the new use ARMED with the same slot closes it, which is that
-  use's deadline.
+  finds the earlier use and is dropped when that use has closed. The bit
+  of a completed message stays in its row when its clear was dropped, and
+  the scan of that row can read it just before software re-arms the
+  message in the same slot. To keep that stale expire ahead of the re-arm,
+  the control mux holds an arm of index ``m`` while the lane's walker
+  holds bit ``m`` of its row or a row read is in flight. An expire that
+  finds the new use ARMED with the same slot was read after the re-arm was
+  sent, and closes it at its deadline.
 
 Flow control and rates
 ----------------------
@@ -342,8 +353,9 @@ apb_rst_n         2 ``apb_clk`` cycles, with     resets the APB registers and em
   From the moment ``apb_rst_n`` falls ``apb_pready`` is low, until the
   second ``apb_clk`` edge after it rises.
 * The first cycle after a reset ends: ``ing_ready`` may rise at edge 2,
-  and a beat offered then is taken as normal. An APB access in the first
-  cycle after ``apb_rst_n`` is released completes as normal. Arms queued
+  and a beat offered then is taken as normal. An APB access that starts in
+  the first cycle after ``apb_rst_n`` is released completes normally, with
+  wait states while ``apb_pready`` is still held low by the synchronizer. Arms queued
   right after a core reset wait for the wheel clear.
 * A descriptor or register access cut by a reset of either domain is
   dropped, never replayed, and its APB access ends with PSLVERR.
@@ -374,7 +386,7 @@ frag_credit       out    1       one pulse per freed fragment buffer entry
 frag_drop         out    1       pulse: a fragment was dropped
 frag_drop_code    out    2       0 unarmed, 1 stale, 2 range, 3 duplicate
 ctl_valid         in     1       a control operation for this lane
-ctl_op            in     2       0 base write, 1 arm, 2 expire
+ctl_op            in     2       0 base write, 1 arm, 2 expire, 3 reserved (ignored)
 ctl_msg           in     8       message index
 ctl_arg           in     58      base write: base[63:6]; arm: count_m1 in 7:0, slot in
                                  15:8, gen in 21:16; expire: slot in 7:0
