@@ -38,6 +38,10 @@ bitmap bank b (0..3)   one 256x64 SRAM      bit ``k`` of row ``m`` is fragment
                                             ``4k + b`` of message ``m``
 =====================  ===================  =====================================
 
+The state flags run on the free clock with an enable, so that their reset
+needs no clock gate. The arrived counts of each message sit behind a clock
+gate of their own, which is opened only by a state write to that message.
+
 Fragment ``i`` therefore lives in bank ``i[1:0]``, bit ``i[7:2]``. A bitmap
 word is only meaningful while its message is ARMED, because every arm
 clears the four words of its row. The SRAM contents after power-up are
@@ -60,21 +64,23 @@ Stage       Reads                                         Writes (at the edge th
 buffer      ``frag_`` and ``ctl_`` inputs                 fragment and control buffers
 issue       buffer heads, write buffer rows, claims       IS register (operation and its bank flags),
 (into IS)                                                 pops the buffer, credit pulse next cycle
-IS          IS register, drives the SRAM addresses        context read for every operation, bank 
+IS          IS register, drives the SRAM addresses        context read for every operation, bank
                                                           ``b`` read when the bank flag ``rd[b]`` is set
-AC          state table at ``msg`` (256:1 mux), with      ST register with state and arrived count,
-            the bypass from ST                            SRAM read data into ST (or into the
-                                                          landing registers during a hold)
-ST          context (with forwarding), bitmap words       state table, write buffers, context write
-            (write buffer hit, else read data), state     register, staging, ``whl_``,
+AC          state table at ``msg`` (256:1 mux) with the   ST registers: state, arrived count, context,
+            state bypass, SRAM read data or landing       the check flags, the fragment's new bitmap
+            registers, context and bitmap forwarding      word, and the payload or expire record
+                                                          (landing registers during a hold)
+ST          ST registers only                             state table, write buffers, context write
+                                                          register, staging, ``whl_``,
                                                           ``frag_drop``, ``ctl_reject``
-staging     head entry                                    ``out_`` (the head entry, selected)     
+staging     head entry                                    ``out_`` (the head entry, selected)
 ==========  ============================================  ===========================================
 
-The state stage is the only place where a message changes. With no stall, an
-operation taken into a buffer at edge k is in IS in cycle k+2, in AC in
-cycle k+3 and in ST in cycle k+4, and its results are in their registers
-from edge k+4.
+The state stage is the only place where a message changes. Every check it
+decides on is made in AC and registered as the operation moves to ST, so ST
+decides from flip-flops alone. With no stall, an operation taken into a buffer
+at edge k is in IS in cycle k+2, in AC in cycle k+3 and in ST in cycle k+4,
+and its results are in their registers from edge k+4.
 
 Input buffers and credits
 -------------------------
@@ -145,9 +151,10 @@ most one gate and one mux.
 The IS operation fires in a cycle when IS is valid and neither ``hold`` nor
 ``cw_valid`` is set. Only a firing operation reads SRAM, and it moves to AC
 at the end of that cycle. Every SRAM read lands in a register at the next
-edge: in the ST data registers when that edge advances the pipeline, and in
-the landing registers when ``hold`` is set. An operation that waited in AC
-takes its data from the landing registers when it moves on.
+edge: through the AC selection into the ST registers when that edge
+advances the pipeline, and into the landing registers when ``hold`` is set.
+An operation that waited in AC takes its data from the landing registers
+when it moves on.
 
 Bitmap banks and write buffers
 ------------------------------
@@ -162,21 +169,33 @@ Drain rule
   In cycle c-1 the lane chooses the entry to drain in cycle c. It is the
   lowest-numbered valid entry that is not draining in cycle c-1 and whose
   row differs from the message index of every valid operation in IS, AC
-  and ST and of both buffer heads, all as seen in cycle c-1. The choice is
-  registered and made again in every cycle. In cycle c the chosen entry is
-  written to the SRAM and freed at edge c, unless the bank is read in cycle
-  c, in which case the entry stays valid.
+  and ST and of both buffer heads, all as seen in cycle c-1. The entry
+  number is registered and the choice is made again in every cycle. In
+  cycle c the chosen entry's row and word are written to the SRAM straight
+  from the entry, and the entry is freed at edge c, unless the bank is read
+  in cycle c, in which case the entry stays valid. The entry cannot change
+  between choice and drain, because ST writes only the entry of its own row
+  or an invalid entry.
 
 Hit rule
-  At issue, a hit skips the read (see Issue). In ST, the word of bank ``b``
-  for message ``msg`` is the write buffer entry of row ``msg`` when there
-  is one, and otherwise the word read when the operation fired. Because a
-  row is never drained while an operation on it is in flight, an operation
-  that skipped its read still finds the entry in ST, and an operation that
-  read a stale word finds the newer entry.
+  At issue, a hit skips the read (see Issue). In AC, in the cycle the
+  operation moves to ST, the word of bank ``b`` for message ``msg`` is, in
+  this order: the word that ST writes into row ``msg`` of bank ``b`` in that
+  same cycle, the write buffer entry of row ``msg``, and otherwise the word
+  read when the operation fired (from the landing register after a hold).
+  Because a row is never drained while an operation on it is in flight, an
+  operation that skipped its read still finds the entry, and an operation
+  that read a stale word finds the newer entry. No write to row ``msg`` can
+  follow that cycle before the operation decides in ST, because only the
+  operation in ST writes the buffers.
 
-ST writes a write buffer at its edge. An accepted fragment writes
-``word | (1 << frag[7:2])`` into bank ``frag[1:0]``, and an arm that acts
+A fragment keeps only the word of its own bank. AC registers the bit
+``word[frag[7:2]]`` as the duplicate flag and ``word | (1 << frag[7:2])`` as
+the word to write. An expire keeps no word, because AC builds its holes from
+the four words and registers the record in place of the payload.
+
+ST writes a write buffer at its edge. An accepted fragment writes its
+registered word into bank ``frag[1:0]``, and an arm that acts
 writes zero into all four banks. The write goes into the entry of that row
 when there is one (replacing its word), and otherwise into the
 lowest-numbered invalid entry. The claims guarantee a free entry. An arm
@@ -194,23 +213,31 @@ write acts in ST, and that write takes the cycle from IS (``cw_valid``).
 * An arm that acts writes the base of the current context with the arm's
   count_m1, slot and generation.
 
-For forwarding the lane keeps the two most recent context writes (row and
-word), CF0 the newest and CF1 the one before. They are cleared only by
-reset. In ST the context of ``msg`` is CF0 when its row
-matches, else CF1 when its row matches, else the word read when the
-operation fired. At most two operations (those in AC and ST when an
-operation fires) can decide a context write that the operation's read
-misses, so two registers cover the whole window from an arm's decision
-until its SRAM write has landed and every operation that read before it has
-left ST.
+The context write register (row and word) keeps the newest context write
+after the SRAM has taken it, and a flag marks it valid from the first write
+after reset. In AC, in the cycle the operation moves to ST, the context of
+``msg`` is, in this order: the write that ST decides in that same cycle when
+its row matches, the write register when its row matches, and otherwise the
+word read when the operation fired (from the landing register after a
+hold). The choice is registered into ST.
+
+At most two writes can be missed by an operation's read: the one decided in
+the cycle it fires, by the operation then in ST, and the one decided by the
+operation then in AC. The first is in the write register by the time the
+operation leaves AC, because the second is decided exactly in the cycle it
+leaves. A write decided earlier has reached the SRAM before the read, since
+the ``cw_valid`` cycle blocks firing. No context write can follow before the
+operation decides.
 
 State stage decisions
 ---------------------
 
 The state and arrived count enter ST from the state table read in AC. When
 the operation in ST in that same cycle decides on the same index, its new
-state and count are taken instead (the state bypass). The operation in ST
-then acts as follows.
+state and count are taken instead (the state bypass). AC also compares the
+forwarded values and registers the results as flags: generation equal,
+``frag <= count_m1``, duplicate bit, expire slot equal, and arrived count
+equal to count_m1. The operation in ST then acts as follows.
 
 =============  ===================================  ===================================================
 Operation      Acts when                            Result
@@ -234,25 +261,32 @@ A fragment that fails is dropped with ``frag_drop`` and the code of the
 first failing check, in the order of the table (0 unarmed, 1 stale, 2 range,
 3 duplicate). The holes of an expire record are bit ``i`` set for every
 ``i <= count_m1`` whose bit in bank ``i[1:0]`` is clear. The write address
-is ``base[63:6] + frag``, in units of 64 bytes. It is computed in ST for
-each of the three context sources in parallel with the forwarding match,
-using a prefix adder on the low byte and a selected increment above it.
+is ``base[63:6] + frag``, in units of 64 bytes. It is computed in ST from
+the registered context, using a prefix adder on the low byte and a selected
+increment above it.
 
 Staging and ``out_``
 --------------------
 
 Staging is a first-in first-out buffer of ``STAGING_ENTRIES`` entries,
 written in place and read through a one-hot read pointer, so ``out_`` is
-driven from flip-flops through one AND-OR level. ST adds at most one entry
-per cycle, and ``out_`` removes at most one. An entry is one of:
+driven from flip-flops through one AND-OR level. ``out_valid`` is a
+register of its own, set when staging is not empty after the edge. ST adds
+at most one entry per cycle, and ``out_`` removes at most one. An entry is
+one of:
 
 * a write (address, payload) of an accepted fragment that did not close its
   message,
 * a write of the closing fragment with its record attached (generation and
-  count_m1). When ``out_`` takes the write, the same entry turns into the
-  record (``expired`` 0, holes zero), which is offered from the next cycle
-  and frees the entry when it is taken,
+  count_m1). When ``out_`` takes the write, the entry sets its sent flag
+  and is not rewritten. From the next cycle the port shows the entry as the
+  record (``expired`` 0, holes zero, address zero), and the entry is freed
+  when the record is taken,
 * an expire record.
+
+The port shows every record with zero address and zero data above bit
+270, whatever the entry holds there, so an expire stores only bits 270:0
+of its record.
 
 So ``out_`` carries writes and records in exactly the order that ST decided
 them, and a completion record always follows the write of its closing
@@ -265,8 +299,10 @@ Wheel requests and pulses
 
 ``whl_valid``, ``frag_drop``, ``frag_drop_code`` and ``ctl_reject`` are
 registers loaded at the edge that ends the ST cycle, so each is high for
-one cycle. An operation makes at most one wheel request. ``whl_`` has no
-ready, and the top's wheel sequencer takes a request in every cycle.
+one cycle. Like ``frag_credit``, ``ctl_credit`` and ``out_valid`` they
+drive their ports straight from the register. An operation makes at most
+one wheel request. ``whl_`` has no ready, and the top's wheel sequencer
+takes a request in every cycle.
 
 Stalls and bypasses
 -------------------
@@ -289,8 +325,9 @@ control first                  a waiting control operation blocks the fragment h
 Bypass                         From, to
 =============================  ================================================================
 state bypass                   decision in ST to the state read of AC, same index
-context forwarding             CF0 and CF1 to ST, same index
-bitmap                         write buffer entry to ST, same bank and row (hit rule)
+context forwarding             ST's context write and the write register to AC, same index
+bitmap                         ST's bitmap write and the write buffer entry to AC, same bank
+                               and row (hit rule)
 landing registers              SRAM read data held while ``hold`` is set
 =============================  ================================================================
 
@@ -333,16 +370,21 @@ the context write.
 Reset
 -----
 
-``core_rst_n`` is synchronous. At the first edge at which it is sampled low
-every message becomes FREE with arrived count zero, and both buffers,
-the three stages, the write buffers, staging, the landing flags, the
-context write register, CF0, CF1, ``hold`` and every output pulse are
-cleared. ``out_valid``, ``whl_valid``, ``frag_credit``, ``ctl_credit``,
-``frag_drop`` and ``ctl_reject`` are also gated with ``core_rst_n``, so
-they are low for the whole reset. Payload registers are not reset. Clock
-gates of reset flip-flops are held open during reset. SRAM contents are
-left as they are, since no operation uses them before an arm or base write
-has written them.
+``core_rst_n`` is synchronous, driven by a register of the top. At the
+first edge at which it is sampled low every message becomes FREE, and both
+buffers, the three stages, the write buffers, staging, the landing flags,
+the context write flags, ``hold`` and every output register are cleared.
+``out_valid``, ``whl_valid``, ``frag_credit``, ``ctl_credit``,
+``frag_drop`` and ``ctl_reject`` are therefore low from that edge until the
+end of reset. In the cycle before it they still show the values of the last
+cycle out of reset, and the top holds its own ports low in that cycle.
+
+Payload, context, word and arrived count registers are not reset, because
+nothing reads them before they are written. Every arm zeroes the arrived
+count, and the flags above mark the rest. No clock gate of the lane is
+opened by reset, since every flip-flop with a reset runs on the free clock.
+SRAM contents are left as they are, since no operation uses them before an
+arm or base write has written them.
 
 Unit bench
 ----------
@@ -355,9 +397,12 @@ issue order itself. The bench covers in-order, reversed and duplicate
 fragments, stale generations, out-of-range and unarmed fragments, an arm
 followed by a fragment of the same index at offsets 0 to 5 cycles, a last
 fragment meeting its expire at offsets -4 to 4, address carries,
-back-pressure on ``out_``, and random traffic on 8 to 128 messages. It
-fails unless holds, landings in both SRAM paths, forwarding from CF1,
-claim stalls and context writes have all occurred.
+back-pressure on ``out_``, a reset of four cycles with staging full followed
+by an arm in the first cycle after it, and random traffic on 8 to 128
+messages. Every output must be low at each edge in reset after the first.
+The bench fails unless holds, landings in both SRAM paths, context
+forwarding from ST's write and from the write register, bitmap forwarding
+from ST's write, claim stalls and context writes have all occurred.
 
 ========================================  ========
 Figure (STAGING_ENTRIES 3)                Measured

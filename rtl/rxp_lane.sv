@@ -112,21 +112,15 @@ module rxp_lane #(
     .head_data  ({ctl_head_op, ctl_head_msg, ctl_head_arg})
   );
 
-  logic frag_credit_q;
-  logic ctl_credit_q;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frag_credit_q <= 1'b0;
-      ctl_credit_q  <= 1'b0;
+      frag_credit <= 1'b0;
+      ctl_credit  <= 1'b0;
     end else begin
-      frag_credit_q <= frag_pop;
-      ctl_credit_q  <= ctl_pop;
+      frag_credit <= frag_pop;
+      ctl_credit  <= ctl_pop;
     end
   end
-
-  assign frag_credit = frag_credit_q && rst_n;
-  assign ctl_credit  = ctl_credit_q && rst_n;
 
   // PIPELINE REGISTERS
   logic         hold;
@@ -137,21 +131,22 @@ module rxp_lane #(
   op_t          is_op;
   op_t          ac_op;
   op_t          st_op;
+  logic [7:0]   table_row;     // copy of ac_op.msg for the state table read
   logic [511:0] is_data;
   logic [511:0] ac_data;
-  logic [511:0] st_data;
-  logic         st_armed;
-  logic [7:0]   st_arrived;
+  logic [511:0] st_data;       // payload, control argument or expire record
 
   logic         is_fire;
   logic         is_free;
   logic         decide;
   logic         advance;
+  logic         capture;
 
   assign advance = !hold;
   assign is_fire = is_valid && !hold && !write_pending;
   assign is_free = !is_valid || is_fire;
   assign decide  = st_valid && !hold;
+  assign capture = advance && ac_valid;
 
   // ISSUE
   op_t          candidate;
@@ -190,7 +185,7 @@ module rxp_lane #(
   end
 
   assign candidate_valid = ctl_head_valid || frag_head_valid;
-  assign candidate_data  = ctl_head_valid ? {454'd0, ctl_head_arg} : frag_head_data;
+  assign candidate_data  = {frag_head_data[511:58], ctl_head_valid ? ctl_head_arg : frag_head_data[57:0]};
   assign claims_granted  = ((candidate.claim & ~claim_ok) == 4'd0);
   assign issue           = is_free && candidate_valid && claims_granted;
   assign ctl_pop         = issue && ctl_head_valid;
@@ -215,6 +210,8 @@ module rxp_lane #(
     end
   end
 
+  // The table row loads at every advance, not only when IS fires, so that it stays a
+  // separate register from ac_op.msg. It differs only while AC holds a bubble.
   always_ff @(posedge clk) begin
     if (issue) begin
       is_op <= candidate;
@@ -222,7 +219,10 @@ module rxp_lane #(
     if (is_fire) begin
       ac_op <= is_op;
     end
-    if (advance && ac_valid) begin
+    if (advance) begin
+      table_row <= is_op.msg;
+    end
+    if (capture) begin
       st_op <= ac_op;
     end
   end
@@ -243,15 +243,6 @@ module rxp_lane #(
     .load    (is_fire),
     .d       (is_data),
     .q       (ac_data)
-  );
-
-  rxp_lane_gated_reg #(.WIDTH(512)) u_st_data (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .load    (advance && ac_valid),
-    .d       (ac_data),
-    .q       (st_data)
   );
 
   // HOLD
@@ -284,7 +275,7 @@ module rxp_lane #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .read_row      (ac_op.msg),
+    .read_row      (table_row),
     .read_armed    (table_armed),
     .read_arrived  (table_arrived),
     .write_en      (state_write),
@@ -293,22 +284,11 @@ module rxp_lane #(
     .write_arrived (new_arrived)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      st_armed   <= 1'b0;
-      st_arrived <= 8'd0;
-    end else if (advance && ac_valid) begin
-      if (decide && st_op.msg == ac_op.msg) begin
-        st_armed   <= new_armed;
-        st_arrived <= new_arrived;
-      end else begin
-        st_armed   <= table_armed;
-        st_arrived <= table_arrived;
-      end
-    end
-  end
-
   // CONTEXT STORE
+  logic [79:0] access_context;
+  logic [7:0]  access_count_m1;
+  logic [7:0]  access_slot;
+  logic [5:0]  access_gen;
   logic [79:0] context_word;
   logic [57:0] context_base;
   logic [7:0]  context_count_m1;
@@ -319,21 +299,27 @@ module rxp_lane #(
   logic [57:0] write_address;
 
   rxp_lane_context u_context (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .hold          (hold),
-    .read_en       (is_fire),
-    .read_row      (is_op.msg),
-    .capture       (advance && ac_valid),
-    .write_pending (write_pending),
-    .state_row     (st_op.msg),
-    .state_num     (st_op.num),
-    .state_context (context_word),
-    .state_address (write_address),
-    .write_en      (context_write),
-    .write_context (context_new)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .hold           (hold),
+    .read_en        (is_fire),
+    .read_row       (is_op.msg),
+    .access_row     (ac_op.msg),
+    .access_context (access_context),
+    .capture        (capture),
+    .write_pending  (write_pending),
+    .state_row      (st_op.msg),
+    .state_num      (st_op.num),
+    .state_context  (context_word),
+    .state_address  (write_address),
+    .write_en       (context_write),
+    .write_context  (context_new)
   );
+
+  assign access_count_m1  = access_context[65:58];
+  assign access_slot      = access_context[73:66];
+  assign access_gen       = access_context[79:74];
 
   assign context_base     = context_word[57:0];
   assign context_count_m1 = context_word[65:58];
@@ -342,8 +328,8 @@ module rxp_lane #(
 
   // BITMAP BANKS
   logic [3:0]        bank_write;
-  logic [63:0]       bank_word [4];
-  logic [63:0]       bank_new [4];
+  logic [63:0]       bank_new;
+  logic [63:0]       access_word [4];
   logic [4:0]        block_valid;
   logic [4:0][7:0]   block_row;
 
@@ -364,7 +350,9 @@ module rxp_lane #(
       .hold            (hold),
       .read_en         (is_fire && is_op.read[b]),
       .read_row        (is_op.msg),
-      .capture         (advance && ac_valid && ac_op.read[b]),
+      .capture         (capture && ac_op.read[b]),
+      .access_row      (ac_op.msg),
+      .access_word     (access_word[b]),
       .issue_row       (candidate_msg),
       .issue_hit       (issue_hit[b]),
       .inflight_claims (inflight_claims),
@@ -372,17 +360,89 @@ module rxp_lane #(
       .block_valid     (block_valid),
       .block_row       (block_row),
       .state_row       (st_op.msg),
-      .state_word      (bank_word[b]),
       .write_en        (bank_write[b]),
-      .write_word      (bank_new[b])
+      .write_word      (bank_new)
     );
   end
 
-  // STATE STAGE CHECKS
-  logic [63:0]  fragment_word;
-  logic         duplicate;
-  logic         generation_ok;
-  logic         range_ok;
+  // ACCESS STAGE CHECKS
+  // Every check on the context, the bitmap and the arrived count is made here, on the
+  // forwarded values, and reaches ST as a flag. ST then decides from flops alone.
+  logic         access_bypass;
+  logic         access_armed;
+  logic [7:0]   access_arrived;
+  logic [63:0]  access_fragment_word;
+  logic [255:0] access_holes;
+  logic [511:0] access_record;
+
+  assign access_bypass  = decide && st_op.msg == ac_op.msg;
+  assign access_armed   = access_bypass ? new_armed : table_armed;
+  assign access_arrived = access_bypass ? new_arrived : table_arrived;
+
+  assign access_fragment_word = access_word[ac_op.num[1:0]];
+
+  for (genvar i = 0; i < 256; i++) begin : g_hole
+    assign access_holes[i] = !access_word[i % 4][i / 4] && (8'(i) <= access_count_m1);
+  end
+
+  assign access_record = {241'd0, 1'b1, access_count_m1, access_gen, access_holes};
+
+  logic         st_armed;
+  logic [7:0]   st_arrived;
+  logic         st_last;         // arrived count is count_m1
+  logic         st_generation_ok;
+  logic         st_range_ok;
+  logic         st_duplicate;
+  logic         st_slot_ok;      // expire slot equals the context slot
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_armed <= 1'b0;
+    end else if (capture) begin
+      st_armed <= access_armed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      st_arrived       <= access_arrived;
+      st_last          <= (access_arrived == access_count_m1);
+      st_generation_ok <= (ac_op.gen == access_gen);
+      st_range_ok      <= (ac_op.num <= access_count_m1);
+      st_duplicate     <= access_fragment_word[ac_op.num[7:2]];
+      st_slot_ok       <= (access_slot == ac_data[7:0]);
+    end
+  end
+
+  // ST keeps the fragment's word with its bit already set, ready for the write buffer.
+  logic [63:0] st_word;
+
+  rxp_lane_gated_reg #(.WIDTH(64)) u_st_word (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (capture && ac_op.fragment),
+    .d       (access_fragment_word | (64'd1 << ac_op.num[7:2])),
+    .q       (st_word)
+  );
+
+  // An expire carries its record in place of its argument, whose slot is already checked.
+  // Only bits 270:0 are written, because staging shows a record as zero above them.
+  logic access_expire;
+
+  assign access_expire = !ac_op.fragment && ac_op.op == OP_EXPIRE;
+
+  rxp_lane_gated_reg #(.WIDTH(512)) u_st_data (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (capture),
+    .d       ({ac_data[511:271], access_expire ? access_record[270:0] : ac_data[270:0]}),
+    .q       (st_data)
+  );
+
+  // STATE STAGE DECISIONS
+  logic         st_expire;
   logic         accept;
   logic         closing;
   logic         expire_acts;
@@ -392,17 +452,12 @@ module rxp_lane #(
   logic         dropped;
   logic [1:0]   drop_code;
 
-  assign fragment_word = bank_word[st_op.num[1:0]];
-  assign duplicate     = fragment_word[st_op.num[7:2]];
-  assign generation_ok = (st_op.gen == context_gen);
-  assign range_ok      = (st_op.num <= context_count_m1);
-
-  assign accept      = decide && st_op.fragment && st_armed && generation_ok && range_ok
-                       && !duplicate;
+  assign st_expire   = !st_op.fragment && st_op.op == OP_EXPIRE;
+  assign accept      = decide && st_op.fragment && st_armed && st_generation_ok && st_range_ok
+                       && !st_duplicate;
   assign dropped     = decide && st_op.fragment && !accept;
-  assign closing     = accept && (st_arrived == context_count_m1);
-  assign expire_acts = decide && !st_op.fragment && st_op.op == OP_EXPIRE && st_armed
-                       && context_slot == st_data[7:0];
+  assign closing     = accept && st_last;
+  assign expire_acts = decide && st_expire && st_armed && st_slot_ok;
   assign arm_acts    = decide && !st_op.fragment && st_op.op == OP_ARM && !st_armed;
   assign base_acts   = decide && !st_op.fragment && st_op.op == OP_BASE && !st_armed;
   assign rejected    = decide && !st_op.fragment && (st_op.op == OP_ARM || st_op.op == OP_BASE)
@@ -411,9 +466,9 @@ module rxp_lane #(
   always_comb begin
     if (!st_armed) begin
       drop_code = DROP_UNARMED;
-    end else if (!generation_ok) begin
+    end else if (!st_generation_ok) begin
       drop_code = DROP_STALE;
-    end else if (!range_ok) begin
+    end else if (!st_range_ok) begin
       drop_code = DROP_RANGE;
     end else begin
       drop_code = DROP_DUPLICATE;
@@ -440,23 +495,14 @@ module rxp_lane #(
   // BITMAP UPDATE
   for (genvar b = 0; b < 4; b++) begin : g_bank_update
     assign bank_write[b] = arm_acts || (accept && st_op.num[1:0] == 2'(b));
-    assign bank_new[b]   = arm_acts ? 64'd0 : (bank_word[b] | (64'd1 << st_op.num[7:2]));
   end
+
+  assign bank_new = arm_acts ? 64'd0 : st_word;
 
   // CONTEXT UPDATE
   assign context_write = arm_acts || base_acts;
   assign context_new   = base_acts ? {22'd0, st_data[57:0]}
                                    : {st_data[21:16], st_data[15:8], st_data[7:0], context_base};
-
-  // EXPIRE RECORD
-  logic [255:0] holes;
-  logic [511:0] expire_record;
-
-  for (genvar i = 0; i < 256; i++) begin : g_hole
-    assign holes[i] = !bank_word[i % 4][i / 4] && (8'(i) <= context_count_m1);
-  end
-
-  assign expire_record = {241'd0, 1'b1, context_count_m1, context_gen, holes};
 
   // STAGING
   rxp_lane_staging #(.ENTRIES(STAGING_ENTRIES)) u_staging (
@@ -467,8 +513,8 @@ module rxp_lane #(
     .push_record   (expire_acts),
     .push_closing  (closing),
     .push_msg      (st_op.msg),
-    .push_addr     (expire_acts ? 58'd0 : write_address),
-    .push_data     (expire_acts ? expire_record : st_data),
+    .push_addr     (write_address),
+    .push_data     (st_data),
     .push_gen      (context_gen),
     .push_count_m1 (context_count_m1),
     .full_next     (staging_full_next),
@@ -481,24 +527,20 @@ module rxp_lane #(
   );
 
   // PULSES AND WHEEL REQUESTS
-  logic frag_drop_q;
-  logic ctl_reject_q;
-  logic whl_valid_q;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frag_drop_q    <= 1'b0;
+      frag_drop      <= 1'b0;
       frag_drop_code <= 2'd0;
-      ctl_reject_q   <= 1'b0;
-      whl_valid_q    <= 1'b0;
+      ctl_reject     <= 1'b0;
+      whl_valid      <= 1'b0;
       whl_set        <= 1'b0;
       whl_msg        <= 8'd0;
       whl_slot       <= 8'd0;
     end else begin
-      frag_drop_q    <= dropped;
+      frag_drop      <= dropped;
       frag_drop_code <= dropped ? drop_code : 2'd0;
-      ctl_reject_q   <= rejected;
-      whl_valid_q    <= arm_acts || closing;
+      ctl_reject     <= rejected;
+      whl_valid      <= arm_acts || closing;
       if (arm_acts || closing) begin
         whl_set  <= arm_acts;
         whl_msg  <= st_op.msg;
@@ -506,9 +548,5 @@ module rxp_lane #(
       end
     end
   end
-
-  assign frag_drop  = frag_drop_q && rst_n;
-  assign ctl_reject = ctl_reject_q && rst_n;
-  assign whl_valid  = whl_valid_q && rst_n;
 
 endmodule

@@ -9,6 +9,8 @@ module rxp_lane_bank #(
   input  logic            read_en,          // IS operation fires and reads this bank
   input  logic [7:0]      read_row,
   input  logic            capture,          // AC operation that read this bank moves to ST
+  input  logic [7:0]      access_row,       // row of the AC operation
+  output logic [63:0]     access_word,      // its word, forwarded
   input  logic [7:0]      issue_row,
   output logic            issue_hit,
   input  logic [1:0]      inflight_claims,
@@ -16,7 +18,6 @@ module rxp_lane_bank #(
   input  logic [4:0]      block_valid,
   input  logic [4:0][7:0] block_row,
   input  logic [7:0]      state_row,
-  output logic [63:0]     state_word,
   input  logic            write_en,
   input  logic [63:0]     write_word
 );
@@ -38,10 +39,13 @@ module rxp_lane_bank #(
   logic                  read_pending;
   logic                  land_valid;
   logic [63:0]           land_word;
-  logic [63:0]           captured_word;
 
   // SRAM PORT
-  assign drained = drain_go && !read_en;
+  // The drain takes its row and word straight from the chosen entry. That entry cannot change
+  // between the choice and the drain, because ST writes only its own row or a free entry.
+  assign drained    = drain_go && !read_en;
+  assign drain_row  = row[drain_index];
+  assign drain_word = word[drain_index];
 
   rxp_sram_256x64 u_sram (
     .clk   (clk),
@@ -90,15 +94,6 @@ module rxp_lane_bank #(
     end
   end
 
-  rxp_lane_gated_reg #(.WIDTH(72)) u_drain (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .load    (drain_any),
-    .d       ({row[drain_pick], word[drain_pick]}),
-    .q       ({drain_row, drain_word})
-  );
-
   // ISSUE LOOKUP
   logic [ENTRIES-1:0]    issue_match;
   logic [COUNT_BITS-1:0] claims;
@@ -120,22 +115,37 @@ module rxp_lane_bank #(
 
   assign claim_ok = (claims < COUNT_BITS'(ENTRIES));
 
-  // STATE STAGE LOOKUP
+  // ACCESS STAGE LOOKUP
+  // The word for the AC operation is chosen here and registered as it moves to ST. The only
+  // change to its row before then is the write that ST makes in that same cycle.
+  logic [ENTRIES-1:0]    access_match;
+  logic                  access_current;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_access
+    assign access_match[e] = valid[e] && (row[e] == access_row);
+  end
+
+  assign access_current = write_en && (state_row == access_row);
+
+  always_comb begin
+    access_word = land_valid ? land_word : read_data;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (access_match[e]) begin
+        access_word = word[e];
+      end
+    end
+    if (access_current) begin
+      access_word = write_word;
+    end
+  end
+
+  // STATE STAGE WRITE
   logic [ENTRIES-1:0]    state_match;
   logic [ENTRIES-1:0]    free_first;
   logic [ENTRIES-1:0]    entry_load;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_state
     assign state_match[e] = valid[e] && (row[e] == state_row);
-  end
-
-  always_comb begin
-    state_word = captured_word;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (state_match[e]) begin
-        state_word = word[e];
-      end
-    end
   end
 
   always_comb begin
@@ -196,15 +206,6 @@ module rxp_lane_bank #(
     .load    (read_pending && hold),
     .d       (read_data),
     .q       (land_word)
-  );
-
-  rxp_lane_gated_reg #(.WIDTH(64)) u_captured (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .load    (capture),
-    .d       (land_valid ? land_word : read_data),
-    .q       (captured_word)
   );
 
   // CHECKS

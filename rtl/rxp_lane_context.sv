@@ -6,6 +6,8 @@ module rxp_lane_context (
   input  logic        hold,
   input  logic        read_en,          // IS operation fires
   input  logic [7:0]  read_row,
+  input  logic [7:0]  access_row,       // row of the AC operation
+  output logic [79:0] access_context,   // its context, forwarded
   input  logic        capture,          // AC operation moves to ST
   output logic        write_pending,    // context write takes this cycle
   input  logic [7:0]  state_row,
@@ -20,14 +22,10 @@ module rxp_lane_context (
   logic         read_pending;
   logic         land_valid;
   logic [79:0]  land_context;
-  logic [79:0]  captured_context;
 
+  logic         written;                // the write register holds a write
   logic [7:0]   write_row;
   logic [79:0]  write_data;
-
-  logic         recent_valid [2];
-  logic [7:0]   recent_row [2];
-  logic [79:0]  recent_context [2];
 
   // SRAM PORT
   rxp_sram_256x128 u_sram (
@@ -40,11 +38,17 @@ module rxp_lane_context (
   );
 
   // WRITE REGISTER
+  // The register keeps the newest write after the SRAM has taken it and serves as the
+  // forwarding source for reads that fired before the write landed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
+      written       <= 1'b0;
     end else begin
       write_pending <= write_en;
+      if (write_en) begin
+        written <= 1'b1;
+      end
     end
   end
 
@@ -57,56 +61,38 @@ module rxp_lane_context (
     .q       ({write_row, write_data})
   );
 
-  // RECENT WRITES
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      recent_valid[0] <= 1'b0;
-      recent_valid[1] <= 1'b0;
-    end else if (write_en) begin
-      recent_valid[0] <= 1'b1;
-      recent_valid[1] <= recent_valid[0];
-    end
-  end
-
-  rxp_lane_gated_reg #(.WIDTH(88)) u_recent_newest (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .load    (write_en),
-    .d       ({state_row, write_context}),
-    .q       ({recent_row[0], recent_context[0]})
-  );
-
-  rxp_lane_gated_reg #(.WIDTH(88)) u_recent_older (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .load    (write_en),
-    .d       ({recent_row[0], recent_context[0]}),
-    .q       ({recent_row[1], recent_context[1]})
-  );
-
   // FORWARDING
+  // An operation in AC can miss at most two context writes: the one in the write register
+  // and the one that ST decides in the cycle the operation moves on.
+  logic use_current;
   logic use_newest;
-  logic use_older;
 
-  assign use_newest = recent_valid[0] && recent_row[0] == state_row;
-  assign use_older  = recent_valid[1] && recent_row[1] == state_row;
+  assign use_current = write_en && state_row == access_row;
+  assign use_newest  = written && write_row == access_row;
 
   always_comb begin
-    if (use_newest) begin
-      state_context = recent_context[0];
-    end else if (use_older) begin
-      state_context = recent_context[1];
+    if (use_current) begin
+      access_context = write_context;
+    end else if (use_newest) begin
+      access_context = write_data;
+    end else if (land_valid) begin
+      access_context = land_context;
     end else begin
-      state_context = captured_context;
+      access_context = read_data[79:0];
     end
   end
 
+  rxp_lane_gated_reg #(.WIDTH(80)) u_state (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .load    (capture),
+    .d       (access_context),
+    .q       (state_context)
+  );
+
   // WRITE ADDRESS
-  // Each candidate base gets its own adder so that the add runs beside the forwarding
-  // match instead of after it. The low byte uses a prefix adder and the upper bits
-  // select a precomputed increment.
+  // The low byte uses a prefix adder and the upper bits select a precomputed increment.
   function automatic logic [57:0] offset_address(logic [57:0] base, logic [7:0] num);
     logic [7:0]  carry_generate;
     logic [7:0]  carry_propagate;
@@ -126,16 +112,7 @@ module rxp_lane_context (
             base[7:0] ^ num ^ {carry_generate[6:0], 1'b0}};
   endfunction
 
-  logic [57:0] newest_address;
-  logic [57:0] older_address;
-  logic [57:0] captured_address;
-
-  assign newest_address   = offset_address(recent_context[0][57:0], state_num);
-  assign older_address    = offset_address(recent_context[1][57:0], state_num);
-  assign captured_address = offset_address(captured_context[57:0], state_num);
-  assign state_address    = use_newest ? newest_address :
-                            use_older  ? older_address :
-                                         captured_address;
+  assign state_address = offset_address(state_context[57:0], state_num);
 
   // READ LANDING
   always_ff @(posedge clk) begin
@@ -159,15 +136,6 @@ module rxp_lane_context (
     .load    (read_pending && hold),
     .d       (read_data[79:0]),
     .q       (land_context)
-  );
-
-  rxp_lane_gated_reg #(.WIDTH(80)) u_captured (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .load    (capture),
-    .d       (land_valid ? land_context : read_data[79:0]),
-    .q       (captured_context)
   );
 
   // CHECKS

@@ -12,11 +12,15 @@ module rxp_lane_gated_reg #(
 );
 
   logic gated_clk;
+  logic enable;
 
-  // Held open during reset so that the reset reaches these flops.
+  // A bank with a reset keeps its gate open during reset so that the reset reaches it. Without
+  // one the reset stays off the enable, because core_rst_n arrives late in the cycle.
+  assign enable = HAS_RESET ? (load | !rst_n) : load;
+
   rxp_clock_gate u_gate (
     .clk_in  (clk),
-    .enable  (load | !rst_n),
+    .enable  (enable),
     .scan_en (scan_en),
     .clk_out (gated_clk)
   );

@@ -39,26 +39,29 @@ module rxp_lane_staging #(
   logic [COUNT_BITS-1:0] count_next;
   logic [ENTRIES-1:0]    write_select;    // one-hot
   logic [ENTRIES-1:0]    read_select;     // one-hot
+  logic [ENTRIES-1:0]    closing;
+  logic [ENTRIES-1:0]    record;
+  logic [7:0]            msg [ENTRIES];
+  logic [57:0]           addr [ENTRIES];
+  logic [511:0]          data [ENTRIES];
+  logic [13:0]           result [ENTRIES];  // count_m1 and gen of a completion record
+  logic [ENTRIES-1:0]    sent;            // closing write taken, the entry now offers its record
+  logic [ENTRIES-1:0]    write_shown;     // head entry that offers its write
+  logic [ENTRIES-1:0]    record_shown;    // head entry that offers its completion record
+  logic [ENTRIES-1:0]    payload_shown;   // head entry that offers a write
   entry_t                entry [ENTRIES];
-  entry_t                head;
-  entry_t                incoming;
-  entry_t                completion;
+  logic                  head_closing;
+  logic                  head_sent;
   logic                  taken;
   logic                  convert;
   logic                  pop;
 
-  // HEAD
-  always_comb begin
-    head = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      head = head | (entry[i] & {FIELD_BITS{read_select[i]}});
-    end
-  end
-
   // TRANSFER
-  assign taken   = (count != '0) && out_ready;
-  assign convert = taken && head.closing;
-  assign pop     = taken && !head.closing;
+  assign head_closing = |(read_select & closing);
+  assign head_sent    = |(read_select & sent);
+  assign taken        = out_valid && out_ready;
+  assign convert      = taken && head_closing && !head_sent;
+  assign pop          = taken && !(head_closing && !head_sent);
 
   assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
   assign full_next  = (count_next == COUNT_BITS'(ENTRIES));
@@ -66,10 +69,12 @@ module rxp_lane_staging #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count        <= '0;
+      out_valid    <= 1'b0;
       write_select <= ENTRIES'(1);
       read_select  <= ENTRIES'(1);
     end else begin
-      count <= count_next;
+      count     <= count_next;
+      out_valid <= (count_next != '0);
       if (push) begin
         write_select <= {write_select[ENTRIES-2:0], write_select[ENTRIES-1]};
       end
@@ -79,52 +84,65 @@ module rxp_lane_staging #(
     end
   end
 
-  // NEW ENTRY AND COMPLETION RECORD
-  assign incoming = '{
-    record:   push_record,
-    closing:  push_closing,
-    msg:      push_msg,
-    addr:     push_addr,
-    data:     push_data,
-    gen:      push_gen,
-    count_m1: push_count_m1
-  };
-
-  // A closing write turns into its own record in place once out_ has taken the write.
-  assign completion = '{
-    record:   1'b1,
-    closing:  1'b0,
-    msg:      head.msg,
-    addr:     58'd0,
-    data:     {241'd0, 1'b0, head.count_m1, head.gen, 256'd0},
-    gen:      head.gen,
-    count_m1: head.count_m1
-  };
-
   // ENTRIES
+  // A closing write is not rewritten into its record. The entry only marks that its write
+  // has gone, and the port shows the record fields from then on.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic to_record;
     logic from_input;
 
-    assign to_record  = convert && read_select[i];
+    entry_t stored;
+
     assign from_input = push && write_select[i];
+    assign stored     = entry[i];
+    assign closing[i] = stored.closing;
+    assign record[i]  = stored.record;
+    assign msg[i]     = stored.msg;
+    assign addr[i]    = stored.addr;
+    assign data[i]    = stored.data;
+    assign result[i]  = {stored.count_m1, stored.gen};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sent[i] <= 1'b0;
+      end else if (from_input) begin
+        sent[i] <= 1'b0;
+      end else if (convert && read_select[i]) begin
+        sent[i] <= 1'b1;
+      end
+    end
 
     rxp_lane_gated_reg #(.WIDTH(FIELD_BITS)) u_entry (
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .load    (to_record | from_input),
-      .d       (to_record ? completion : incoming),
+      .load    (from_input),
+      .d       ({push_record, push_closing, push_msg, push_addr, push_data, push_gen,
+                 push_count_m1}),
       .q       (entry[i])
     );
   end
 
   // PORT
-  assign out_valid  = (count != '0) && rst_n;
-  assign out_record = head.record;
-  assign out_msg    = head.msg;
-  assign out_addr   = head.addr;
-  assign out_data   = head.data;
+  assign write_shown  = read_select & ~sent;
+  assign record_shown = read_select & sent;
+
+  // A record shows zero above bit 270 and in its address, whatever the entry holds there.
+  assign payload_shown = write_shown & ~record;
+
+  always_comb begin
+    out_record = 1'b0;
+    out_msg    = '0;
+    out_addr   = '0;
+    out_data   = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      out_record = out_record | (read_select[i] & (record[i] | sent[i]));
+      out_msg    = out_msg | (msg[i] & {8{read_select[i]}});
+      out_addr   = out_addr | (addr[i] & {58{payload_shown[i]}});
+      out_data[511:271] = out_data[511:271] | (data[i][511:271] & {241{payload_shown[i]}});
+      out_data[270:0]   = out_data[270:0] | (data[i][270:0] & {271{write_shown[i]}});
+      out_data[269:256] = out_data[269:256] | (result[i] & {14{record_shown[i]}});
+    end
+  end
 
   // CHECKS
   always_ff @(posedge clk) begin

@@ -12,39 +12,55 @@ module rxp_lane_state (
   input  logic [7:0] write_arrived
 );
 
-  localparam int GROUPS = 32;
-
   logic [255:0] armed;
   logic [7:0]   arrived [256];
 
-  // GROUPS OF EIGHT MESSAGES
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic gated_clk;
+  // ROW DECODE
+  logic [15:0]  row_high;
+  logic [15:0]  row_low;
+  logic [255:0] row_write;
+
+  for (genvar h = 0; h < 16; h++) begin : g_predecode
+    assign row_high[h] = write_en && write_row[7:4] == 4'(h);
+    assign row_low[h]  = write_row[3:0] == 4'(h);
+  end
+
+  for (genvar m = 0; m < 256; m++) begin : g_row
+    assign row_write[m] = row_high[m / 16] && row_low[m % 16];
+  end
+
+  // ARMED FLAGS
+  // These run on the free clock with an enable, because core_rst_n arrives too late in the
+  // cycle to open a clock gate for the reset.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 256; m++) begin
+      if (!rst_n) begin
+        armed[m] <= 1'b0;
+      end else if (row_write[m]) begin
+        armed[m] <= write_armed;
+      end
+    end
+  end
+
+  // ARRIVED COUNTS
+  // A gate per message replaces an enable mux on each of its eight flops. The counts have no
+  // reset because every arm zeroes them.
+  for (genvar m = 0; m < 256; m++) begin : g_arrived
+    logic       gated_clk;
+    logic [7:0] count;
 
     rxp_clock_gate u_gate (
       .clk_in  (clk),
-      .enable  ((write_en && write_row[7:3] == 5'(g)) || !rst_n),
+      .enable  (row_write[m]),
       .scan_en (scan_en),
       .clk_out (gated_clk)
     );
 
-    logic [7:0] group_armed;
-    logic [7:0] group_arrived [8];
-
-    for (genvar j = 0; j < 8; j++) begin : g_message
-      always_ff @(posedge gated_clk) begin
-        if (!rst_n) begin
-          group_armed[j]   <= 1'b0;
-          group_arrived[j] <= 8'd0;
-        end else if (write_en && write_row[2:0] == 3'(j)) begin
-          group_armed[j]   <= write_armed;
-          group_arrived[j] <= write_arrived;
-        end
-      end
-
-      assign armed[8 * g + j]   = group_armed[j];
-      assign arrived[8 * g + j] = group_arrived[j];
+    always_ff @(posedge gated_clk) begin
+      count <= write_arrived;
     end
+
+    assign arrived[m] = count;
   end
 
   // READ PORT

@@ -128,6 +128,7 @@ module lane_tb;
   int         out_count;
   int         last_out_cycle;
   int         first_out_cycle;
+  int         reset_edges;       // edges sampled in reset so far, outputs clear at the first
 
   function automatic bit [511:0] payload(bit [7:0] msg, bit [7:0] num, bit [5:0] gen, int tag);
     return {16{msg, num, 2'b00, gen, tag[7:0]}};
@@ -278,17 +279,21 @@ module lane_tb;
       if (ctl_reject) begin
         reject_seen++;
       end
-    end else if (out_valid || whl_valid || frag_credit || ctl_credit || frag_drop || ctl_reject) begin
+    end else if (reset_edges > 0
+                 && (out_valid || whl_valid || frag_credit || ctl_credit || frag_drop || ctl_reject)) begin
       $display("ERROR cycle %0d: output high in reset", cycle);
       errors++;
     end
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
   end
 
   // COVERAGE
   int cover_hold;
   int cover_bank_park;
   int cover_context_park;
-  int cover_older_forward;
+  int cover_current_forward;
+  int cover_register_forward;
+  int cover_bitmap_forward;
   int cover_claim_stall;
   int cover_context_write;
 
@@ -302,10 +307,13 @@ module lane_tb;
                            + int'(dut.g_bank[2].u_bank.read_pending && dut.hold)
                            + int'(dut.g_bank[3].u_bank.read_pending && dut.hold);
       cover_claim_stall   += int'(dut.is_free && dut.candidate_valid && !dut.claims_granted);
-      cover_older_forward += int'(dut.decide && dut.u_context.recent_valid[1]
-                                  && dut.u_context.recent_row[1] == dut.st_op.msg
-                                  && !(dut.u_context.recent_valid[0]
-                                       && dut.u_context.recent_row[0] == dut.st_op.msg));
+      cover_current_forward  += int'(dut.capture && dut.u_context.use_current);
+      cover_register_forward += int'(dut.capture && dut.u_context.use_newest
+                                     && !dut.u_context.use_current);
+      cover_bitmap_forward   += int'(dut.capture && (dut.g_bank[0].u_bank.access_current
+                                                     || dut.g_bank[1].u_bank.access_current
+                                                     || dut.g_bank[2].u_bank.access_current
+                                                     || dut.g_bank[3].u_bank.access_current));
     end
   end
 
@@ -559,6 +567,39 @@ module lane_tb;
     drain($sformatf("random seed %0d", seed));
   endtask
 
+  // Reset of minimum length with staging full and operations in every stage, then an
+  // operation in the first cycle after release.
+  task automatic test_reset_mid_traffic();
+    send_ctl(OP_BASE, 8'd60, 58'h40_0000);
+    arm(8'd60, 8'd31, 8'd9, 6'd3);
+    out_ready = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      send_frag(8'd60, 8'(i), 6'd3);
+    end
+    idle(3);
+    rst_n = 1'b0;
+    idle(4);
+    frag_queue.delete();
+    ctl_queue.delete();
+    out_expected.delete();
+    whl_expected.delete();
+    drop_expected.delete();
+    reject_seen  = reject_expected;
+    frag_credits = FRAG_CREDITS;
+    ctl_credits  = CTL_CREDITS;
+    for (int m = 0; m < 256; m++) begin
+      model[m].armed   = 1'b0;
+      model[m].arrived = 0;
+    end
+    out_ready = 1'b1;
+    rst_n     = 1'b1;
+    arm(8'd60, 8'd3, 8'd9, 6'd4);
+    for (int i = 0; i < 4; i++) begin
+      send_frag(8'd60, 8'(i), 6'd4);
+    end
+    drain("reset mid-traffic");
+  endtask
+
   // Two context writes ahead of an operation that read the older context.
   task automatic test_context_window();
     for (int gap = 0; gap <= 2; gap++) begin
@@ -677,7 +718,9 @@ module lane_tb;
     cover_hold          = 0;
     cover_bank_park     = 0;
     cover_context_park  = 0;
-    cover_older_forward = 0;
+    cover_current_forward  = 0;
+    cover_register_forward = 0;
+    cover_bitmap_forward   = 0;
     cover_claim_stall   = 0;
     cover_context_write = 0;
     cycle           = 0;
@@ -687,6 +730,7 @@ module lane_tb;
     reject_seen     = 0;
     out_count       = 0;
     first_out_cycle = 0;
+    reset_edges     = 0;
     for (int m = 0; m < 256; m++) begin
       model[m] = '{default: '0};
     end
@@ -706,16 +750,18 @@ module lane_tb;
     test_rate();
     test_context_window();
     test_held_reads();
+    test_reset_mid_traffic();
     test_random(3000, 1, 8, 80);
     test_random(3000, 7, 8, 80);
     test_random(4000, 3, 64, 35);
     test_random(4000, 5, 128, 60);
 
-    $display("COVER hold %0d, bank park %0d, context park %0d, older forward %0d, claim stall %0d, context write %0d",
-             cover_hold, cover_bank_park, cover_context_park, cover_older_forward,
-             cover_claim_stall, cover_context_write);
+    $display("COVER hold %0d, bank park %0d, context park %0d, current forward %0d, register forward %0d, bitmap forward %0d, claim stall %0d, context write %0d",
+             cover_hold, cover_bank_park, cover_context_park, cover_current_forward,
+             cover_register_forward, cover_bitmap_forward, cover_claim_stall, cover_context_write);
     if (cover_hold == 0 || cover_bank_park == 0 || cover_context_park == 0
-        || cover_older_forward == 0 || cover_claim_stall == 0 || cover_context_write == 0) begin
+        || cover_current_forward == 0 || cover_register_forward == 0 || cover_bitmap_forward == 0
+        || cover_claim_stall == 0 || cover_context_write == 0) begin
       $display("ERROR a pipeline case was never reached");
       errors++;
     end
