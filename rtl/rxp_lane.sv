@@ -160,6 +160,10 @@ module rxp_lane #(
 
   assign candidate_msg = ctl_head_valid ? ctl_head_msg : frag_head_msg;
 
+  logic [3:0]   frag_bank;                   // one-hot bank of the fragment head
+
+  assign frag_bank = 4'b0001 << frag_head_num[1:0];
+
   always_comb begin
     candidate     = '0;
     candidate.msg = candidate_msg;
@@ -172,15 +176,13 @@ module rxp_lane #(
       candidate.gen      = frag_head_gen;
     end
 
-    for (int b = 0; b < 4; b++) begin
-      if (candidate.fragment) begin
-        candidate.read[b]  = (candidate.num[1:0] == 2'(b)) && !issue_hit[b];
-        candidate.claim[b] = candidate.read[b];
-      end else if (candidate.op == OP_EXPIRE) begin
-        candidate.read[b]  = !issue_hit[b];
-      end else if (candidate.op == OP_ARM) begin
-        candidate.claim[b] = !issue_hit[b];
-      end
+    if (candidate.fragment) begin
+      candidate.read  = frag_bank & ~issue_hit;
+      candidate.claim = frag_bank & ~issue_hit;
+    end else if (candidate.op == OP_EXPIRE) begin
+      candidate.read  = ~issue_hit;
+    end else if (candidate.op == OP_ARM) begin
+      candidate.claim = ~issue_hit;
     end
   end
 
