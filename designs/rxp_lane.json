@@ -60,11 +60,12 @@
       "+test=axi",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=7",
       "+test=reset_crossing",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

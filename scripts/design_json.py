@@ -18,11 +18,12 @@ BENCH_RUNS = [
     "+test=axi",
     "+test=reset_core",
     "+test=reset_apb",
-    "+test=reset_both +seed=1",
+    "+test=reset_both +seed=7",
     "+test=reset_crossing",
     "+test=registers",
     "+test=random +seed=1",
     "+test=random +seed=2",
+    "+test=random +seed=3",
 ]
 
 
