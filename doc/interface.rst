@@ -355,7 +355,8 @@ apb_rst_n         2 ``apb_clk`` cycles, with     resets the APB registers and em
 * The first cycle after a reset ends: ``ing_ready`` may rise at edge 2,
   and a beat offered then is taken as normal. An APB access that starts in
   the first cycle after ``apb_rst_n`` is released completes normally, with
-  wait states while ``apb_pready`` is still held low by the synchronizer. Arms queued
+  at most one wait state more than usual, because its setup phase meets the
+  edge at which the synchronizer releases. Arms queued
   right after a core reset wait for the wheel clear.
 * A descriptor or register access cut by a reset of either domain is
   dropped, never replayed, and its APB access ends with PSLVERR.

@@ -647,8 +647,10 @@
     apb_reset_release(2);
     base_hi_reg = '0;
     base_lo_reg = '0;
+    // The setup phase of this access falls on the edge where the reset
+    // synchronizer releases, so one wait state is allowed.
     apb_access(1'b0, REG_ID, '0, data, error, cut);
-    if (error || cut || data != 32'h5258_5001 || apb_last_waits != 0)
+    if (error || cut || data != 32'h5258_5001 || apb_last_waits > 1)
       fail($sformatf("first access after the APB reset: data %h error %b waits %0d", data, error, apb_last_waits));
     apb_expect(REG_BASE_LO, 32'h0, 32'hFFFF_FFFF, "BASE_LO after the APB reset");
     apb_expect(REG_BASE_HI, 32'h0, 32'hFFFF_FFFF, "BASE_HI after the APB reset");
