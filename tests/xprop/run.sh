@@ -12,7 +12,9 @@ for sram in fakeram_256x64 fakeram_256x128 fakeram7_256x256; do
   sed -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' -e '/specify/,/endspecify/d' "$kit/$sram.v" > "$work/$sram.v"
   grep -q 'mem\[addr_in\] <= wd_in;' "$work/$sram.v"
 done
-sed -e '/^\s*specify/,/^\s*endspecify/d' "$kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$work/seq_cells.v"
+# The sequential cells keep their specify blocks: the clock gate's delayed_* nets
+# are driven only from its $setuphold lines, and GCLK is X without them.
+cp "$kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$work/seq_cells.v"
 
 iverilog -g2012 -o "$work/rxp_xprop.vvp" -s rxp_xprop_tb -I "$root/rtl" \
   "$root/tests/xprop/rxp_xprop_tb.sv" "$root"/rtl/*.sv \
