@@ -1,0 +1,128 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+SCRIPTS     := $(FLOW_DIR)/scripts
+BUILD       := $(PROJECT_DIR)/build/flow
+FLOW_HOME   ?= /opt/orfs/flow
+NUM_CORES   ?= 6
+PYTHON      ?= python3
+LEVELS      := rxp_lane rxp_top
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all images FORCE $(foreach level,$(LEVELS),$(level) $(level)-synth $(level)-floorplan $(level)-place)
+
+all: rxp_lane-place rxp_top-place
+
+# The platform sets DONT_USE_CELLS itself, so the list must come from the command line.
+# DFFHQx4 is left out because it has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/$(1)/orfs \
+	PROJECT_DIR=$(PROJECT_DIR) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@source $(@D)/vars.sh && { echo '$(2)'; sha256sum $(1) $$SDC_FILE | cut -d' ' -f1; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+SCAN_DIR ?= $(SCRIPTS)/scan
+
+OPENROAD = source $(BUILD)/$(1)/vars.sh && cd $(BUILD)/$(1) && \
+	LEVEL=$(1) PROJECT_DIR=$(PROJECT_DIR) FLOW_SCRIPTS=$(SCRIPTS) STAGE=$(2) PREVIOUS_DB=$(PREVIOUS_$(2)) SCAN_DIR=$(SCAN_DIR) \
+	openroad -no_init -exit -threads $(NUM_CORES) -log $(BUILD)/$(1)/logs/$(2).log $(SCRIPTS)/$(2).tcl
+
+# SETTINGS
+# The platform and level settings are dumped once per run and kept only when they change.
+$(BUILD)/%/vars.sh: FORCE
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@$(call ORFS,$*) vars > $(@D)/logs/vars.log
+	@sed -e 's|^export FLOW_HOME=.*|export FLOW_HOME=$(FLOW_HOME)|' $(@D)/orfs/objects/asap7/$*/base/vars.sh > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "settings: $@ changed"; fi
+
+# SYNTHESIS
+SYNTH_SETTINGS := VERILOG_FILES|SDC_FILE|CORNER|ASAP7_USE_VT|ADDER_MAP_FILE|SYNTH_[A-Z_]+|ABC_[A-Z_]+|DONT_USE_CELLS|ADDITIONAL_LIBS|ADDITIONAL_LEFS|LIB_FILES|DESIGN_NAME
+$(BUILD)/%/synth.sha: $(BUILD)/%/vars.sh FORCE
+	@mkdir -p $(@D)
+	@source $< && { grep -E '^export ($(SYNTH_SETTINGS))=' $<; sha256sum $$VERILOG_FILES $$SDC_FILE $$ADDITIONAL_LIBS | cut -d' ' -f1; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/synth.sha
+	$(call ORFS,$*) clean_synth > /dev/null
+	$(call ORFS,$*) synth > $(@D)/logs/1_synth.log 2>&1
+	cp $(@D)/orfs/results/asap7/$*/base/1_2_yosys.v $@
+	cp $(@D)/orfs/reports/asap7/$*/base/synth_stat.txt $(@D)/reports/synth_stat.txt
+	$(PYTHON) $(SCRIPTS)/cell_count.py $@ $(@D)/reports/synth_cells.txt
+
+
+# OPENROAD STAGES
+# Each stage reads the database of the stage before and writes its own.
+STAGES := 2_floorplan 3_macros 4_pins 5_pdn 6_scan 7_place
+PREVIOUS_2_floorplan := 1_synth.v
+PREVIOUS_3_macros    := 2_floorplan.odb
+PREVIOUS_4_pins      := 3_macros.odb
+PREVIOUS_5_pdn       := 4_pins.odb
+PREVIOUS_6_scan      := 5_pdn.odb
+PREVIOUS_7_place     := 6_scan.odb
+
+INPUTS_3_macros := $(SCRIPTS)/macros_LEVEL.tcl
+INPUTS_5_pdn   := $(SCRIPTS)/pdn_LEVEL.tcl
+INPUTS_6_scan  := $(SCAN_DIR)/swap.tcl
+INPUTS_7_place := $(SCAN_DIR)/stitch.tcl
+
+define stage_rules
+$(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(PREVIOUS_$(2)) $(BUILD)/$(1)/vars.sh FORCE
+	$$(call stamp,$$< $(BUILD)/$(1)/vars.sh $(SCRIPTS)/$(2).tcl $(SCRIPTS)/setup.tcl $(subst LEVEL,$(1),$(INPUTS_$(2))),$(2))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
+	rm -f $$@
+	$$(call OPENROAD,$(1),$(2))
+	test -s $$@
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# LANE VIEWS FOR THE TOP
+# One corner per session, so that each view keeps its own clock-to-output.
+$(BUILD)/rxp_lane/views.sha: $(BUILD)/rxp_lane/7_place.odb FORCE
+	$(call stamp,$< $(SCRIPTS)/abstract.tcl $(SCRIPTS)/setup.tcl,abstract)
+
+$(BUILD)/rxp_lane/rxp_lane.lef: $(BUILD)/rxp_lane/views.sha
+	for corner in slow fast; do \
+		( source $(BUILD)/rxp_lane/vars.sh && cd $(BUILD)/rxp_lane && CORNERS=$$corner \
+		  LEVEL=rxp_lane PROJECT_DIR=$(PROJECT_DIR) FLOW_SCRIPTS=$(SCRIPTS) \
+		  openroad -no_init -exit -threads $(NUM_CORES) -log logs/abstract_$$corner.log $(SCRIPTS)/abstract.tcl ); \
+	done
+	test -s $(BUILD)/rxp_lane/rxp_lane_slow.lib -a -s $(BUILD)/rxp_lane/rxp_lane_fast.lib -a -s $@
+
+$(BUILD)/rxp_top/vars.sh: $(BUILD)/rxp_lane/rxp_lane.lef
+
+# LAYOUT PICTURES
+$(PROJECT_DIR)/doc/images/%_placed.png: $(BUILD)/%/7_place.odb $(SCRIPTS)/image.py
+	mkdir -p $(@D)
+	source $(BUILD)/$*/vars.sh && cd $(BUILD)/$* && \
+		openroad -no_init -exit -log logs/write_def.log $(SCRIPTS)/write_def.tcl && \
+		QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=7_place.def -rd "lefs=$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
+			-rd out=$@ -rd width=600 -r $(SCRIPTS)/image.py
+	test -s $@
+
+images: $(PROJECT_DIR)/doc/images/rxp_lane_placed.png $(PROJECT_DIR)/doc/images/rxp_top_placed.png
+
+# LEVEL TARGETS
+$(foreach level,$(LEVELS),$(eval $(level)-synth: $(BUILD)/$(level)/1_synth.v))
+$(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(BUILD)/$(level)/5_pdn.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-place: $(BUILD)/$(level)/7_place.odb))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(level)-$(stage): $(BUILD)/$(level)/$(stage).odb)))
+rxp_lane: rxp_lane-place
+rxp_top: rxp_top-place
+rxp_lane-views: $(BUILD)/rxp_lane/rxp_lane.lef
+
+FORCE:

@@ -1,0 +1,59 @@
+export DESIGN_NAME     = rxp_lane
+export DESIGN_NICKNAME = rxp_lane
+export PLATFORM        = asap7
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+# Every memory sits behind an SRAM wrapper, so arrays are always flops or wires.
+export SYNTH_SLANG_ARGS   = --no-implicit-memories
+export VERILOG_FILES     ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/rxp_lane*.sv)) \
+                            $(PROJECT_DIR)/rtl/rxp_sram_256x128.sv \
+                            $(PROJECT_DIR)/rtl/rxp_sram_256x64.sv \
+                            $(PROJECT_DIR)/rtl/rxp_clock_gate.sv \
+                            $(PROJECT_DIR)/rtl/rxp_sync.sv \
+                            $(PROJECT_DIR)/rtl/rxp_reset_sync.sv
+export SDC_FILE          ?= $(PROJECT_DIR)/constraints/rxp_lane.func.sdc
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+export ADDER_MAP_FILE    :=
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 0
+export SYNTH_HIERARCHICAL = 0
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# FLOORPLAN
+export LANE_WIDTH       = 130
+export LANE_HEIGHT      = 125
+export DIE_AREA         = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
+# The core stops two rows short of the north and south edges, so that the
+# outer rails keep their vias inside the die.
+export CORE_MARGIN_Y    = 0.54
+export CORE_AREA       := 0 $(CORE_MARGIN_Y) $(LANE_WIDTH) $(shell echo "$(LANE_HEIGHT) - $(CORE_MARGIN_Y)" | bc)
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# MACROS
+export MACRO_HALO       = 1.0
+export MACRO_ROW_HALO_Y = 1.0
+export MACRO_CHANNEL    = 16.2
+
+# PINS
+# Every port faces the spine, south to north in the order the top's buses arrive.
+export PIN_LAYERS_H     = M4 M6
+export PIN_LAYERS_V     = M5
+export PIN_TRACK_STEP   = 2
+export PIN_SEGMENTS     = {east $(LANE_WIDTH) 0 $(LANE_HEIGHT) {frag_ out_ core_clk core_rst_n scan_ ctl_ whl_}}
+
+# POWER GRID
+export PDN_STRAP_PITCH  = 5.4
+
+# PLACEMENT
+export PLACE_DENSITY    = 0.70
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export DONT_USE_SLVT    = *DFF*_SL *SDF*_SL *ICG*_SL *BUFx12*_SL *BUFx16*_SL *BUFx24*_SL

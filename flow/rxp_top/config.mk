@@ -1,0 +1,83 @@
+export DESIGN_NAME     = rxp_top
+export DESIGN_NICKNAME = rxp_top
+export PLATFORM        = asap7
+
+TOP_DIR     := $(dir $(lastword $(MAKEFILE_LIST)))
+LANE_DIR    := $(abspath $(TOP_DIR)/../../build/flow/rxp_lane)
+LANE_CONFIG := $(abspath $(TOP_DIR)/../rxp_lane/config.mk)
+LANE_WIDTH  := $(shell sed -n 's/^export LANE_WIDTH *= *//p' $(LANE_CONFIG))
+LANE_HEIGHT := $(shell sed -n 's/^export LANE_HEIGHT *= *//p' $(LANE_CONFIG))
+
+# SYNTHESIS
+# The lane is a hardened block here: its Liberty view makes it a black box.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SLANG_ARGS   = --no-implicit-memories
+export VERILOG_FILES     ?= $(filter-out $(PROJECT_DIR)/rtl/rxp_lane%.sv $(PROJECT_DIR)/rtl/rxp_sram_256x64.sv $(PROJECT_DIR)/rtl/rxp_sram_256x128.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE          ?= $(PROJECT_DIR)/constraints/rxp_top.func.sdc
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+export ADDER_MAP_FILE    :=
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 0
+export SYNTH_HIERARCHICAL = 0
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                         $(LANE_DIR)/rxp_lane.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                         $(LANE_DIR)/rxp_lane_slow.lib
+
+# FLOORPLAN
+# An L around the host interface block, which fills the north-east notch.
+# The long leg is the lane column and the spine, the short leg holds L1 and
+# the band under the notch's south edge where the AXI pins leave.
+export LANE_CHANNEL     = 10
+export SPINE_WIDTH      = 70
+export AXI_BAND         = 20
+export WHEEL_BAND       = 110
+export LEG_WIDTH        := $(shell echo "$(LANE_WIDTH) + $(SPINE_WIDTH)" | bc)
+export NOTCH_Y          := $(shell echo "$(LANE_HEIGHT) + $(AXI_BAND)" | bc)
+export CORE_MARGIN      = 0.54
+export DIE_WIDTH        := $(shell echo "$(LEG_WIDTH) + $(LANE_WIDTH) + 2 * $(CORE_MARGIN)" | bc)
+export DIE_HEIGHT       := $(shell echo "3 * $(LANE_HEIGHT) + 2 * $(LANE_CHANNEL) + $(WHEEL_BAND)" | bc)
+export DIE_AREA         = 0 0 $(DIE_WIDTH) 0 $(DIE_WIDTH) $(NOTCH_Y) $(LEG_WIDTH) $(NOTCH_Y) $(LEG_WIDTH) $(DIE_HEIGHT) 0 $(DIE_HEIGHT)
+# The core stops two rows short of every edge that runs east to west, so
+# that the outer rails keep their vias inside the die.
+CORE_LOW                := $(CORE_MARGIN)
+CORE_NOTCH              := $(shell echo "$(NOTCH_Y) - $(CORE_MARGIN)" | bc)
+CORE_HIGH               := $(shell echo "$(DIE_HEIGHT) - $(CORE_MARGIN)" | bc)
+export CORE_AREA        = 0 $(CORE_LOW) $(DIE_WIDTH) $(CORE_LOW) $(DIE_WIDTH) $(CORE_NOTCH) $(LEG_WIDTH) $(CORE_NOTCH) $(LEG_WIDTH) $(CORE_HIGH) 0 $(CORE_HIGH)
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# MACROS
+export MACRO_HALO       = 1.0
+# Rows stop half a channel from a lane's north and south edges, so that the
+# channels between stacked lanes hold no rows.
+export MACRO_ROW_HALO_Y = 5.2
+export WHEEL_CHANNEL    = 30
+
+# PINS
+# Ingress enters under the parser at the spine's south end, together with the
+# core clock, reset and test ports. AXI leaves on the notch's south edge, the
+# completion port on the notch's west edge by the corner, and APB, with its
+# clock and reset, on the west edge between L2 and the wheel memories.
+export PIN_LAYERS_H     = M4 M6
+export PIN_LAYERS_V     = M5 M7
+export PIN_TRACK_STEP   = 2
+COLUMN_TOP             := $(shell echo "3 * $(LANE_HEIGHT) + 2 * $(LANE_CHANNEL)" | bc)
+export PIN_SEGMENTS     = {south 0 $(LANE_WIDTH) $(LEG_WIDTH) {ing_ core_clk core_rst_n scan_ test_mode}} \
+                          {south $(NOTCH_Y) $(LEG_WIDTH) $(DIE_WIDTH) {axi_}} \
+                          {west $(LEG_WIDTH) $(NOTCH_Y) $(shell echo "$(NOTCH_Y) + 60" | bc) {cpl_}} \
+                          {west 0 $(COLUMN_TOP) $(shell echo "$(DIE_HEIGHT) - 86" | bc) {apb_}}
+
+# POWER GRID
+export PDN_STRAP_PITCH  = 5.4
+export PDN_M7_PITCH     = 10.8
+export PDN_MESH_PITCH   = 21.6
+
+# PLACEMENT
+export PLACE_DENSITY    = 0.60
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(LANE_DIR)/rxp_lane_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(LANE_DIR)/rxp_lane_fast.lib
+export DONT_USE_SLVT    = *DFF*_SL *SDF*_SL *ICG*_SL *BUFx12*_SL *BUFx16*_SL *BUFx24*_SL

@@ -1,0 +1,8 @@
+run,level,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,note
+001,rxp_lane,memory_inference,synth,,,,,,,,yosys left u_state.arrived as an unmapped $mem_v2; read_slang --no-implicit-memories added
+002,rxp_lane,rail_margin,place,-230.5,-8659.5,-16.5,,not run,6618,51.0,no scan swap yet; VSS rail at the core edge lost its vias (PSM-0069); core inset by 0.54 um
+003,rxp_lane,first_scan_place,place,-130.9,-98056.1,-12.3,0.192,not run,7028,59.3,real scan swap and stitch; check_power_grid result misread as a failure
+004,rxp_lane,place_checks,checks before placement,,,,,,,,bad SDC and macro inputs stop the place stage before placement
+005,rxp_top,first_place,place,-332.5,-254478.6,-10.0,0.099,not run,11345,26.1,L-shaped polygon die; lane views from lane run 003
+006,rxp_lane,current_rtl,place,1.3,0.0,-10.1,0.098,not run,6164,52.0,revised lane RTL; target met
+007,rxp_top,current_rtl,place,-227.2,-37672.1,-10.0,0.099,not run,11929,27.4,top RTL of 19:05 on lane views of run 006; story of the worst paths in record 005
