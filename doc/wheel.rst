@@ -141,6 +141,11 @@ n pulses in cycle 258 + (n+1)*I and is taken at that edge. The reload reads
 TICK_INTERVAL at the tick, so a new interval takes effect from the tick
 after the next one.
 
+The timer also keeps the row of the latest tick, which STATUS bits 15:8
+return. It is zero after a core reset, stays zero at tick 0 and rises by
+one, modulo 256, at every later tick. This is the row of the shared tick,
+and a lane whose walk is held may still be scanning an earlier row.
+
 Owed ticks
 ~~~~~~~~~~
 
@@ -186,9 +191,12 @@ register after edge e, in the station after edge e+1, and the lane samples
   the next edge, and its credit can be spent in the cycle that follows.
 * Its two sources are the walker's expire and the descriptor at the head of
   the pair buffer, when that descriptor is for this lane (``msg_id[1:0]``).
+* An arm of index m is held while bit m is set in the walk register or a
+  scan is in its data stage. Base writes are never held.
 * When only one source has an operation, it is sent. When both have one,
   the source that was not sent last goes first, so expires and descriptors
-  alternate under load and neither waits more than one turn.
+  alternate under load and neither waits more than one turn. A held arm
+  counts as no operation, so the walker sends alone until the arm is free.
 
 The pair buffer is the core end of the descriptor crossing. It takes up to
 two descriptors per handshake, but only while the pair buffer is empty and
@@ -197,6 +205,36 @@ most. Descriptors of one lane therefore reach the lane in the order
 software wrote them. Expires and descriptors meet on one ordered bus, so the
 lane sees an expire and an arm of the same index in the order the mux sent
 them, and the interface note gives the outcome of either order.
+
+Arm hold
+~~~~~~~~
+
+The hold keeps a stale expire ahead of a re-arm. When the wheel clear of a
+completed message is dropped, or still waits behind a scan, its bit stays
+in the row. The scan can read that bit just before software re-arms the
+message with the same slot. Without the hold the mux could send the arm
+first, and the stale expire would then find the new use ARMED with its
+slot and close it a revolution early, with every fragment missing. The
+Murphi models found this case (Finding 1 in the model-checking note).
+
+With the hold, every expire that the walker holds or is about to load for
+index m reaches the lane before the arm. The lane finds the earlier use
+closed and ignores it. A scan of row r that issues in the cycle when the
+arm is sent is not covered. If the arm's slot is r, that scan is the new
+use's deadline, so an expire from it closes the new use on time.
+
+The hold ends once the walker has sent the expire of index m, because the
+walker sends alone while the arm waits, and a scan in its data stage holds
+the arm for one cycle. The head of the pair buffer waits with the arm, so
+descriptors still leave in queue order.
+
+The mux looks up bit m of the walk register one cycle ahead and registers
+it, because a 256-bit select in the send path fails timing. Between loads
+the walk register only loses bits, so the registered bit covers the current
+cycle as long as the index has not changed. The mux therefore also holds an
+arm in the cycle after its index first appears at the head and in the cycle
+after a load of the walk register. These extra cycles only delay an arm,
+which costs nothing at the rate of one descriptor per 20 ns.
 
 Expiry latency
 --------------

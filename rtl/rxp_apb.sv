@@ -222,7 +222,7 @@ module rxp_apb (
             pready_q <= 1'b1;
             pslverr_q <= 1'b0;
             if (!command_write)
-              prdata_q <= reading_status ? {24'd0, free_entries, 3'd0, command_result[0]} : command_result;
+              prdata_q <= reading_status ? {16'd0, command_result[15:8], free_entries, 3'd0, command_result[0]} : command_result;
           end
         end
         default: begin

@@ -60,10 +60,21 @@ module rxp_completion (
   assign write_error = b_valid & b_error;
 
   // MESSAGE INDEX FIFOS AND ERROR FLAGS
+  // The 1,024 flags take their reset from a local copy of it, one cycle
+  // late, to keep them off the core reset tree. No write is issued within
+  // a cycle of the release, so no response can meet the late clear.
+  logic flag_rst_n;
+
+  always_ff @(posedge clk) begin
+    flag_rst_n <= rst_n;
+  end
+
   logic [255:0] error_flag [4];
   logic [3:0]   release_lane;
   logic [7:0]   release_msg;
   logic         release_now;
+  logic [3:0]   cleared_lane;
+  logic [7:0]   cleared_msg;
 
   for (genvar k = 0; k < 4; k++) begin : g_index
     logic [7:0] index_fifo [32];
@@ -101,16 +112,18 @@ module rxp_completion (
       end
     end
 
-    // A flag is set by an error response and cleared when the record of its
-    // message leaves for the completion register. The fence orders the two.
+    // A flag is set by an error response and cleared in the cycle after the
+    // record of its message leaves for the completion register, so that
+    // cpl_ready does not reach the flags. The fence orders set and clear, and
+    // the next use of the message writes only after that record has left.
     logic [255:0] set_mask;
     logic [255:0] clear_mask;
 
     assign set_mask = (b_done[k] & b_error) ? (256'd1 << index_fifo[read_pointer]) : 256'd0;
-    assign clear_mask = (release_now & release_lane[k]) ? (256'd1 << release_msg) : 256'd0;
+    assign clear_mask = cleared_lane[k] ? (256'd1 << cleared_msg) : 256'd0;
 
     always_ff @(posedge clk) begin
-      if (!rst_n)
+      if (!flag_rst_n)
         error_flag[k] <= '0;
       else
         error_flag[k] <= set_mask | (error_flag[k] & ~clear_mask);
@@ -218,19 +231,29 @@ module rxp_completion (
     if (!rst_n) begin
       cpl_valid_q <= 1'b0;
       last_lane <= 2'd3;
-    end else if (load) begin
-      cpl_valid_q <= any_eligible;
-      if (any_eligible)
-        last_lane <= pick;
+      cleared_lane <= 4'd0;
+    end else begin
+      cleared_lane <= {4{release_now}} & release_lane;
+      if (load) begin
+        cpl_valid_q <= any_eligible;
+        if (any_eligible)
+          last_lane <= pick;
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    cleared_msg <= release_msg;
+  end
+
   // Record fields: holes, msg_id, gen, count_m1, expired, error.
+  // The register also loads when nothing is eligible, while cpl_valid_q
+  // falls, so that its gate enable comes from cpl_ready by one gate.
   logic record_clk;
 
   rxp_clock_gate u_record_gate (
     .clk_in  (clk),
-    .enable  (release_now | !rst_n),
+    .enable  (load | !rst_n),
     .scan_en (scan_en),
     .clk_out (record_clk)
   );

@@ -20,6 +20,7 @@ module rxp_core_regs (
   input  logic        desc_two,
 
   input  logic        wheel_ready,
+  input  logic [7:0]  tick_row,
   input  logic [31:0] counter [8],
   output logic [15:0] interval,
 
@@ -50,7 +51,7 @@ module rxp_core_regs (
       if (command_index == 4'h1)
         command_result <= {16'd0, interval};
       else if (command_index == 4'h2)
-        command_result <= {31'd0, wheel_ready};
+        command_result <= {16'd0, tick_row, 7'd0, wheel_ready};
       else if (command_index[3])
         command_result <= counter[command_index[2:0]];
       else

@@ -17,6 +17,9 @@ module rxp_ctl_mux #(
   input  logic [57:0] desc_arg,
   output logic        desc_take,
 
+  input  logic [255:0] walk_bits,       // from the wheel's walker
+  input  logic         scan_reading,
+
   input  logic        ctl_credit,       // straight from the lane
 
   output logic        ctl_valid,
@@ -32,12 +35,41 @@ module rxp_ctl_mux #(
   logic [2:0] credit;
   logic       credit_return;
   logic       last_was_expire;
+  logic       arm_held;
+  logic       desc_ready;
   logic       pick_expire;
   logic       send;
 
+  // ARM HOLD
+  // An arm waits while the walker holds its bit or a scanned row is on its
+  // way to the walker. The expire of an earlier use, read before the re-arm,
+  // must reach the lane first, or it would close the new use.
+  // The bit is looked up one cycle ahead and registered, to keep the 256-bit
+  // select out of the send path. Bits only leave the walk register between
+  // loads, so the registered bit is safe while the index is unchanged, and
+  // the arm waits one more cycle after a new index or a load.
+  logic [7:0] lookup_msg;
+  logic       lookup_hit;
+  logic       scan_was_reading;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_msg <= 8'd0;
+      lookup_hit <= 1'b0;
+      scan_was_reading <= 1'b0;
+    end else begin
+      lookup_msg <= desc_msg;
+      lookup_hit <= walk_bits[desc_msg];
+      scan_was_reading <= scan_reading;
+    end
+  end
+
+  assign arm_held = desc_arm & (lookup_hit | (lookup_msg != desc_msg) | scan_reading | scan_was_reading);
+  assign desc_ready = desc_valid & !arm_held;
+
   // ARBITRATION
-  assign pick_expire = expire_valid & (!desc_valid | !last_was_expire);
-  assign send = ((credit != 3'd0) | credit_return) & (expire_valid | desc_valid);
+  assign pick_expire = expire_valid & (!desc_ready | !last_was_expire);
+  assign send = ((credit != 3'd0) | credit_return) & (expire_valid | desc_ready);
   assign expire_take = send & pick_expire;
   assign desc_take = send & !pick_expire;
 

@@ -84,43 +84,71 @@ module rxp_merge (
 
   assign any_grant = write_wanted != 4'd0;
 
-  // AW AND W REGISTERS
-  // Both are loaded together, once the previous write has completed on both
-  // channels.
-  assign load = (!aw_pending | axi_awready) & (!w_pending | axi_wready);
+  // WRITE PAIR
+  // Two entries hold the write at the port and the one behind it. A write is
+  // taken from the lanes while an entry is free at the start of the cycle,
+  // so axi_awready and axi_wready reach only the pointers and the valids.
+  logic [57:0]  entry_addr [2];
+  logic [1:0]   entry_id [2];
+  logic [511:0] entry_data [2];
+  logic [1:0]   count;
+  logic [1:0]   count_next;
+  logic         write_pointer;
+  logic         read_pointer;
+  logic         port_done;
+
+  assign load = any_grant & (count != 2'd2);
+  assign port_done = (count != 2'd0) & (!aw_pending | axi_awready) & (!w_pending | axi_wready);
+  assign count_next = count + {1'b0, load} - {1'b0, port_done};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      count <= 2'd0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
       aw_pending <= 1'b0;
       w_pending <= 1'b0;
       last_grant <= 2'd3;
-    end else if (load) begin
-      aw_pending <= any_grant;
-      w_pending <= any_grant;
-      if (any_grant)
-        last_grant <= grant_index;
     end else begin
-      aw_pending <= aw_pending & !axi_awready;
-      w_pending <= w_pending & !axi_wready;
+      count <= count_next;
+      write_pointer <= write_pointer ^ load;
+      read_pointer <= read_pointer ^ port_done;
+      if (count == 2'd0 || port_done) begin
+        aw_pending <= count_next != 2'd0;
+        w_pending <= count_next != 2'd0;
+      end else begin
+        aw_pending <= aw_pending & !axi_awready;
+        w_pending <= w_pending & !axi_wready;
+      end
+      if (load)
+        last_grant <= grant_index;
     end
   end
 
-  logic write_clk;
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic entry_clk;
 
-  rxp_clock_gate u_write_gate (
-    .clk_in  (clk),
-    .enable  ((load & any_grant) | !rst_n),
-    .scan_en (scan_en),
-    .clk_out (write_clk)
-  );
+    rxp_clock_gate u_entry_gate (
+      .clk_in  (clk),
+      .enable  ((load & (write_pointer == 1'(i))) | !rst_n),
+      .scan_en (scan_en),
+      .clk_out (entry_clk)
+    );
 
-  always_ff @(posedge write_clk) begin
-    aw_addr <= {head_addr[grant_index], 6'd0};
-    aw_id <= grant_index;
-    w_data <= head_data[grant_index];
+    always_ff @(posedge entry_clk) begin
+      entry_addr[i] <= head_addr[grant_index];
+      entry_id[i] <= grant_index;
+      entry_data[i] <= head_data[grant_index];
+    end
   end
 
-  assign issue_valid = load & any_grant;
+  assign aw_addr = {entry_addr[read_pointer], 6'd0};
+  assign aw_id = entry_id[read_pointer];
+  assign w_data = entry_data[read_pointer];
+
+  // Writes count as issued when they enter the pair, which keeps the fence
+  // and the outstanding limit on the safe side.
+  assign issue_valid = load;
   assign issue_lane = grant_index;
   assign issue_msg = head_msg[grant_index];
 

@@ -6,7 +6,8 @@ module rxp_tick (
   output logic        clear_active,
   output logic [7:0]  clear_row,
   output logic        wheel_ready,
-  output logic        tick
+  output logic        tick,
+  output logic [7:0]  tick_row          // row of the latest tick, for STATUS
 );
 
   typedef enum logic [1:0] {
@@ -17,6 +18,7 @@ module rxp_tick (
 
   phase_t      phase;
   logic [15:0] timer;
+  logic        ticked;
 
   assign clear_active = phase == Clear;
   assign wheel_ready = phase == Run;
@@ -48,6 +50,17 @@ module rxp_tick (
             timer <= timer - 16'd1;
         end
       endcase
+    end
+  end
+
+  // LATEST TICK ROW
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ticked <= 1'b0;
+      tick_row <= 8'd0;
+    end else if (tick) begin
+      ticked <= 1'b1;
+      tick_row <= tick_row + {7'd0, ticked};
     end
   end
 

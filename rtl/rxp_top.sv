@@ -69,6 +69,39 @@ module rxp_top (
     .rst_out_n (core_rst_sync_n)
   );
 
+  // Port gating has its own synchronizers, one by the ingress pins and one
+  // by the host pins, so that the outputs are not timed through the reset
+  // tree of the core registers. They release at the same edge as it.
+  logic core_rst_ingress_n;
+  logic core_rst_host_n;
+
+  rxp_reset_sync u_core_reset_ingress (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_ingress_n)
+  );
+
+  rxp_reset_sync u_core_reset_host (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_host_n)
+  );
+
+  // Each lane's reset input has its own synchronizer beside the lane, for
+  // the same reason.
+  logic [3:0] lane_rst_n;
+
+  for (genvar k = 0; k < 4; k++) begin : g_lane_reset
+    rxp_reset_sync u_sync (
+      .clk       (core_clk),
+      .rst_in_n  (core_rst_n),
+      .test_mode (test_mode),
+      .rst_out_n (lane_rst_n[k])
+    );
+  end
+
   rxp_reset_sync u_apb_reset (
     .clk       (apb_clk),
     .rst_in_n  (apb_rst_n),
@@ -153,13 +186,14 @@ module rxp_top (
     .bus_data    (bus_data)
   );
 
-  assign ing_ready = ing_ready_q & core_rst_sync_n;
+  assign ing_ready = ing_ready_q & core_rst_ingress_n;
 
   // WHEEL CLEAR AND TICKS
   logic        clear_active;
   logic [7:0]  clear_row;
   logic        wheel_ready;
   logic        tick;
+  logic [7:0]  tick_row;
   logic [15:0] interval;
 
   rxp_tick u_tick (
@@ -169,7 +203,8 @@ module rxp_top (
     .clear_active (clear_active),
     .clear_row    (clear_row),
     .wheel_ready  (wheel_ready),
-    .tick         (tick)
+    .tick         (tick),
+    .tick_row     (tick_row)
   );
 
   // DESCRIPTORS FROM APB
@@ -196,6 +231,8 @@ module rxp_top (
     logic [7:0] expire_msg;
     logic [7:0] expire_slot;
     logic       expire_take;
+    logic [255:0] walk_bits;
+    logic       scan_reading;
     logic       mux_valid;
     logic [1:0] mux_op;
     logic [7:0] mux_msg;
@@ -226,7 +263,9 @@ module rxp_top (
       .expire_valid  (expire_valid),
       .expire_msg    (expire_msg),
       .expire_slot   (expire_slot),
-      .expire_take   (expire_take)
+      .expire_take   (expire_take),
+      .walk_bits     (walk_bits),
+      .scan_reading  (scan_reading)
     );
 
     rxp_station #(.WIDTH(17)) u_whl_station (
@@ -252,6 +291,8 @@ module rxp_top (
       .desc_msg     (lane_desc_msg),
       .desc_arg     (lane_desc_arg),
       .desc_take    (lane_desc_take[k]),
+      .walk_bits    (walk_bits),
+      .scan_reading (scan_reading),
       .ctl_credit   (ctl_credit[k]),
       .ctl_valid    (mux_valid),
       .ctl_op       (mux_op),
@@ -292,7 +333,7 @@ module rxp_top (
 
   rxp_lane u_lane0 (
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_sync_n),
+    .core_rst_n     (lane_rst_n[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:0]),
     .scan_out       (scan_out[3:0]),
@@ -324,7 +365,7 @@ module rxp_top (
 
   rxp_lane u_lane1 (
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_sync_n),
+    .core_rst_n     (lane_rst_n[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:4]),
     .scan_out       (scan_out[7:4]),
@@ -356,7 +397,7 @@ module rxp_top (
 
   rxp_lane u_lane2 (
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_sync_n),
+    .core_rst_n     (lane_rst_n[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[11:8]),
     .scan_out       (scan_out[11:8]),
@@ -388,7 +429,7 @@ module rxp_top (
 
   rxp_lane u_lane3 (
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_sync_n),
+    .core_rst_n     (lane_rst_n[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:12]),
     .scan_out       (scan_out[15:12]),
@@ -461,8 +502,8 @@ module rxp_top (
     .record_room    (record_room)
   );
 
-  assign axi_awvalid = aw_pending & core_rst_sync_n;
-  assign axi_wvalid = w_pending & core_rst_sync_n;
+  assign axi_awvalid = aw_pending & core_rst_host_n;
+  assign axi_wvalid = w_pending & core_rst_host_n;
   assign axi_awlen = 8'd0;
   assign axi_awsize = 3'd6;
   assign axi_awburst = 2'd1;
@@ -501,8 +542,8 @@ module rxp_top (
     .record_expired (record_expired)
   );
 
-  assign axi_bready = b_ready_q & core_rst_sync_n;
-  assign cpl_valid = cpl_valid_q & core_rst_sync_n;
+  assign axi_bready = b_ready_q & core_rst_host_n;
+  assign cpl_valid = cpl_valid_q & core_rst_host_n;
 
   // COUNTERS
   logic [31:0] counter [8];
@@ -579,6 +620,7 @@ module rxp_top (
     .desc_second     (desc_second),
     .desc_two        (desc_two),
     .wheel_ready     (wheel_ready),
+    .tick_row        (tick_row),
     .counter         (counter),
     .interval        (interval),
     .lane_desc_valid (lane_desc_valid),
@@ -589,8 +631,9 @@ module rxp_top (
   );
 
   // APB BLOCK
-  logic pready_q;
-  logic pslverr_q;
+  logic        pready_q;
+  logic        pslverr_q;
+  logic [31:0] prdata_q;
 
   rxp_apb u_apb (
     .clk            (apb_clk),
@@ -603,7 +646,7 @@ module rxp_top (
     .apb_pwrite     (apb_pwrite),
     .apb_paddr      (apb_paddr),
     .apb_pwdata     (apb_pwdata),
-    .prdata_q       (apb_prdata),
+    .prdata_q       (prdata_q),
     .pready_q       (pready_q),
     .pslverr_q      (pslverr_q),
     .command_launch (command_launch),
@@ -619,6 +662,9 @@ module rxp_top (
     .desc_two       (desc_two)
   );
 
+  // Read data is cleared as the reset asserts, because the master ends the
+  // access at once and the data register clears only at the next edge.
+  assign apb_prdata = prdata_q & {32{apb_rst_sync_n}};
   assign apb_pready = pready_q & apb_rst_sync_n;
   assign apb_pslverr = pslverr_q & apb_rst_sync_n;
 

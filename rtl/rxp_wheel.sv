@@ -17,7 +17,10 @@ module rxp_wheel (
   output logic       expire_valid,
   output logic [7:0] expire_msg,
   output logic [7:0] expire_slot,
-  input  logic       expire_take
+  input  logic       expire_take,
+
+  output logic [255:0] walk_bits,      // bits the walker still holds
+  output logic         scan_reading    // a scan is in its data stage
 );
 
   localparam int SetDepth = 8;
@@ -121,7 +124,6 @@ module rxp_wheel (
   logic [7:0] write_row;
   logic [7:0] write_bit;
   logic [255:0] row_data;
-  logic [255:0] walk_bits;
   logic [7:0]   walk_row;
   logic [255:0] write_data;
   logic [255:0] read_data;
@@ -293,6 +295,7 @@ module rxp_wheel (
   assign expire_msg = {group_index, bit_index};
   assign expire_slot = walk_row;
   assign walk_load = data_valid & (data_op == OpScan);
+  assign scan_reading = walk_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
