@@ -61,3 +61,7 @@ output_pct = [0, 50]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# The top's bench around the lane also holds the wheel memories.
+[[macro]]
+name = "fakeram7_256x256"
