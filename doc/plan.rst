@@ -251,10 +251,10 @@ which lies between NAND2xp5 (0.058) and AO22x1 (0.131).
 =====================================  ===================  ==================================
 Item                                   Estimate             Measured
 =====================================  ===================  ==================================
-lane cells                             21,000               to be measured at first synthesis
-lane flops                             9,000                to be measured at first synthesis
-top cells                              17,000               to be measured at first synthesis
-``STAGING_ENTRIES``                    3 (2 to 4 accepted)  to be set at first synthesis
+lane cells                             21,000               33,819 at depth 3 (run 006)
+lane flops                             9,000                11,027 at depth 3 (run 006)
+top cells                              17,000               72,273 (run 007)
+``STAGING_ENTRIES``                    3 (2 to 4 accepted)  2, nearest 21,000 lane cells
 lane flop area (9,000 x 0.3645 um2)    3,280 um2
 lane gate area (12,000 x 0.10 um2)     1,200 um2
 lane macro area (16.72 x 84 x 3)       4,213 um2
@@ -263,7 +263,27 @@ core area at 54% utilization           16,100 um2
 =====================================  ===================  ==================================
 
 ``STAGING_ENTRIES`` is set within 2 to 4 to come nearest 21,000 lane cells.
-The limits allow 42,000 cells a lane and 34,000 at the top, twice the plan.
+At depth 3 the first synthesis gave 33,819 cells, so we set it to 2, which
+removes one 570-bit entry and its muxes. The lane stays well above the
+estimate because it holds six fragment buffer entries, three payload
+stages and the staging entries (about 5,700 flops of 512-bit data), the
+message state (256 entries of state and arrived count) and the bitmap
+write buffers, and because every flop is a scan flop. We did not pad or cut
+function to approach the estimate.
+
+The top came to 72,273 cells at its first synthesis with the review's
+fixes in. It holds about 18,400 flops: the completion unit's record
+queues, error flags and outstanding-write tables (4,700), the four
+two-entry ``out_`` skid buffers (4,650), the four wheels' row and walk
+registers (3,200), the lane-end fragment stations (2,140) and the merge
+unit's write pair (1,180). The estimate of 17,000 counted none of the
+stations, skids or per-message error flags. This is listed as open.
+
+The locked limits set ``cells`` at 42,000 for the lane and 34,000 at the
+top, twice the requirements' estimates, while the sign-off command reads
+``cells`` as the planned size and allows 1.5 times it. The size bar is
+therefore three times the estimate. We report the cell counts
+against the requirements' figures instead.
 
 Lane outline
 ~~~~~~~~~~~~

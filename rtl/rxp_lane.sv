@@ -1,6 +1,6 @@
 // Lane partition that owns the messages of one lane and places their fragments.
 module rxp_lane #(
-  parameter int STAGING_ENTRIES = 3,
+  parameter int STAGING_ENTRIES = 2,
   parameter int FRAG_CREDITS    = 6,
   parameter int CTL_CREDITS     = 4
 ) (
