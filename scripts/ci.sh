@@ -23,7 +23,7 @@ step() {
 # FUNCTION
 function_group() {
   step design_json python3 scripts/design_json.py --check
-  step top_function signoff run signoff/rxp_top.toml --only lock,design,bench --out "$out/signoff/rxp_top.function"
+  step top_function signoff run signoff/rxp_top.toml --only lock,design,bench,mutants --out "$out/signoff/rxp_top.function"
   step lane_function signoff run signoff/rxp_lane.toml --only lock,design,bench --out "$out/signoff/rxp_lane.function"
   step model_tests python3 -m pytest -q tests/model
   step lane_unit_bench tests/lane/run.sh

@@ -98,6 +98,12 @@ if { [llength $failures] > 0 } {
   utl::error FLW 71 "Checks before placement failed:\n[join $failures \n]"
 }
 
+# ROUTING LAYERS
+# Stored in the database, so that routability-driven placement and every
+# later stage see the level's own top layer.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 # GLOBAL PLACEMENT
 utl::teeStringBegin
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
