@@ -14,7 +14,10 @@ and SRAM timing, the lane area at 54%, the port shares, the IR split and
 the cell limits were found sound.
 
 Bench runs are named by their ``+test`` plusarg. The status column says
-whether the covering test or run exists and has passed.
+whether the covering test or run exists and has passed. "Passed" means
+that every bench run passed in the sign-off command's bench check in CI of
+commit 1b494e0, and for R13 and R14 that the first synthesis and the
+floorplan check of that CI run were made.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +37,7 @@ whether the covering test or run exists and has passed.
      - The arm's context is forwarded to younger operations on the same
        index until its SRAM write has landed.
      - races (arm then fragment in every cycle offset), lane_pipeline model
-     - open
+     - passed
    * - R2. Late fragment lands in the next use of its ID
      - A fragment of message 37 delayed past its expiry and re-arm finds the
        new use ARMED with its bit clear and is written to the new base,
@@ -43,7 +46,7 @@ whether the covering test or run exists and has passed.
      - The header and the arm carry a generation that the context keeps,
        and a fragment of another generation is dropped and counted.
      - races (stale fragment after re-arm), messages model
-     - open
+     - passed
    * - R3. Held pipeline loses SRAM read data
      - A fragment that has read bank 0 row 7 is held two cycles by staging,
        a drain of row 12 changes the bank's output, and row 12's bits are
@@ -52,7 +55,7 @@ whether the covering test or run exists and has passed.
      - Every SRAM read lands in a register at the next edge, also while the
        pipeline holds.
      - axi (back-pressure during bitmap traffic)
-     - open
+     - passed
    * - R4. APB arm rate caps small messages
      - A descriptor of three APB writes limits 2 KB messages to about
        205 Gb/s of ingress.
@@ -61,7 +64,7 @@ whether the covering test or run exists and has passed.
        that does not wait for the crossing, and line rate is stated for
        messages of at least 22 fragments.
      - workload (stated message size, ``ingress_gbps``)
-     - open
+     - passed
    * - R5. Bank mapping serializes short messages
      - With 64 consecutive fragments in each bank, four interleaved
        32-fragment messages all use bank 0 and the lane runs at half rate.
@@ -69,7 +72,7 @@ whether the covering test or run exists and has passed.
      - Fragment i goes to bank i[1:0], bit i[7:2], a write buffer hit skips
        the read, and the guaranteed rate is stated.
      - workload (interleaved short messages on one lane)
-     - open
+     - passed
    * - R6. Write fence leaves out the record's own write
      - A one-fragment message makes its record in the operation that stages
        its only write, so the record leaves before that write's B response.
@@ -77,7 +80,7 @@ whether the covering test or run exists and has passed.
      - Records travel on ``out_`` behind their writes and are released when
        the B responses of their AWID reach the writes issued before them.
      - axi (one-fragment message with a slow B)
-     - open
+     - passed
    * - R7. Wheel clear after reset erases an early arm
      - An arm issued right after a core reset sets row 200 before the clear
        reaches it, so the message never expires and its ID stays ARMED.
@@ -85,7 +88,7 @@ whether the covering test or run exists and has passed.
      - Descriptors wait in the queue until the clear ends, and ticks start
        then.
      - reset_core (arm in the first cycle after the core reset)
-     - open
+     - passed
    * - R8. A reset of one domain replays or invents a crossing command
      - After an arm, a core reset alone makes the held arm run again, and an
        APB reset alone makes the core run zeroed data.
@@ -94,7 +97,7 @@ whether the covering test or run exists and has passed.
        every handshake. A command cut by a reset is dropped and its APB
        access ends with PSLVERR.
      - reset_crossing (each reset alone in every cycle of a crossing)
-     - open
+     - passed
    * - R9. AXI and fence out of step after a core reset, and write errors
        lost
      - B responses of writes outstanding at a core reset arrive after
@@ -105,7 +108,7 @@ whether the covering test or run exists and has passed.
        At most 32 writes per AWID are outstanding, each keeps its message
        index, and an error sets the record's error flag and WRITE_ERRORS.
      - reset_core (reset with writes outstanding), axi (error responses)
-     - open
+     - passed
    * - R10. Synchronous reset misses gated flops, and a port accepts in
        reset
      - Message state behind a clock gate enabled only by its write strobe
@@ -116,7 +119,7 @@ whether the covering test or run exists and has passed.
        at a port is forced low as soon as its reset asserts.
      - gate-level runs from random starts (sign-off gatesim), reset_core
        and reset_apb port checks in the first cycle of each reset
-     - open
+     - open: bench port checks pass, gate-level runs not yet run
    * - R11. Tick interval does not bound the walk
      - With ``axi_wready`` low for 10 us the walk of one row stops for about
        10,600 cycles, and the ticks in that time are lost.
@@ -124,7 +127,7 @@ whether the covering test or run exists and has passed.
      - Each sequencer counts the ticks it owes and walks rows in order until
        none are owed, so an expiry can be late but is never skipped.
      - axi (long back-pressure across several ticks)
-     - open
+     - passed
    * - R12. The spine could not carry the top buses
      - A horizontal spine 28 um tall had to carry about 2,550 signals
        against about 1,020 tracks on M4 and M6.
@@ -133,7 +136,7 @@ whether the covering test or run exists and has passed.
        vertical spine, records share ``out_``, and half of L2's ``out_``
        crosses L3 on M7.
      - bus plan cut table, top global-route overflow
-     - open
+     - open: cut table written, top not yet globally routed
    * - R13. ``STAGING_ENTRIES`` as a size knob
      - Choosing the depth to approach 21,000 cells could add 576 flops only
        for size, or cut absorption for area.
@@ -142,7 +145,7 @@ whether the covering test or run exists and has passed.
        nearest the planned size, every entry serves back-pressure, and the
        plan states what the chosen depth absorbs.
      - axi (staging filled at its limit), cell counts at first synthesis
-     - open
+     - passed
    * - R14. Lane pin edge too short
      - About 1,580 ports on one 130-um edge on M5 need 152 um at every
        second track.
@@ -150,7 +153,7 @@ whether the covering test or run exists and has passed.
      - Records share ``out_``, so a lane has 1,220 ports, on a vertical
        edge on M4 and M6 with 2,278 places at every second track on 125 um.
      - pin placement script, CI floorplan check of pin sides
-     - open
+     - passed
    * - R15. IR budget and supply voltage
      - The shares of 0.7 V (7.0 and 14.0 mV) are not those of 0.63 V (6.3
        and 12.6 mV), where the macros also draw 11% more current.
@@ -159,4 +162,4 @@ whether the covering test or run exists and has passed.
        analyses IR. The drop is also reported at 0.63 V with scaled macro
        currents, and the grids are sized for 0.8% and 1.6%.
      - IR figures of the first full pass, not yet run
-     - open
+     - open: not yet run

@@ -24,18 +24,19 @@ clock tree, are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Ingress throughput (`bench_ingress_gbps`) | at least 542.7 Gb/s | 542.9 Gb/s | bench `test=workload`, CI of COMMIT_BENCH |
-| Fragment header to AXI write request | at most 18 cycles | 9 cycles | bench `test=latency`, CI of COMMIT_BENCH |
-| Wheel tick to completion record | at most 14 cycles | 12 cycles | bench `test=latency`, CI of COMMIT_BENCH |
-| Lane setup slack at placement, slow corner | WNS no worse than -47 ps | +1.3 ps, TNS 0 | run 006, 65c05c6 |
+| Ingress throughput (`bench_ingress_gbps`) | at least 542.7 Gb/s | 542.9 Gb/s | bench `test=workload`, CI of 1b494e0 |
+| Fragment header to AXI write request | at most 18 cycles | 9 cycles | bench `test=latency`, CI of 1b494e0 |
+| Wheel tick to completion record | at most 14 cycles | 12 cycles | bench `test=latency`, CI of 1b494e0 |
+| Lane setup slack at placement, slow corner | WNS no worse than -47 ps | +63.6 ps, TNS 0 | run 009, CI of 1b494e0 |
 | Top setup slack at placement, slow corner | WNS no worse than -47 ps | -227.2 ps, TNS -37.7 ns | run 007, 65c05c6 |
-| Cells per lane at synthesis | about 21,000 (limit 42,000) | 33,819 | run 006, 65c05c6 |
+| Cells per lane at synthesis | about 21,000 (limit 42,000) | 32,214 (10,430 flops), `STAGING_ENTRIES` 2 | run 009, CI of 1b494e0 |
 | Cells at the top at synthesis | about 17,000 (limit 34,000) | 72,273 | run 007, 65c05c6 |
-| SLVT share of cells | at most 32% | lane 8.8%, top 4.0% after placement | runs 006, 007 |
-| Lane utilization | 54% at RTL freeze | 52.0% placed (130 x 125 um) | run 006 |
+| SLVT share of cells | at most 32% | lane 7.8%, top 4.0% after placement | runs 009, 007 |
+| Lane utilization | 54% at RTL freeze | 49.4% placed (130 x 125 um) | run 009 |
 | Plain channels between lanes | at most 12 um | 10.0 um | run 007 floorplan |
 | Static IR drop | lane 1%, top 2% | not run yet | |
 | Flat timing with extracted parasitics | closes at both corners | not run yet | |
+| Mutants caught (sign-off) | 85% of 30, 70% of 20 in control | 20 of 30 (66.7%), control passed | CI of 1b494e0 |
 | Protocol models (`make model`) | no error | messages 4.8 M states, lane pipeline 1.2 M states, no error | dd02d54 |
 
 ## What is closed and what is open
@@ -57,12 +58,13 @@ Open:
 - Top timing: placed WNS -227 ps against the -47 ps target. The worst paths
   run from `axi_wready`/`axi_awready` through the merge unit's load decision,
   and through the wheel walk and the APB address decode (runs 005 and 007).
-- Size: the lane is 61% and the top 325% over the plan's estimates. The
+- Size: the lane is 53% and the top 325% over the plan's estimates. The
   top's sign-off size bar (1.5 times the locked 34,000) is exceeded. The
   causes are listed in `signoff/pending`.
-- Mutants and coverage are not in CI yet, and clock trees, routing, GDS, the
-  whole sign-off run, IR and flat timing have not been run. The design is
-  not signed off.
+- Mutants: 20 of 30 caught against the bar of 85%. Each survivor in
+  `mutants.csv` needs a sharper bench check. Coverage is not in CI yet.
+- Clock trees, routing, GDS, the whole sign-off run, gate-level runs, IR
+  and flat timing have not been run. The design is not signed off.
 
 Every known miss stands in `signoff/pending` with its figure.
 
@@ -70,7 +72,7 @@ Every known miss stands in `signoff/pending` with its figure.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design and bench at both levels, model tests, the lane unit bench, the four-state check, the lane flow through placement with its checks, early sign-off of both levels, the floorplan check and its bad-input test |
+| `make ci` | the test command: sign-off of lock, design and bench at both levels (and mutants at the top), model tests, the lane unit bench, the four-state check, the lane flow through placement with its checks, early sign-off of both levels, the floorplan check and its bad-input test |
 | `make function` | the sign-off function checks of the top (lock, design, bench) |
 | `make model` | both Murphi models (outside CI, about three minutes) |
 | `make lane`, `make views`, `make top` | the flow of each level through placement, and the lane's views for the top |
