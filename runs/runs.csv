@@ -6,3 +6,5 @@ run,level,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 005,rxp_top,first_place,place,-332.5,-254478.6,-10.0,0.099,not run,11345,26.1,L-shaped polygon die; lane views from lane run 003
 006,rxp_lane,current_rtl,place,1.3,0.0,-10.1,0.098,not run,6164,52.0,revised lane RTL; target met
 007,rxp_top,current_rtl,place,-227.2,-37672.1,-10.0,0.099,not run,11929,27.4,top RTL of 19:05 on lane views of run 006; story of the worst paths in record 005
+008,rxp_top,top_timing,place,-764.6,-63264.6,-10.0,0.099,not run,11999,27.6,reset synchronizers kept apart; one-hot W pointer per slice made W worse; scan ports 18 on the west edge
+009,rxp_lane,depth2_ci,place,63.6,0.0,-9.4,0.099,not run,5861,49.4,STAGING_ENTRIES 2; CI on a clean checkout of 1b494e0; routing layers stored
