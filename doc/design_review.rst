@@ -152,7 +152,7 @@ floorplan check of that CI run were made.
      - About 1,580 ports on one 130-um edge on M5 need 152 um at every
        second track.
      - medium
-     - Records share ``out_``, so a lane has 1,220 ports, on a vertical
+     - Records share ``out_``, so a lane has 1,221 ports, on a vertical
        edge on M4 and M6 with 2,278 places at every second track on 125 um.
      - pin placement script, CI floorplan check of pin sides
      - passed
@@ -167,3 +167,51 @@ floorplan check of that CI run were made.
      - open: lane after its tree 0.73% VDD and 0.87% VSS of 0.7 V, and
        1.07% of VSS at 0.63 V, over its 1% share (estimate, run 011); the
        top not yet judged
+   * - R16. Arm crossing rate
+     - With one descriptor per toggle handshake the acknowledge passes the
+       APB synchronizer at 10 and 20 ns, the next request leaves at 30 ns,
+       the queue fills, and messages of 22 fragments (one arm per 20.7 ns)
+       get about 69% of line rate once the arms made ahead run out.
+     - medium
+     - None in the RTL. The pair buffer already takes two descriptors per
+       handshake, 15 ns a descriptor, so the APB write (20 ns) sets the
+       arm rate. The plan stated the rate without this derivation and now
+       gives it.
+     - registers (128 arms back to back: none refused, one per 20.0 ns;
+       a full queue decided at 12.6 ns a descriptor)
+     - passed in a sign-off bench run of this change, not yet in CI
+   * - R17. Arm outcome not visible to software
+     - Lane 0 is held by AXI back-pressure with its control buffer full,
+       and an arm for lane 1 waits behind lane 0's base writes after its
+       APB write has completed. Fragments sent 256 cycles later reach lane
+       1 on their own credits, are dropped as unarmed, and the message
+       expires with holes. A rejected arm looks the same to software.
+     - high
+     - Each lane pulses ``ctl_accept`` or ``ctl_reject`` for every arm and
+       base write. DESC_RESULT counts the outcomes in queue order and keeps
+       the latest 16, so one read confirms a batch, and a sender may start
+       only after its arm is shown accepted. At most eight descriptors are
+       undecided at a time.
+     - registers (arm and sender with lane 0 held, release limit, outcomes
+       across a core reset), DESC_RESULT in every counter check of the
+       bench, lane bench outcome pulses, reference model tests
+     - passed in a sign-off bench run of this change, not yet in CI
+   * - R18. Arm behind a held walk expires a revolution early
+     - The walk of lane 0 is held on row 10 by completion back-pressure
+       until the tick count reaches 30. Message 7 is armed 250 ticks ahead,
+       in slot 24, and the scanner reads row 24 a few dozen cycles after
+       the release, so the message closes with every fragment missing and
+       its fragments are dropped.
+     - high
+     - Each arm carries the revolution of its deadline, taken from the
+       tick count, and the lane keeps it in the context. Each expire
+       carries the revolution of its scan. An expire 1 to 256 revolutions
+       early leaves the message ARMED and sets its wheel bit again. Nine
+       bits follow from the owed-tick bound. A lane spaces its set requests
+       two cycles apart so that the set queue keeps up.
+     - axi, step "axi scanner behind" (lane 0's walk held about 200 ticks
+       behind by completion back-pressure, 26 arms for one slot 246 ticks
+       ahead, one completes and the rest expire at their tick), messages
+       model, reference model tests
+     - failed before the fix (an expire about 197 ticks early); passed
+       after it in a sign-off bench run of this change, not yet in CI

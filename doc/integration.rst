@@ -104,6 +104,11 @@ used as follows.
    generation). Give each use a generation other than that of the previous
    use, and send the same generation in the headers of that use's
    fragments.
+#. Count every write to BASE_SET or ARM that ends without PSLVERR, and
+   start the message's sender only once DESC_RESULT shows its arm decided
+   and accepted. A completed ARM write only queues the arm, and fragments
+   that reach the lane before it are dropped. One read covers a batch of
+   up to 16 writes.
 #. Choose the slot at least two ticks ahead of the current tick. Tick n is
    taken at core edge 258 + (n + 1) x TICK_INTERVAL after the core reset
    and scans slot n mod 256, so a deadline can lie up to 256 ticks ahead
@@ -114,8 +119,9 @@ used as follows.
 
 BASE_SET and ARM go into an eight-entry descriptor queue. A write to a full
 queue ends with PSLVERR and queues nothing, and STATUS bits 7:4 show the
-free entries. The queue drains one descriptor per 20 ns or better, so line
-rate holds while messages average at least 22 fragments.
+free entries. The crossing drains up to two descriptors per 30 ns, faster
+than the APB can write them, so software can arm one message per 20 ns and
+line rate holds while messages average at least 22 fragments.
 
 Scan
 ----

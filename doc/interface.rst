@@ -161,6 +161,7 @@ Offset  Name             Access  Reset        Description
 0x000   ID               RO      0x5258_5001  constant
 0x004   TICK_INTERVAL    RW      0x0000_0400  bits 15:0, core cycles per wheel tick, 16 to 65535
 0x008   STATUS           RO      --           bit 0 wheel ready, bits 7:4 free descriptor entries, bits 15:8 row of the latest tick
+0x00C   DESC_RESULT      RO      0            bits 15:0 descriptors decided, bits 31:16 outcomes of the latest 16 (1 rejected)
 0x010   BASE_LO          RW      0            base address bits 31:6 (bits 5:0 read zero)
 0x014   BASE_HI          RW      0            base address bits 63:32
 0x018   BASE_SET         WO      --           bits 9:0 msg_id; queues a base descriptor
@@ -180,9 +181,11 @@ Offset  Name             Access  Reset        Description
   nothing. A read of BASE_SET or ARM returns zero without an error. Any
   other offset ends with PSLVERR and reads zero.
 * ID, BASE_LO, BASE_HI and the descriptor queue live in the APB domain and
-  complete with no wait state. TICK_INTERVAL, STATUS bit 0 and the counters
-  live in the core domain. An access to them crosses by handshake and takes
-  wait states (at most 8 ``apb_clk`` cycles with both clocks running).
+  complete with no wait state. TICK_INTERVAL, STATUS bit 0, DESC_RESULT and
+  the counters live in the core domain. An access to them crosses by
+  handshake and takes wait states (at most 8 ``apb_clk`` cycles with both
+  clocks running). While the core domain is in reset, an access to
+  TICK_INTERVAL, DESC_RESULT or a counter ends with PSLVERR and reads zero.
 * A write of TICK_INTERVAL below 16 stores 16. The new interval takes effect
   from the tick after the next one.
 * STATUS bit 0 (wheel ready) is set when the wheel clear after a core reset
@@ -195,21 +198,57 @@ Descriptors
 
 A write to BASE_SET or ARM pushes one descriptor into an eight-entry queue
 in the APB domain and completes at once. A base descriptor takes the current
-BASE_HI and BASE_LO. The queue drains to the core domain in order, up to two
-descriptors per handshake, which moves one descriptor per 20 ns or better.
+BASE_HI and BASE_LO. The queue drains to the core domain in order. A
+handshake carries up to two descriptors and the next one starts three
+``apb_clk`` edges after it (30 ns), so the crossing moves a descriptor per
+15 ns, faster than software can write them (one APB write of 20 ns).
 Software writes a message's base once, before its first arm, and may arm it
 again with one write for every later use. It must re-arm a message only
 after the message's record has left ``cpl_``.
+
+A completed write to BASE_SET or ARM means only that the descriptor is
+queued. Its lane decides it later, and the delay has no bound: a lane whose
+pipeline is held by back-pressure on ``axi_`` or ``cpl_`` holds its control
+operations, and the descriptors behind them wait too. Each descriptor is decided exactly once,
+accepted when its message is FREE and rejected (and counted in
+CTL_REJECTED) when it is ARMED. DESC_RESULT shows the outcomes in queue
+order:
+
+* DONE (bits 15:0) counts the descriptors decided since the core reset,
+  modulo 65536.
+* REJECTED (bits 31:16) holds the outcomes of the latest 16 decided
+  descriptors, bit 16 the latest, set when it was rejected.
+
+Software numbers the descriptors it queues (writes that end without
+PSLVERR) from 1 after the core reset. Descriptor ``n`` is decided once DONE
+has reached ``n``, and its outcome is then in bit ``16 + DONE - n`` while
+``DONE - n`` is below 16. One read therefore confirms a batch of up to 16
+descriptors when no more are queued before the read. A sender may start a
+message's fragments only after its arm is shown accepted. Fragments that
+reach the lane earlier are dropped and counted in DROP_UNARMED, and the
+message then expires with holes. An arm shown rejected found the message
+still ARMED, and software must not start a sender for it.
+
+At most eight descriptors are released to the lanes and not yet decided.
+The core end of the crossing waits while eight are, which happens only
+while back-pressure holds lanes.
 
 A write to BASE_SET or ARM ends with PSLVERR and queues nothing when the
 queue is full or when the core domain is in reset. Arms and base writes
 queued after a core reset wait until the wheel clear has ended.
 
+A core reset zeroes DESC_RESULT and drops every descriptor not yet decided,
+so software numbers from 1 again. An APB reset alone drops the descriptors
+still in the queue, and they are never counted. Those that had crossed are
+decided and counted as usual, so software reads DONE again after an APB
+reset before it numbers new descriptors.
+
 Message protocol
 ----------------
 
 Each lane keeps, for each of its 256 message indices, a state (FREE or
-ARMED), an arrived count, and a context (base, count, slot, generation).
+ARMED), an arrived count, and a context (base, count, slot, revolution,
+generation).
 All four operations on a message are decided in one place, the state stage
 of the lane pipeline, one operation per cycle, in the order they reach it.
 
@@ -217,11 +256,12 @@ Base write
   Stores the base of a FREE message. Dropped and counted in CTL_REJECTED
   when the message is ARMED.
 
-Arm (index, count, slot, generation)
+Arm (index, count, slot, generation, revolution)
   Dropped and counted in CTL_REJECTED when the message is ARMED. Otherwise
-  the context takes the count, slot and generation, the arrival bitmap is
-  cleared, the arrived count is zero, the message becomes ARMED and the lane
-  asks the wheel to set bit ``index`` in row ``slot``.
+  the context takes the count, slot, generation and the revolution of the
+  deadline (see Wheel), the arrival bitmap is cleared, the arrived count is
+  zero, the message becomes ARMED and the lane asks the wheel to set bit
+  ``index`` in row ``slot``.
 
 Fragment (index, frag, generation)
   Checked in this order, and dropped and counted at the first failure:
@@ -234,9 +274,12 @@ Fragment (index, frag, generation)
   ``expired`` 0 and empty ``holes`` follows that write, and the lane asks
   the wheel to clear its bit.
 
-Expire (index, slot)
+Expire (index, slot, revolution)
   Sent by the wheel scanner. Acts only when the message is ARMED and its
-  armed slot equals ``slot``, and is otherwise ignored without a count. It
+  armed slot equals ``slot``, and is otherwise ignored without a count.
+  When the armed revolution is 1 to 256 ahead of ``revolution``, modulo
+  512, the expire is early: the message stays ARMED and the lane asks the
+  wheel to set bit ``index`` in row ``slot`` again. Otherwise the expire
   closes the message (FREE) and gives a record with ``expired`` 1 whose
   ``holes`` are the fragments below the count that were not accepted.
 
@@ -259,9 +302,16 @@ Wheel
 -----
 
 The wheel has 256 slots (rows). A message armed with slot ``s`` is set in
-row ``s`` of its lane's wheel memory. Tick ``n`` scans row ``n mod 256``:
-the row is read and cleared in one step, and an expire is sent for each
-set bit, lowest index first, to the lane that owns the row's memory.
+row ``s`` of its lane's wheel memory. Tick ``n`` scans row ``n mod 256`` in
+revolution ``(n div 256) mod 512``: the row is read and cleared in one
+step, and an expire with the row and the revolution is sent for each set
+bit, lowest index first, to the lane that owns the row's memory.
+
+The deadline of an arm is the first tick whose row is its slot, starting
+from the tick that is next when the control mux sends the arm to the lane.
+The top adds the deadline's revolution to the arm, and the lane keeps
+it in the context. A message expires at the scan of its deadline or later,
+never earlier.
 
 * After every core reset the wheel memories are cleared. Row ``r`` is
   written at edge ``r + 3``, so the clear ends at edge 258 and STATUS bit 0
@@ -271,7 +321,8 @@ set bit, lowest index first, to the lane that owns the row's memory.
 * Each lane's scanner counts the ticks it owes. It reads the next row when
   its previous row's expires have all been sent and a tick is owed, so an
   expire can be late by the time back-pressure held the walk, and no row
-  is ever skipped.
+  is ever skipped. A scanner owes fewer than 65,535 ticks at any time
+  (about 1 ms at the smallest interval).
 * A set or clear request is a read-modify-write of one row. Each lane's
   wheel memory has its own sequencer that orders requests and scans, and
   forwards the row between back-to-back requests on it. A set is never
@@ -281,6 +332,19 @@ set bit, lowest index first, to the lane that owns the row's memory.
   before the scan's read expires at this tick; one applied after it expires
   one revolution (256 ticks) later. Software arms with a slot at least two
   ticks ahead of the current one to avoid the second case.
+* An arm while its lane's scanner is behind: the scanner can read the
+  slot's row in an earlier revolution than the deadline's, at most 256
+  revolutions earlier, because it owes fewer than 65,535 ticks and the
+  deadline is at most 255 ticks after the arm. The expire of that scan is
+  early, and the lane sets the bit again in the same row. That set is
+  applied before the scan of the deadline, unless back-pressure holds the
+  expire in the lane until after the deadline's tick, and then the message
+  expires one revolution late. An expire 1 to 255 revolutions past the
+  deadline's closes the message.
+* An arm that waits at the top, behind back-pressure on the control bus of
+  its own or another lane, takes its deadline from the tick when the
+  control mux sends it. If the tick count reached its slot's row in the
+  meantime, the message is due one revolution after software intended.
 * An arm and an in-flight expire of the same index: expires and arms reach
   the lane on one ordered control bus, so an expire sent before a re-arm
   finds the earlier use and is dropped when that use has closed. The bit
@@ -339,10 +403,10 @@ Reset             Minimum length                 Alone, it
 ================  =============================  ===============================================
 core_rst_n        4 ``core_clk`` cycles, with    returns every message to FREE, empties every
                   ``core_clk`` running           buffer, queue and staging entry, zeroes the
-                                                 counters, sets TICK_INTERVAL to 1024, clears
-                                                 the wheel after release, and empties the
-                                                 descriptor queue. BASE_LO and BASE_HI keep
-                                                 their values.
+                                                 counters and DESC_RESULT, sets TICK_INTERVAL
+                                                 to 1024, clears the wheel after release, and
+                                                 empties the descriptor queue. BASE_LO and
+                                                 BASE_HI keep their values.
 apb_rst_n         2 ``apb_clk`` cycles, with     resets the APB registers and empties the
                   ``apb_clk`` running            descriptor queue. Armed messages, counters
                                                  and TICK_INTERVAL keep their values.
@@ -392,8 +456,10 @@ ctl_valid         in     1       a control operation for this lane
 ctl_op            in     2       0 base write, 1 arm, 2 expire, 3 reserved (ignored)
 ctl_msg           in     8       message index
 ctl_arg           in     58      base write: base[63:6]; arm: count_m1 in 7:0, slot in
-                                 15:8, gen in 21:16; expire: slot in 7:0
+                                 15:8, gen in 21:16, revolution in 30:22; expire: slot in
+                                 7:0, revolution in 16:8
 ctl_credit        out    1       one pulse per freed control buffer entry
+ctl_accept        out    1       pulse: an arm or base write found the message FREE and took effect
 ctl_reject        out    1       pulse: an arm or base write found the message ARMED
 out_valid         out    1       a write request or a record
 out_ready         in     1
@@ -413,4 +479,8 @@ control buffer ``CTL_CREDITS`` (4). After a reset the top holds the full
 credit counts. A lane returns a credit pulse in the cycle after it takes an
 entry out of a buffer. ``out_`` is a plain valid/ready port: the lane holds
 ``out_valid`` and the request until ``out_ready``. When both input buffers
-hold an operation, the lane takes control operations first.
+hold an operation, the lane takes control operations first. Every arm and
+base write gives exactly one pulse, on ``ctl_accept`` or ``ctl_reject``, in
+the order the lane received them. Two set
+requests on ``whl_`` are at least two cycles apart, because a lane that has
+just asked for a set holds its pipeline for one cycle.

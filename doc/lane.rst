@@ -72,7 +72,8 @@ AC          state table at ``msg`` (256:1 mux) with the   ST registers: state, a
                                                           (landing registers during a hold)
 ST          ST registers only                             state table, write buffers, context write
                                                           register, staging, ``whl_``,
-                                                          ``frag_drop``, ``ctl_reject``
+                                                          ``frag_drop``, ``ctl_accept``,
+                                                          ``ctl_reject``
 staging     head entry                                    ``out_`` (the head entry, selected)
 ==========  ============================================  ===========================================
 
@@ -242,10 +243,12 @@ equal to count_m1. The operation in ST then acts as follows.
 =============  ===================================  ===================================================
 Operation      Acts when                            Result
 =============  ===================================  ===================================================
-base write     FREE                                 context write. When ARMED: ``ctl_reject`` pulse
+base write     FREE                                 context write, ``ctl_accept`` pulse. When ARMED:
+                                                    ``ctl_reject`` pulse
 arm            FREE                                 context write, zero words into four write buffers,
-                                                    ARMED, arrived 0, wheel set (index, arm slot).
-                                                    When ARMED: ``ctl_reject`` pulse
+                                                    ARMED, arrived 0, wheel set (index, arm slot),
+                                                    ``ctl_accept`` pulse. When ARMED: ``ctl_reject``
+                                                    pulse
 expire         ARMED and context slot equals        FREE, arrived 0, record entry into staging
                the expire slot                      (``expired`` 1, holes). Otherwise nothing
 fragment       ARMED, gen equals context gen,       bit into the write buffer, arrived + 1, write
@@ -297,8 +300,8 @@ depends, counts the entries that remain after that edge's transfer.
 Wheel requests and pulses
 -------------------------
 
-``whl_valid``, ``frag_drop``, ``frag_drop_code`` and ``ctl_reject`` are
-registers loaded at the edge that ends the ST cycle, so each is high for
+``whl_valid``, ``frag_drop``, ``frag_drop_code``, ``ctl_accept`` and
+``ctl_reject`` are registers loaded at the edge that ends the ST cycle, so each is high for
 one cycle. Like ``frag_credit``, ``ctl_credit`` and ``out_valid`` they
 drive their ports straight from the register. An operation makes at most
 one wheel request. ``whl_`` has no ready, and the top's wheel sequencer
@@ -361,7 +364,7 @@ expire to ``out_valid`` (record)      k+5
 arm to ``whl_valid`` (set)            k+5
 closing fragment to ``whl_valid``     k+5
 fragment to ``frag_drop``             k+5
-arm or base write to ``ctl_reject``   k+5
+arm or base write to ``ctl_accept``   k+5, and the same to ``ctl_reject``
 ====================================  ==========================================
 
 Every operation behind an arm or base write that acts waits one cycle for
@@ -375,9 +378,10 @@ first edge at which it is sampled low every message becomes FREE, and both
 buffers, the three stages, the write buffers, staging, the landing flags,
 the context write flags, ``hold`` and every output register are cleared.
 ``out_valid``, ``whl_valid``, ``frag_credit``, ``ctl_credit``,
-``frag_drop`` and ``ctl_reject`` are therefore low from that edge until the
-end of reset. In the cycle before it they still show the values of the last
-cycle out of reset, and the top holds its own ports low in that cycle.
+``frag_drop``, ``ctl_accept`` and ``ctl_reject`` are therefore low from
+that edge until the end of reset. In the cycle before it they still show
+the values of the last cycle out of reset, and the top holds its own ports
+low in that cycle.
 
 Payload, context, word and arrived count registers are not reset, because
 nothing reads them before they are written. Every arm zeroes the arrived

@@ -48,11 +48,14 @@ write per fragment with AWID equal to the lane number.
 
 Software arms a message with one APB write. The descriptor crosses to the
 core clock and reaches the lane on its ``ctl_`` bus, and the lane asks its
-wheel memory to set the message's bit in the row of its deadline slot. At
-each tick the walker reads and clears one row and sends an expire for each
-set bit on the same ``ctl_`` bus. A record leaves the lane on ``out_``
-behind the writes of its own message, and the completion unit holds it until
-the B responses of those writes have arrived.
+wheel memory to set the message's bit in the row of its deadline slot. The
+lane reports whether it accepted or rejected each arm, the top shows these
+outcomes in queue order in DESC_RESULT, and software starts a message's
+sender only once its arm is shown accepted. At each tick the walker reads
+and clears one row and sends an expire for each set bit on the same
+``ctl_`` bus. A record leaves the lane on ``out_`` behind the writes of its
+own message, and the completion unit holds it until the B responses of
+those writes have arrived.
 
 Every decision about a message is taken at the state stage of its lane, so
 the races between arms, fragments and expires are settled in one pipeline.
@@ -328,18 +331,18 @@ after that growth.
 Lane pin edge
 ~~~~~~~~~~~~~
 
-The interface's lane port table gives 1,220 ports.
+The interface's lane port table gives 1,221 ports.
 
 ============================================  =====
 Group                                         Ports
 ============================================  =====
 ``frag_`` (535 in, 4 out)                     539
-``ctl_`` (69 in, 2 out)                       71
+``ctl_`` (69 in, 3 out)                       72
 ``out_`` (580 out, ``out_ready`` in)          581
 ``whl_``                                      18
 clock, reset, ``scan_en``, ``scan_in``,       11
 ``scan_out``
-total                                         1,220
+total                                         1,221
 ============================================  =====
 
 Pins stand on M4 (pitch 48 nm) and M6 (pitch 64 nm) at every second track.
@@ -352,7 +355,7 @@ Top outline
 ~~~~~~~~~~~
 
 The long leg is one lane and the spine, 130 + 70 = 200 um wide. The spine
-width follows from the busiest cut in the bus plan, where 1,658 signals at
+width follows from the busiest cut in the bus plan, where 1,660 signals at
 70% of the free M5 and M7 tracks (34.1 a um) need 69.5 um. The short leg
 adds a 10-um strip for L1's stations and L1 itself, so the top is 340 um
 wide. The height is three lanes and two channels (3 x 125 + 2 x 12 = 399 um)
@@ -444,10 +447,23 @@ Ingress takes one 512-bit payload beat a cycle, 512 bits / 0.943 ns =
 (``FRAG_CREDITS`` 6), so a lane takes one fragment a cycle whatever its
 staging depth.
 
-An arm costs one APB write, two ``apb_clk`` cycles or 20 ns, and the
-descriptor queue drains one descriptor per 20 ns or better. In 20 ns
-ingress takes 20 / 0.943 = 21.2 beats, so line rate needs messages of at
-least 22 fragments on average. The sustained workload keeps to that size.
+An arm costs one APB write, two ``apb_clk`` cycles or 20 ns. The queue
+drains through a toggle handshake. Its request leaves at an APB edge, the
+core takes it within about four core cycles, and the acknowledge passes
+the APB synchronizer at the next two edges, so the next request leaves
+three edges, 30 ns, after the last. Each handshake carries up to two
+descriptors, which is 15 ns a descriptor. The crossing therefore keeps
+ahead of the APB, and the steady-state arm rate is the APB's own, one arm
+per 20 ns. At line rate a message of 22 fragments takes 22 x 0.943 =
+20.7 ns of ingress, so line rate needs messages of at least 22 fragments
+on average. The sustained workload keeps to that size.
+
+The registers run of the bench measures both rates. It writes 128 arms
+back to back, none is refused and they are accepted at one per 20.0 ns,
+and a queue filled during the wheel clear is decided at about 12.6 ns a
+descriptor from the end of the clear. With a single descriptor per handshake the
+crossing would take 30 ns an arm, fill the queue within 24 writes and hold
+line rate only for messages of 32 fragments or more.
 
 Staging absorption
 ~~~~~~~~~~~~~~~~~~

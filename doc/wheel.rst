@@ -109,26 +109,20 @@ row number increases by one, modulo 256, with each scan.
 Why a set is never dropped
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Sets come from the lane's arms and from its early expires (see
+Revolutions). A row with many early bits gives one set per expire, faster
+than the two per four cycles that the sequencer completes, so the lane
+paces them: a lane that has just asked for a set holds its pipeline for one
+cycle. After an arm the hold overlaps the cycle that the arm's context
+write already costs the pipeline, so a stream of operations loses no more
+than before, and only early expires pay for it. Set requests therefore
+reach the station at least two cycles apart.
+
 While the set queue holds an entry, its head issues within two cycles,
-because it waits at most for two write stages, and sets then issue at two
-every four cycles. A back-to-back run of b sets therefore never holds more
-than b/2 + 1 entries in the queue.
-
-Sets come only from arms, and arms reach a lane only through its control
-mux. A run of arms that reaches the lane without a gap is made of at most:
-
-* the two descriptors of the pair buffer and the two of the one handshake
-  that the core end can take as soon as that buffer empties,
-* ``CTL_CREDITS`` (4) operations in flight on the ``ctl_`` bus and in the
-  lane's control buffer,
-* the three operations that the lane holds in its issue, access and state
-  stages while its pipeline is held.
-
-That is 11 sets at most, so the queue never holds more than seven entries. The next
-handshake starts only after the APB domain has seen the acknowledge through
-its synchronizer and launched again, at least three ``apb_clk`` edges or 31
-``core_clk`` cycles after the previous launch, and by then the queue has
-drained. The RTL asserts that a set never meets a full set queue.
+because it waits at most for two write stages. With requests two cycles
+apart, an arriving set finds at most one other in the queue, so the queue
+never holds more than two of its eight entries. The RTL asserts that a set
+never meets a full set queue.
 
 Ticks
 -----
@@ -141,9 +135,10 @@ n pulses in cycle 258 + (n+1)*I and is taken at that edge. The reload reads
 TICK_INTERVAL at the tick, so a new interval takes effect from the tick
 after the next one.
 
-The timer also keeps the row of the latest tick, which STATUS bits 15:8
-return. It is zero after a core reset, stays zero at tick 0 and rises by
-one, modulo 256, at every later tick. This is the row of the shared tick,
+The timer also counts the ticks taken in 17 bits, the revolution in bits
+16:8 and the row in bits 7:0, so the count is the number of the next tick.
+The row of the latest tick, which STATUS bits 15:8 return, is the count's
+row minus one, and zero before tick 0. This is the row of the shared tick,
 and a lane whose walk is held may still be scanning an earlier row.
 
 Owed ticks
@@ -157,7 +152,8 @@ and back-pressure on ``ctl_`` stalls the walk, so ticks accumulate while a
 lane is held and are then scanned in order. An expire can thus be late by
 the time the walk was held, and no row is skipped. The count saturates at
 65535 owed ticks, about 1 ms at the smallest interval, and the RTL asserts
-that it never reaches that value.
+that it never reaches that value. The revolution check below rests on this
+bound.
 
 Walk
 ----
@@ -165,7 +161,7 @@ Walk
 The walk register holds the 256 bits of the scanned row and its row number.
 In every cycle the walker offers the lowest set bit to the lane's control
 mux as an expire (``ctl_op`` 2, ``ctl_msg`` the bit index, ``ctl_arg[7:0]``
-the row). At the edge where the mux takes it, the bit is cleared. The walk
+the row and ``ctl_arg[16:8]`` its revolution). At the edge where the mux takes it, the bit is cleared. The walk
 register is empty when all 256 bits are zero, and the next scan can issue
 in the following cycle. A row with m set bits takes at least m cycles to
 walk, and longer when the lane's control credits run out.
@@ -214,8 +210,9 @@ completed message is dropped, or still waits behind a scan, its bit stays
 in the row. The scan can read that bit just before software re-arms the
 message with the same slot. Without the hold the mux could send the arm
 first, and the stale expire would then find the new use ARMED with its
-slot and close it a revolution early, with every fragment missing. The
-Murphi models found this case (Finding 1 in the model-checking note).
+slot and, without the revolution check, close it a revolution early, with
+every fragment missing. The Murphi models found this case (Finding 1 in
+the model-checking note).
 
 With the hold, every expire that the walker holds or is about to load for
 index m reaches the lane before the arm. The lane finds the earlier use
@@ -259,3 +256,46 @@ T+11     completion register loaded, ``cpl_valid`` high
 
 The k-th set bit of a row leaves the walker k-1 cycles after the first,
 as long as the lane's control credits last.
+
+Revolutions
+-----------
+
+A scanner that owes ticks reads rows that the tick count passed long ago,
+so a message armed meanwhile can have its row read before its deadline.
+With the walk held on row 10 until the tick count reaches 30, an arm 250
+ticks ahead is set in row 24, and the scanner reads row 24 a few dozen
+cycles after the walk resumes, about 250 ticks before the deadline. Each
+scan therefore carries its revolution, and each arm the revolution of its
+deadline.
+
+* Each sequencer counts its scans like the tick timer, in 17 bits. A scan
+  takes the count's revolution into its data stage and the walk register
+  keeps it beside the row.
+* When the control mux sends an arm with slot s, the top loads the
+  deadline's revolution, which is the tick count's revolution plus one
+  when s is below the count's row. When it sends an expire, the top loads
+  the walk register's revolution. The revolution joins the operation
+  between the control register and the station, in ``ctl_arg`` bits 30:22
+  of an arm and bits 16:8 of an expire.
+* The lane keeps the revolution in bits 88:80 of its context word. Its
+  access stage subtracts the expire's revolution from the armed one,
+  modulo 512, and a result of 1 to 256 marks the expire early. The state
+  stage then keeps the message ARMED and asks for a set of its bit in the
+  row that the scan has just cleared.
+
+The width follows from the owed-tick bound. The deadline lies at most 255
+ticks after the next tick when the arm is sent, and the scanner is fewer
+than 65,535 ticks behind, so the deadline's row can be read at most 65,789
+ticks early. Early reads come in whole revolutions, so that is at most 256
+revolutions. Nine bits give 512 values: 256 for early expires, one for the
+deadline's revolution and 255 for late ones. A late expire comes from a set
+that missed the scan of its deadline (an arm sent in the cycle of its own
+row's tick, or a set of an early expire held in the lane past the
+deadline). It is one revolution late, and could only be taken as early
+after a lane held for 255 revolutions, beyond the owed-tick bound.
+
+The check also covers the stale expire that the arm hold guards against.
+Read before the re-arm, it carries the revolution of an earlier scan, so a
+re-armed use with the same slot would keep it as early. The hold stays, so
+such an expire still reaches the lane ahead of the arm and finds the
+earlier use closed.

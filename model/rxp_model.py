@@ -8,6 +8,7 @@ ID_VALUE = 0x5258_5001
 REG_ID = 0x000
 REG_TICK_INTERVAL = 0x004
 REG_STATUS = 0x008
+REG_DESC_RESULT = 0x00C
 REG_BASE_LO = 0x010
 REG_BASE_HI = 0x014
 REG_BASE_SET = 0x018
@@ -23,8 +24,8 @@ COUNTER_NAMES = (
     "RECORDS_EXPIRED",
 )
 COUNTER_BASE = 0x020
-CORE_REGISTERS = {REG_TICK_INTERVAL, REG_STATUS} | {COUNTER_BASE + 4 * i for i in range(8)}
-READ_ONLY = {REG_ID, REG_STATUS} | {COUNTER_BASE + 4 * i for i in range(8)}
+CORE_REGISTERS = {REG_TICK_INTERVAL, REG_STATUS, REG_DESC_RESULT} | {COUNTER_BASE + 4 * i for i in range(8)}
+READ_ONLY = {REG_ID, REG_STATUS, REG_DESC_RESULT} | {COUNTER_BASE + 4 * i for i in range(8)}
 WRITE_ONLY = {REG_BASE_SET, REG_ARM}
 READ_WRITE = {REG_TICK_INTERVAL, REG_BASE_LO, REG_BASE_HI}
 
@@ -32,6 +33,8 @@ READ_WRITE = {REG_TICK_INTERVAL, REG_BASE_LO, REG_BASE_HI}
 LANES = 4
 INDICES = 256
 SLOTS = 256
+REVOLUTIONS = 512
+EARLY_REVOLUTIONS = 256
 QUEUE_DEPTH = 8
 MAX_OUTSTANDING = 32
 WHEEL_CLEAR_END = 258
@@ -81,6 +84,7 @@ class Message:
     count: int = 0
     slot: int = 0
     gen: int = 0
+    revolution: int = 0
     arrived: int = 0
     bitmap: int = 0
     error: bool = False
@@ -97,6 +101,8 @@ class PendingRecord:
 class Lane:
     messages: list = field(default_factory=lambda: [Message() for _ in range(INDICES)])
     wheel: list = field(default_factory=lambda: [0] * SLOTS)
+    scan_tick: int = 0
+    walk_held: bool = False
     writes_staged: int = 0
     responses: int = 0
     outstanding: deque = field(default_factory=deque)
@@ -121,12 +127,16 @@ class RxpModel:
             for message in lane.messages:
                 message.armed = False
                 message.arrived = 0
+            lane.scan_tick = 0
+            lane.walk_held = False
             lane.writes_staged = 0
             lane.responses = 0
             lane.outstanding.clear()
             lane.records.clear()
         self.writes.clear()
         self.counters = [0] * 8
+        self.desc_done = 0
+        self.desc_rejected = 0
         self.tick_interval = TICK_RESET
         self.queue.clear()
         self.in_core_reset = False
@@ -210,6 +220,8 @@ class RxpModel:
             return self.tick_interval, False
         if addr == REG_STATUS:
             return int(self.wheel_ready) | ((QUEUE_DEPTH - len(self.queue)) << 4), False
+        if addr == REG_DESC_RESULT:
+            return self.desc_done | (self.desc_rejected << 16), False
         if addr == REG_BASE_LO:
             return self.base_lo, False
         if addr == REG_BASE_HI:
@@ -228,33 +240,40 @@ class RxpModel:
         while self.queue and self.wheel_ready:
             descriptor = self.queue.popleft()
             if descriptor[0] == "base":
-                self.base_write(descriptor[1], descriptor[2])
+                accepted = self.base_write(descriptor[1], descriptor[2])
             else:
-                self.arm(*descriptor[1:])
+                accepted = self.arm(*descriptor[1:])
+            self.desc_done = (self.desc_done + 1) & 0xFFFF
+            self.desc_rejected = ((self.desc_rejected << 1) | int(not accepted)) & 0xFFFF
 
     def base_write(self, msg_id, base):
+        """Returns True when the lane accepts the base."""
         lane_number, index = split_id(msg_id)
         message = self.lanes[lane_number].messages[index]
         if message.armed:
             self.count("CTL_REJECTED")
-            return
+            return False
         message.base = base
+        return True
 
     def arm(self, msg_id, count, slot, gen):
+        """Returns True when the lane accepts the arm."""
         lane_number, index = split_id(msg_id)
         lane = self.lanes[lane_number]
         message = lane.messages[index]
         if message.armed:
             self.count("CTL_REJECTED")
-            return
+            return False
         message.armed = True
         message.count = count
         message.slot = slot
         message.gen = gen
+        message.revolution = self.deadline_revolution(slot)
         message.arrived = 0
         message.bitmap = 0
         message.error = False
         lane.wheel[slot] |= 1 << index
+        return True
 
     # FRAGMENTS
     def fragment(self, msg_id, frag, gen, data):
@@ -288,20 +307,42 @@ class RxpModel:
         return write
 
     # WHEEL
+    def deadline_revolution(self, slot):
+        """Revolution of the first tick, from the next one on, whose row is slot."""
+        return (self.ticks // SLOTS + int(slot < self.ticks % SLOTS)) % REVOLUTIONS
+
     def take_tick(self):
-        row = self.ticks % SLOTS
         self.ticks += 1
-        for lane_number, lane in enumerate(self.lanes):
+        for lane_number in range(LANES):
+            self.walk(lane_number)
+
+    def walk(self, lane_number):
+        """Scan every row that the lane owes, in order, unless back-pressure holds its walk."""
+        lane = self.lanes[lane_number]
+        while not lane.walk_held and lane.scan_tick < self.ticks:
+            row = lane.scan_tick % SLOTS
+            revolution = lane.scan_tick // SLOTS % REVOLUTIONS
+            lane.scan_tick += 1
             bits = lane.wheel[row]
             lane.wheel[row] = 0
             for index in range(INDICES):
                 if bits >> index & 1:
-                    self.expire(lane_number, index, row)
+                    self.expire(lane_number, index, row, revolution)
 
-    def expire(self, lane_number, index, slot):
-        message = self.lanes[lane_number].messages[index]
-        if message.armed and message.slot == slot:
-            self.close(lane_number, index, expired=True)
+    def hold_walk(self, lane_number, held):
+        """Back-pressure on the lane's control bus; the ticks taken meanwhile are owed."""
+        self.lanes[lane_number].walk_held = held
+        self.walk(lane_number)
+
+    def expire(self, lane_number, index, slot, revolution):
+        lane = self.lanes[lane_number]
+        message = lane.messages[index]
+        if not message.armed or message.slot != slot:
+            return
+        if 1 <= (message.revolution - revolution) % REVOLUTIONS <= EARLY_REVOLUTIONS:
+            lane.wheel[slot] |= 1 << index
+            return
+        self.close(lane_number, index, expired=True)
 
     def close(self, lane_number, index, expired):
         lane = self.lanes[lane_number]

@@ -51,6 +51,7 @@ module rxp_apb (
   logic       is_id;
   logic       is_interval;
   logic       is_status;
+  logic       is_result;
   logic       is_base_lo;
   logic       is_base_hi;
   logic       is_base_set;
@@ -66,13 +67,14 @@ module rxp_apb (
   assign is_id = word == 10'h000;
   assign is_interval = word == 10'h001;
   assign is_status = word == 10'h002;
+  assign is_result = word == 10'h003;
   assign is_base_lo = word == 10'h004;
   assign is_base_hi = word == 10'h005;
   assign is_base_set = word == 10'h006;
   assign is_arm = word == 10'h007;
   assign is_counter = word[9:3] == 7'h01;
-  assign is_core = is_interval | is_status | is_counter;
-  assign is_read_only = is_id | is_status | is_counter;
+  assign is_core = is_interval | is_status | is_result | is_counter;
+  assign is_read_only = is_id | is_status | is_result | is_counter;
   assign is_push = is_base_set | is_arm;
   assign mapped = is_id | is_core | is_base_lo | is_base_hi | is_push;
 

@@ -24,6 +24,7 @@ module rxp_lane #(
   input  logic [7:0]   ctl_msg,
   input  logic [57:0]  ctl_arg,
   output logic         ctl_credit,
+  output logic         ctl_accept,
   output logic         ctl_reject,
 
   output logic         out_valid,
@@ -250,9 +251,13 @@ module rxp_lane #(
   // HOLD
   // The hold is registered so that SRAM enables come from flops, which costs one cycle
   // after staging frees an entry.
+  // A decision that asks the wheel for a set also holds the pipeline for one cycle, so that set
+  // requests are at least two cycles apart and the wheel's set queue keeps up. After an arm the
+  // hold takes the place of the bubble that its context write leaves.
   logic staging_full_next;
   logic next_valid;
   logic next_pushes;
+  logic wheel_set;
 
   assign next_valid  = advance ? ac_valid : st_valid;
   assign next_pushes = advance ? (ac_op.fragment || ac_op.op == OP_EXPIRE)
@@ -262,7 +267,7 @@ module rxp_lane #(
     if (!rst_n) begin
       hold <= 1'b0;
     end else begin
-      hold <= staging_full_next && next_valid && next_pushes;
+      hold <= (staging_full_next && next_valid && next_pushes) || wheel_set;
     end
   end
 
@@ -287,17 +292,18 @@ module rxp_lane #(
   );
 
   // CONTEXT STORE
-  logic [79:0] access_context;
+  logic [88:0] access_context;
   logic [7:0]  access_count_m1;
   logic [7:0]  access_slot;
   logic [5:0]  access_gen;
+  logic [8:0]  access_revolution;
   logic [79:0] context_word;
   logic [57:0] context_base;
   logic [7:0]  context_count_m1;
   logic [7:0]  context_slot;
   logic [5:0]  context_gen;
   logic        context_write;
-  logic [79:0] context_new;
+  logic [88:0] context_new;
   logic [57:0] write_address;
 
   rxp_lane_context u_context (
@@ -322,6 +328,7 @@ module rxp_lane #(
   assign access_count_m1  = access_context[65:58];
   assign access_slot      = access_context[73:66];
   assign access_gen       = access_context[79:74];
+  assign access_revolution = access_context[88:80];
 
   assign context_base     = context_word[57:0];
   assign context_count_m1 = context_word[65:58];
@@ -389,6 +396,15 @@ module rxp_lane #(
 
   assign access_record = {241'd0, 1'b1, access_count_m1, access_gen, access_holes};
 
+  // An expire is early when the deadline's revolution is 1 to 256 ahead of the expire's, modulo 512.
+  // The scanner lags the tick by fewer than 65,535 ticks, so an early expire is never further ahead,
+  // and the other half of the range is left for late expires.
+  logic [8:0] revolution_gap;
+  logic       access_early;
+
+  assign revolution_gap = access_revolution - ac_data[16:8];
+  assign access_early   = revolution_gap != 9'd0 && (!revolution_gap[8] || revolution_gap[7:0] == 8'd0);
+
   logic         st_armed;
   logic [7:0]   st_arrived;
   logic         st_last;         // arrived count is count_m1
@@ -396,6 +412,7 @@ module rxp_lane #(
   logic         st_range_ok;
   logic         st_duplicate;
   logic         st_slot_ok;      // expire slot equals the context slot
+  logic         st_early;        // expire of a revolution before the deadline's
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -413,6 +430,7 @@ module rxp_lane #(
       st_range_ok      <= (ac_op.num <= access_count_m1);
       st_duplicate     <= access_fragment_word[ac_op.num[7:2]];
       st_slot_ok       <= (access_slot == ac_data[7:0]);
+      st_early         <= access_early;
     end
   end
 
@@ -428,8 +446,8 @@ module rxp_lane #(
     .q       (st_word)
   );
 
-  // An expire carries its record in place of its argument, whose slot is already checked.
-  // Only bits 270:0 are written, because staging shows a record as zero above them.
+  // An expire carries its record in place of its argument, whose slot and revolution are already
+  // checked. Only bits 270:0 are written, because staging shows a record as zero above them.
   logic access_expire;
 
   assign access_expire = !ac_op.fragment && ac_op.op == OP_EXPIRE;
@@ -447,7 +465,9 @@ module rxp_lane #(
   logic         st_expire;
   logic         accept;
   logic         closing;
+  logic         expire_due;
   logic         expire_acts;
+  logic         expire_keeps;
   logic         arm_acts;
   logic         base_acts;
   logic         rejected;
@@ -459,7 +479,10 @@ module rxp_lane #(
                        && !st_duplicate;
   assign dropped     = decide && st_op.fragment && !accept;
   assign closing     = accept && st_last;
-  assign expire_acts = decide && st_expire && st_armed && st_slot_ok;
+  assign expire_due  = decide && st_expire && st_armed && st_slot_ok;
+  assign expire_acts = expire_due && !st_early;
+  assign expire_keeps = expire_due && st_early;
+  assign wheel_set   = arm_acts || expire_keeps;
   assign arm_acts    = decide && !st_op.fragment && st_op.op == OP_ARM && !st_armed;
   assign base_acts   = decide && !st_op.fragment && st_op.op == OP_BASE && !st_armed;
   assign rejected    = decide && !st_op.fragment && (st_op.op == OP_ARM || st_op.op == OP_BASE)
@@ -503,8 +526,8 @@ module rxp_lane #(
 
   // CONTEXT UPDATE
   assign context_write = arm_acts || base_acts;
-  assign context_new   = base_acts ? {22'd0, st_data[57:0]}
-                                   : {st_data[21:16], st_data[15:8], st_data[7:0], context_base};
+  assign context_new   = base_acts ? {31'd0, st_data[57:0]}
+                                   : {st_data[30:22], st_data[21:16], st_data[15:8], st_data[7:0], context_base};
 
   // STAGING
   rxp_lane_staging #(.ENTRIES(STAGING_ENTRIES)) u_staging (
@@ -533,6 +556,7 @@ module rxp_lane #(
     if (!rst_n) begin
       frag_drop      <= 1'b0;
       frag_drop_code <= 2'd0;
+      ctl_accept     <= 1'b0;
       ctl_reject     <= 1'b0;
       whl_valid      <= 1'b0;
       whl_set        <= 1'b0;
@@ -541,10 +565,11 @@ module rxp_lane #(
     end else begin
       frag_drop      <= dropped;
       frag_drop_code <= dropped ? drop_code : 2'd0;
+      ctl_accept     <= arm_acts || base_acts;
       ctl_reject     <= rejected;
-      whl_valid      <= arm_acts || closing;
-      if (arm_acts || closing) begin
-        whl_set  <= arm_acts;
+      whl_valid      <= wheel_set || closing;
+      if (wheel_set || closing) begin
+        whl_set  <= wheel_set;
         whl_msg  <= st_op.msg;
         whl_slot <= arm_acts ? st_data[15:8] : context_slot;
       end

@@ -7,25 +7,25 @@ module rxp_lane_context (
   input  logic        read_en,          // IS operation fires
   input  logic [7:0]  read_row,
   input  logic [7:0]  access_row,       // row of the AC operation
-  output logic [79:0] access_context,   // its context, forwarded
+  output logic [88:0] access_context,   // its context, forwarded
   input  logic        capture,          // AC operation moves to ST
   output logic        write_pending,    // context write takes this cycle
   input  logic [7:0]  state_row,
   input  logic [7:0]  state_num,
-  output logic [79:0] state_context,
+  output logic [79:0] state_context,    // revolution left out, checked in AC
   output logic [57:0] state_address,    // base + state_num, in 64-byte units
   input  logic        write_en,
-  input  logic [79:0] write_context
+  input  logic [88:0] write_context
 );
 
   logic [127:0] read_data;
   logic         read_pending;
   logic         land_valid;
-  logic [79:0]  land_context;
+  logic [88:0]  land_context;
 
   logic         written;                // the write register holds a write
   logic [7:0]   write_row;
-  logic [79:0]  write_data;
+  logic [88:0]  write_data;
 
   // SRAM PORT
   rxp_sram_256x128 u_sram (
@@ -33,7 +33,7 @@ module rxp_lane_context (
     .ce    (read_en | write_pending),
     .we    (write_pending),
     .addr  (write_pending ? write_row : read_row),
-    .wdata ({48'd0, write_data}),
+    .wdata ({39'd0, write_data}),
     .rdata (read_data)
   );
 
@@ -52,7 +52,7 @@ module rxp_lane_context (
     end
   end
 
-  rxp_lane_gated_reg #(.WIDTH(88)) u_write (
+  rxp_lane_gated_reg #(.WIDTH(97)) u_write (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
@@ -78,7 +78,7 @@ module rxp_lane_context (
     end else if (land_valid) begin
       access_context = land_context;
     end else begin
-      access_context = read_data[79:0];
+      access_context = read_data[88:0];
     end
   end
 
@@ -87,7 +87,7 @@ module rxp_lane_context (
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .load    (capture),
-    .d       (access_context),
+    .d       (access_context[79:0]),
     .q       (state_context)
   );
 
@@ -129,12 +129,12 @@ module rxp_lane_context (
     end
   end
 
-  rxp_lane_gated_reg #(.WIDTH(80)) u_land (
+  rxp_lane_gated_reg #(.WIDTH(89)) u_land (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .load    (read_pending && hold),
-    .d       (read_data[79:0]),
+    .d       (read_data[88:0]),
     .q       (land_context)
   );
 

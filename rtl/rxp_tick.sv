@@ -7,7 +7,8 @@ module rxp_tick (
   output logic [7:0]  clear_row,
   output logic        wheel_ready,
   output logic        tick,
-  output logic [7:0]  tick_row          // row of the latest tick, for STATUS
+  output logic [7:0]  tick_row,         // row of the latest tick, for STATUS
+  output logic [16:0] tick_count        // ticks taken, revolution in 16:8 and row in 7:0
 );
 
   typedef enum logic [1:0] {
@@ -53,15 +54,17 @@ module rxp_tick (
     end
   end
 
-  // LATEST TICK ROW
+  // TICK COUNT AND LATEST TICK ROW
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ticked <= 1'b0;
-      tick_row <= 8'd0;
+      tick_count <= 17'd0;
     end else if (tick) begin
       ticked <= 1'b1;
-      tick_row <= tick_row + {7'd0, ticked};
+      tick_count <= tick_count + 17'd1;
     end
   end
+
+  assign tick_row = tick_count[7:0] - {7'd0, ticked};
 
 endmodule

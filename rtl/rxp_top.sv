@@ -150,6 +150,7 @@ module rxp_top (
   logic [7:0]   ctl_msg [4];
   logic [57:0]  ctl_arg [4];
   logic [3:0]   ctl_credit;
+  logic [3:0]   ctl_accept;
   logic [3:0]   ctl_reject;
   logic         out_valid [4];
   logic [3:0]   out_ready;
@@ -194,6 +195,7 @@ module rxp_top (
   logic        wheel_ready;
   logic        tick;
   logic [7:0]  tick_row;
+  logic [16:0] tick_count;
   logic [15:0] interval;
 
   rxp_tick u_tick (
@@ -204,7 +206,8 @@ module rxp_top (
     .clear_row    (clear_row),
     .wheel_ready  (wheel_ready),
     .tick         (tick),
-    .tick_row     (tick_row)
+    .tick_row     (tick_row),
+    .tick_count   (tick_count)
   );
 
   // DESCRIPTORS FROM APB
@@ -230,6 +233,7 @@ module rxp_top (
     logic       expire_valid;
     logic [7:0] expire_msg;
     logic [7:0] expire_slot;
+    logic [8:0] expire_revolution;
     logic       expire_take;
     logic [255:0] walk_bits;
     logic       scan_reading;
@@ -237,6 +241,9 @@ module rxp_top (
     logic [1:0] mux_op;
     logic [7:0] mux_msg;
     logic [57:0] mux_arg;
+    logic [8:0] arm_revolution;
+    logic [8:0] sent_revolution;
+    logic [57:0] lane_arg;
 
     rxp_station #(.WIDTH(534)) u_frag_station (
       .clk       (core_clk),
@@ -263,6 +270,7 @@ module rxp_top (
       .expire_valid  (expire_valid),
       .expire_msg    (expire_msg),
       .expire_slot   (expire_slot),
+      .expire_revolution (expire_revolution),
       .expire_take   (expire_take),
       .walk_bits     (walk_bits),
       .scan_reading  (scan_reading)
@@ -300,12 +308,33 @@ module rxp_top (
       .ctl_arg      (mux_arg)
     );
 
+    // REVOLUTION STAMP
+    // An arm takes the revolution of its deadline, the first tick from the next one on whose row
+    // is its slot. An expire takes the revolution of the row that the walker holds. The stamp is
+    // loaded at the edge where the mux sends and joins the operation on its way to the station.
+    assign arm_revolution = tick_count[16:8] + {8'd0, lane_desc_arg[15:8] < tick_count[7:0]};
+
+    always_ff @(posedge core_clk) begin
+      if (expire_take)
+        sent_revolution <= expire_revolution;
+      else if (lane_desc_take[k])
+        sent_revolution <= arm_revolution;
+    end
+
+    always_comb begin
+      lane_arg = mux_arg;
+      if (mux_op == 2'd1)
+        lane_arg[30:22] = sent_revolution;
+      else if (mux_op == 2'd2)
+        lane_arg[16:8] = sent_revolution;
+    end
+
     rxp_station #(.WIDTH(68)) u_ctl_station (
       .clk       (core_clk),
       .rst_n     (core_rst_sync_n),
       .scan_en   (scan_en),
       .in_valid  (mux_valid),
-      .in_data   ({mux_op, mux_msg, mux_arg}),
+      .in_data   ({mux_op, mux_msg, lane_arg}),
       .out_valid (ctl_valid[k]),
       .out_data  ({ctl_op[k], ctl_msg[k], ctl_arg[k]})
     );
@@ -350,6 +379,7 @@ module rxp_top (
     .ctl_msg        (ctl_msg[0]),
     .ctl_arg        (ctl_arg[0]),
     .ctl_credit     (ctl_credit[0]),
+    .ctl_accept     (ctl_accept[0]),
     .ctl_reject     (ctl_reject[0]),
     .out_valid      (out_valid[0]),
     .out_ready      (out_ready[0]),
@@ -382,6 +412,7 @@ module rxp_top (
     .ctl_msg        (ctl_msg[1]),
     .ctl_arg        (ctl_arg[1]),
     .ctl_credit     (ctl_credit[1]),
+    .ctl_accept     (ctl_accept[1]),
     .ctl_reject     (ctl_reject[1]),
     .out_valid      (out_valid[1]),
     .out_ready      (out_ready[1]),
@@ -414,6 +445,7 @@ module rxp_top (
     .ctl_msg        (ctl_msg[2]),
     .ctl_arg        (ctl_arg[2]),
     .ctl_credit     (ctl_credit[2]),
+    .ctl_accept     (ctl_accept[2]),
     .ctl_reject     (ctl_reject[2]),
     .out_valid      (out_valid[2]),
     .out_ready      (out_ready[2]),
@@ -446,6 +478,7 @@ module rxp_top (
     .ctl_msg        (ctl_msg[3]),
     .ctl_arg        (ctl_arg[3]),
     .ctl_credit     (ctl_credit[3]),
+    .ctl_accept     (ctl_accept[3]),
     .ctl_reject     (ctl_reject[3]),
     .out_valid      (out_valid[3]),
     .out_ready      (out_ready[3]),
@@ -627,7 +660,9 @@ module rxp_top (
     .lane_desc_arm   (lane_desc_arm),
     .lane_desc_msg   (lane_desc_msg),
     .lane_desc_arg   (lane_desc_arg),
-    .lane_desc_take  (lane_desc_take)
+    .lane_desc_take  (lane_desc_take),
+    .lane_accept     (ctl_accept),
+    .lane_reject     (ctl_reject)
   );
 
   // APB BLOCK

@@ -17,6 +17,7 @@ module rxp_wheel (
   output logic       expire_valid,
   output logic [7:0] expire_msg,
   output logic [7:0] expire_slot,
+  output logic [8:0] expire_revolution, // revolution of the scanned tick
   input  logic       expire_take,
 
   output logic [255:0] walk_bits,      // bits the walker still holds
@@ -130,7 +131,7 @@ module rxp_wheel (
   logic [255:0] captured_row;
 
   // ISSUE
-  logic [7:0]  scan_row;
+  logic [16:0] scan_tick;              // tick of the next scan, revolution in 16:8
   logic [15:0] owed;
   logic        walk_empty;
   logic        port_free;
@@ -157,7 +158,7 @@ module rxp_wheel (
       issue_bit = set_bit[set_read_pointer];
     end else if (issue_scan) begin
       issue_op = OpScan;
-      issue_row = scan_row;
+      issue_row = scan_tick[7:0];
       issue_bit = 8'd0;
     end else begin
       issue_op = OpClear;
@@ -170,12 +171,12 @@ module rxp_wheel (
     if (!rst_n) begin
       data_valid <= 1'b0;
       write_valid <= 1'b0;
-      scan_row <= 8'd0;
+      scan_tick <= 17'd0;
       owed <= 16'd0;
     end else begin
       data_valid <= issue;
       write_valid <= data_valid;
-      scan_row <= scan_row + {7'd0, issue_scan};
+      scan_tick <= scan_tick + {16'd0, issue_scan};
       if (tick && !issue_scan && owed != 16'hffff)
         owed <= owed + 16'd1;
       else if (!tick && issue_scan)
@@ -258,6 +259,8 @@ module rxp_wheel (
   end
 
   // WALK
+  logic [8:0]   data_revolution;
+  logic [8:0]   walk_revolution;
   logic [15:0]  group_any;
   logic [15:0]  group_first;
   logic [3:0]   group_index;
@@ -329,9 +332,15 @@ module rxp_wheel (
   end
 
   always_ff @(posedge clk) begin
-    if (walk_load)
+    if (issue_scan)
+      data_revolution <= scan_tick[16:8];
+    if (walk_load) begin
       walk_row <= data_row;
+      walk_revolution <= data_revolution;
+    end
   end
+
+  assign expire_revolution = walk_revolution;
 
   // CHECKS
   always_ff @(posedge clk) begin

@@ -130,6 +130,7 @@ module rxp_tb;
   `include "rxp_tb_agents.svh"
   `include "rxp_tb_engine.svh"
   `include "rxp_tb_sweeps.svh"
+  `include "rxp_tb_arms.svh"
   `include "rxp_tb_tests.svh"
 
   // TEST SELECTION

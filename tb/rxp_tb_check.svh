@@ -382,7 +382,21 @@
     cpl_pending = 1'b0;
     for (int i = 0; i < 8; i++)
       exp_counter[i] = 0;
+    exp_desc_done = 0;
+    exp_desc_rejected = '0;
     engine_reset();
+  endfunction
+
+  // A descriptor queued without PSLVERR, in queue order.
+  function automatic void desc_queued(bit rejected);
+    exp_desc_done++;
+    exp_desc_rejected = {exp_desc_rejected[62:0], rejected};
+  endfunction
+
+  // The latest queued descriptor was dropped by an APB reset before it crossed.
+  function automatic void desc_dropped();
+    exp_desc_done--;
+    exp_desc_rejected = exp_desc_rejected >> 1;
   endfunction
 
   function automatic void bench_init();

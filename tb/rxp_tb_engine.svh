@@ -21,6 +21,8 @@
       base_lo_reg = base[31:0];
     end
     apb_write(REG_BASE_SET, 32'(m), error);
+    if (!error && !core_in_reset)
+      desc_queued(1'b0);
     if (!error) begin
       msg_base[m] = base;
       msg_base_ok[m] = 1'b1;
@@ -40,8 +42,10 @@
     word = {6'(gen), 8'(slot), 8'(count - 1), 10'(m)};
     apb_write(REG_ARM, word, error);
     u = -1;
-    if (!error && !core_in_reset)
+    if (!error && !core_in_reset) begin
+      desc_queued(1'b0);
       u = new_use(m, count, slot, gen, cyc);
+    end
   endtask
 
   task automatic arm_ok(input int m, input int count, input int slot, input int gen, output int u);
@@ -103,6 +107,10 @@
       if (value != 32'(exp_counter[i]))
         fail($sformatf("%s reads %0d, expected %0d %s", names[i], value, exp_counter[i], when));
     end
+    apb_read_ok(REG_DESC_RESULT, value);
+    if (value != {exp_desc_rejected[15:0], 16'(exp_desc_done)})
+      fail($sformatf("DESC_RESULT reads %h, expected %h %s", value, {exp_desc_rejected[15:0], 16'(exp_desc_done)},
+                     when));
   endtask
 
   // TRAFFIC ENGINE

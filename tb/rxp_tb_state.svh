@@ -33,6 +33,7 @@
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_TICK = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_DESC_RESULT = 12'h00C;
   localparam logic [11:0] REG_BASE_LO = 12'h010;
   localparam logic [11:0] REG_BASE_HI = 12'h014;
   localparam logic [11:0] REG_BASE_SET = 12'h018;
@@ -99,6 +100,8 @@
 
   // EXPECTED COUNTERS
   longint unsigned exp_counter [8];
+  int exp_desc_done = 0;                   // descriptors queued since the core reset
+  logic [63:0] exp_desc_rejected = '0;     // their outcomes, latest in bit 0
 
   // INGRESS DRIVER
   int ing_queue [$];

@@ -541,6 +541,67 @@
     wait_records(1000);
   endtask
 
+  // Arms made while the lane's walk is held behind the tick keep their deadlines. Expiring messages fill
+  // the lane while cpl_ready is low, so its walker stops and the scanner falls 200 ticks behind. Arms
+  // for a slot 246 ticks ahead then land in a row that the scanner reaches while it catches up, so
+  // every one of them is read a revolution early, many in one walk. One message must complete from
+  // its fragments, and the others expire at their deadline.
+  task automatic axi_scanner_behind();
+    int u [24];
+    int m [24];
+    int burst_use [24];
+    int burst [24];
+    int held_tick;
+    int slot;
+    int complete_use;
+    int expire_use;
+    int complete_message;
+    int expire_message;
+    for (int k = 0; k < 24; k++) begin
+      m[k] = message_id(10 + k / 16, 4 * (k % 16));
+      burst[k] = message_id(13 + k / 16, 4 * (k % 16));
+    end
+    complete_message = message_id(12, 4);
+    expire_message = message_id(12, 8);
+    bases_shared(m[0], 16, 4);
+    bases_shared(m[16], 8, 4);
+    bases_shared(burst[0], 16, 4);
+    bases_shared(burst[16], 8, 4);
+    set_base_ok(complete_message, base_for(complete_message, 2));
+    set_base_ok(expire_message, base_for(expire_message, 2));
+    held_tick = int'(next_tick(cyc)) + (24 * 40 + 400) / int'(tick_interval);
+    for (int k = 0; k < 24; k++) begin
+      arm_ok(m[k], 1, held_tick % 256, 7, u[k]);
+      use_expect[u[k]] = EXPECT_EXPIRE;
+    end
+    core_wait_until(tick_cycle(held_tick) - 40);
+    cpl_hold_low = 1'b1;
+    core_wait_until(tick_cycle(held_tick + 200));
+    slot = slot_ahead(246);
+    arm_ok(complete_message, 16, slot, 7, complete_use);
+    use_expect[complete_use] = EXPECT_COMPLETE;
+    arm_ok(expire_message, 4, slot, 7, expire_use);
+    use_expect[expire_use] = EXPECT_EXPIRE;
+    for (int k = 0; k < 4; k++) begin
+      arm_ok(burst[k], 2, slot, 7, burst_use[k]);
+      use_expect[burst_use[k]] = EXPECT_EXPIRE;
+    end
+    core_wait(40);
+    cpl_hold_low = 1'b0;
+    for (int k = 4; k < 24; k++) begin
+      arm_ok(burst[k], 2, slot, 7, burst_use[k]);
+      use_expect[burst_use[k]] = EXPECT_EXPIRE;
+    end
+    core_wait_until(use_arm_cyc[expire_use] + ARM_LEAD);
+    for (int f = 0; f < 16; f++)
+      void'(send_fragment(complete_message, f, 7));
+    void'(send_fragment(expire_message, 1, 7));
+    wait_records(320 * int'(tick_interval));
+    if (use_cpl_first[expire_use] > use_deadline[expire_use] + 40)
+      fail($sformatf("message %0d armed behind the scanner expired at cycle %0d, its tick at %0d",
+                     expire_message, use_cpl_first[expire_use], use_deadline[expire_use]));
+  endtask
+
   task automatic test_axi();
     watchdog_cycles = 60000;
     start_block(16);
@@ -553,6 +614,8 @@
     axi_completion_hold();
     step = "axi long hold";
     axi_long_hold();
+    step = "axi scanner behind";
+    axi_scanner_behind();
     deadline_margin = 1500;
 
     // Bitmap traffic under random back-pressure on both channels
@@ -843,6 +906,7 @@
           use_state[u] = USE_LOST;
           open_uses--;
           msg_use[m] = -1;
+          desc_dropped();
         end
         // A replayed arm would take this fragment
         s0 = send_fragment(m, 0, 17);
@@ -890,9 +954,9 @@
     int u;
     int m;
     longint tick;
-    logic [11:0] read_only [11] = '{REG_ID, REG_STATUS, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034,
-                                    12'h038, 12'h03C, REG_STATUS};
-    logic [11:0] unmapped [5] = '{12'h00C, 12'h040, 12'h100, 12'h800, 12'hFFC};
+    logic [11:0] read_only [12] = '{REG_ID, REG_STATUS, REG_DESC_RESULT, 12'h020, 12'h024, 12'h028, 12'h02C,
+                                    12'h030, 12'h034, 12'h038, 12'h03C, REG_STATUS};
+    logic [11:0] unmapped [5] = '{12'h044, 12'h040, 12'h100, 12'h800, 12'hFFC};
     int accepted;
     bit full;
     watchdog_cycles = 40000;
@@ -911,6 +975,7 @@
     apb_expect(REG_STATUS, 32'h81, 32'hF1, "STATUS at reset");
     for (int i = 0; i < 8; i++)
       apb_expect(REG_COUNTERS + 12'(4 * i), 32'h0, '1, "counter at reset");
+    apb_expect(REG_DESC_RESULT, 32'h0, '1, "DESC_RESULT at reset");
 
     // Read-write fields
     apb_write_ok(REG_BASE_LO, 32'hFFFF_FFFF);
@@ -975,6 +1040,9 @@
     apb_write(REG_BASE_SET, 32'h0000_0001, error);
     if (!error)
       fail("BASE_SET write during a core reset ended without PSLVERR");
+    apb_read(REG_DESC_RESULT, data, error);
+    if (!error || data != 0)
+      fail($sformatf("DESC_RESULT read during a core reset gave %h, error %b", data, error));
     apb_expect(REG_ID, 32'h5258_5001, '1, "ID during a core reset");
     core_reset_release(4);
 
@@ -1000,7 +1068,9 @@
     for (int i = 0; i < accepted; i++) begin
       msg_base[m + i] = {base_hi_reg, base_lo_reg};
       msg_base_ok[m + i] = 1'b1;
+      desc_queued(1'b0);
     end
+    arm_drain(accepted);
     wait_wheel_ready();
     apb_expect(REG_STATUS, 32'h81, 32'hF1, "STATUS after the queue drained");
 
@@ -1022,9 +1092,11 @@
     arm_ok(m, 2, slot_ahead(30), 3, u);
     use_expect[u] = EXPECT_EXPIRE;
     apb_write_ok(REG_ARM, {6'd4, 8'(slot_ahead(3)), 8'd7, 10'(m)});
+    desc_queued(1'b1);
     apb_write_ok(REG_BASE_LO, 32'h0000_0000);
     base_lo_reg = 32'h0000_0000;
     apb_write_ok(REG_BASE_SET, 32'(m));
+    desc_queued(1'b1);
     exp_counter[CTL_REJECTED] += 2;
     core_wait(ARM_LEAD);
     void'(send_fragment(m, 1, 3));
@@ -1035,6 +1107,15 @@
     void'(send_fragment(m, 1, 5));
     wait_records(1000);
     check_counters("after an arm and a base write of an ARMED message");
+    step = "arm rate";
+    arm_rate();
+    step = "arm and sender";
+    arm_and_sender();
+    step = "arm release limit";
+    arm_release_limit();
+    step = "arm outcomes across a core reset";
+    arm_outcome_reset();
+    check_counters("after the arm rate and the arm and sender");
   endtask
 
   // RANDOM MIX

@@ -703,6 +703,10 @@ begin
       n.hold := s.state_stage.op.kind = FRAGMENT | s.state_stage.op.kind = EXPIRE;
     end;
   end;
+  -- A set request holds the pipeline for one cycle
+  if n.whl.valid & n.whl.set then
+    n.hold := true;
+  end;
 
   -- ISSUE
   n.frag_credit := false;

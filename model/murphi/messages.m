@@ -7,17 +7,28 @@ const
   NUM_USE      : 2;  -- arms of index 0 over the run, index 1 is armed once
   NUM_BASE     : 2;  -- base values software can write
   NUM_SLOT     : 2;  -- wheel rows
+  NUM_REV      : 3;  -- revolutions, counted modulo this
+  EARLY_REVS   : 1;  -- an armed revolution 1 to this many ahead marks an expire early
+  MAX_OWED     : 1;  -- ticks the scanner can owe
+  MAX_WAIT     : 3;  -- MAX_OWED + NUM_SLOT, scans up to and including a deadline's
   DESC_DEPTH   : 1;  -- APB descriptor queue
   CTL_DEPTH    : 2;  -- control bus and lane control buffer
   WHEEL_DEPTH  : 1;  -- wheel sequencer request queue
   OUT_DEPTH    : 2;  -- staging and out_ bus
   MAX_COPIES   : 2;  -- copies of one fragment in the network
-  DUPLICATES   : 1;  -- duplicates the network makes over the run
+  DUPLICATES   : 0;  -- duplicates the network makes; one more with revolutions runs past five minutes
 
   -- An arm of index m is not sent while the scanner still holds an expire
   -- of m from a row it has already read. Without this an expire read before
   -- a re-arm can reach the lane after it and close the new use.
   ARM_WAITS_FOR_WALK : true;
+
+  -- An arm carries the revolution of its deadline and an expire that of its
+  -- scan. Without the check a scanner that owes ticks can read the row of a
+  -- new arm a revolution before its deadline and close it early.
+  -- Revolutions are kept relative to the scanner's, so every one held is
+  -- moved back by one when the scanner wraps, and the scanner's own is zero.
+  REVOLUTION_CHECK : true;
 
 type
   MsgIndex  : 0..NUM_MSG-1;
@@ -28,6 +39,8 @@ type
   UseCount  : 0..NUM_USE;
   Base      : 0..NUM_BASE-1;
   Slot      : 0..NUM_SLOT-1;
+  Rev       : 0..NUM_REV-1;
+  Wait      : 0..MAX_WAIT;
   Copies    : 0..MAX_COPIES;
   Bitmap    : array [FragIndex] of boolean;
 
@@ -39,6 +52,7 @@ type
     base   : Base;
     count  : FragCount;  -- undefined while FREE
     slot   : Slot;       -- undefined while FREE
+    rev    : Rev;        -- undefined while FREE
     gen    : Gen;        -- undefined while FREE
     bitmap : Bitmap;     -- undefined while FREE
   end;
@@ -52,8 +66,10 @@ type
     base  : Base;       -- base write only
     count : FragCount;  -- arm only
     slot  : Slot;       -- arm and expire
+    rev   : Rev;        -- arm and expire
     gen   : Gen;        -- arm only
     stale : boolean;    -- check only: expire read before the arm of a later use
+    due   : boolean;    -- check only: expire read at or after its use's deadline
   end;
 
   DescQueue : record
@@ -107,6 +123,7 @@ type
     base   : Base;       -- base of the current use
     count  : FragCount;
     slot   : Slot;
+    wait   : Wait;       -- check only: scans up to the deadline's, from the arm's send
     sent   : Bitmap;     -- fragments the far end has sent in this use
     landed : Bitmap;     -- writes of this use that reached memory
   end;
@@ -117,11 +134,12 @@ var
   ctl          : CtlQueue;
   wheel        : array [Slot] of array [MsgIndex] of boolean;
   wheel_queue  : WheelQueue;
-  ticks_owed   : 0..1;
+  ticks_owed   : 0..MAX_OWED;
   scan_row     : Slot;
   walk         : array [MsgIndex] of boolean;
   walk_stale   : array [MsgIndex] of boolean;
   walk_row     : Slot;  -- undefined while the walk is empty
+  walk_rev     : Rev;   -- undefined while the walk is empty
   out          : OutQueue;
   network      : array [MsgIndex] of array [FragIndex] of array [Use] of Copies;
   duplicates   : 0..DUPLICATES;
@@ -225,6 +243,26 @@ begin
   return forall i : MsgIndex do !walk[i] end;
 end;
 
+-- The scanner starts a revolution, so every revolution held moves back by one
+procedure NextRevolution();
+begin
+  for i : MsgIndex do
+    if lane[i].state = ARMED then
+      lane[i].rev := (lane[i].rev + NUM_REV - 1) % NUM_REV;
+    end;
+  end;
+  for k : 0..CTL_DEPTH-1 do
+    if k < ctl.size then
+      if ctl.entries[k].kind != BASE_WRITE then
+        ctl.entries[k].rev := (ctl.entries[k].rev + NUM_REV - 1) % NUM_REV;
+      end;
+    end;
+  end;
+  if !WalkEmpty() then
+    walk_rev := (walk_rev + NUM_REV - 1) % NUM_REV;
+  end;
+end;
+
 -- LANE DECISIONS
 procedure CloseMessage(i : MsgIndex; expired : boolean);
 var
@@ -243,8 +281,15 @@ begin
   lane[i].state := FREE;
   undefine lane[i].count;
   undefine lane[i].slot;
+  undefine lane[i].rev;
   undefine lane[i].gen;
   undefine lane[i].bitmap;
+end;
+
+function Early(armed : Rev; scanned : Rev) : boolean;
+begin
+  return REVOLUTION_CHECK & (armed + NUM_REV - scanned) % NUM_REV >= 1 &
+         (armed + NUM_REV - scanned) % NUM_REV <= EARLY_REVS;
 end;
 
 -- Fragment (index, frag, generation), with the use that sent it for the checks
@@ -304,6 +349,7 @@ begin
       lane[i].state := ARMED;
       lane[i].count := op.count;
       lane[i].slot := op.slot;
+      lane[i].rev := op.rev;
       lane[i].gen := op.gen;
       for f : FragIndex do
         lane[i].bitmap[f] := false;
@@ -313,8 +359,13 @@ begin
 
   case EXPIRE:
     if lane[i].state = ARMED & lane[i].slot = op.slot then
-      assert !op.stale "expire of an earlier use closed a later use";
-      CloseMessage(i, true);
+      if Early(lane[i].rev, op.rev) then
+        WheelRequestPush(true, i, op.slot);
+      else
+        assert !op.stale "expire of an earlier use closed a later use";
+        assert op.due "expire closed a message before its deadline";
+        CloseMessage(i, true);
+      end;
     end;
   end;
 end;
@@ -338,6 +389,9 @@ begin
   case ARM:
     return lane[op.msg].state = ARMED | wheel_queue.size < WHEEL_DEPTH;
   case EXPIRE:
+    if lane[op.msg].state = ARMED & lane[op.msg].slot = op.slot & Early(lane[op.msg].rev, op.rev) then
+      return wheel_queue.size < WHEEL_DEPTH;
+    end;
     return out.size < OUT_DEPTH;
   else
     return true;
@@ -351,6 +405,7 @@ begin
     undefine lane[i].base;
     undefine lane[i].count;
     undefine lane[i].slot;
+    undefine lane[i].rev;
     undefine lane[i].gen;
     undefine lane[i].bitmap;
 
@@ -359,6 +414,7 @@ begin
     software[i].base := 0;
     undefine software[i].count;
     undefine software[i].slot;
+    undefine software[i].wait;
     undefine software[i].sent;
     undefine software[i].landed;
 
@@ -386,6 +442,7 @@ begin
   ticks_owed := 0;
   scan_row := 0;
   undefine walk_row;
+  undefine walk_rev;
   duplicates := DUPLICATES;
   ctl_rejected := false;
 end;
@@ -402,6 +459,7 @@ ruleset i : MsgIndex do
     op.msg := i;
     op.base := i % NUM_BASE;
     op.stale := false;
+    op.due := false;
     DescPush(op);
     software[i].base := i % NUM_BASE;
     software[i].phase := BASE_QUEUED;
@@ -423,6 +481,7 @@ ruleset i : MsgIndex; s : Slot do
     op.slot := s;
     op.gen := software[i].uses % NUM_GEN;
     op.stale := false;
+    op.due := false;
     DescPush(op);
 
     software[i].phase := WAITING;
@@ -472,11 +531,19 @@ rule "descriptor crosses to control bus"
   (desc.entries[0].kind != ARM | !ARM_WAITS_FOR_WALK | !walk[desc.entries[0].msg])
 ==>
 var
-  op : CtlOp;
+  op       : CtlOp;
+  tick     : 0..NUM_SLOT + MAX_OWED - 1;  -- next tick, counted from the scanner's revolution
 begin
   op := desc.entries[0];
   DescPop();
   if op.kind = ARM then
+    -- The deadline is the first tick from the next one whose row is the slot
+    tick := scan_row + ticks_owed;
+    op.rev := tick / NUM_SLOT;
+    if op.slot < tick % NUM_SLOT then
+      op.rev := op.rev + 1;
+    end;
+    software[op.msg].wait := ticks_owed + (op.slot + NUM_SLOT - tick % NUM_SLOT) % NUM_SLOT + 1;
     walk_stale[op.msg] := walk_stale[op.msg] | walk[op.msg];
     for k : 0..CTL_DEPTH-1 do
       if k < ctl.size then
@@ -502,26 +569,36 @@ end;
 
 -- WHEEL
 rule "tick"
-  ticks_owed = 0
+  ticks_owed < MAX_OWED
 ==>
 begin
-  ticks_owed := 1;
+  ticks_owed := ticks_owed + 1;
 end;
 
+-- Sets go ahead of scans in the sequencer
 rule "scanner reads and clears row"
-  ticks_owed = 1 & WalkEmpty()
+  ticks_owed > 0 & WalkEmpty() & !(wheel_queue.size > 0 & wheel_queue.entries[0].set)
 ==>
 begin
   for i : MsgIndex do
     walk[i] := wheel[scan_row][i];
     walk_stale[i] := false;
+    if !isundefined(software[i].wait) then
+      if software[i].wait > 0 then
+        software[i].wait := software[i].wait - 1;
+      end;
+    end;
     wheel[scan_row][i] := false;
   end;
   if !WalkEmpty() then
     walk_row := scan_row;
+    walk_rev := 0;
   end;
   scan_row := (scan_row + 1) % NUM_SLOT;
-  ticks_owed := 0;
+  if scan_row = 0 then
+    NextRevolution();
+  end;
+  ticks_owed := ticks_owed - 1;
 end;
 
 ruleset i : MsgIndex do
@@ -534,12 +611,16 @@ ruleset i : MsgIndex do
     op.kind := EXPIRE;
     op.msg := i;
     op.slot := walk_row;
+    op.rev := walk_rev;
     op.stale := walk_stale[i];
+    -- No scan issues while the walk holds bits, so the count is that of this row's scan
+    op.due := !isundefined(software[i].wait) & software[i].wait = 0;
     CtlPush(op);
     walk[i] := false;
     walk_stale[i] := false;
     if WalkEmpty() then
       undefine walk_row;
+      undefine walk_rev;
     end;
   end;
 end;
@@ -598,6 +679,7 @@ begin
   software[i].phase := IDLE;
   undefine software[i].count;
   undefine software[i].slot;
+  undefine software[i].wait;
   undefine software[i].sent;
   undefine software[i].landed;
 end;

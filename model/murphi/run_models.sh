@@ -62,19 +62,34 @@ check() {
 check messages "$here/messages.m" pass
 check lane_pipeline "$here/lane_pipeline.m" pass
 
-# The same models without the control mux rule must find the stale expire,
-# which shows that the check is alive
-for model in messages lane_pipeline; do
-  sed 's/ARM_WAITS_FOR_WALK : true/ARM_WAITS_FOR_WALK : false/' \
-    "$here/$model.m" > "$out/${model}_stale_expire.m"
-  if cmp -s "$here/$model.m" "$out/${model}_stale_expire.m"; then
-    echo "FAIL: $model.m has no ARM_WAITS_FOR_WALK switch"
+# Variant of one model with one switch turned off
+variant() {
+  local model=$1 switch=$2 name=$3
+  sed "s/$switch : true/$switch : false/" "$here/$model.m" > "$out/$name.m"
+  if cmp -s "$here/$model.m" "$out/$name.m"; then
+    echo "FAIL: $model.m has no $switch switch"
     failures=$((failures + 1))
-    continue
+    return 1
   fi
-  check "${model}_stale_expire" "$out/${model}_stale_expire.m" \
+}
+
+# Without the revolution check the messages model must find the expire that
+# closes a use a revolution early, which shows that the check is alive
+if variant messages REVOLUTION_CHECK messages_early_expire; then
+  check messages_early_expire "$out/messages_early_expire.m" \
+    "expire closed a message before its deadline"
+fi
+
+# Without the control mux rule the pipeline model, which has no revolutions,
+# must find the stale expire. The messages model must still pass, because the
+# stale expire carries an earlier revolution and the re-armed use keeps it
+if variant lane_pipeline ARM_WAITS_FOR_WALK lane_pipeline_stale_expire; then
+  check lane_pipeline_stale_expire "$out/lane_pipeline_stale_expire.m" \
     "expire of an earlier use closed a later use"
-done
+fi
+if variant messages ARM_WAITS_FOR_WALK messages_without_arm_hold; then
+  check messages_without_arm_hold "$out/messages_without_arm_hold.m" pass
+fi
 
 if [ "$failures" -ne 0 ]; then
   echo "model checking: $failures failure(s)"

@@ -28,6 +28,7 @@ module lane_tb;
   logic [7:0]   ctl_msg = '0;
   logic [57:0]  ctl_arg = '0;
   logic         ctl_credit;
+  logic         ctl_accept;
   logic         ctl_reject;
 
   logic         out_valid;
@@ -69,6 +70,7 @@ module lane_tb;
     .ctl_msg        (ctl_msg),
     .ctl_arg        (ctl_arg),
     .ctl_credit     (ctl_credit),
+    .ctl_accept     (ctl_accept),
     .ctl_reject     (ctl_reject),
     .out_valid      (out_valid),
     .out_ready      (out_ready),
@@ -121,6 +123,8 @@ module lane_tb;
   bit [1:0]   drop_expected [$];
   int         reject_expected;
   int         reject_seen;
+  int         accept_expected;
+  int         accept_seen;
   int         errors;
   int         cycle;
   int         frag_credits;
@@ -177,6 +181,7 @@ module lane_tb;
       if (m.armed) begin
         reject_expected++;
       end else begin
+        accept_expected++;
         m.base     = c.arg;
         m.count_m1 = '0;
         m.slot     = '0;
@@ -186,6 +191,7 @@ module lane_tb;
       if (m.armed) begin
         reject_expected++;
       end else begin
+        accept_expected++;
         m.armed    = 1'b1;
         m.arrived  = 0;
         m.count_m1 = c.arg[7:0];
@@ -279,8 +285,16 @@ module lane_tb;
       if (ctl_reject) begin
         reject_seen++;
       end
+      if (ctl_accept) begin
+        accept_seen++;
+      end
+      if (ctl_accept && ctl_reject) begin
+        $display("ERROR cycle %0d: ctl_accept and ctl_reject together", cycle);
+        errors++;
+      end
     end else if (reset_edges > 0
-                 && (out_valid || whl_valid || frag_credit || ctl_credit || frag_drop || ctl_reject)) begin
+                 && (out_valid || whl_valid || frag_credit || ctl_credit || frag_drop || ctl_accept
+                     || ctl_reject)) begin
       $display("ERROR cycle %0d: output high in reset", cycle);
       errors++;
     end
@@ -386,6 +400,10 @@ module lane_tb;
     end
     if (reject_seen != reject_expected) begin
       $display("ERROR %s: %0d rejects, expected %0d", name, reject_seen, reject_expected);
+      errors++;
+    end
+    if (accept_seen != accept_expected) begin
+      $display("ERROR %s: %0d accepted arms and base writes, expected %0d", name, accept_seen, accept_expected);
       errors++;
     end
     $display("%s done at cycle %0d, errors %0d", name, cycle, errors);
@@ -585,6 +603,7 @@ module lane_tb;
     whl_expected.delete();
     drop_expected.delete();
     reject_seen  = reject_expected;
+    accept_seen  = accept_expected;
     frag_credits = FRAG_CREDITS;
     ctl_credits  = CTL_CREDITS;
     for (int m = 0; m < 256; m++) begin
@@ -728,6 +747,8 @@ module lane_tb;
     ctl_credits     = CTL_CREDITS;
     reject_expected = 0;
     reject_seen     = 0;
+    accept_expected = 0;
+    accept_seen     = 0;
     out_count       = 0;
     first_out_cycle = 0;
     reset_edges     = 0;

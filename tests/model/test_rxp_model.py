@@ -67,7 +67,8 @@ def test_read_only_and_unmapped_offsets():
     assert model.apb_write(rm.REG_ID, 0)
     assert model.apb_write(rm.COUNTER_BASE, 5)
     assert model.apb_read(rm.COUNTER_BASE)[0] == 0
-    assert model.apb_write(0x00C, 1)
+    assert model.apb_write(rm.REG_DESC_RESULT, 1)
+    assert model.apb_write(0x044, 1)
     assert model.apb_read(0x040) == (0, True)
 
 
@@ -141,6 +142,51 @@ def test_arm_and_base_of_armed_message_rejected():
     assert model.fragment(4, 1, 1, 0).addr == 0x1000 + 64
 
 
+# DESCRIPTOR OUTCOMES
+def test_desc_result_counts_outcomes_in_queue_order():
+    model = ready_model()
+    assert model.apb_read(rm.REG_DESC_RESULT) == (0, False)
+    set_base(model, 4, 0x1000)
+    arm(model, 4, 2, 10, 1)
+    arm(model, 5, 2, 10, 1)
+    arm(model, 4, 8, 20, 2)
+    set_base(model, 4, 0x8000)
+    arm(model, 6, 1, 10, 1)
+    assert model.apb_read(rm.REG_DESC_RESULT) == (6 | 0b110 << 16, False)
+
+
+def test_desc_result_waits_for_the_wheel_clear():
+    model = rm.RxpModel()
+    arm(model, 1, 1, 2, 0)
+    assert model.apb_read(rm.REG_DESC_RESULT) == (0, False)
+    model.advance(rm.WHEEL_CLEAR_END)
+    assert model.apb_read(rm.REG_DESC_RESULT) == (1, False)
+
+
+def test_desc_result_keeps_sixteen_outcomes_and_wraps():
+    model = ready_model()
+    model.desc_done = 0xFFFF
+    arm(model, 8, 2, 10, 1)
+    for _ in range(16):
+        arm(model, 8, 2, 10, 1)
+    assert model.apb_read(rm.REG_DESC_RESULT) == (16 | 0xFFFF << 16, False)
+    arm(model, 12, 2, 10, 1)
+    assert model.apb_read(rm.REG_DESC_RESULT) == (17 | 0xFFFE << 16, False)
+
+
+def test_desc_result_after_each_reset():
+    model = ready_model()
+    arm(model, 1, 2, 10, 0)
+    assert not model.apb_write(rm.REG_ARM, 2 | 1 << 10)
+    model.apb_reset()
+    model.advance(1)
+    assert model.apb_read(rm.REG_DESC_RESULT) == (1, False)
+    model.hold_core_reset(True)
+    assert model.apb_read(rm.REG_DESC_RESULT) == (0, True)
+    model.hold_core_reset(False)
+    assert model.apb_read(rm.REG_DESC_RESULT) == (0, False)
+
+
 def test_expiry_record_holes():
     model = ready_model()
     arm(model, 3, 5, 0, 2)
@@ -163,9 +209,9 @@ def test_stale_expire_ignored():
     # A dropped wheel clear leaves the bit of the closed use in row 0
     model.lanes[2].wheel[0] |= 1
     arm(model, 2, 2, 1, 1)
-    model.expire(2, 0, 0)
+    model.expire(2, 0, 0, 0)
     assert model.lanes[2].messages[0].armed
-    model.expire(2, 0, 1)
+    model.expire(2, 0, 1, 0)
     assert not model.lanes[2].messages[0].armed
 
 
@@ -175,11 +221,11 @@ def test_last_fragment_meets_expiry(expire_first):
     arm(model, 5, 2, 0, 0)
     model.fragment(5, 0, 0, 0)
     if expire_first:
-        model.expire(1, 1, 0)
+        model.expire(1, 1, 0, 0)
         assert model.fragment(5, 1, 0, 0) == "unarmed"
     else:
         model.fragment(5, 1, 0, 0)
-        model.expire(1, 1, 0)
+        model.expire(1, 1, 0, 0)
     answer_all(model)
     (record,) = records(model)
     assert record.expired == expire_first
@@ -241,6 +287,70 @@ def test_set_before_and_after_the_scan_of_its_row():
     assert [r.msg_id for r in records(model)] == [4]
     model.advance(256 * 16)
     assert [r.msg_id for r in records(model)] == [0]
+
+
+def hold_scanner_behind(model, lane_number, ticks):
+    model.apb_write(rm.REG_TICK_INTERVAL, 16)
+    model.advance(model.next_tick_edge - model.edge)
+    model.hold_walk(lane_number, True)
+    model.advance(ticks * 16)
+
+
+def take_ticks_until(model, n):
+    while model.ticks <= n:
+        model.advance(model.next_tick_edge - model.edge)
+
+
+def test_arm_behind_the_scanner_keeps_its_deadline():
+    model = ready_model()
+    hold_scanner_behind(model, 3, 20)
+    deadline = model.ticks + 250
+    arm(model, 7, 2, deadline % 256, 0)
+    model.hold_walk(3, False)
+    assert model.lanes[3].messages[1].armed
+    assert model.lanes[3].wheel[deadline % 256] == 1 << 1
+    take_ticks_until(model, deadline - 1)
+    assert model.lanes[3].messages[1].armed
+    take_ticks_until(model, deadline)
+    (record,) = records(model)
+    assert record.expired and record.holes == 0b11
+
+
+def test_arm_behind_the_scanner_completes_from_its_fragments():
+    model = ready_model()
+    hold_scanner_behind(model, 3, 20)
+    arm(model, 7, 2, (model.ticks + 250) % 256, 0)
+    model.hold_walk(3, False)
+    model.fragment(7, 0, 0, 0)
+    model.fragment(7, 1, 0, 0)
+    answer_all(model)
+    (record,) = records(model)
+    assert not record.expired
+
+
+def test_held_scanner_expires_late_but_on_its_own_revolution():
+    model = ready_model()
+    model.apb_write(rm.REG_TICK_INTERVAL, 16)
+    model.advance(model.next_tick_edge - model.edge)
+    deadline = model.ticks + 5
+    arm(model, 2, 1, deadline % 256, 0)
+    model.hold_walk(2, True)
+    take_ticks_until(model, deadline + 3)
+    assert records(model) == []
+    model.hold_walk(2, False)
+    (record,) = records(model)
+    assert record.expired
+
+
+@pytest.mark.parametrize("gap, early", [(0, False), (1, True), (256, True), (257, False), (511, False)])
+def test_expire_revolution_window(gap, early):
+    model = ready_model()
+    arm(model, 0, 1, 9, 0)
+    model.lanes[0].messages[0].revolution = gap
+    model.lanes[0].wheel[9] = 0
+    model.expire(0, 0, 9, 0)
+    assert model.lanes[0].messages[0].armed == early
+    assert model.lanes[0].wheel[9] == int(early)
 
 
 # RESETS
