@@ -81,7 +81,9 @@ PREVIOUS_11_final    := 10_route.odb
 INPUTS_3_macros := $(SCRIPTS)/macros_LEVEL.tcl
 INPUTS_5_pdn   := $(SCRIPTS)/pdn_LEVEL.tcl
 INPUTS_6_scan  := $(SCAN_DIR)/swap.tcl
-INPUTS_7_place := $(SCAN_DIR)/stitch.tcl
+INPUTS_6_scan  += $(SCAN_DIR)/common.tcl
+INPUTS_7_place := $(SCAN_DIR)/stitch.tcl $(SCAN_DIR)/common.tcl
+INPUTS_8_cts   := $(SCAN_DIR)/restitch.tcl $(SCAN_DIR)/common.tcl
 
 define stage_rules
 $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(PREVIOUS_$(2)) $(BUILD)/$(1)/vars.sh FORCE

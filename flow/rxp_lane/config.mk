@@ -39,6 +39,10 @@ export MAX_ROUTING_LAYER = M6
 # MACROS
 export MACRO_HALO       = 1.0
 export MACRO_ROW_HALO_Y = 1.0
+# The halo reaches 1.4 um above and below each memory, which leaves no row in
+# the 2.8-um gap between the two banks of a column. Clock buffers that the tree
+# put there routed around the banks (a 28-um net took 364 um of wire).
+export MACRO_HALO_Y     = 1.4
 export MACRO_CHANNEL    = 16.2
 
 # PINS
@@ -75,3 +79,7 @@ export HOLD_MARGIN_PS       = 10
 
 # ROUTING
 export ROUTING_ADJUSTMENT   = 0.25
+# Global route of run 015 used M2 and M3 at 45% and 53% and M4 to M6 at 17 to
+# 28%, and detailed routing left 15,112 markers after its first pass, nearly
+# all on M2 and M3.
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.15

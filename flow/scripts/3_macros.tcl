@@ -6,6 +6,10 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr { int($::env(MACRO_HALO) * $dbu) }]
+set halo_y $halo
+if { [info exists ::env(MACRO_HALO_Y)] } {
+  set halo_y [expr { int($::env(MACRO_HALO_Y) * $dbu) }]
+}
 
 proc snap_up { value step } {
   return [expr { int(ceil(double($value) / $step) * $step) }]
@@ -40,7 +44,7 @@ source $::env(FLOW_SCRIPTS)/macros_$::env(LEVEL).tcl
 # HALOS AND ROWS
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
-    odb::dbBox_create $inst $halo $halo $halo $halo
+    odb::dbBox_create $inst $halo $halo_y $halo $halo_y
   }
 }
 tapcell \

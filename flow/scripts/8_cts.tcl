@@ -3,10 +3,7 @@ read_db $::env(PREVIOUS_DB)
 read_constraints
 
 set block [ord::get_db_block]
-set_dont_use [concat $::env(DONT_USE_CELLS) $::env(DONT_USE_SLVT)]
-# The platform bars every xp cell, the hold buffers too; hold repair needs them,
-# or the input ports' fanout to the payload entries fills the east edge with buffers.
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+use_repair_cells
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
@@ -59,8 +56,7 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_
 # the mean flop, for its 50 ps hold. A net behind a clock gate never
 # serves, since the SRAM must see every edge, nor a net of another clock.
 # SRAMs leave the root nets alone, because five long wires on a root net
-# slowed the whole tree; a lane may take one, since nothing else is early
-# enough for it.
+# slowed the whole tree.
 proc clock_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -99,20 +95,59 @@ read_constraints
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 1 > /dev/null
 
-set total 0.0
-set count 0
-foreach pin [get_pins -hierarchical */CLK] {
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
-  if { [string match DFF* $cell] || [string match SDF* $cell] } {
-    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+# The port behind a clock pin, through buffers and clock gates.
+proc clock_port { iterm } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver [clock_driver $net]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if { $iterm eq "NULL" } {
+      set iterm [$inst findITerm A]
+    }
+    if { $iterm eq "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Mean arrival at the core_clk flops, slow corner.
+proc mean_core_flop {} {
+  global block
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if { [clock_port $iterm] ne "core_clk" } {
+      continue
+    }
+    set total [expr { $total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise] }]
     incr count
   }
+  if { $count == 0 } {
+    utl::error FLW 85 "No flop on core_clk"
+  }
+  return [list [expr { $total / $count }] $count]
 }
-set mean_flop [expr { $total / $count }]
+set mean_flop [lindex [mean_core_flop] 0]
 set sram_lead 40.0
 set buffer_delay 56.0
 set tap_distance 60.0
-set lane_reach 250.0
 set target [expr { $mean_flop - $sram_lead - $buffer_delay }]
 
 # Candidate taps: nets of the tree that no clock gate drives, with their
@@ -186,50 +221,251 @@ proc hang_on_buffer { iterm tap name } {
   $buffer setPlacementStatus PLACED
 }
 
-set index 0
-foreach entry $sram_pins {
-  set iterm [lindex $entry 0]
-  set box [$iterm getBBox]
-  set tap [choose_tap [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] \
-    $target $tap_distance [lindex $entry 1] 0]
-  if { $tap eq "" } {
-    utl::error FLW 82 "No clock net within $tap_distance um of [[$iterm getInst] getName]/clk"
+# FEEDS
+# A pin whose nearby taps all arrive late gets a chain of its own: from the
+# tap, or the clock port, whose arrival plus the chain's estimated delay
+# comes nearest below the pin's target, a BUFx12 at the source and every
+# 120 um, then delay buffers ahead of the pin's own buffer until it meets
+# its target within 10 ps. A lane's chain runs up the spine beside its pins.
+set repeater_pitch 120.0
+set stage_delay 85.0
+set delay_step 25.0
+set spine_offset 4.0
+set clock_port [$block findBTerm core_clk]
+set port_box [$clock_port getBBox]
+set port_arrival 0.0
+foreach iterm [[$clock_port getNet] getITerms] {
+  if { [$iterm isInputSignal] } {
+    set port_arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    break
   }
-  hang_on_buffer $iterm $tap sram_$index
-  utl::report [format "%s/clk on its own buffer from %s (%.1f ps, target %.1f ps)" [[$iterm getInst] getName] \
-    [[lindex $tap 0] getName] [lindex $tap 3] $target]
-  incr index
+}
+set port_arrival_location [list [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }] \
+  [expr { ([$port_box yMin] + [$port_box yMax]) / 2 }]]
+lappend taps [list [$clock_port getNet] [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }] \
+  [expr { ([$port_box yMin] + [$port_box yMax]) / 2 }] $port_arrival [[$clock_port getNet] getName] 1]
+
+proc add_clock_buffer { name input x y } {
+  global block buffer_master
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
-# A lane is fed so that its registers, at the pin's arrival plus the tree
-# inside it (its slow view's max_clock_tree_path), meet the mean flop of the
-# top.
-set index 0
-foreach entry $lane_pins {
-  set iterm [lindex $entry 0]
-  set master [[$iterm getInst] getMaster]
-  set insertion ""
+proc pin_centre { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+}
+
+# The corner of the chain's path: beside the pin in the spine for a lane,
+# straight below or above the pin otherwise.
+proc feed_corner { iterm } {
+  global spine_offset dbu
+  lassign [pin_centre $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  if { [[$iterm getMTerm] getName] eq "core_clk" } {
+    set side [expr { $x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1 }]
+    return [list [expr { $x + $side * $spine_offset * $dbu }] $y]
+  }
+  return [list $x $y]
+}
+
+proc feed_stages { tap iterm } {
+  global repeater_pitch dbu
+  lassign [feed_corner $iterm] x y
+  set length [expr { abs([lindex $tap 1] - $x) + abs([lindex $tap 2] - $y) }]
+  return [expr { max(1, int(ceil($length / ($repeater_pitch * $dbu)))) }]
+}
+
+proc choose_feed_source { iterm target root } {
+  global taps stage_delay buffer_delay
+  set best ""
+  set best_estimate -1e30
+  set fallback ""
+  set fallback_estimate 1e30
+  foreach tap $taps {
+    if { [lindex $tap 4] ne $root && [[lindex $tap 0] getName] ne $root } {
+      continue
+    }
+    set estimate [expr { [lindex $tap 3] + [feed_stages $tap $iterm] * $stage_delay + $buffer_delay }]
+    if { $estimate <= $target && $estimate > $best_estimate } {
+      set best_estimate $estimate
+      set best $tap
+    }
+    if { $estimate < $fallback_estimate } {
+      set fallback_estimate $estimate
+      set fallback $tap
+    }
+  }
+  return [expr { $best ne "" ? $best : $fallback }]
+}
+
+# The first repeater stands at the source, so that the tap net, which may
+# carry the whole tree, sees a short stub only. The others stand at the ends
+# of equal steps along the path, the last step ending at the pin's own buffer.
+proc build_feed { iterm tap name } {
+  if { $tap eq "" } {
+    utl::error FLW 84 "No clock source of the same root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  lassign [feed_corner $iterm] corner_x corner_y
+  set source_x [lindex $tap 1]
+  set source_y [lindex $tap 2]
+  set across [expr { abs($corner_x - $source_x) }]
+  set length [expr { $across + abs($corner_y - $source_y) }]
+  set stages [feed_stages $tap $iterm]
+  set net [lindex $tap 0]
+  for { set step 0 } { $step < $stages } { incr step } {
+    set distance [expr { $step * $length / $stages }]
+    if { $distance <= $across } {
+      set x [expr { $source_x + ($corner_x > $source_x ? 1 : -1) * $distance }]
+      set y $source_y
+    } else {
+      set x $corner_x
+      set y [expr { $source_y + ($corner_y > $source_y ? 1 : -1) * ($distance - $across) }]
+    }
+    set repeater [add_clock_buffer ${name}_repeater_$step $net $x $y]
+    set net [[$repeater findITerm Y] getNet]
+  }
+  hang_on_buffer $iterm [list $net] $name
+  return $stages
+}
+
+proc lane_insertion { master } {
   foreach lib $::env(SLOW_LIB_FILES) {
     if { [string match *[$master getName]_slow.lib $lib] } {
       set stream [open $lib]
-      regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $stream] -> insertion
+      set found [regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $stream] -> insertion]
       close $stream
+      if { $found } {
+        return $insertion
+      }
     }
   }
-  if { $insertion eq "" } {
-    utl::error FLW 83 "No clock tree delay for [$master getName] in its slow view"
+  utl::error FLW 83 "No clock tree delay for [$master getName] in its slow view"
+}
+
+proc pin_arrival { iterm } {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# SRAMs take a near tap where one serves. Targets are arrivals at the pin.
+set feeds {}
+set index 0
+foreach entry $sram_pins {
+  set iterm [lindex $entry 0]
+  lassign [pin_centre $iterm] x y
+  set tap [choose_tap $x $y $target $tap_distance [lindex $entry 1] 0]
+  set pin_target [expr { $target + $buffer_delay }]
+  if { $tap ne "" && [lindex $tap 3] < $target + 20.0 } {
+    hang_on_buffer $iterm $tap sram_$index
+    utl::report [format "%s/clk on its own buffer from %s (%.1f ps, target %.1f ps)" [[$iterm getInst] getName] \
+      [[lindex $tap 0] getName] [lindex $tap 3] $target]
+  } else {
+    set tap [choose_feed_source $iterm $pin_target [lindex $entry 1]]
+    set repeaters [build_feed $iterm $tap sram_$index]
+    lappend feeds [list $iterm sram_$index $pin_target $repeaters 0 0.0]
   }
-  set box [$iterm getBBox]
-  set lane_target [expr { $mean_flop - $insertion - $buffer_delay }]
-  set tap [choose_tap [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] \
-    $lane_target $lane_reach [lindex $entry 1] 1]
-  if { $tap eq "" } {
-    utl::error FLW 84 "No clock net within $lane_reach um of [[$iterm getInst] getName]/core_clk"
-  }
-  hang_on_buffer $iterm $tap lane_$index
-  utl::report [format "%s/core_clk on its own buffer from %s (%.1f ps, target %.1f ps, %.1f ps inside)" \
-    [[$iterm getInst] getName] [[lindex $tap 0] getName] [lindex $tap 3] $lane_target $insertion]
   incr index
+}
+
+set index 0
+foreach entry $lane_pins {
+  set iterm [lindex $entry 0]
+  set insertion [lane_insertion [[$iterm getInst] getMaster]]
+  set pin_target [expr { $mean_flop - $insertion }]
+  set tap [choose_feed_source $iterm $pin_target [lindex $entry 1]]
+  set repeaters [build_feed $iterm $tap lane_$index]
+  lappend feeds [list $iterm lane_$index $pin_target $repeaters 0 $insertion]
+  incr index
+}
+
+# ROOT DELAY
+# Where the farthest lane's chain cannot arrive early enough, the top's tree
+# starts later: delay buffers go in at the clock port ahead of everything the
+# tree builder made, and every target moves with the new mean flop.
+estimate_parasitics -placement
+set late 0.0
+foreach feed $feeds {
+  lassign $feed iterm name pin_target repeaters delays insertion
+  if { $insertion > 0 } {
+    set late [expr { max($late, [pin_arrival $iterm] - $pin_target) }]
+  }
+}
+set root_delays 0
+if { $late > 10.0 } {
+  set port_net [$clock_port getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if { ![regexp {^(lane|sram)_[0-9]+_} [[$iterm getInst] getName]] } {
+      lappend loads $iterm
+    }
+  }
+  set net $port_net
+  set root_delays [expr { int(ceil($late / $delay_step)) }]
+  for { set count 0 } { $count < $root_delays } { incr count } {
+    set delay [add_clock_buffer root_delay_$count $net [lindex $port_arrival_location 0] [lindex $port_arrival_location 1]]
+    set net [[$delay findITerm Y] getNet]
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+  set mean_flop [lindex [mean_core_flop] 0]
+  set updated {}
+  foreach feed $feeds {
+    lassign $feed iterm name pin_target repeaters delays insertion
+    if { $insertion > 0 } {
+      set pin_target [expr { $mean_flop - $insertion }]
+    } else {
+      set pin_target [expr { $mean_flop - $sram_lead }]
+    }
+    lappend updated [list $iterm $name $pin_target $repeaters $delays $insertion]
+  }
+  set feeds $updated
+}
+utl::report [format "%d delay buffers at the clock port for lanes up to %.1f ps late, mean flop %.1f ps" \
+  $root_delays $late $mean_flop]
+
+# Delay buffers in at most four rounds, each estimated afresh.
+for { set round 0 } { $round < 4 && [llength $feeds] > 0 } { incr round } {
+  estimate_parasitics -placement
+  set changed 0
+  set updated {}
+  foreach feed $feeds {
+    lassign $feed iterm name pin_target repeaters delays insertion
+    set shortfall [expr { $pin_target - [pin_arrival $iterm] }]
+    set added [expr { int(floor($shortfall / $delay_step)) }]
+    if { $shortfall > 10.0 && $added > 0 } {
+      set last [[$block findInst ${name}_clkbuf] findITerm A]
+      set net [$last getNet]
+      lassign [[$last getInst] getLocation] x y
+      $last disconnect
+      for { set count 0 } { $count < $added } { incr count } {
+        set delay [add_clock_buffer ${name}_delay_$delays $net $x $y]
+        set net [[$delay findITerm Y] getNet]
+        incr delays
+      }
+      $last connect $net
+      set changed 1
+    }
+    lappend updated [list $iterm $name $pin_target $repeaters $delays $insertion]
+  }
+  set feeds $updated
+  if { !$changed } {
+    break
+  }
+}
+estimate_parasitics -placement
+foreach feed $feeds {
+  lassign $feed iterm name pin_target repeaters delays
+  utl::report [format "%s/%s fed by %d repeaters and %d delay buffers: %.1f ps at the pin, target %.1f ps" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $repeaters $delays [pin_arrival $iterm] $pin_target]
 }
 global_connect
 detailed_placement
@@ -243,29 +479,32 @@ read_constraints
 estimate_parasitics -placement
 report_clock_skew -digits 1 > reports/8_cts_skew.rpt
 
+# SCAN ORDER BY LEAF
+report_checks -path_delay min -group_path_count 1 > /dev/null
+set ::level $::env(LEVEL)
+set ::scan_report [file join [pwd] reports scan_chains.tsv]
+source $::env(SCAN_DIR)/restitch.tcl
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM OFFSET
 # Arrival at each SRAM clock pin against the mean of the flops, slow corner.
 report_checks -path_delay max -group_path_count 1 > /dev/null
-set total 0.0
-set count 0
-foreach pin [get_pins -hierarchical */CLK] {
-  if { [string match DFF* [get_property [get_cells -of_objects $pin] ref_name]] || \
-       [string match SDF* [get_property [get_cells -of_objects $pin] ref_name]] } {
-    set total [expr { $total + [get_property $pin arrival_max_rise] }]
-    incr count
-  }
-}
-set mean_flop [expr { $total / $count }]
+lassign [mean_core_flop] mean_flop count
 set offsets [open reports/8_cts_sram_offset.rpt w]
-puts $offsets [format "mean flop clock arrival %.1f ps over %d flops" $mean_flop $count]
+puts $offsets [format "mean core_clk flop arrival %.1f ps over %d flops" $mean_flop $count]
 foreach entry $sram_pins {
   set pin [get_pins [[[lindex $entry 0] getInst] getName]/clk]
   set arrival [get_property $pin arrival_max_rise]
   puts $offsets [format "%s %.1f ps, %.1f ps ahead" [get_full_name $pin] $arrival [expr { $mean_flop - $arrival }]]
 }
-foreach entry $lane_pins {
-  set pin [get_pins [[[lindex $entry 0] getInst] getName]/core_clk]
-  puts $offsets [format "%s %.1f ps at the pin" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+foreach feed $feeds {
+  lassign $feed iterm name pin_target repeaters delays insertion
+  if { [[$iterm getMTerm] getName] eq "core_clk" } {
+    set arrival [pin_arrival $iterm]
+    puts $offsets [format "%s/core_clk %.1f ps at the pin, registers %.1f ps after the mean" [[$iterm getInst] getName] \
+      $arrival [expr { $arrival + $insertion - $mean_flop }]]
+  }
 }
 close $offsets
 report_checks -path_delay min -to [get_pins *u_ram/*] -group_path_count 5 \

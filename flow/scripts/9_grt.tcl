@@ -2,10 +2,7 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 read_db $::env(PREVIOUS_DB)
 set ::clock_tree_built 1
 read_constraints
-set_dont_use [concat $::env(DONT_USE_CELLS) $::env(DONT_USE_SLVT)]
-# The platform bars every xp cell, the hold buffers too; hold repair needs them,
-# or the input ports' fanout to the payload entries fills the east edge with buffers.
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+use_repair_cells
 set block [ord::get_db_block]
 
 # GLOBAL ROUTE
@@ -20,6 +17,13 @@ foreach net [$block getNets] {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+# Capacity taken off the crowded lower layers sends long wires up, where the
+# detailed router has room.
+if { [info exists ::env(ROUTING_LAYER_ADJUSTMENTS)] } {
+  foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 pin_access
 utl::teeStringBegin
 global_route -congestion_iterations 30 -congestion_report_file reports/9_grt_congestion.rpt -allow_congestion -verbose

@@ -22,6 +22,14 @@ proc read_constraints {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# SLVT stays out of flops and clock buffers. The platform bars every xp cell,
+# the hold buffers too; hold repair needs them, or the input ports' fanout to
+# the payload entries fills the pin edge with buffers.
+proc use_repair_cells {} {
+  set_dont_use [concat $::env(DONT_USE_CELLS) $::env(DONT_USE_SLVT)]
+  unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+}
+
 proc save_stage {} {
   write_db $::env(STAGE).odb
 }

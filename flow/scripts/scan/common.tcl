@@ -1,5 +1,16 @@
 namespace eval ::scan {}
 
+# CHAINS BY CLOCK
+# Lane chains 0 to 3 are on core_clk. At the top, chains 0 to 15 run through
+# the lanes, 16 to 18 are on core_clk and 19 on apb_clk.
+proc ::scan::chain_plan { level } {
+  switch $level {
+    rxp_lane { return {core_clk {0 1 2 3}} }
+    rxp_top { return {core_clk {16 17 18} apb_clk {19}} }
+    default { utl::error DFT 912 "No chain plan for $level." }
+  }
+}
+
 # CLOCK TRACING
 # The clock port behind a clock pin, through buffers, inverters and clock
 # gates, as {port inverted}. Empty when the pin is driven by anything else.
@@ -94,4 +105,16 @@ proc ::scan::d_source { inst } {
     set iterm [$source findITerm A]
   }
   return ""
+}
+
+# Each SI in turn takes the net before it. Returns the last QN net.
+proc ::scan::connect_chain { head_net flops } {
+  set previous $head_net
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  return $previous
 }

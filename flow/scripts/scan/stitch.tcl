@@ -6,14 +6,7 @@ if { ![info exists ::level] } {
   utl::error DFT 911 "::level is not set."
 }
 
-# CHAINS BY CLOCK
-# Lane chains 0 to 3 are on core_clk. At the top, chains 0 to 15 run through
-# the lanes, 16 to 18 are on core_clk and 19 on apb_clk.
-switch $::level {
-  rxp_lane { set plan {core_clk {0 1 2 3}} }
-  rxp_top { set plan {core_clk {16 17 18} apb_clk {19}} }
-  default { utl::error DFT 912 "No chain plan for $::level." }
-}
+set plan [::scan::chain_plan $::level]
 
 # SCAN FLOPS
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -114,13 +107,7 @@ dict for {clock ports} $plan {
       set input_net [odb::dbNet_create $block "scan_in\[$chain\]"]
       $scan_in connect $input_net
     }
-    set previous $input_net
-    foreach inst $flops {
-      set si [$inst findITerm SI]
-      $si disconnect
-      $si connect $previous
-      set previous [[$inst findITerm QN] getNet]
-    }
+    set previous [::scan::connect_chain $input_net $flops]
 
     # The RTL ties scan_out low. The tie is replaced by the last QN, either at
     # the port itself or at the input of the port buffer.
