@@ -112,8 +112,11 @@ used as follows.
 #. Choose the slot at least two ticks ahead of the current tick. Tick n is
    taken at core edge 258 + (n + 1) x TICK_INTERVAL after the core reset
    and scans slot n mod 256, so a deadline can lie up to 256 ticks ahead
-   (about 247 us at the reset interval). No register shows the current
-   tick, so software keeps it from its own time base.
+   (about 247 us at the reset interval). STATUS bits 15:8 give the row of
+   the latest tick taken (zero before the first tick), and software picks
+   the slot from that row. A STATUS read crosses into the core domain and
+   can take up to 8 ``apb_clk`` cycles (about 85 core cycles), so at short
+   intervals the margin must also cover the ticks taken during the read.
 #. Re-arm an ID only after its record has left ``cpl_``. To change its
    base, write BASE_SET before the re-arm.
 

@@ -33,7 +33,8 @@ state table            flip-flops           state (FREE, ARMED), arrived count
                                             (8 bits)
 context store          one 256x128 SRAM     base[63:6] in bits 57:0, count_m1
                                             in 65:58, slot in 73:66, gen in
-                                            79:74, zero above
+                                            79:74, revolution in 88:80, zero
+                                            above
 bitmap bank b (0..3)   one 256x64 SRAM      bit ``k`` of row ``m`` is fragment
                                             ``4k + b`` of message ``m``
 =====================  ===================  =====================================
@@ -66,10 +67,10 @@ issue       buffer heads, write buffer rows, claims       IS register (operation
 (into IS)                                                 pops the buffer, credit pulse next cycle
 IS          IS register, drives the SRAM addresses        context read for every operation, bank
                                                           ``b`` read when the bank flag ``rd[b]`` is set
-AC          state table at ``msg`` (256:1 mux) with the   ST registers: state, arrived count, context,
-            state bypass, SRAM read data or landing       the check flags, the fragment's new bitmap
-            registers, context and bitmap forwarding      word, and the payload or expire record
-                                                          (landing registers during a hold)
+AC          state table at ``msg`` (256:1 mux) with the   ST registers: state, arrived count, context
+            state bypass, SRAM read data or landing       bits 79:0, the check flags, the fragment's
+            registers, context and bitmap forwarding      new bitmap word, and the payload or expire
+                                                          record (landing registers during a hold)
 ST          ST registers only                             state table, write buffers, context write
                                                           register, staging, ``whl_``,
                                                           ``frag_drop``, ``ctl_accept``,
@@ -141,13 +142,16 @@ most one gate and one mux.
 
 * ``hold`` is set for cycle c+1 when staging will hold ``STAGING_ENTRIES``
   entries after edge c and the operation in ST in cycle c+1 is a fragment
-  or an expire. While ``hold`` is set, IS does not fire, ST decides nothing
-  and no stage advances. IS may still be loaded if it is empty. Write
-  buffer drains and the context write go on.
+  or an expire. It is also set for cycle c+1 when ST decides a wheel set
+  in cycle c (an arm that acts or an early expire, see Early expires).
+  While ``hold`` is set, IS does not fire, ST decides nothing and no stage
+  advances. IS may still be loaded if it is empty. Write buffer drains and
+  the context write go on.
 * ``cw_valid`` is set for cycle c+1 when the operation in ST in cycle c
   writes the context (an arm or base write that acts). In that cycle the
-  context SRAM is written and IS does not fire. ST and AC still advance,
-  and a bubble enters AC.
+  context SRAM is written and IS does not fire. After a base write, ST and
+  AC still advance and a bubble enters AC. After an arm, ``hold`` is set
+  in the same cycle, so nothing advances and no bubble is made.
 
 The IS operation fires in a cycle when IS is valid and neither ``hold`` nor
 ``cw_valid`` is set. Only a firing operation reads SRAM, and it moves to AC
@@ -210,9 +214,13 @@ The context SRAM is read by every operation when it fires from IS. It is
 written from the context write register in the cycle after an arm or base
 write acts in ST, and that write takes the cycle from IS (``cw_valid``).
 
-* A base write that acts writes ``{base, count_m1 = 0, slot = 0, gen = 0}``.
+* A base write that acts writes ``{base, count_m1 = 0, slot = 0, gen = 0,
+  revolution = 0}``.
 * An arm that acts writes the base of the current context with the arm's
-  count_m1, slot and generation.
+  count_m1, slot, generation and revolution (``ctl_arg`` bits 30:22).
+
+AC selects all 89 bits, but only bits 79:0 are registered into ST. The
+revolution is used by the early check in AC and nowhere else.
 
 The context write register (row and word) keeps the newest context write
 after the SRAM has taken it, and a flag marks it valid from the first write
@@ -237,8 +245,8 @@ The state and arrived count enter ST from the state table read in AC. When
 the operation in ST in that same cycle decides on the same index, its new
 state and count are taken instead (the state bypass). AC also compares the
 forwarded values and registers the results as flags: generation equal,
-``frag <= count_m1``, duplicate bit, expire slot equal, and arrived count
-equal to count_m1. The operation in ST then acts as follows.
+``frag <= count_m1``, duplicate bit, expire slot equal, expire early, and
+arrived count equal to count_m1. The operation in ST then acts as follows.
 
 =============  ===================================  ===================================================
 Operation      Acts when                            Result
@@ -249,8 +257,11 @@ arm            FREE                                 context write, zero words in
                                                     ARMED, arrived 0, wheel set (index, arm slot),
                                                     ``ctl_accept`` pulse. When ARMED: ``ctl_reject``
                                                     pulse
-expire         ARMED and context slot equals        FREE, arrived 0, record entry into staging
-               the expire slot                      (``expired`` 1, holes). Otherwise nothing
+expire         ARMED, context slot equals the       FREE, arrived 0, record entry into staging
+               expire slot, not early               (``expired`` 1, holes)
+expire, early  ARMED, context slot equals the       stays ARMED with its count and bitmap, wheel set
+               expire slot, early                   (index, context slot), no record. Any other
+                                                    expire changes nothing
 fragment       ARMED, gen equals context gen,       bit into the write buffer, arrived + 1, write
                ``frag <= count_m1``, bit clear      entry into staging. If arrived equalled count_m1:
                                                     FREE, arrived 0, record follows the write, wheel
@@ -267,6 +278,32 @@ first failing check, in the order of the table (0 unarmed, 1 stale, 2 range,
 is ``base[63:6] + frag``, in units of 64 bytes. It is computed in ST from
 the registered context, using a prefix adder on the low byte and a selected
 increment above it.
+
+Early expires
+-------------
+
+An arm carries the revolution of its deadline in ``ctl_arg`` bits 30:22,
+and an expire the revolution of the scan that read its row in bits 16:8.
+"Timing wheel", Revolutions, derives both. In AC the lane subtracts the
+expire's revolution from the armed one in the forwarded context, modulo
+512:
+
+======================  =====================================================
+Difference (mod 512)    Expire is
+======================  =====================================================
+0                       on time, and closes the message
+1 to 256                early: the scan read the row in an earlier revolution
+                        than the deadline's
+257 to 511              late, and closes the message
+======================  =====================================================
+
+The result is registered into ST as the early flag, next to the slot flag.
+An early expire that finds the message ARMED with its slot leaves the
+state, count, bitmap and context as they are, pushes nothing into staging
+and asks the wheel to set the message's bit again in the same row. A
+later scan of the row reads the bit again, and the first expire that is
+no longer early closes the message. An early expire that fails the slot
+or state check is ignored like any other.
 
 Staging and ``out_``
 --------------------
@@ -301,11 +338,31 @@ Wheel requests and pulses
 -------------------------
 
 ``whl_valid``, ``frag_drop``, ``frag_drop_code``, ``ctl_accept`` and
-``ctl_reject`` are registers loaded at the edge that ends the ST cycle, so each is high for
-one cycle. Like ``frag_credit``, ``ctl_credit`` and ``out_valid`` they
-drive their ports straight from the register. An operation makes at most
-one wheel request. ``whl_`` has no ready, and the top's wheel sequencer
-takes a request in every cycle.
+``ctl_reject`` are registers loaded at the edge that ends the ST cycle, so
+each is high for one cycle. Like ``frag_credit``, ``ctl_credit`` and
+``out_valid`` they drive their ports straight from the register. ``whl_msg``
+and ``whl_slot`` load only with a request and otherwise keep their values.
+
+==============================  ======================================================
+Decision in ST                  Pulse or request
+==============================  ======================================================
+arm that acts                   ``ctl_accept``, and a set of (index, arm slot)
+base write that acts            ``ctl_accept``
+arm or base write, ARMED        ``ctl_reject``
+early expire                    a set of (index, context slot)
+closing fragment                a clear of (index, context slot)
+dropped fragment                ``frag_drop`` with its code
+==============================  ======================================================
+
+An operation makes at most one wheel request. ``whl_`` has no ready, and
+the top's wheel sequencer takes a request in every cycle. A set sets
+``hold`` for the next cycle, so two set requests are at least two cycles
+apart, and no request of any kind follows a set in the next cycle. A
+clear does not hold the pipeline, so a set can follow a clear in the next
+cycle. Every arm and base write gives exactly one pulse, on
+``ctl_accept`` or ``ctl_reject`` and never both, and control operations
+reach ST in the order the lane received them, so the pulses come in that
+order too. Expires and reserved operations give no pulse.
 
 Stalls and bypasses
 -------------------
@@ -319,6 +376,8 @@ staging hold                   ``hold`` as above: staging full after the last ed
                                fragment or expire in ST
 context write                  ``cw_valid``: IS does not fire in the cycle after an arm or
                                base write acted
+wheel set                      ``hold`` for one cycle after an arm that acted or an early
+                               expire
 write buffer claim             candidate needs a claim on a bank whose claims equal
                                ``WB_ENTRIES``, so nothing is issued
 control first                  a waiting control operation blocks the fragment head
@@ -341,7 +400,9 @@ Rates
   staging drains. Consecutive fragments of one message claim one entry in
   each bank for the first fragment on that bank, and hit afterwards.
   Interleaved fragments of up to four messages hit the same way.
-* An arm or base write that acts costs one extra cycle (``cw_valid``).
+* An arm or base write that acts costs one extra cycle (``cw_valid``,
+  together with ``hold`` after an arm), and so does an early expire
+  (``hold``).
 * Worst case, every fragment on one bank in rows that miss its write
   buffer: one fragment per two cycles.
 * With ``out_ready`` held low, staging fills after ``STAGING_ENTRIES``
@@ -362,13 +423,15 @@ Path                                  First edge with the output high
 fragment to ``out_valid`` (write)     k+5, record of a closing fragment k+6
 expire to ``out_valid`` (record)      k+5
 arm to ``whl_valid`` (set)            k+5
+early expire to ``whl_valid`` (set)   k+5
 closing fragment to ``whl_valid``     k+5
 fragment to ``frag_drop``             k+5
 arm or base write to ``ctl_accept``   k+5, and the same to ``ctl_reject``
 ====================================  ==========================================
 
 Every operation behind an arm or base write that acts waits one cycle for
-the context write.
+the context write, and every operation behind an early expire one cycle
+for its hold.
 
 Reset
 -----
@@ -406,7 +469,15 @@ by an arm in the first cycle after it, and random traffic on 8 to 128
 messages. Every output must be low at each edge in reset after the first.
 The bench fails unless holds, landings in both SRAM paths, context
 forwarding from ST's write and from the write register, bitmap forwarding
-from ST's write, claim stalls and context writes have all occurred.
+from ST's write, claim stalls and context writes have all occurred. It
+counts the ``ctl_accept`` pulses against its model and fails when
+``ctl_accept`` and ``ctl_reject`` are high together.
+
+Its arms and expires all carry revolution 0, so the unit bench never sees
+an early expire or the hold that follows it. Those are covered by the
+top-level testbench only (the step "axi scanner behind" of the ``axi``
+run), where every early expire must be set again and the message must
+close at its deadline.
 
 ========================================  ========
 Figure (STAGING_ENTRIES 3)                Measured

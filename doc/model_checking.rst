@@ -14,10 +14,24 @@ The models are in ``model/murphi``. ``make model`` runs
 ``model/murphi/run_models.sh``, which translates each model with rumur
 (Debian package 2025.02.02), compiles the verifier with ``cc -O2 -mcx16``,
 runs it on two threads and fails when a model finds an error or runs past
-300 s. It then runs both models once more without the control mux rule of
-Finding 1 and fails unless each of them finds that counterexample again, so
-a dead check cannot pass unnoticed. Runs are kept in ``build/murphi``.
-Model checking is not part of CI.
+300 s. It then runs three variants, each with one switch of a model turned
+off, and fails unless each ends as listed:
+
+==============================  ======================  ==============================================
+Run                             Switch turned off       Expected result
+==============================  ======================  ==============================================
+messages_early_expire           ``REVOLUTION_CHECK``    "expire closed a message before its deadline"
+lane_pipeline_stale_expire      ``ARM_WAITS_FOR_WALK``  "expire of an earlier use closed a later use"
+messages_without_arm_hold       ``ARM_WAITS_FOR_WALK``  no error
+==============================  ======================  ==============================================
+
+The first two show that the revolution check and the control mux rule of
+Finding 1 are each alive in a model, so a dead check cannot pass
+unnoticed. The third must pass because the messages model has revolutions:
+a stale expire carries the revolution of a scan made before the re-arm, so
+the re-armed use takes it as early and keeps its bit (see Finding 1). The
+pipeline model has no revolutions, which is why it still finds Finding 1.
+Runs are kept in ``build/murphi``. Model checking is not part of CI.
 
 Messages model
 --------------
@@ -25,23 +39,28 @@ Messages model
 ``messages.m`` holds one lane with two message indices. Index 0 has two
 fragments and is armed twice, and index 1 has one fragment and is armed
 once. Generations have two values, so the two uses of index 0 differ in
-generation. The wheel has two rows.
+generation. The wheel has two rows, and revolutions are counted modulo 3.
 
 The model contains:
 
 * software, which writes the base once, arms with any slot and re-arms only
   after the record has left the completion port,
 * the APB descriptor queue (one entry), which drains onto the ordered
-  control bus (two entries) shared with the scanner's expires,
+  control bus (two entries) shared with the scanner's expires. An arm
+  takes the revolution of its deadline as it crosses, from the scanner's
+  row and the ticks it owes,
 * the far end, which sends each fragment of a use at most once and may stop
-  at any time, and a network that delays fragments without bound, delivers
-  them in any order and makes one duplicate over the run,
+  at any time, and a network that delays fragments without bound and
+  delivers them in any order. It makes no duplicates,
 * the lane's decisions for base write, arm, fragment and expire, exactly as
   in "Mallorca-RXP interface", Message protocol, with the control buffer
-  served first,
+  served first. An expire whose scan is one revolution before the armed
+  one is early and sets the message's bit again,
 * the wheel sequencer queue (one entry, so a clear is dropped whenever a
-  request waits), the scan, which reads and clears a row in one step, and
-  the walk, which sends the expires of a row lowest index first,
+  request waits), in which a set goes ahead of the scan, the ticks, of
+  which the scanner can owe one, the scan, which reads and clears a row in
+  one step and carries its revolution, and the walk, which sends the
+  expires of a row lowest index first,
 * staging and the ``out_`` bus (two entries) in order, and a host that
   lands writes and takes records.
 
@@ -52,6 +71,25 @@ The interface drops and counts the last of these in CTL_REJECTED, and the
 model keeps it as a flag that must stay clear, because software that keeps
 the re-arm rule never causes it. Fragment drops (unarmed, stale, range,
 duplicate) are dropped and counted by the interface and are not errors.
+
+Each expire carries two flags for the checks alone: whether its row was
+read before the arm of a later use (stale), and whether its scan came at
+or after the deadline (due, counted in scans from the moment the arm
+crossed). An expire that closes a message must be neither stale nor
+early by that count.
+
+With revolutions added, one duplicate fragment over the run made the
+model run past five minutes, so the network now makes none (``DUPLICATES``
+is 0). The messages model therefore leaves out:
+
+* duplicate fragments, so DROP_DUPLICATE and a duplicate that meets its
+  own first copy in the lane are not checked by either model. The
+  testbench and the lane's unit bench send duplicates,
+* expires more than one revolution early and the late range beyond one
+  revolution. With three revolution values, a difference of 1 is early
+  and 2 is late, while the lane splits 512 values into 256 early and 255
+  late,
+* a scanner that owes more than one tick.
 
 Lane pipeline model
 -------------------
@@ -74,7 +112,9 @@ Lane pipeline model
 * the ``whl_`` register and station, the set queue, the clear queue with
   its cancel, the three-stage sequencer with its port rule, row forwarding
   and issue priority, the owed ticks, the walk register and the control mux
-  with its credits, its alternation and its two registers.
+  with its credits, its alternation and its two registers,
+* the one-cycle ``hold`` after every set request, which keeps set requests
+  two cycles apart.
 
 SRAM read data is kept with the operation from the cycle it fires, which is
 what the landing registers give. The context and words that AC selects are
@@ -100,7 +140,10 @@ did not finish in five minutes. So the pipeline model leaves out:
 * the liveness property. Instead the lane must never go six cycles without
   progress while it holds work and staging has room, which catches a
   pipeline that locks up but not a deadline that the wheel loses. The
-  messages model checks that every arm gets its record.
+  messages model checks that every arm gets its record,
+* revolutions. Arms and expires carry none, so the pipeline model has no
+  early expire and no second set of one bit, and the stale expire of
+  Finding 1 is kept out by ``ARM_WAITS_FOR_WALK`` alone.
 
 Neither model holds resets, the APB clock crossing, the tick timer (ticks
 are free events), the write fence with its B responses (the ``out_`` order
@@ -115,6 +158,8 @@ Property           Check                                             Messages  P
 ownership          a fragment of an earlier use is never accepted,   yes       yes
                    and an expire read before an arm never closes
                    the use that the arm opened
+deadline           an expire closes a message only from the scan     yes       --
+                   of its deadline on
 ownership          the lane's state is ARMED only while software     yes       --
                    waits on that use
 data               each write lands at the base of its own use,      yes       yes
@@ -139,16 +184,24 @@ structures         no buffer, staging, write buffer or set queue     yes       y
 Results
 -------
 
-Both models were run by ``run_models.sh`` on two threads.
+``make model`` ran all five runs on two threads (two cores), in 8 min 37 s
+in all. Times are the verifier's own, without translation and compilation.
 
-==============================  ===============  ============  ========  ======================
+==============================  ===============  ============  ========  ===========================
 Run                             States           Rules fired   Time (s)  Result
-==============================  ===============  ============  ========  ======================
-messages                        4,773,044        20,005,192    73        no error
-lane_pipeline                   1,188,552        4,372,992     77        no error
-messages, old mux rule          --               --            1         Finding 1 found
-lane_pipeline, old mux rule     --               --            5         Finding 1 found
-==============================  ===============  ============  ========  ======================
+==============================  ===============  ============  ========  ===========================
+messages                        8,665,172        29,959,602    152       no error
+lane_pipeline                   1,174,768        4,311,961     107       no error
+messages_early_expire           6,755            17,710        0         Finding 2 found, 11 steps
+lane_pipeline_stale_expire      108,221          275,876       6         Finding 1 found
+messages_without_arm_hold       9,128,152        31,529,482    157       no error
+==============================  ===============  ============  ========  ===========================
+
+Most of the time of the two messages runs goes to the liveness check,
+which the verifier runs on one thread after the search. The lane_pipeline
+run shared one of its cores with a testbench build for part of its time,
+so its figure is high by up to about a third (77 s before the hold after
+a set was added).
 
 By hand we also checked that the pipeline model's data checks are alive,
 each with one change to the model:
@@ -198,7 +251,11 @@ re-arm but was read before it. We decided the rule that both models now
 hold (``ARM_WAITS_FOR_WALK``): the control mux does not send an arm of
 index m while the walk register holds bit m or a scan is in its data stage.
 Expires read before the arm then reach the lane first and find the earlier
-use closed. "Timing wheel", Control bus arbitration, and the control mux
+use closed. Since the revolution stamp of Finding 2, the messages model no
+longer finds this counterexample without the rule: the stale expire
+carries the revolution of the scan before the re-arm, so the new use takes
+it as early and sets its bit again. The pipeline model has no revolutions
+and still finds it, and the control mux keeps the rule. "Timing wheel", Control bus arbitration, and the control mux
 RTL need this rule, and the interface should state that an expire closes a
 use only when its row was read after the use's arm was sent.
 
@@ -210,6 +267,28 @@ indices fill staging and the lane's control credits run out while the walk
 still holds M. When M's record has left, re-arm M with slot S and a new
 generation, then release ``cpl_ready``. The new use must not give a record
 before tick S + 256, unless all its fragments arrive.
+
+Finding 2: an arm behind a lagging scanner expires a revolution early
+---------------------------------------------------------------------
+
+Without ``REVOLUTION_CHECK`` the messages model finds this in 11 steps:
+
+#. Software writes the base of message 0 and arms it with slot 0.
+#. A tick is taken, so the scanner, still on row 0, owes one tick.
+#. The arm crosses. The next tick is the scan of row 1, so the deadline is
+   row 0 of the next revolution.
+#. The lane arms the message and its set lands in row 0.
+#. The scanner works off the owed tick, reads row 0 in the current
+   revolution and sends ``expire(0, 0)``, which closes the message a
+   revolution before its deadline.
+
+The RTL had the same fault when a lane's walk was held behind the tick
+count (the testbench saw an expire 197 ticks early). The fix is the revolution stamp of
+"Timing wheel", Revolutions: with the check on, the expire is early, the
+message stays ARMED and its bit is set again, and the model runs without
+error. The testbench step "axi scanner behind" holds one lane's walk about
+200 ticks behind and arms 26 messages into a row that the scanner reaches
+while it catches up.
 
 Decisions the documents left open
 ---------------------------------
@@ -226,10 +305,11 @@ Decisions the documents left open
   and is accepted into it. The models bound the uses of an index to the
   number of generations. The interface should state that a fragment must
   not stay in the network for 64 uses of its index.
-* **Late walk.** With two slots the models cannot show that a walk held
-  back by about 254 ticks reads a row whose next deadline is a revolution
-  away, so such a message expires early instead of late. "Timing wheel",
-  Owed ticks, only says that an expire can be late. This is unchecked.
+* **Late walk.** A walk held back reads rows that the tick count passed
+  long ago, and before the revolution stamp such a message could expire
+  early instead of late (Finding 2). The messages model now checks this
+  for a scanner that owes one tick and an expire one revolution early.
+  Longer lags and the full 9-bit range are not checked by a model.
 * **Drain choice.** "Lane pipeline", Drain rule, excludes an entry that is
   draining in the previous cycle. We read "draining" as written to the
   SRAM, so an entry whose drain was blocked by a read can be chosen again.

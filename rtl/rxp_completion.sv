@@ -324,8 +324,15 @@ module rxp_completion (
   end
 
   // CHECKS
+  // Checks start after the first edge that samples rst_n low, since the registers keep their
+  // power-up values until then.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on) begin
       for (int k = 0; k < 4; k++) begin
         assert (!(b_done[k] && outstanding[k] == 6'd0))
           else $error("write response for AWID %0d with no write outstanding", k);

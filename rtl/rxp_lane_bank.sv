@@ -209,8 +209,15 @@ module rxp_lane_bank #(
   );
 
   // CHECKS
+  // Checks start after the first edge that samples rst_n low, since the registers keep their
+  // power-up values until then.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on) begin
       assert (!(write_en && state_match == '0 && free_first == '0))
         else $error("bitmap write buffer overflow");
       assert (!(write_en && drained && state_match[drain_index]))

@@ -139,8 +139,16 @@ module rxp_lane_context (
   );
 
   // CHECKS
+  // The checks start after the first edge that samples rst_n low, because the registers they
+  // read hold their power-up values until then. The flag drives only the checks, so synthesis
+  // removes it with them.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on) begin
       assert (!(read_en && write_pending))
         else $error("context read during its write");
       assert (!(read_pending && hold && land_valid))

@@ -60,8 +60,15 @@ module rxp_lane_fifo #(
   end
 
   // CHECKS
+  // Checks start after the first edge that samples rst_n low, since the registers keep their
+  // power-up values until then.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on) begin
       assert (!(push && !pop && count == COUNT_BITS'(DEPTH)))
         else $error("input buffer overflow");
       assert (!(pop && count == '0))

@@ -145,8 +145,15 @@ module rxp_lane_staging #(
   end
 
   // CHECKS
+  // Checks start after the first edge that samples rst_n low, since the registers keep their
+  // power-up values until then.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on) begin
       assert (!(push && !pop && count == COUNT_BITS'(ENTRIES)))
         else $error("staging overflow");
       assert (!(push && convert && (write_select & read_select) != '0))

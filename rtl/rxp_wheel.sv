@@ -343,8 +343,15 @@ module rxp_wheel (
   assign expire_revolution = walk_revolution;
 
   // CHECKS
+  // Checks start after the first edge that samples rst_n low, since the registers keep their
+  // power-up values until then.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on) begin
       assert (!(set_push && set_count == 4'(SetDepth) && !set_pop))
         else $error("wheel set queue overflow, a set was lost");
       assert (!(tick && !issue_scan && owed == 16'hffff))

@@ -112,6 +112,20 @@
     end
   endtask
 
+  // BASES OF THE FULL ROW
+  // The walk needs a base for every index, over a thousand APB writes. They go out behind the
+  // holes traffic, which leaves the APB idle, and the walk writes whatever is left.
+  bit row_bases_busy = 1'b0;
+
+  task automatic full_row_bases();
+    logic [63:0] base;
+    base = base_for(0, 9);
+    for (int m = 0; m < 1024; m++)
+      if (!msg_base_ok[m])
+        set_base_ok(m, base);
+    row_bases_busy = 1'b0;
+  endtask
+
   // HOLES UNDER BACK-PRESSURE
   // Per lane, messages of 256 fragments: one gets the fragments whose bitmap bit (frag / 4) is
   // even, one those where it is odd, and one all of them, in random order with AXI back-pressure.
@@ -132,6 +146,10 @@
       use_expect[u[k]] = k < 8 ? EXPECT_EXPIRE : EXPECT_COMPLETE;
     end
     core_wait_until(use_arm_cyc[u[11]] + ARM_LEAD);
+    row_bases_busy = 1'b1;
+    fork
+      full_row_bases();
+    join_none
     for (int k = 0; k < 12; k++)
       for (int f = 0; f < 256; f++)
         if (k >= 8 || (f / 4) % 2 == k / 4)
@@ -203,13 +221,10 @@
     longint tick;
     int last;
     int index;
-    logic [63:0] base;
-    base = base_for(0, 9);
     for (int lane = 0; lane < 4; lane++)
       first_record[lane] = record_order[lane].size();
-    for (int index = 0; index < 256; index++)
-      for (int lane = 0; lane < 4; lane++)
-        set_base_ok(4 * index + lane, base);
+    wait (!row_bases_busy);
+    full_row_bases();
     n = next_tick(cyc) + 96;
     tick = tick_cycle(n);
     for (int index = 0; index < 256; index++)

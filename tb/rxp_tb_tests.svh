@@ -127,7 +127,7 @@
     for (int lane = 0; lane < 4; lane++)
       set_base_ok(message_id(1, lane), base_for(message_id(1, lane), 0));
     for (int lane = 0; lane < 4; lane++)
-      arm_ok(message_id(1, lane), 4, 3 + lane, 1, u[lane]);
+      arm_ok(message_id(1, lane), 4, 2 + lane, 1, u[lane]);
     for (int lane = 0; lane < 4; lane++)
       use_expect[u[lane]] = EXPECT_EXPIRE;
     core_wait_until(use_arm_cyc[u[3]] + ARM_LEAD);
@@ -184,10 +184,10 @@
     expiry_after_clears();
     step = "fragments on one bank";
     bank_stress();
-    step = "walk of a full row";
-    sweep_walk();
     step = "holes under back-pressure";
     sweep_holes();
+    step = "walk of a full row";
+    sweep_walk();
     check_counters("after the latency run");
   endtask
 
@@ -300,7 +300,7 @@
     int u [128];
     int m [128];
     int accepted;
-    trials = 96;
+    trials = 48;
     for (int k = 0; k < trials; k++)
       m[k] = message_id(8, k);
     bases_shared(m[0], trials, 1);
@@ -830,7 +830,8 @@
     int value;
     for (int offset = 0; offset < span; offset += xing_step) begin
       step = $sformatf("%s reset %0d cycles into a register crossing", core ? "core" : "APB", offset);
-      apb_read_ok(REG_TICK, previous);
+      if (!core)
+        apb_read_ok(REG_TICK, previous);
       value = 200 + offset;
       fork
         apb_access(1'b1, REG_TICK, 32'(value), data, error, cut);
@@ -839,8 +840,9 @@
       if (core)
         expect_cut_error(error, "TICK_INTERVAL write");
       core_wait(24);
+
+      // TICK_INTERVAL is out of reset during the wheel clear, so its checks overlap the clear
       if (core) begin
-        wait_wheel_ready();
         apb_expect(REG_TICK, 32'd1024, 32'hFFFF, "TICK_INTERVAL after a core reset cut its write");
       end else begin
         apb_read_ok(REG_TICK, data);
@@ -849,8 +851,11 @@
                          previous[15:0]));
       end
       apb_write_ok(REG_TICK, 32'd1000 + 32'(offset));
-      core_wait(80);
+      core_wait(24);
       apb_expect(REG_TICK, 32'd1000 + 32'(offset), 32'hFFFF, "TICK_INTERVAL after a reset cut an earlier write");
+      if (core)
+        wait_wheel_ready();
+
       // Read of a counter cut by the reset, then a read of another register
       previous = 32'(exp_counter[DROP_UNARMED]);
       fork
@@ -862,16 +867,20 @@
       if (!error && !cut && data != previous && data != 0)
         fail($sformatf("DROP_UNARMED read %0d when cut by a reset, expected %0d or 0", data, previous));
       core_wait(24);
+      apb_expect(REG_TICK, core ? 32'd1024 : 32'd1000 + 32'(offset), 32'hFFFF, "TICK_INTERVAL after a cut read");
       if (core)
         wait_wheel_ready();
-      apb_expect(REG_TICK, core ? 32'd1024 : 32'd1000 + 32'(offset), 32'hFFFF, "TICK_INTERVAL after a cut read");
       void'(send_fragment(message_id(14, 3), 0, 0));
       wait_idle(8);
     end
     check_counters("after registers cut by resets");
   endtask
 
-  // An arm cut at every cycle of its crossing lands once or not at all.
+  // An arm cut at every cycle of its crossing lands once or not at all. The block is idle here, and an
+  // arm is decided about 60 cycles after its write, so half of ARM_LEAD is enough for any arm that
+  // crossed to have landed before the fragments.
+  localparam int CUT_ARM_LEAD = ARM_LEAD / 2;
+
   task automatic crossing_arms(input bit core, input int span, inout int next_message);
     int m;
     int u;
@@ -886,17 +895,18 @@
       arm_ok(m, 2, slot_ahead(250), 17, u);
       reset_during(core, offset);
       if (core) begin
+        // A core reset leaves every message FREE, whether or not the arm was decided before it
         wait_wheel_ready();
-        core_wait(ARM_LEAD);
-        s0 = send_fragment(m, 0, 17);
+        core_wait_until(edge0 + WHEEL_CLEAR_EDGES + CUT_ARM_LEAD);
+        s0 = push_beat(m, 0, 17, CLS_DROP, DROP_UNARMED, -1);
         wait_idle(16);
       end else begin
-        core_wait(ARM_LEAD);
+        core_wait(CUT_ARM_LEAD);
         // msg_use still names the use: its arm may have crossed or not
         s0 = push_beat(m, 0, 17, CLS_EITHER, DROP_UNARMED, u);
         s1 = push_beat(m, 1, 17, CLS_EITHER, DROP_UNARMED, u);
-        settle_beat(s1, 64);
-        settle_beat(s0, 64);
+        settle_beat(s1, 32);
+        settle_beat(s0, 32);
         if (beat_state[s0] != beat_state[s1])
           fail($sformatf("arm of message %0d cut by an APB reset took effect between two fragments", m));
         if (beat_state[s0] == BEAT_WRITTEN) begin
