@@ -27,7 +27,7 @@ ingress broadcast        534 shared and    one at each lane's end        north u
 ``frag_`` returns        4 a lane          the same lane-end station     credit south to the parser, drop
                                                                          pulses north to the counters
 ``ctl_``                 69 a lane, and    control register at the       south down the spine from the north
-                         2 returns         wheel, one at the lane's end  end on M5 and M7
+                         3 returns         wheel, one at the lane's end  end on M5 and M7
 ``out_``                 581 a lane        one at the lane's end, a      L0, L1 and L3 along the spine to the
                                            two-entry skid buffer         merge, L2 in part over L3 on M7
 ``whl_``                 18 a lane         the same lane-end station     north up the spine to the lane's
@@ -119,7 +119,7 @@ would move the release edges given in the Mallorca-RXP interface, section
 Lane pin groups
 ---------------
 
-All 1,220 lane ports stand on the lane's spine-facing edge (east in the
+All 1,221 lane ports stand on the lane's spine-facing edge (east in the
 lane's own frame), on M4 and M6 alternately at every second track. The
 technology LEF gives M4 a pitch of 48 nm and M6 a pitch of 64 nm, both
 horizontal, so a pin takes 96 nm of edge on M4 and 128 nm on M6.
@@ -134,7 +134,7 @@ both                            2,278, or 18.2 per um
 
 The groups follow one another from the lane's south end in the order
 below, and the pins are spread evenly over the whole edge, so a group's
-span is in proportion to its port count. The 1,220 pins then take every
+span is in proportion to its port count. The 1,221 pins then take every
 1.9th place, about one pin every 0.1 um. The broadcast arrives from the
 south, ``ctl_`` and ``whl_`` run to the north end, and ``out_`` lies
 between, because the merge is north of L0 and L1 but south of L3 and L2.
@@ -146,9 +146,9 @@ Group                       Ports  Span from the south end (um)
 ``frag_``                   539    0 to 55.2
 ``out_``                    581    55.2 to 114.7
 clock, reset and scan       11     114.7 to 115.8
-``ctl_``                    71     115.8 to 123.1
-``whl_``                    18     123.1 to 125
-total                       1,220
+``ctl_``                    72     115.8 to 123.2
+``whl_``                    18     123.2 to 125
+total                       1,221
 ==========================  =====  ============================
 
 Packed at every second track the groups would need 67 um of edge. The
@@ -200,13 +200,13 @@ ingress broadcast to the lanes north of the cut    536    535    0
 ``frag_drop`` and code to the counters (3 a lane)  6      9      12
 ``out_`` of L3                                     581    0      0
 ``out_`` of L2, in the spine                       325    325    0
-``ctl_`` and its returns (71 a lane)               142    213    284
+``ctl_`` and its returns (72 a lane)               144    216    288
 ``whl_`` (18 a lane)                               36     54     72
 record and write-error pulses to the counters      3      3      3
 lane scan (8 a lane), ``scan_en``, ``test_mode``   18     26     34
 top chains 16 to 18, in and out                    6      6      6
 ``core_clk``, core reset, core reset to APB        3      3      3
-in the spine                                       1,658  1,175  414
+in the spine                                       1,660  1,178  418
 ``out_data[511:256]`` of L2, over L3 on M7         256    256    0
 =================================================  =====  =====  =====
 
@@ -227,9 +227,9 @@ all                4,495                                                       3
 =====  =======  ==================  ======================
 Cut    Signals  Of all free tracks  Of free M5 and M7 only
 =====  =======  ==================  ======================
-A      1,658    49%                 69%
-B      1,175    35%                 49%
-C      414      12%                 17%
+A      1,660    49%                 69.5%
+B      1,178    35%                 49%
+C      418      12%                 18%
 =====  =======  ==================  ======================
 
 We hold every cut below 70% of the free M5 and M7 tracks, so that the long
@@ -237,7 +237,7 @@ buses need no M3, which stays for the stations and the spine's own logic.
 Cut A is the busiest, because L3's whole ``out_`` bus and the broadcast to
 two lanes pass it. Without the feedthrough it would carry 1,914 signals,
 80% of free M5 and M7. At 34.1 free M5 and M7 tracks per um, cut A needs a
-spine of 1,658 / (0.7 x 34.1) = 69.5 um, which sets the spine at 70 um.
+spine of 1,660 / (0.7 x 34.1) = 69.5 um, which sets the spine at 70 um.
 
 L2 feedthrough
 --------------
@@ -245,30 +245,108 @@ L2 feedthrough
 ``out_data[511:256]`` of L2 (256 bits, southbound) crosses L3 on M7. The
 other 325 bits of L2's ``out_`` stay in the spine.
 
-#. From L2's ``out_`` station the 256 bits run south in the spine to the
-   channel between L3 and L2 (y 262 to 274).
-#. In that channel they turn west on M4 and M6 to a row of 256 repeaters
-   at x 90 to 128, placed by the floorplan script.
+#. From L2's pins the 256 bits run south in the spine to the channel
+   between L3 and L2 (y 260.7 to 270.9 as built).
+#. In that channel they turn west on M2, M4 and M6 to a row of 256
+   repeaters at x 90 to 128.
 #. From the repeaters they run straight south on M7 over L3, to a second
-   row of 256 repeaters in the channel between L0 and L3 (y 125 to 137).
-#. From there they turn east on M4 and M6 into the merge unit.
+   row of 256 repeaters in the channel between L0 and L3 (y 125.6 to
+   135.7).
+#. From there they turn east into L2's ``out_`` station, which the placer
+   then puts beside the merge unit.
 
-The path is about 310 um and takes one cycle, station to merge.
+The place stage fixes the repeater rows before global placement when the
+environment sets ``L2_FEEDTHROUGH`` to 1, one repeater a bit in each
+channel, in four rows of 64 in the middle of the channel. By default the
+rows are not built, because the flow's global router cannot use M7 over a
+lane (see "Global route check" below), and the whole bus then stays in
+the spine. The path is about 310 um, lane pin to
+station, and is timed against the lane's ``out_`` budget of 30% of the
+period (283 ps), which was set for a stub of 40 um.
 
 ==================================================  =====================================
 Resource                                            Tracks
 ==================================================  =====================================
-M7 over L3, x 90 to 128 (38 um)                     593
+M7 over L3, x 90 to 128 (38 um)                     594, 534 free
 M7 used at every second track                       512, for 256 bits
-M7 straps over L3                                   pairs every 21.6 um, none in x 90
+M7 straps over L3                                   pairs every 10.8 um, three in x 90
                                                     to 128
-M4 in a 12-um channel                               250
-M6 in a 12-um channel                               187, 163 after two supply pairs
-M4 and M6 across the channel, for the turn          413, of which 256 used (62%)
+M4 in a 10.17-um channel                            212
+M6 in a 10.17-um channel                            159, 147 after one supply pair
+M2 in a 10.17-um channel                            263, 233 clear of the rails
+M4 and M6 across the channel, for the turn          359, of which 256 used (71%)
+M2, M4 and M6 across the channel                    592, of which 256 used (43%)
 ==================================================  =====================================
 
-The channels are where the feedthrough is tightest. A 12-um channel offers
-413 horizontal tracks, so a turn of all 581 bits of L2's ``out_`` could not
-pass it, and the rest of the bus stays in the spine. The top's M7 straps
-over each lane feed the lane's M6 supply pins, and over L3 they stand
-outside the feedthrough strip.
+The channels are where the feedthrough is tightest. A channel of the
+built floorplan (``LANE_CHANNEL`` of 10 um, 10.17 um on the lane grid)
+offers 359 free M4 and M6 tracks and 592 with M2, so a turn of all 581
+bits of L2's ``out_`` could not pass it on M4 and M6 and would fill it
+with M2, and the rest of the bus stays in the spine. The top's M7 straps
+over each lane feed the lane's M6 supply pins. Three pairs of them stand
+in the feedthrough strip, which leaves 22 tracks beyond the 512 needed.
+
+Global route check
+~~~~~~~~~~~~~~~~~~
+
+We global-routed the placed top with the flow's router settings (M2 to
+M7, 25% derating on every layer, 30 congestion iterations), once as placed
+without repeaters and once with the two repeater rows. Clocks were
+ideal, because no tree had been built, so the runs check routing resources
+only. Both start from the same netlist and the same lane views (the lane
+at placement). A cut's signals are the router's wires that cross it, so
+they include the spine's own local wiring, and its capacity is the free
+tracks after the derating.
+
+=====================================================  ===============  ===============
+Figure                                                 Without rows     With rows
+=====================================================  ===============  ===============
+overflow, all layers (M2, M3, M4, M5, M6, M7)          0                3,541 (1,254,
+                                                                        1,362, 701, 50,
+                                                                        171, 3)
+cut A, signals (of derated capacity)                   2,250 (70%)      2,485 (77%)
+cut B                                                  1,989 (62%)      1,851 (58%)
+cut C                                                  532 (17%)        496 (15%)
+channel above L3 at x 128, M2, M4 and M6               93 (21%)         443 (100%)
+channel below L3 at x 128                              94 (21%)         417 (94%)
+M7 over L3 at mid-height, x 90 to 128                  0                0
+L2 ``out_`` path wires at cut B (at cut A)             593 (75)         532 (347)
+=====================================================  ===============  ===============
+
+Without the rows the router kept every wire of L2's ``out_`` bus in the
+spine, 593 of them at cut B, and routed the whole top without overflow.
+Cut A then carries 2,250 signals, 70% of its derated tracks. M5 is at 85%
+there and M3 at 73%, so the long buses do use M3, against the aim of the
+cut table. The spine is wide enough for the router with all of L2's bus in
+it, but with little margin at cut A.
+
+With the rows no wire crossed L3 either. OpenROAD's global router blocks
+M7 over every lane. We take this to be its rule that closes a single free
+layer between blocked ones, since M7 is the top routing layer and the
+lane obstructs M6 below it. The routing resources show the blockage: M7 has 1,336,216 before derating with M7 as
+the top layer, and 1,990,961 when M8 is added at zero capacity. The wires
+from the upper repeaters therefore went east through the channel and down
+the spine, and both channels and cut A overflowed. The flow's router can
+not build the feedthrough as set up today.
+
+A third run with the rows added M8 as a routing layer at zero capacity,
+so that M7 over the lanes was open. Only 65 wires then crossed L3 at its
+mid-height (20 of them in x 90 to 128), the channels stayed at 93% and
+88% of their derated tracks at x 128, and 284 edges still overflowed,
+mostly on M6 (215) in the channels. The feedthrough therefore does not
+relieve the spine in this flow, and we keep all of L2's ``out_`` bus in
+the spine until a router setup is found that takes the rows over L3.
+
+The repeaters sit on the lane side of L2's ``out_`` station, which the
+placer then moves beside the merge unit. At placement, with the slow
+corner and placement parasitics, the 310 um from the lane pin to the
+station take 244 ps (a buffer of the placement repair, both repeaters and
+the wire), and with setup (34 ps) and uncertainty (28 ps) that is 23 ps
+more than the lane's 283 ps. The lane view (from the placed lane) gives
+the lane's own clock to output as -1,324 ps, so the top's slack on these
+paths says nothing. These are estimates.
+
+Figures come from the run folders ``build/h_case3/grt_base`` (without
+rows), ``build/h_case3/grt_ft`` (with rows) and ``build/h_case3/grt_ft_m8``
+(with rows, M8 at zero capacity), each with its ``report.txt`` and a text
+congestion map (``heatmap.txt``). Detailed routing was not run.

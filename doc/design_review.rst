@@ -215,3 +215,22 @@ floorplan check of that CI run were made.
        model, reference model tests
      - failed before the fix (an expire about 197 ticks early); passed
        after it in a sign-off bench run of this change, not yet in CI
+   * - R19. L2 feedthrough has no route over L3
+     - All 578 ``out_`` wires of L2 would have to fan out over 37 um of M7
+       before crossing L3, while a 12-um channel between lanes holds 438
+       M4 and M6 tracks.
+     - medium
+     - The plan sends only ``out_data[511:256]`` over L3. The channels are
+       10.17 um as built, with 359 free M4 and M6 tracks and 233 on M2,
+       enough for 256 wires and not for 581. The flow's global router
+       closes M7 over every lane while M7 is its top layer, so no wire can
+       cross L3 at all. Without repeater rows it keeps the whole bus in the
+       spine with no overflow and cut A at 70% of its derated tracks. The
+       rows (place stage, ``L2_FEEDTHROUGH`` at 1) are off by default,
+       because with them global route overflowed (3,541 edges), and with
+       M7 opened by a zero-capacity M8 still 284 edges, with only 65
+       wires over L3.
+     - global route check in the bus plan (runs with and without the
+       rows), floorplan check of the feedthrough rows
+     - open: the whole bus stays in the spine for now. Detailed routing
+       of the top, which would show the margin left at cut A, was not run.

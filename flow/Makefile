@@ -82,7 +82,7 @@ INPUTS_3_macros := $(SCRIPTS)/macros_LEVEL.tcl
 INPUTS_5_pdn   := $(SCRIPTS)/pdn_LEVEL.tcl
 INPUTS_6_scan  := $(SCAN_DIR)/swap.tcl
 INPUTS_6_scan  += $(SCAN_DIR)/common.tcl
-INPUTS_7_place := $(SCAN_DIR)/stitch.tcl $(SCAN_DIR)/common.tcl
+INPUTS_7_place := $(SCAN_DIR)/stitch.tcl $(SCAN_DIR)/common.tcl $(SCRIPTS)/feedthrough_rxp_top.tcl
 INPUTS_8_cts   := $(SCAN_DIR)/restitch.tcl $(SCAN_DIR)/common.tcl
 
 define stage_rules

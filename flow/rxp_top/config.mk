@@ -58,9 +58,12 @@ export MAX_ROUTING_LAYER = M7
 
 # MACROS
 export MACRO_HALO       = 1.0
-# Rows stop half a channel from a lane's north and south edges, so that the
-# channels between stacked lanes hold no rows.
+# Tap cells keep 5.2 um from a lane's north and south edges. The channels
+# between stacked lanes still hold rows, for the spine's repeaters.
 export MACRO_ROW_HALO_Y = 5.2
+# The repeater rows of L2's feedthrough over L3 (see the bus plan) stay off
+# while the global router gives M7 over a lane no capacity.
+export L2_FEEDTHROUGH   = 0
 export WHEEL_CHANNEL    = 30
 
 # PINS

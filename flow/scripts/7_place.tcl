@@ -98,6 +98,15 @@ if { [llength $failures] > 0 } {
   utl::error FLW 71 "Checks before placement failed:\n[join $failures \n]"
 }
 
+# FEEDTHROUGH
+# The repeater rows of L2's feedthrough are built only when L2_FEEDTHROUGH is 1.
+# The global router closes M7 over every lane while M7 is its top layer, so
+# with the rows in place it sends the wires back through the channels and
+# the spine, and global route overflows.
+if { $::env(LEVEL) eq "rxp_top" && [info exists ::env(L2_FEEDTHROUGH)] && $::env(L2_FEEDTHROUGH) == 1 } {
+  source $::env(FLOW_SCRIPTS)/feedthrough_rxp_top.tcl
+}
+
 # ROUTING LAYERS
 # Stored in the database, so that routability-driven placement and every
 # later stage see the level's own top layer.
@@ -113,6 +122,7 @@ set overflow [lindex [regexp -all -inline -line {^\s*[0-9]+ \|\s+([0-9]+\.[0-9]+
 # SCAN STITCH
 set ::level $::env(LEVEL)
 set stage_dir [pwd]
+set ::scan_report [file join $stage_dir reports scan_chains.tsv]
 cd $::env(PROJECT_DIR)
 source $::env(SCAN_DIR)/stitch.tcl
 cd $stage_dir

@@ -1,4 +1,5 @@
 import fnmatch
+import os
 import re
 import sys
 import tomllib
@@ -352,8 +353,66 @@ class Checker:
                     f"{len(high_wires)} nets with special wires above their layer limit, supply limit "
                     f"{self.targets['max_supply_layer']}" + (f", first {high_wires[:3]}" if high_wires else ""))
 
+    # FEEDTHROUGH
+    def channel(self, lower, upper):
+        return self.block.findInst(lower).getBBox().yMax(), self.block.findInst(upper).getBBox().yMin()
+
+    def repeater(self, net, low, high, left, right):
+        """The fixed buffer that a net drives, past any buffers of placement repair, if it stands in its strip."""
+        for _ in range(8):
+            loads = [iterm for iterm in net.getITerms() if iterm.getIoType() == "INPUT"]
+            if len(loads) != 1:
+                return None, f"{net.getName()} has {len(loads)} loads"
+            inst = loads[0].getInst()
+            if not re.match(r"BUF", inst.getMaster().getName()):
+                return None, f"{inst.getName()} is not a buffer"
+            if inst.getPlacementStatus() in ("FIRM", "LOCKED"):
+                break
+            net = inst.findITerm("Y").getNet()
+            if net is None:
+                return None, f"{inst.getName()} drives nothing"
+        else:
+            return None, f"no fixed buffer within eight buffers of {net.getName()}"
+        box = inst.getBBox()
+        if not (low <= box.yMin() and box.yMax() <= high and left <= box.xMin() and box.xMax() <= right):
+            return None, f"{inst.getName()} at {self.um(box.xMin()):.1f} {self.um(box.yMin()):.1f} is off its strip"
+        return inst, None
+
+    def feedthrough(self):
+        rule = self.targets.get("feedthrough")
+        if rule is None:
+            return
+        if os.environ.get(rule["switch"]) != "1":
+            built = [inst.getName() for inst in self.block.getInsts() if inst.getName().startswith("feedthrough_")]
+            self.report("feedthrough rows", not built,
+                        f"{rule['switch']} is not 1 and {len(built)} feedthrough repeaters are placed")
+            return
+        lane = self.block.findInst(rule["lane"])
+        left, right = (value * self.dbu for value in rule["x_um"])
+        upper = self.channel(rule["over"], rule["lane"])
+        lower = self.channel(rule["below"], rule["over"])
+        first, last = rule["bits"]
+        wrong = []
+        for bit in range(first, last + 1):
+            iterm = lane.findITerm(f"{rule['bus']}[{bit}]")
+            if iterm is None or iterm.getNet() is None:
+                wrong.append(f"{rule['bus']}[{bit}] unconnected")
+                continue
+            inst, error = self.repeater(iterm.getNet(), *upper, left, right)
+            if inst is not None:
+                output = inst.findITerm("Y").getNet()
+                inst, error = self.repeater(output, *lower, left, right) if output else (None, "no output net")
+            if error:
+                wrong.append(error)
+        count = last - first + 1
+        self.report("feedthrough rows", not wrong,
+                    f"{count - len(wrong)} of {count} {rule['bus']} bits of {rule['lane']} through fixed repeaters "
+                    f"above and below {rule['over']} at x {rule['x_um'][0]} to {rule['x_um'][1]} um"
+                    + (f", wrong: {wrong[:3]}" if wrong else ""))
+
     def run(self):
-        for check in (self.utilization, self.keepouts, self.pins, self.orientation, self.chains, self.layers):
+        for check in (self.utilization, self.keepouts, self.pins, self.orientation, self.chains, self.layers,
+                      self.feedthrough):
             try:
                 check()
             except Exception as error:

@@ -41,9 +41,22 @@ def break_chain(block):
     return f"{victim.getName()} SI disconnected"
 
 
+def move_repeater(block):
+    repeater = next(inst for inst in block.getInsts() if inst.getName().startswith("feedthrough_upper_"))
+    x, y = repeater.getLocation()
+    repeater.setPlacementStatus("PLACED")
+    repeater.setLocation(x + 40 * block.getDbUnitsPerMicron(), y)
+    repeater.setPlacementStatus("FIRM")
+    return f"{repeater.getName()} moved 40 um east, into the spine"
+
+
 def main(good, out_dir):
     out_dir.mkdir(parents=True, exist_ok=True)
-    for name, damage in (("macro_flipped", flip_macro), ("pin_moved", move_pin), ("chain_broken", break_chain)):
+    damages = [("macro_flipped", flip_macro), ("pin_moved", move_pin), ("chain_broken", break_chain)]
+    db, block = load(good)
+    if any(inst.getName().startswith("feedthrough_upper_") for inst in block.getInsts()):
+        damages.append(("repeater_moved", move_repeater))
+    for name, damage in damages:
         db, block = load(good)
         print(f"{name}: {damage(block)}")
         odb.write_db(db, str(out_dir / f"{name}.odb"))

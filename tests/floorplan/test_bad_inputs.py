@@ -8,7 +8,7 @@ ROOT = Path(__file__).resolve().parents[2]
 LEVEL = os.environ.get("FLOORPLAN_LEVEL", "rxp_lane")
 GOOD = Path(os.environ.get("FLOORPLAN_DB", ROOT / "build/flow" / LEVEL / "7_place.odb"))
 CONFIG = Path(os.environ.get("FLOORPLAN_CONFIG", ROOT / "flow" / LEVEL / "config.mk"))
-BAD = ROOT / "build/sdc/floorplan_test" / LEVEL
+BAD = Path(os.environ.get("FLOORPLAN_BAD_DIR", ROOT / "build/sdc/floorplan_test" / LEVEL))
 
 # Each damaged copy must turn a passing check into a failing one.
 CASES = {
@@ -16,6 +16,8 @@ CASES = {
     "pin_moved": "pin side",
     "chain_broken": "scan chain",
 }
+if LEVEL == "rxp_top" and os.environ.get("L2_FEEDTHROUGH") == "1":
+    CASES["repeater_moved"] = "feedthrough rows"
 
 
 def results(db):
