@@ -102,6 +102,14 @@ SDFH has only a QN output, so a chain inverts at every flop, and the stitch
 script records each chain's length and parity for the scan shift
 simulation.
 
+Once the clock tree is built, each chain is ordered again by clock leaf.
+It keeps its flops and its ends, but visits them one leaf net at a time and
+moves on to a leaf clocked no later than the one it leaves wherever such a
+leaf is near. Placement order had sent almost every hop to another leaf,
+and in the lane 9,773 flops missed hold in shift before repair. With the
+leaf order 3,545 did, and the tree step's hold cells fell from 7,439 to
+2,838 (lane run 014), for about 3,000 um more scan wire a chain.
+
 Resets
 ------
 
@@ -172,6 +180,26 @@ the SRAM nearest 40 ps ahead of the mean flop. A net behind a clock gate
 never serves, and the root nets are left alone, because five long wires on
 a root net slowed every ungated flop by up to 100 ps in the first attempt.
 Lane run 010 gave offsets of 19 to 62 ps.
+
+Lane clock feed
+~~~~~~~~~~~~~~~
+
+A lane's registers are clocked at its pin's arrival plus its own tree, which
+its slow view gives as ``max_clock_tree_path`` (412 ps for the placed lane).
+No net of the top's tree arrives early enough for that, since the top's
+flops sit at the end of about ten BUFx12 levels. The lanes' clock pins
+therefore come off the clock before the top's tree is built, like the
+SRAMs', and each lane then gets a chain of its own from the clock port up
+the spine beside its pins: a BUFx12 at the port, one every 120 um and one
+beside the pin. A chain to L2 is about 360 um long and takes about 460 ps,
+so delay buffers go in at the clock port ahead of the tree until L2's
+registers meet the mean of the top's flops, and delay buffers beside the
+other lanes' pins bring them to the same mean within 10 ps. On the placed
+top of run 012 this took 7 buffers at the port, moved the top's mean from
+729 to 878 ps at the slow corner and left the lanes' registers 6 to 8 ps
+ahead of it (estimate, placement parasitics). The wheel SRAMs, whose near
+taps all arrive late, get chains of their own from an earlier tap in the
+same way.
 
 Clock gates
 ~~~~~~~~~~~
