@@ -196,11 +196,11 @@ register after edge e, in the station after edge e+1, and the lane samples
 
 The pair buffer is the core end of the descriptor crossing. It takes up to
 two descriptors per handshake, but only while the pair buffer is empty and
-the wheel is ready, and releases them in queue order, one per cycle at
-most. Descriptors of one lane therefore reach the lane in the order
-software wrote them. Expires and descriptors meet on one ordered bus, so the
-lane sees an expire and an arm of the same index in the order the mux sent
-them, and the interface note gives the outcome of either order.
+the wheel is ready, and releases them in queue order, one every three
+cycles at most. Descriptors of one lane therefore reach the lane in the
+order software wrote them. Expires and descriptors meet on one ordered bus,
+so the lane sees an expire and an arm of the same index in the order the
+mux sent them, and the interface note gives the outcome of either order.
 
 Arm hold
 ~~~~~~~~
@@ -225,13 +225,20 @@ walker sends alone while the arm waits, and a scan in its data stage holds
 the arm for one cycle. The head of the pair buffer waits with the arm, so
 descriptors still leave in queue order.
 
-The mux looks up bit m of the walk register one cycle ahead and registers
-it, because a 256-bit select in the send path fails timing. Between loads
-the walk register only loses bits, so the registered bit covers the current
-cycle as long as the index has not changed. The mux therefore also holds an
-arm in the cycle after its index first appears at the head and in the cycle
-after a load of the walk register. These extra cycles only delay an arm,
-which costs nothing at the rate of one descriptor per 20 ns.
+The mux copies the index and kind of the head descriptor at the edge after
+the head appears, looks up bit m from that copy in the next cycle, and
+registers the decision whether the head may be sent. This keeps the head
+mux of the pair buffer, the limit of eight undecided descriptors and the
+256-bit select of bit m out of the send path, and it puts the select in a
+cycle of its own, after the head mux. A head that is valid for a lane and
+not taken at an edge is still the head after it, because the pair buffer
+loads only while it is empty and only the lane that owns the head can take
+it. Between loads the walk register only loses bits, so a bit that was
+clear before the edge is still clear after it. A descriptor therefore waits
+two cycles at the head before it can be sent, an arm also waits in the
+cycle after a load of the walk register, and the pair buffer releases at
+most one descriptor every three cycles. These extra cycles only delay a
+descriptor, which costs nothing at the rate of one descriptor per 20 ns.
 
 Expiry latency
 --------------

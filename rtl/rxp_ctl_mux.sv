@@ -40,32 +40,39 @@ module rxp_ctl_mux #(
   logic       pick_expire;
   logic       send;
 
-  // ARM HOLD
+  // HEAD READY
   // An arm waits while the walker holds its bit or a scanned row is on its
-  // way to the walker. The expire of an earlier use, read before the re-arm,
-  // must reach the lane first, or it would close the new use.
-  // The bit is looked up one cycle ahead and registered, to keep the 256-bit
-  // select out of the send path. Bits only leave the walk register between
-  // loads, so the registered bit is safe while the index is unchanged, and
-  // the arm waits one more cycle after a new index or a load.
-  logic [7:0] lookup_msg;
-  logic       lookup_hit;
-  logic       scan_was_reading;
+  // way to the walker, so that the expire of an earlier use, read before the
+  // re-arm, reaches the lane first.
+  // The head is copied into the mux one cycle after it appears and judged from
+  // the copy in the next, and the verdict is registered, to keep the pair mux
+  // and the 256-bit select out of the send path and apart. A head that was
+  // valid and not taken is still the head after the edge, and the walk
+  // register only loses bits between loads, so the verdict still holds when
+  // it is used. Every descriptor therefore waits two cycles at the head, and
+  // an arm also waits in the cycle after a walk load.
+  logic       head_seen;        // same head as last cycle, not taken
+  logic [7:0] head_msg;
+  logic       head_arm;
+  logic       head_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lookup_msg <= 8'd0;
-      lookup_hit <= 1'b0;
-      scan_was_reading <= 1'b0;
+      head_seen <= 1'b0;
+      head_ready <= 1'b0;
     end else begin
-      lookup_msg <= desc_msg;
-      lookup_hit <= walk_bits[desc_msg];
-      scan_was_reading <= scan_reading;
+      head_seen <= desc_valid & !desc_take;
+      head_ready <= head_seen & !desc_take & !(head_arm & (walk_bits[head_msg] | scan_reading));
     end
   end
 
-  assign arm_held = desc_arm & (lookup_hit | (lookup_msg != desc_msg) | scan_reading | scan_was_reading);
-  assign desc_ready = desc_valid & !arm_held;
+  always_ff @(posedge clk) begin
+    head_msg <= desc_msg;
+    head_arm <= desc_arm;
+  end
+
+  assign arm_held = head_arm & scan_reading;
+  assign desc_ready = head_ready & !arm_held;
 
   // ARBITRATION
   assign pick_expire = expire_valid & (!desc_ready | !last_was_expire);
