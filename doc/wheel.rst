@@ -225,6 +225,13 @@ walker sends alone while the arm waits, and a scan in its data stage holds
 the arm for one cycle. The head of the pair buffer waits with the arm, so
 descriptors still leave in queue order.
 
+Since the revolution check, a stale expire that overtakes a re-arm finds
+the new use's deadline a revolution ahead and is taken as early, so the
+hold no longer shows at the ports: with the hold removed, every bench run
+still passed. The hold stays in the design, and only the Murphi lane
+pipeline model checks it (its run without the hold finds the stale expire,
+since that model has no revolutions).
+
 The mux copies the index and kind of the head descriptor at the edge after
 the head appears, looks up bit m from that copy in the next cycle, and
 registers the decision whether the head may be sent. This keeps the head
