@@ -233,9 +233,8 @@ lanes, and every lane has all its ports on one vertical edge that faces the
 spine. ASAP7 leaves the top only M7 over a lane, and M7 runs north to
 south, so the long buses run north to south.
 
-The dimensions below are those of the first floorplan. The outline is set
-at RTL freeze from the lanes' 54% utilization, and this section is updated
-when the flow sets it.
+The dimensions below are those of the first floorplan, which the RTL
+freeze keeps (see RTL freeze and outlines).
 
 ::
 
@@ -389,6 +388,39 @@ adds a 10-um strip for L1's stations and L1 itself, so the top is 340 um
 wide. The height is three lanes and two channels (3 x 125 + 2 x 12 = 399 um)
 plus 101 um at the north end for the wheel memories (84 um tall) and their
 logic, 500 um in all. The notch is 140 x 363 um.
+
+RTL freeze and outlines
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ac4d57c. A later RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit.
+
+Partition utilization is the standard-cell area over the core less the
+macros. The lane of run 016 (RTL of commit 10874f0, whose lane differs from
+the frozen one only in simulation checks) gives:
+
+==========================  ===========  =============  ===========
+Stage                       Cells        Cell area um2  Utilization
+==========================  ===========  =============  ===========
+synthesis                   32,330       5,188          43.7%
+placement                   31,775       6,051          51.0%
+after tree and global route 37,692       6,896          58.1%
+==========================  ===========  =============  ===========
+
+The core less the macros is 16,073 - 4,213 = 11,860 um2 at 130 x 125 um.
+At 54% the placed cell area needs 6,051 / 0.54 = 11,206 um2, which with
+the height of 125 um (set by the macro columns and the top's lane pitch)
+gives a core 124.4 um wide. We keep 130 x 125 um: the tree and repair add
+14% of cell area, the detailed router of run 016 needed several passes at
+58%, and 5.6 um less width comes out of the 47-um logic strip beside the
+pin edge, where the fragment payload and the input hold cells already sit
+densest. The lane is thus frozen at 51% placed, 3 points under the 54% of
+the requirement, and the outline stays an open item until a routed run at
+124.4 um shows the detailed router converging there.
+
+The top's outline follows from the lanes, the spine and the wheel band
+(340 x 500 um with the 140 x 363 um notch) and not from its utilization,
+which is 28.4% placed (run 017).
 
 Port budgets
 ~~~~~~~~~~~~

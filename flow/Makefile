@@ -66,7 +66,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.sha
 
 # OPENROAD STAGES
 # Each stage reads the database of the stage before and writes its own.
-STAGES := 2_floorplan 3_macros 4_pins 5_pdn 6_scan 7_place 8_cts 9_grt 10_route 11_final
+STAGES := 2_floorplan 3_macros 4_pins 5_pdn 6_scan 7_place 8_cts 9_grt 10_route 10_eco 11_final
 PREVIOUS_2_floorplan := 1_synth.v
 PREVIOUS_3_macros    := 2_floorplan.odb
 PREVIOUS_4_pins      := 3_macros.odb
@@ -76,7 +76,8 @@ PREVIOUS_7_place     := 6_scan.odb
 PREVIOUS_8_cts       := 7_place.odb
 PREVIOUS_9_grt       := 8_cts.odb
 PREVIOUS_10_route    := 9_grt.odb
-PREVIOUS_11_final    := 10_route.odb
+PREVIOUS_10_eco      := 10_route.odb
+PREVIOUS_11_final    := 10_eco.odb
 
 INPUTS_3_macros := $(SCRIPTS)/macros_LEVEL.tcl
 INPUTS_5_pdn   := $(SCRIPTS)/pdn_LEVEL.tcl

@@ -10,7 +10,13 @@ if { ![grt::have_routes] } {
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc reports/10_route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+# A shorter run (DROUTE_END_ITER) gives a database with markers, for a first
+# sign-off run while the full one goes on.
+set end_iteration 64
+if { [info exists ::env(DROUTE_END_ITER)] } {
+  set end_iteration $::env(DROUTE_END_ITER)
+}
+detailed_route -output_drc reports/10_route_drc.rpt -droute_end_iter $end_iteration -drc_report_iter_step 10 -verbose 1
 
 # ANTENNAS
 # The ASAP7 technology LEF holds no antenna rules, so the check has nothing to
