@@ -12,3 +12,5 @@ run,level,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 011,rxp_lane,route,detailed route (stopped),-74.6,-140.4,7.1,0,561 after 10 iterations,,,macros on the M4 track grid; scan_en tree; density 0.60; leaf clusters 12 in 20 um; HB4 at every input port
 012,rxp_top,clock_tree,place,-326.1,-1065.7,-10.0,0.0993,not run,12102,27.8,placed -326.1 ps on scan_out[18] before the functional setup exemption; lanes hung on the tree land 80 to 240 ps late
 013,rxp_lane,pins_off_straps,detailed route (stopped),-940.3,-38804.4,-168.8,0,23703 after the first pass,,,pins keep off the M6 strap tracks; repair cells legalized up to 34 um from their loads in the band between the memory rows
+014,rxp_lane,scan_order,global route,-17.5,-90.3,-93.4,0,not run,,,scan chains ordered by clock leaf after the tree: hold cells 7439 to 2838; a clock buffer in the gap between stacked banks routed 364 um
+015,rxp_lane,bank_gaps,detailed route (stopped),9.5,0.0,2.4,0,15112 after the first pass,,,no rows between stacked banks; second router pass not ended after 42 minutes and stopped for the RTL change
