@@ -28,7 +28,6 @@ function_group() {
   step model_tests python3 -m pytest -q tests/model
   step lane_unit_bench tests/lane/run.sh
   step xprop tests/xprop/run.sh
-  step target_scripts_bad_inputs python3 -m pytest -q tests/targets
   step scan_sim_bad_inputs python3 -m pytest -q tests/scan/test_scan_shift_sim.py -k "small_top or mixed_clocks or synchronizer_end"
   step latency_judge_bad_inputs python3 -m pytest -q tests/scan/test_netlist_latency.py -k "passing_log or missing_figure or above_limit"
   step flat_timing_bad_inputs python3 -m pytest -q tests/flat/test_flat_inputs.py
@@ -40,6 +39,8 @@ flow_group() {
   step lane_early signoff run signoff/rxp_lane.toml --early build/flow/rxp_lane/7_place.odb --out "$out/signoff/rxp_lane.early"
   step lane_floorplan_check openroad -python -exit tests/floorplan/check_floorplan.py rxp_lane build/flow/rxp_lane/7_place.odb
   step floorplan_check_bad_inputs python3 -m pytest -q tests/floorplan
+  # These read the lane's placed database, so they follow its placement.
+  step target_scripts_bad_inputs python3 -m pytest -q tests/targets
   step lane_views make -f flow/Makefile NUM_CORES="$threads" ABSTRACT_SOURCE=7_place rxp_lane-views
   step top_synth make -f flow/Makefile NUM_CORES="$threads" ABSTRACT_SOURCE=7_place rxp_top-synth
   step top_early signoff run signoff/rxp_top.toml --early build/flow/rxp_top/1_synth.v --out "$out/signoff/rxp_top.early"
