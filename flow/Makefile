@@ -43,12 +43,12 @@ OPENROAD = source $(BUILD)/$(1)/vars.sh && cd $(BUILD)/$(1) && \
 
 # SETTINGS
 # The platform and level settings are dumped once per run and kept only when they change.
-# ABSTRACT_SOURCE names which lane database the views come from and must not rerun the
-# lane's stages, so it stays out of the dump.
+# ABSTRACT_SOURCE (which lane database the views come from) and RESULTS_V (empty until
+# synthesis has run) would make a second invocation rerun every stage, so they stay out.
 $(BUILD)/%/vars.sh: FORCE
 	@mkdir -p $(@D)/logs $(@D)/reports
 	@$(call ORFS,$*) vars > $(@D)/logs/vars.log
-	@sed -e 's|^export FLOW_HOME=.*|export FLOW_HOME=$(FLOW_HOME)|' -e '/^export ABSTRACT_SOURCE=/d' \
+	@sed -e 's|^export FLOW_HOME=.*|export FLOW_HOME=$(FLOW_HOME)|' -e '/^export \(ABSTRACT_SOURCE\|RESULTS_V\)=/d' \
 		$(@D)/orfs/objects/asap7/$*/base/vars.sh > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "settings: $@ changed"; fi
 

@@ -45,4 +45,7 @@ threads, the first three passes taking 17, 26 and 19 minutes::
 
 The stage then stopped without its database: its script had been edited
 while it ran, and OpenROAD reads a script as it goes. The stage was run
-again from the same global route at the same thread count.
+again from the same global route at the same thread count; its second and
+third passes ran slower on a loaded machine, and it had not ended when this
+pass closed, so the ECO and final stages, the GDS and the sign-off run of
+the lane were not reached.
