@@ -44,8 +44,25 @@ threads, the first three passes taking 17, 26 and 19 minutes::
    13229 2087 1577 118 84 80 79 79 39 39 39 29 29 29 29 12 28 26 26 18 18 8 7 7 9 9 0
 
 The stage then stopped without its database: its script had been edited
-while it ran, and OpenROAD reads a script as it goes. The stage was run
-again from the same global route at the same thread count; its second and
-third passes ran slower on a loaded machine, and it had not ended when this
-pass closed, so the ECO and final stages, the GDS and the sign-off run of
-the lane were not reached.
+while it ran, and OpenROAD reads a script as it goes. It was run again from
+the same global route at the same thread count and ended with no markers
+after 83 minutes.
+
+ECO stage
+---------
+
+On the extracted routed database the lane reads -22.6 ps setup and +5.1 ps
+hold::
+
+   Routed: worst setup -22.6 ps, worst hold 5.1 ps
+   [INFO RSZ-0094] Found 11 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 6 instances: 0 up, 0 up match, 0 down, 6 VT
+
+Repair needed only six threshold swaps, but the ECO stage's incremental
+route then reported 909,462 markers at 70% of its first pass, so the stage
+as written is wrong for this case and was stopped. A swap between
+threshold flavours keeps the cell's footprint and pins and needs no new
+routing, so the stage must skip the reroute when no net's pins changed;
+why the incremental route fell apart is not yet known. The final stage,
+GDS, views and the sign-off run of the lane were not reached. The figures
+rest on the typical-only SRAM models and are estimates.

@@ -14,5 +14,5 @@ run,level,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 013,rxp_lane,pins_off_straps,detailed route (stopped),-940.3,-38804.4,-168.8,0,23703 after the first pass,,,pins keep off the M6 strap tracks; repair cells legalized up to 34 um from their loads in the band between the memory rows
 014,rxp_lane,scan_order,global route,-17.5,-90.3,-93.4,0,not run,,,scan chains ordered by clock leaf after the tree: hold cells 7439 to 2838; a clock buffer in the gap between stacked banks routed 364 um
 015,rxp_lane,bank_gaps,detailed route (stopped),9.5,0.0,2.4,0,15112 after the first pass,,,no rows between stacked banks; second router pass not ended after 42 minutes and stopped for the RTL change
-016,rxp_lane,layer_adjustments,detailed route,-34.6,-174.3,4.1,0,0 after 27 passes,6896,58.1,revised RTL (10874f0); less M2 and M3 in global route; router converged but the stage lost its database and was run again
+016,rxp_lane,layer_adjustments,detailed route,-22.6,,5.1,0,0,6896,58.1,revised RTL (10874f0); less M2 and M3 in global route (-34.6 ps there); routed and extracted -22.6 ps; ECO reroute broke down and was stopped
 017,rxp_top,lane_feeds,clock tree (repair stopped),-215.3,-19766.3,-134.8,,not run,12332,28.4,lanes fed from the clock port by chains of their own and 7 delay buffers at the port: lanes 12 to 14 ps ahead of the mean flop; placed -92.1 ps on the descriptor limit; figures before repair

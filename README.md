@@ -31,7 +31,7 @@ whole sign-off run yet. The RTL is frozen at commit ac4d57c.
 | Arm rate | one arm per 20.75 ns (22 fragments at line rate) | one per 20.0 ns | bench `test=registers`, ac4d57c |
 | Lane setup slack, slow corner | meets 0.943 ns | +48.0 ps placed, +12.0 ps after the tree, -34.6 ps at global route | run 016, 10874f0 |
 | Lane hold slack, fast corner | met | +6.7 ps after the tree, +4.1 ps at global route | run 016 |
-| Lane detailed route | no markers | 0 markers after 27 passes; the stage then lost its database, and its rerun had not ended at this pass's close | run 016 |
+| Lane detailed route | no markers | 0 markers; routed and extracted -22.6 ps setup, +5.1 ps hold (estimate) | run 016 |
 | Top setup slack at placement, slow corner | WNS no worse than -47 ps | -90.5 ps on `scan_in[9]` into lane 2, -50.1 ps in the merge unit; the control mux select (-65.9 ps in run 012) now -0.6 ps (earlier lane views) | placement of ac4d57c |
 | Top clock tree | lanes and SRAMs on the top's mean | lanes' registers 12 to 14 ps ahead of the top's mean flop, wheel SRAMs 7 to 63 ps ahead (target 40) | run 017, 10874f0 |
 | Cells per lane | about 21,000 (limit 42,000) | 32,330 at synthesis, 37,692 after the tree and global route | run 016 |
@@ -67,11 +67,11 @@ Closed:
 
 Open:
 
-- The lane's detailed route converged (run 016), but the stage lost its
-  database and its rerun did not end in this pass, so the lane has no
-  routed database, final timing, GDS, routed views or whole sign-off run.
-  Global route left -34.6 ps at the slow corner on the forwarding compare
-  of the access stage, for the ECO stage to take up.
+- The lane routes with no markers (run 016) and reads -22.6 ps setup and
+  +5.1 ps hold on its extracted parasitics. Six threshold swaps fix the
+  setup, but the ECO stage's incremental route broke down (909,462
+  markers) and was stopped, so the lane has no final database, GDS, routed
+  views or whole sign-off run yet.
 - The top is placed and its tree built (run 017), but not routed, so it
   has no GDS, no whole sign-off run and no IR figure. Its placed timing
   misses -47 ps by 44 ps on a scan input into lane 2 and by 3 ps in the
