@@ -40,12 +40,18 @@ flow_group() {
   step lane_early signoff run signoff/rxp_lane.toml --early build/flow/rxp_lane/7_place.odb --out "$out/signoff/rxp_lane.early"
   step lane_floorplan_check openroad -python -exit tests/floorplan/check_floorplan.py rxp_lane build/flow/rxp_lane/7_place.odb
   step lane_bus_plan_check openroad -python -exit scripts/bus_plan/check_bus_plan.py --lane build/flow/rxp_lane/7_place.odb
-  step floorplan_check_bad_inputs python3 -m pytest -q tests/floorplan
-  # These read the lane's placed database, so they follow its placement.
-  step target_scripts_bad_inputs python3 -m pytest -q tests/targets
+  # The bad-input tests read the lane's placed database, so they follow its
+  # placement, beside the top's synthesis.
+  placed_tests_group &
   step lane_views make -f flow/Makefile NUM_CORES="$threads" ABSTRACT_SOURCE=7_place rxp_lane-views
   step top_synth make -f flow/Makefile NUM_CORES="$threads" ABSTRACT_SOURCE=7_place rxp_top-synth
   step top_early signoff run signoff/rxp_top.toml --early build/flow/rxp_top/1_synth.v --out "$out/signoff/rxp_top.early"
+  wait
+}
+
+placed_tests_group() {
+  step floorplan_check_bad_inputs python3 -m pytest -q tests/floorplan
+  step target_scripts_bad_inputs python3 -m pytest -q tests/targets
 }
 
 function_group &
