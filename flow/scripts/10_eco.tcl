@@ -158,7 +158,35 @@ if { [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 } {
   }
   set changed_nets [dict size $nets]
   global_route -end_incremental
-  detailed_route -output_drc reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  # The router can stop on a pin without an access point (DRT-1231) on a net
+  # that the ECO did not touch; that net then loses its wires too and the
+  # route runs again, up to three times.
+  set held_vias [hold_upper_supply_vias]
+  for { set attempt 1 } { 1 } { incr attempt } {
+    if { ![catch { detailed_route -output_drc reports/10_eco_drc.rpt -droute_end_iter 64 -verbose 1 } message] } {
+      break
+    }
+    set pin ""
+    if { ![regexp {Pin (\S+) does not have access point} $message -> pin] } {
+      set stream [open logs/10_eco.log]
+      foreach line [split [read $stream] \n] {
+        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+      }
+      close $stream
+    }
+    set iterm [expr { $pin eq "" ? "NULL" : [$block findITerm $pin] }]
+    if { $attempt > 3 || $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      restore_upper_supply_vias $held_vias
+      utl::error FLW 117 "detailed route of the ECO stopped: $message"
+    }
+    set net [$iterm getNet]
+    utl::warn FLW 118 "pin $pin has no access point: net [$net getName] is routed again"
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed_nets
+  }
+  restore_upper_supply_vias $held_vias
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose

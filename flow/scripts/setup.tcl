@@ -251,3 +251,44 @@ proc speed_hold_pin_cells { setup_margin hold_margin {resize 0} } {
   utl::report "Hold delay cells on setup paths: $swaps swapped to a faster flavour, $resized to a smaller cell"
   return [expr { $swaps + $resized }]
 }
+
+# SUPPLY VIAS ABOVE THE ROUTING LAYERS
+# With the top's M8 to M9 via arrays in place, the first pass stalled at 10%
+# for an hour while memory grew to 39 GB. Without them it passed that point
+# in three minutes, and with them but without M9's wires it stalled again
+# (run 038). No signal reaches M8, so every detailed route takes the supply
+# vias above the top routing layer out and puts them back after it.
+proc hold_upper_supply_vias {} {
+  set block [ord::get_db_block]
+  set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set held {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] || [$box getBlockVia] eq "NULL" } {
+          continue
+        }
+        set via [$box getBlockVia]
+        if { [[$via getBottomLayer] getRoutingLevel] > $top_level } {
+          lappend held [list $swire $via {*}[$box getViaXY] [$box getWireShapeType]]
+          odb::dbSBox_destroy $box
+        }
+      }
+    }
+  }
+  utl::report "Supply vias above $::env(MAX_ROUTING_LAYER) held out of the detailed route: [llength $held]"
+  return $held
+}
+
+proc restore_upper_supply_vias { held } {
+  foreach entry $held {
+    lassign $entry swire via x y type
+    odb::dbSBox_create $swire $via $x $y $type
+  }
+  utl::report "Supply vias above $::env(MAX_ROUTING_LAYER) put back: [llength $held]"
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+}
