@@ -39,3 +39,4 @@ run,level,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 038,rxp_top,new_grid,detailed route (stopped),-106.8,-3286.6,-18.1,0,not run,,29.0,"committed grid, notch on the row grid and dont_touch hold cells on lane 037's views: placed -82.7 ps (-178.8 on the placed lane's views), tree -53.5 / +0.5 ps after 1,504 hold cells, global route -106.8 ps on ing_data behind three hold cells in series and -18.1 ps hold, no overflow; first detailed-route pass stalled at 10% for 62 min at 39 GB, stopped"
 039,rxp_top,hold_resize,global route,-2.5,-2.5,-13.5,0,not run,,29.0,"run 038's placement on lane 037's final views (lane pin target 457.8 ps, was 409.6) with hold cells resized instead of stacked and faster flavours on setup paths: tree -2.4 / -14.6 ps (run 038: -53.5 / +0.5), global route -2.5 ps setup, -13.5 ps hold at fast on ing_data, no overflow"
 040,rxp_top,route_holdout,detailed route (cut off),,,,,not run,,29.0,"run 039 routed at 12 threads with 5,905 M8-M9 via arrays held out: first pass 10% after 37 s (run 038: stalled 62 min), 23,826 then 3,765 markers in 59 min, 3,439 at 60% of the third pass at 36-38 GB when the machine was shut down and the build folder lost"
+041,rxp_lane,head_rebuild,final,6.8,0.0,5.7,0,0,7102.4,53.8,"lane rebuilt by make from 0ab1710 (hold step, flavour step, ECO via hold-out) on a new machine: every stage gave run 037 figures, detailed route 2 h 51 min at 14 threads (run 037: 1 h 59 min at 10) with the same marker counts per pass; sign-off run PASS (+6.8 / +5.7 ps, port skew 35.7 ps); scan flush 10,449 flops"

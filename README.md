@@ -24,7 +24,8 @@ Figures that rest on the typical-only SRAM models or on the lanes'
 abstract views are estimates. The limits changed at RTL freeze: the lane
 outline is now 126.36 x 125 um (15,795 um2 against the 15,800-um2 goal),
 and the top's cell limit is 140,000. The lane is signed off on that
-outline (run 037, built by `make` from 03f146f; first in run 034). The
+outline (run 041, built by `make` from 0ab1710 on a new machine with run
+037's figures; first in run 034). The
 top on those lanes has reached global route (runs 038 and 039) and is not routed;
 the only routed top is run 020 on the 130-um lanes, and its rows say so.
 
@@ -36,10 +37,10 @@ the only routed top is run 020 on the 130-um lanes, and its rows say so.
 | Arm rate | one arm per 20.75 ns (22 fragments at line rate) | one per 20.0 ns | bench `test=registers`, ac4d57c |
 | Lane outline | at most 15,800 um2 | 126.36 x 125 um = 15,795 um2 | 6be9a4e |
 | Lane placed utilization | 54% within about a point | 53.8% placed (cells over core less macros), 62.2% final | runs 030, 034 |
-| Lane setup, slow corner | meets 0.943 ns | +6.8 ps in the whole sign-off run of the routed lane (run 037; routed -29.0 ps, +6.8 ps after 24 threshold swaps in its ECO stage) (estimate) | run 037, 03f146f |
-| Lane hold | met at every corner | +5.7 ps at the fast corner in the sign-off run (estimate) | run 037, 03f146f |
-| Lane clock slew at TT | at most 60 ps | 33.3 ps, no pin over; port registers 35.7 ps from the mean at SS against 47 ps | run 037, 03f146f |
-| Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (also run 034; run 019 on 130 um: FAIL on clocks and electrical) | run 037, 03f146f |
+| Lane setup, slow corner | meets 0.943 ns | +6.8 ps in the whole sign-off run of the routed lane (runs 037 and 041; routed -29.0 ps, +6.8 ps after 24 threshold swaps in its ECO stage) (estimate) | runs 037 and 041, 0ab1710 |
+| Lane hold | met at every corner | +5.7 ps at the fast corner in the sign-off run (estimate) | runs 037 and 041, 0ab1710 |
+| Lane clock slew at TT | at most 60 ps | 33.3 ps, no pin over; port registers 35.7 ps from the mean at SS against 47 ps | runs 037 and 041, 0ab1710 |
+| Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (also runs 034 and 037; run 019 on 130 um: FAIL on clocks and electrical) | runs 037 and 041, 0ab1710 |
 | Top setup at placement, slow corner | WNS no worse than -47 ps | -82.7 ps (TNS -601.2 ps) on the completion unit's held record and the control muxes' `head_ready` (run 031: -55.4 ps) | run 038, ea491cc |
 | Top tree, port registers from the mean | within 47 ps | every tap group 836 to 869 ps against the mean 847.6 ps after the tree stage, placement estimate (run 029: port registers -18.8 to +20.2 ps); tree stage -2.4 ps setup, -14.6 ps hold on the final lane views (run 039) | runs 038, 039 |
 | Top timing at global route | meets 0.943 ns, hold met | -2.5 ps setup (TNS -2.5 ps), -13.5 ps hold at the fast corner on `ing_data`, no overflow, with hold cells resized instead of stacked (run 038: -106.8 / -18.1 ps) | run 039, c7146ee |
@@ -48,7 +49,7 @@ the only routed top is run 020 on the 130-um lanes, and its rows say so.
 | Cells at the top | about 70,000 (limit 140,000) | 70,306 by the sign-off count at synthesis | run 020 |
 | SLVT share of cells | at most 32% | lane 8.0% final (run 037); top 6.9% placed, 6.6% final (run 020) | `scripts/targets`, runs 037 and 020 |
 | Plain channels between lanes | at most 12 um | 10.17 um gaps, which hold rows | run 017 |
-| Static IR drop, lane | 1% of 0.7 V | 0.31% VDD, 0.32% VSS in the sign-off run (run 037); the project's script reads 0.68% and 0.69% (0.84% and 0.85% at 0.63 V) on lane 037 inside run 038's top (estimate) | run 037, 03f146f; `scripts/targets/ir_drop.py` |
+| Static IR drop, lane | 1% of 0.7 V | 0.31% VDD, 0.32% VSS in the sign-off run (runs 037 and 041); the project's script reads 0.68% and 0.69% (0.84% and 0.85% at 0.63 V) on lane 037 inside run 038's top (estimate) | runs 037 and 041, 0ab1710; `scripts/targets/ir_drop.py` |
 | Static IR drop, top | 2% of 0.7 V | the project's script, fed at the sign-off points with each lane's power at its pins, reads 1.47% VDD and 1.60% VSS on run 038's global route with the committed grid (1.81% and 1.97% at 0.63 V) (estimate); run 020's sign-off run (old grid, no lane power): 2.55% VDD, 2.89% VSS | run 038, ea491cc; run 020 |
 | Flat timing with extracted parasitics | closes at both corners | run 020 with lane 018: -45.4 ps setup slow, -60.8 ps hold slow, -65.1 ps hold fast | `scripts/flat_timing`, 9e5e359 |
 | Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | pass (three survivors in lane and clock-gate code) | 5c608df |
@@ -57,8 +58,8 @@ the only routed top is run 020 on the 130-um lanes, and its rows say so.
 
 ## Sign-off runs
 
-Lane, run 037, whole (`signoff run signoff/rxp_lane.toml`), on the
-126.36-um outline, built by `make` from 03f146f, SIGNOFF PASS::
+Lane, run 041, whole (`signoff run signoff/rxp_lane.toml`), on the
+126.36-um outline, built by `make` from 0ab1710, SIGNOFF PASS::
 
     PASS  electrical   13 of 13 items passed
     PASS  slack        36 of 36 items passed
@@ -71,15 +72,17 @@ Lane, run 037, whole (`signoff run signoff/rxp_lane.toml`), on the
             slew/func/TT: 33.322 ps (at most 60)
     SIGNOFF PASS rxp_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The run took about 15 minutes. Run 037 rebuilt run 034's flow on a new
+The run took about 17 minutes. Run 041 rebuilt the lane from the current
+flow on a new machine and gave every figure of run 037 (see
+`runs/041_lane_head_rebuild.rst`). Run 037 rebuilt run 034's flow on a new
 machine: every stage up to global route gave the same or nearly the same
 figures, and the detailed route differed (see `runs/037_lane_rebuild.rst`).
 Run 019 on the 130-um outline had failed clocks (port skew 54.3 ps, 54
 clock pins over 60 ps at TT) and electrical (35 slew pins behind the input
 delay cells); the port buffers, the leaf split by reach, the port-register
 retap and the chain ends on the mean closed them (runs 019 to 034). The
-scan flush (`scripts/scan_shift_sim rxp_lane`) passes on run 037's final
-netlist: 4 chains of 2,612 and 2,613 flops, 10,449 in all, in 81 seconds.
+scan flush (`scripts/scan_shift_sim rxp_lane`) passes on run 041's final
+netlist: 4 chains of 2,612 and 2,613 flops, 10,449 in all.
 
 Top, run 020, whole, with the lane of run 018 whose views it was built on
 (`signoff run signoff/rxp_top.toml -D top=... -D lane=...`), SIGNOFF FAIL::
@@ -153,7 +156,8 @@ Closed:
   the top's cell count under its limit, and the lane's port budgets given
   their modes.
 - The lane partition: SIGNOFF PASS on the 126.36-um outline (run 034,
-  and again in run 037, built by `make` on a new machine), its views
+  and again in runs 037 and 041, each built by `make` on a new machine,
+  041 from 0ab1710), its views
   written one corner a session from that build, and its scan flush on the
   final netlist.
 - Flow fixes that the closing runs need, each with its run record: the
