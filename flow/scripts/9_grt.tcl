@@ -43,7 +43,15 @@ if { [info exists ::env(REPAIR_MAX_ITERATIONS)] } {
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_last_gasp {*}$setup_bound
 # Hold repair may not spend setup slack, or it puts delay cells on shared
 # outputs ahead of long paths; setup is repaired once more after it.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
+# On the top of run 042 the hold repair stopped with RSZ-3009 ("no loads
+# specified") at an input buffer whose loads were all held hold cells; the
+# delay cells at data pins below then take the pins that it leaves.
+if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40 } message] } {
+  if { ![string match "*RSZ-3009*" $message] } {
+    error $message
+  }
+  utl::warn FLW 141 "hold repair stopped ($message); delay cells at data pins take the rest"
+}
 repair_hold_at_data_pins $::env(HOLD_MARGIN_PS) $::env(SETUP_MARGIN_PS) 3
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_last_gasp {*}$setup_bound
 detailed_placement

@@ -26,7 +26,8 @@ outline is now 126.36 x 125 um (15,795 um2 against the 15,800-um2 goal),
 and the top's cell limit is 140,000. The lane is signed off on that
 outline (run 041, built by `make` from 0ab1710 on a new machine with run
 037's figures; first in run 034). The
-top on those lanes has reached global route (runs 038 and 039) and is not routed;
+top on those lanes has reached global route (runs 038 and 039; the
+rebuild of run 042 stopped there) and is not routed;
 the only routed top is run 020 on the 130-um lanes, and its rows say so.
 
 | Target | Specification | Measured | Run, commit |
@@ -41,9 +42,9 @@ the only routed top is run 020 on the 130-um lanes, and its rows say so.
 | Lane hold | met at every corner | +5.7 ps at the fast corner in the sign-off run (estimate) | runs 037 and 041, 0ab1710 |
 | Lane clock slew at TT | at most 60 ps | 33.3 ps, no pin over; port registers 35.7 ps from the mean at SS against 47 ps | runs 037 and 041, 0ab1710 |
 | Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (also runs 034 and 037; run 019 on 130 um: FAIL on clocks and electrical) | runs 037 and 041, 0ab1710 |
-| Top setup at placement, slow corner | WNS no worse than -47 ps | -82.7 ps (TNS -601.2 ps) on the completion unit's held record and the control muxes' `head_ready` (run 031: -55.4 ps) | run 038, ea491cc |
+| Top setup at placement, slow corner | WNS no worse than -47 ps | -60.4 ps (TNS -5,272.0 ps) on lane 3's wheel operation into its walk bits, in the top rebuilt by `make` on lane 041 (run 038: -82.7 ps; run 031: -55.4 ps) | run 042, 0ab1710 |
 | Top tree, port registers from the mean | within 47 ps | every tap group 836 to 869 ps against the mean 847.6 ps after the tree stage, placement estimate (run 029: port registers -18.8 to +20.2 ps); tree stage -2.4 ps setup, -14.6 ps hold on the final lane views (run 039) | runs 038, 039 |
-| Top timing at global route | meets 0.943 ns, hold met | -2.5 ps setup (TNS -2.5 ps), -13.5 ps hold at the fast corner on `ing_data`, no overflow, with hold cells resized instead of stacked (run 038: -106.8 / -18.1 ps) | run 039, c7146ee |
+| Top timing at global route | meets 0.943 ns, hold met | -2.5 ps setup (TNS -2.5 ps), -13.5 ps hold at the fast corner on `ing_data`, no overflow, with hold cells resized instead of stacked (run 038: -106.8 / -18.1 ps); the rebuilt top of run 042 (tree -6.4 / -24.9 ps) stopped in the global route's hold repair with RSZ-3009 | run 039, c7146ee; run 042, 0ab1710 |
 | Top routed timing | meets 0.943 ns, hold met | not routed on the 126.36-um lanes (run 038's detailed route stalled and was stopped); run 020 (130 um): -11.5 ps setup, -55.1 ps hold in its sign-off run (estimate) | runs 038, 020 |
 | Cells per lane | about 32,500 (limit 42,000) | 32,532 at synthesis, 38,877 final (10,449 flops) | runs 019, 037 |
 | Cells at the top | about 70,000 (limit 140,000) | 70,306 by the sign-off count at synthesis | run 020 |
@@ -189,12 +190,21 @@ Open:
   overflow (run 038: -106.8 / -18.1 ps), and is not yet routed. The final lane views move the lane clock pins'
   target from 409.6 to 457.8 ps, so run 038 was balanced to the wrong
   lane latency.
+- The top rebuilt by `make` on lane 041 (run 042, after the machine and
+  its build folder were replaced) reached the tree stage at -6.4 ps setup
+  and -24.9 ps hold on `ing_data`, and its global route stopped in hold
+  repair with RSZ-3009 at an ingress input buffer whose loads are held
+  hold cells. The stage now goes on from that error to the delay cells at
+  data pins; that has not yet run. The bus-plan check reads 29 station
+  misses on its placement.
 - The top's detailed route on the new grid stalled in its first pass
   (run 038: 10% after a minute, then 62 minutes without progress while
   memory grew to 39 GB) and was stopped. Probes on the same database
   passed 30% in about 3 minutes without the grid's M8-to-M9 via arrays, so
   the route stage now holds those vias out of the router and puts them
-  back after it; that has not yet run to the end.
+  back after it. Run 040 (run 039 routed that way) passed its first two
+  passes in 59 minutes (23,826 then 3,765 markers) and was cut off in the
+  third when the machine was replaced.
 - The top's stations stand outside their bus-plan regions (29 misses on
   run 031). Holding them there in placement cost 96 ps of placed setup on
   L2's `out_` skid into the merge unit (run 036), which needs a register
