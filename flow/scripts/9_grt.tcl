@@ -57,7 +57,19 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -allow_congestion -congestion_report_file reports/9_grt_congestion_repair.rpt
-append router_messages [utl::teeStringEnd]
+set incremental_messages [utl::teeStringEnd]
+append router_messages $incremental_messages
+# On the top of run 043 the incremental route ended with congestion (GRT-0115)
+# after 1,968 hold cells went in beside the parser's bus register, and left
+# nets to new hold cells without a route; the slew repair below then stopped
+# with RSZ-0074. The whole design is then routed again, with the first
+# route's congestion iterations.
+if { [string match "*GRT-0115*" $incremental_messages] } {
+  utl::warn FLW 142 "the incremental route left congestion; routing the whole design again"
+  utl::teeStringBegin
+  global_route -congestion_iterations 30 -congestion_report_file reports/9_grt_congestion_reroute.rpt -allow_congestion -verbose
+  append router_messages [utl::teeStringEnd]
+}
 
 # SLEW AFTER REROUTE
 # Nets of moved cells are routed again, and long ones on M2 and M3 broke the
