@@ -29,6 +29,46 @@ utl::teeStringBegin
 global_route -congestion_iterations 30 -congestion_report_file reports/9_grt_congestion.rpt -allow_congestion -verbose
 set router_messages [utl::teeStringEnd]
 
+# INCREMENTAL ROUTE AFTER REPAIR
+# On the top of run 043 the incremental route ended with congestion (GRT-0115)
+# after 1,968 hold cells went in beside the parser's bus register at the
+# ingress pin edge, and left nets to new hold cells without a route; the slew
+# repair then stopped with RSZ-0074. The whole design is then routed again,
+# with the first route's congestion iterations and the layer adjustment that
+# the router names in GRT-0704 (the whole reroute of run 043 at 0.25 left one
+# M4 edge over, in the pin row at the south edge, and named 0.20).
+# The slew repair's incremental route of run 043 stopped with GRT-0232
+# ("Routing congestion too high") in spite of -allow_congestion; that error
+# takes the same way, and any other stops the stage.
+proc finish_incremental_route { name } {
+  utl::teeStringBegin
+  set failed [catch { global_route -end_incremental -allow_congestion -congestion_report_file reports/9_grt_congestion_$name.rpt } error]
+  set messages [utl::teeStringEnd]
+  if { $failed } {
+    if { ![string match "*GRT-0232*" $error] } {
+      error $error
+    }
+    append messages "\n$error"
+  } elseif { ![string match "*GRT-0115*" $messages] } {
+    return $messages
+  }
+  set adjustment [expr { $::env(ROUTING_ADJUSTMENT) - 0.05 }]
+  if { [regexp {GRT-0704\] Try reduce the layer adjustment from \d+% to (\d+)%} $messages -> advised] } {
+    set adjustment [expr { min($adjustment, $advised / 100.0) }]
+  }
+  utl::warn FLW 142 "the incremental route after the $name repair left congestion; routing the whole design again at a layer adjustment of $adjustment"
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $adjustment
+  if { [info exists ::env(ROUTING_LAYER_ADJUSTMENTS)] } {
+    foreach {layer value} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer [expr { min($value, $adjustment) }]
+    }
+  }
+  utl::teeStringBegin
+  global_route -congestion_iterations 30 -congestion_report_file reports/9_grt_congestion_${name}_whole.rpt -allow_congestion -verbose
+  append messages [utl::teeStringEnd]
+  return $messages
+}
+
 # REPAIR ON ROUTED PARASITICS
 # The incremental router must be started before the repairs, or the nets that
 # they split keep their old routes.
@@ -55,21 +95,7 @@ if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffe
 repair_hold_at_data_pins $::env(HOLD_MARGIN_PS) $::env(SETUP_MARGIN_PS) 3
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_last_gasp {*}$setup_bound
 detailed_placement
-utl::teeStringBegin
-global_route -end_incremental -allow_congestion -congestion_report_file reports/9_grt_congestion_repair.rpt
-set incremental_messages [utl::teeStringEnd]
-append router_messages $incremental_messages
-# On the top of run 043 the incremental route ended with congestion (GRT-0115)
-# after 1,968 hold cells went in beside the parser's bus register, and left
-# nets to new hold cells without a route; the slew repair below then stopped
-# with RSZ-0074. The whole design is then routed again, with the first
-# route's congestion iterations.
-if { [string match "*GRT-0115*" $incremental_messages] } {
-  utl::warn FLW 142 "the incremental route left congestion; routing the whole design again"
-  utl::teeStringBegin
-  global_route -congestion_iterations 30 -congestion_report_file reports/9_grt_congestion_reroute.rpt -allow_congestion -verbose
-  append router_messages [utl::teeStringEnd]
-}
+append router_messages [finish_incremental_route repair]
 
 # SLEW AFTER REROUTE
 # Nets of moved cells are routed again, and long ones on M2 and M3 broke the
@@ -82,9 +108,7 @@ if { $slew_violations > 0 } {
   global_route -start_incremental
   repair_design_margin
   detailed_placement
-  utl::teeStringBegin
-  global_route -end_incremental -allow_congestion -congestion_report_file reports/9_grt_congestion_slew.rpt
-  append router_messages [utl::teeStringEnd]
+  append router_messages [finish_incremental_route slew]
 }
 check_placement -verbose
 global_connect
