@@ -26,8 +26,8 @@ outline is now 126.36 x 125 um (15,795 um2 against the 15,800-um2 goal),
 and the top's cell limit is 140,000. The lane is signed off on that
 outline (run 041, built by `make` from 0ab1710 on a new machine with run
 037's figures; first in run 034). The
-top on those lanes has reached global route (runs 038 and 039; the
-rebuild of run 042 stopped there) and is not routed;
+top on those lanes, rebuilt by `make` on lane 041 (run 042), reaches
+global route with no overflow in run 043, and is not yet routed to the end;
 the only routed top is run 020 on the 130-um lanes, and its rows say so.
 
 | Target | Specification | Measured | Run, commit |
@@ -44,7 +44,7 @@ the only routed top is run 020 on the 130-um lanes, and its rows say so.
 | Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (also runs 034 and 037; run 019 on 130 um: FAIL on clocks and electrical) | runs 037 and 041, 0ab1710 |
 | Top setup at placement, slow corner | WNS no worse than -47 ps | -60.4 ps (TNS -5,272.0 ps) on lane 3's wheel operation into its walk bits, in the top rebuilt by `make` on lane 041 (run 038: -82.7 ps; run 031: -55.4 ps) | run 042, 0ab1710 |
 | Top tree, port registers from the mean | within 47 ps | every tap group 836 to 869 ps against the mean 847.6 ps after the tree stage, placement estimate (run 029: port registers -18.8 to +20.2 ps); tree stage -2.4 ps setup, -14.6 ps hold on the final lane views (run 039) | runs 038, 039 |
-| Top timing at global route | meets 0.943 ns, hold met | -2.5 ps setup (TNS -2.5 ps), -13.5 ps hold at the fast corner on `ing_data`, no overflow, with hold cells resized instead of stacked (run 038: -106.8 / -18.1 ps); the rebuilt top of run 042 (tree -6.4 / -24.9 ps) stopped in the global route's hold repair with RSZ-3009 | run 039, c7146ee; run 042, 0ab1710 |
+| Top timing at global route | meets 0.943 ns, hold met | -8.3 ps setup (TNS -22.7 ps) on lane 0's walk bits into its control message, -17.9 ps hold at the fast corner on `ing_data` into the parser, no overflow after a whole reroute at a layer adjustment of 0.18, on the top rebuilt by `make` (run 039 on run 038's placement: -2.5 / -13.5 ps) (estimate) | run 043, 49e8b09; run 039, c7146ee |
 | Top routed timing | meets 0.943 ns, hold met | not routed on the 126.36-um lanes (run 038's detailed route stalled and was stopped); run 020 (130 um): -11.5 ps setup, -55.1 ps hold in its sign-off run (estimate) | runs 038, 020 |
 | Cells per lane | about 32,500 (limit 42,000) | 32,532 at synthesis, 38,877 final (10,449 flops) | runs 019, 037 |
 | Cells at the top | about 70,000 (limit 140,000) | 70,306 by the sign-off count at synthesis | run 020 |
@@ -192,11 +192,21 @@ Open:
   lane latency.
 - The top rebuilt by `make` on lane 041 (run 042, after the machine and
   its build folder were replaced) reached the tree stage at -6.4 ps setup
-  and -24.9 ps hold on `ing_data`, and its global route stopped in hold
-  repair with RSZ-3009 at an ingress input buffer whose loads are held
-  hold cells. The stage now goes on from that error to the delay cells at
-  data pins; that has not yet run. The bus-plan check reads 29 station
-  misses on its placement.
+  and -24.9 ps hold on `ing_data`. Its global route (run 043) goes on
+  from RSZ-3009 in hold repair to the delay cells at data pins (1,968
+  placed, 1,682 resized), and routes the whole design again when the
+  incremental route after a repair is congested: -8.3 ps setup, -17.9 ps
+  hold at the fast corner on `ing_data`, no overflow. The ingress hold
+  comes from the 5% derates over 500 to 900 ps of clock insertion, with
+  no common clock path between a port's reference register and the
+  register that captures it; it asks for a lower insertion at the port
+  registers, not for more delay cells. Two clock pins at lane 1's control
+  gate read 336 ps of slew against 320 ps. The bus-plan check reads 29
+  station misses on its placement.
+- The lane's global-route database was not the same byte for byte in one
+  of three runs (164 bytes differed; the written DEF and routing guides
+  were identical). The stamps hash a database's bytes, so such a run makes
+  `make` route the lane again.
 - The top's detailed route on the new grid stalled in its first pass
   (run 038: 10% after a minute, then 62 minutes without progress while
   memory grew to 39 GB) and was stopped. Probes on the same database
