@@ -144,7 +144,19 @@ minutes). It went fast to 10% (996) and slowed from 40% on::
    [INFO DRT-0199]   Number of violations = 35729.
    [INFO DRT-0267] cpu time = 10:33:44, elapsed time = 00:56:15, memory = 31167.01 (MB), peak = 34257.62 (MB)
 
-DETAILED ROUTE PENDING
+The second pass started at 01:15 and stood at 11,144 markers at 80%
+after 73 minutes (run 040's whole second pass: 3,765 in 35 minutes)::
+
+       Completing 10% with 34686 violations.
+       Completing 40% with 25073 violations.
+       Completing 60% with 17411 violations.
+       Completing 80% with 11144 violations.
+
+The route was cut off there, 2 h 34 min after it started, when the
+session ended. It ran at more than twice the time of run 040 on each
+pass, and the marker counts fell more slowly. The next top route follows
+a change that gives the ingress pin row room (see above), judged first
+at global route by the fill of that square and the count of delay cells.
 
 The lane's global route, rerun by ``make`` for each script change at 8
 threads, gave the same figures each time (+10.5 ps setup, +9.9 ps hold,
