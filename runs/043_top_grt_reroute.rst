@@ -144,16 +144,18 @@ minutes). It went fast to 10% (996) and slowed from 40% on::
    [INFO DRT-0199]   Number of violations = 35729.
    [INFO DRT-0267] cpu time = 10:33:44, elapsed time = 00:56:15, memory = 31167.01 (MB), peak = 34257.62 (MB)
 
-The second pass started at 01:15 and stood at 11,144 markers at 80%
-after 73 minutes (run 040's whole second pass: 3,765 in 35 minutes)::
+The second pass ended at 5,680 markers after 88 minutes, at a peak of
+39 GB (run 040's second pass: 3,765 in 35 minutes)::
 
        Completing 10% with 34686 violations.
        Completing 40% with 25073 violations.
-       Completing 60% with 17411 violations.
        Completing 80% with 11144 violations.
+       Completing 100% with 4961 violations.
+   [INFO DRT-0199]   Number of violations = 5680.
+   [INFO DRT-0267] cpu time = 16:33:14, elapsed time = 01:28:31, memory = 34999.85 (MB), peak = 38747.44 (MB)
 
-The route was cut off there, 2 h 34 min after it started, when the
-session ended. It ran at more than twice the time of run 040 on each
+The route was cut off in the third pass, 2 h 38 min after it started,
+when the session ended. It ran at more than twice the time of run 040 on each
 pass, and the marker counts fell more slowly. The next top route follows
 a change that gives the ingress pin row room (see above), judged first
 at global route by the fill of that square and the count of delay cells.

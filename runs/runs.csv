@@ -41,4 +41,4 @@ run,level,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 040,rxp_top,route_holdout,detailed route (cut off),,,,,not run,,29.0,"run 039 routed at 12 threads with 5,905 M8-M9 via arrays held out: first pass 10% after 37 s (run 038: stalled 62 min), 23,826 then 3,765 markers in 59 min, 3,439 at 60% of the third pass at 36-38 GB when the machine was shut down and the build folder lost"
 041,rxp_lane,head_rebuild,final,6.8,0.0,5.7,0,0,7102.4,53.8,"lane rebuilt by make from 0ab1710 (hold step, flavour step, ECO via hold-out) on a new machine: every stage gave run 037 figures, detailed route 2 h 51 min at 14 threads (run 037: 1 h 59 min at 10) with the same marker counts per pass; sign-off run PASS (+6.8 / +5.7 ps, port skew 35.7 ps); scan flush 10,449 flops"
 042,rxp_top,rebuild,global route (failed),-6.4,-6.4,-24.9,0,not run,,29.0,"top rebuilt by make on lane 041: placed -60.4 ps (lane 3 wheel data_op into walk_bits), tree -6.4 / -24.9 ps (ing_data both sides), 1,087 hold cells and 478 resized; bus plan 29 station misses placed; global route no overflow, setup repair to -3.2 ps, then hold repair stopped with RSZ-3009 at an ingress input buffer whose loads are dont_touch hold cells; no database"
-043,rxp_top,grt_reroute,detailed route (cut off),-8.3,-22.7,-17.9,0,"35,729 after the first pass; 11,144 at 80% of the second","",,"run 042's tree with RSZ-3009 caught (1,968 hold cells at data pins, 1,682 resized) and a whole reroute at adjustment 0.18 after a congested incremental route: global route no overflow, -8.3 ps setup, -17.9 ps hold fast on ing_data; ingress pin row 92% filled; detailed route first pass 56 min (run 040: 24), cut off in the second"
+043,rxp_top,grt_reroute,detailed route (cut off),-8.3,-22.7,-17.9,0,"35,729 after the first pass, 5,680 after the second","",,"run 042's tree with RSZ-3009 caught (1,968 hold cells at data pins, 1,682 resized) and a whole reroute at adjustment 0.18 after a congested incremental route: global route no overflow, -8.3 ps setup, -17.9 ps hold fast on ing_data; ingress pin row 92% filled; detailed route passes of 56 and 88 min (run 040: 24 and 35), cut off in the third"

@@ -45,7 +45,7 @@ the only routed top is run 020 on the 130-um lanes, and its rows say so.
 | Top setup at placement, slow corner | WNS no worse than -47 ps | -60.4 ps (TNS -5,272.0 ps) on lane 3's wheel operation into its walk bits, in the top rebuilt by `make` on lane 041 (run 038: -82.7 ps; run 031: -55.4 ps) | run 042, 0ab1710 |
 | Top tree, port registers from the mean | within 47 ps | every tap group 836 to 869 ps against the mean 847.6 ps after the tree stage, placement estimate (run 029: port registers -18.8 to +20.2 ps); tree stage -2.4 ps setup, -14.6 ps hold on the final lane views (run 039) | runs 038, 039 |
 | Top timing at global route | meets 0.943 ns, hold met | -8.3 ps setup (TNS -22.7 ps) on lane 0's walk bits into its control message, -17.9 ps hold at the fast corner on `ing_data` into the parser, no overflow after a whole reroute at a layer adjustment of 0.18, on the top rebuilt by `make` (run 039 on run 038's placement: -2.5 / -13.5 ps) (estimate) | run 043, 49e8b09; run 039, c7146ee |
-| Top routed timing | meets 0.943 ns, hold met | not routed on the 126.36-um lanes (run 038's detailed route stalled; run 040 was cut off in its third pass and run 043 in its second); run 020 (130 um): -11.5 ps setup, -55.1 ps hold in its sign-off run (estimate) | runs 038, 040, 043, 020 |
+| Top routed timing | meets 0.943 ns, hold met | not routed on the 126.36-um lanes (run 038's detailed route stalled; runs 040 and 043 were each cut off in their third pass); run 020 (130 um): -11.5 ps setup, -55.1 ps hold in its sign-off run (estimate) | runs 038, 040, 043, 020 |
 | Cells per lane | about 32,500 (limit 42,000) | 32,532 at synthesis, 38,877 final (10,449 flops) | runs 019, 037 |
 | Cells at the top | about 70,000 (limit 140,000) | 70,306 by the sign-off count at synthesis | run 020 |
 | SLVT share of cells | at most 32% | lane 8.0% final (run 037); top 6.9% placed, 6.6% final (run 020) | `scripts/targets`, runs 037 and 020 |
@@ -215,8 +215,8 @@ Open:
   back after it. Run 040 (run 039 routed that way) passed its first two
   passes in 59 minutes (23,826 then 3,765 markers) and was cut off in the
   third when the machine was replaced. Run 043 on the rebuilt top took 56
-  minutes for its first pass (35,729 markers) and stood at 11,144 at 80% of
-  the second after 73 more when it was cut off: the ingress pin row, 92%
+  minutes for its first pass (35,729 markers) and 88 for its second (5,680),
+  and was cut off in the third: the ingress pin row, 92%
   filled with delay cells in its fullest 10-um square, needs room first.
 - The top's stations stand outside their bus-plan regions (29 misses on
   run 031). Holding them there in placement cost 96 ps of placed setup on
