@@ -90,6 +90,8 @@ INPUTS_6_scan  += $(SCAN_DIR)/common.tcl
 INPUTS_7_place := $(SCAN_DIR)/stitch.tcl $(SCAN_DIR)/common.tcl $(SCRIPTS)/feedthrough_rxp_top.tcl
 INPUTS_8_cts   := $(SCAN_DIR)/restitch.tcl $(SCAN_DIR)/common.tcl
 INPUTS_10_eco  := $(SCRIPTS)/10_eco_swaps.tcl
+# The top builds its tree by query in a script of its own.
+INPUTS_8_cts_rxp_top := $(SCRIPTS)/clock_tree_rxp_top.tcl
 
 # Every top stage times against the lane's views, so their content is in the
 # top's stamps (a top placed on the placed lane's views read -178.8 ps, and
@@ -98,7 +100,7 @@ LEVEL_INPUTS_rxp_top := $(foreach view,rxp_lane.lef rxp_lane_slow.lib rxp_lane_f
 
 define stage_rules
 $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(PREVIOUS_$(2)) $(BUILD)/$(1)/vars.sh FORCE
-	$$(call stamp,$$< $(BUILD)/$(1)/vars.sh $(SCRIPTS)/$(2).tcl $(SCRIPTS)/setup.tcl $(subst LEVEL,$(1),$(INPUTS_$(2))) $(LEVEL_INPUTS_$(1)),$(2))
+	$$(call stamp,$$< $(BUILD)/$(1)/vars.sh $(SCRIPTS)/$(2).tcl $(SCRIPTS)/setup.tcl $(subst LEVEL,$(1),$(INPUTS_$(2))) $(INPUTS_$(2)_$(1)) $(LEVEL_INPUTS_$(1)),$(2))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	rm -f $$@

@@ -426,6 +426,10 @@ proc retap_port_registers {} {
 if { [info exists ::env(PORT_REGISTER_SKEW_PS)] } {
   retap_port_registers
 }
+# The top trims its port registers' leaves by a procedure of its tree script.
+if { [info procs trim_port_registers] ne "" } {
+  trim_port_registers
+}
 
 # The port behind a clock pin, through buffers and clock gates.
 proc clock_port { iterm } {
