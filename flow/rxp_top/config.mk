@@ -121,6 +121,15 @@ export HOLD_MARGIN_PS       = 10
 # Chains keep their placement order (see 8_cts), and each setup repair stops
 # after this many iterations.
 export SCAN_RESTITCH        = 0
+# The leaves of each port group close up within 10 ps of its latest, and
+# each group may sit off the core mean. The ingress registers sit 20 ps
+# early, which their hold at the fast corner needs and their setup, from the
+# port alone, can spare.
+export PORT_LEAF_SKEW_PS    = 10
+export PORT_GROUP_OFFSETS_PS = ingress -20
+# Clock gates drive their tree's root within 200 ps of slew at the tree
+# stage's estimate (sign-off: 320 ps routed at the slow corner).
+export GATE_SLEW_PS          = 200
 export REPAIR_MAX_ITERATIONS = 150
 
 # ROUTING

@@ -568,6 +568,169 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
   }
 }
 
+# GATE DRIVE
+# A clock gate drives the root of its own tree, which the tree builder puts
+# at the centre of the gate's registers, however far from the gate. Lane 1's
+# control gate (ICGx1) then drove 336 ps of slew into its root at global
+# route in run 043, against 320 ps. A gate whose worst load sees more than
+# GATE_SLEW_PS at the slow corner (placement estimate) takes the next larger
+# ICG, up to ICGx4, until it meets it.
+set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+proc gate_load_slew { inst } {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      set slew [get_property [get_pins [clock_pin_name $iterm]] slew_max_rise]
+      if { $slew ne "" && $slew > $worst } {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+if { [info exists ::env(GATE_SLEW_PS)] } {
+  estimate_parasitics -placement
+  set resized {}
+  foreach gate $gates {
+    set inst [lindex $gate 0]
+    set before [gate_load_slew $inst]
+    if { $before <= $::env(GATE_SLEW_PS) } {
+      continue
+    }
+    set size [lsearch $gate_sizes [[$inst getMaster] getName]]
+    while { $size >= 0 && $size < [llength $gate_sizes] - 1 && [gate_load_slew $inst] > $::env(GATE_SLEW_PS) } {
+      incr size
+      $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes $size]]
+      estimate_parasitics -placement
+    }
+    lappend resized [format "%s %s %.0f to %.0f ps" [$inst getName] [[$inst getMaster] getName] $before [gate_load_slew $inst]]
+  }
+  utl::report "Clock gates sized up for slew: [llength $resized]"
+  foreach line $resized {
+    utl::report "  $line"
+  }
+}
+
+# PORT LEAVES
+# The balance sets a group's mean on its target, but the leaves of a port
+# group spread around that mean: in run 043 the parser's ingress bus
+# register was clocked 61 ps after the core mean at the slow corner and
+# 49 ps at the fast one (sign-off allows 47 ps), and every ingress bit then
+# needed about 50 ps of hold delay in the pin row. With PORT_LEAF_SKEW_PS,
+# a port group is measured by its latest leaf, less half that skew, and each
+# round first gives every leaf of the group that arrives more than that skew
+# before the latest BUFx12 delay cells ahead of its buffer, or ahead of its
+# clock gate where the gate drives the leaf's registers itself. A leaf on
+# the tap itself stays as it is.
+proc group_leaves { pins } {
+  global block
+  set leaves {}
+  foreach name $pins {
+    regexp {^(.*)/([^/]+)$} $name -> inst_name term_name
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    if { $net ne "NULL" } {
+      dict lappend leaves $net $name
+    }
+  }
+  return $leaves
+}
+
+proc leaf_means { pins } {
+  return [dict map {net names} [group_leaves $pins] { mean_arrival $names }]
+}
+
+proc is_port_group { name } {
+  return [regexp {^clock_tap_(ingress|axi|completion)(_registers)?_[0-9]+$} $name]
+}
+
+proc group_level { name pins } {
+  if { ![info exists ::env(PORT_LEAF_SKEW_PS)] || ![is_port_group $name] } {
+    return [mean_arrival $pins]
+  }
+  set means [dict values [leaf_means $pins]]
+  if { [llength $means] == 0 } {
+    return [mean_arrival $pins]
+  }
+  return [expr { [tcl::mathfunc::max {*}$means] - $::env(PORT_LEAF_SKEW_PS) / 2.0 }]
+}
+
+set ::port_leaf_cells 0
+proc compress_port_leaves { name pins } {
+  set means [leaf_means $pins]
+  if { [dict size $means] == 0 } {
+    return 0
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set earliest [tcl::mathfunc::min {*}[dict values $means]]
+  set added 0
+  dict for {net mean} $means {
+    set cells [expr { int(floor(($latest - $mean - $::env(PORT_LEAF_SKEW_PS) / 2.0) / 28.0 + 0.3)) }]
+    if { $mean >= $latest - $::env(PORT_LEAF_SKEW_PS) || $cells <= 0 } {
+      continue
+    }
+    set driver [net_driver $net]
+    if { $driver eq "NULL" || [string match clock_tap_* [$driver getName]] } {
+      continue
+    }
+    # Only a driver of registers alone serves, or its delay cells would
+    # move the rest of the tree below it too (the first version put three
+    # ahead of an inner buffer of a merge entry's tree, which moved that
+    # whole entry 60 ps late).
+    set alone 1
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]] } {
+        set alone 0
+      }
+    }
+    if { !$alone } {
+      continue
+    }
+    set input [$driver findITerm A]
+    if { $input eq "NULL" && [is_gate $driver] } {
+      set input [$driver findITerm CLK]
+    }
+    if { $input eq "NULL" } {
+      continue
+    }
+    set net [$input getNet]
+    lassign [$driver getLocation] x y
+    $input disconnect
+    for { set step 0 } { $step < $cells } { incr step } {
+      set net [output_net [clock_buffer port_leaf_${::port_leaf_cells} $net $x $y]]
+      incr ::port_leaf_cells
+    }
+    $input connect $net
+    incr added $cells
+  }
+  utl::report [format "Port leaves of %s: %d leaves from %.1f to %.1f ps, %d delay cells" $name [dict size $means] \
+    $earliest $latest $added]
+  return $added
+}
+
+# Each port group may sit off the core mean by its own offset
+# (PORT_GROUP_OFFSETS_PS, group and ps pairs). The ingress registers sit
+# early, because each ingress input is launched at the mean and its hold at
+# the fast corner costs delay cells in the crowded pin row, while its setup
+# runs from the port alone.
+proc group_offset { name parent } {
+  if { ![info exists ::env(PORT_GROUP_OFFSETS_PS)] } {
+    return 0.0
+  }
+  foreach {group offset} $::env(PORT_GROUP_OFFSETS_PS) {
+    foreach tap [list $name $parent] {
+      if { [regexp "^clock_tap_${group}(_registers)?_\[0-9\]+\$" $tap] } {
+        return $offset
+      }
+    }
+  }
+  return 0.0
+}
+
+
 # BALANCE GROUPS
 # A group is {domain, pin that delay cells go ahead of, name, registers,
 # tap of gates}. A tap of plain registers is one group, and so is each gate
@@ -607,6 +770,10 @@ foreach gate $gates {
   set domain [expr { $tap eq "clock_tap_apb_gates" ? "apb" : "core" }]
   lappend groups [list $domain [$inst findITerm CLK] [$inst getName] $members $tap]
 }
+
+# The tree stage's own code reuses the name groups, so the trim after it
+# reads them under a name of their own.
+set port_balance_groups $groups
 
 set core_registers {}
 foreach tap $taps {
@@ -670,11 +837,20 @@ proc add_delays { iterm count name } {
 
 for { set round 0 } { $round < 4 } { incr round } {
   estimate_parasitics -placement
+  if { $round > 0 && [info exists ::env(PORT_LEAF_SKEW_PS)] } {
+    foreach group $groups {
+      lassign $group domain iterm name pins parent
+      if { [is_port_group $name] } {
+        compress_port_leaves $name $pins
+      }
+    }
+    estimate_parasitics -placement
+  }
   set means {}
   set latest {core 0.0 apb 0.0}
   foreach group $groups {
     lassign $group domain iterm name pins parent
-    set mean [mean_arrival $pins]
+    set mean [group_level $name $pins]
     dict set means $name $mean
     dict set latest $domain [expr { max([dict get $latest $domain], $mean) }]
   }
@@ -697,7 +873,7 @@ for { set round 0 } { $round < 4 } { incr round } {
   foreach group $groups {
     lassign $group domain iterm name pins parent
     if { $parent ne "" } {
-      set short [expr { [dict get $insertion_target $domain] - [dict get $means $name] }]
+      set short [expr { [dict get $insertion_target $domain] + [group_offset $name $parent] - [dict get $means $name] }]
       if { ![dict exists $shared $parent] || $short < [dict get $shared $parent] } {
         dict set shared $parent $short
       }
@@ -706,7 +882,7 @@ for { set round 0 } { $round < 4 } { incr round } {
   foreach group $groups {
     lassign $group domain iterm name pins parent
     if { $parent eq "" && [string match clock_tap_* $name] } {
-      dict set shared $name [expr { [dict get $insertion_target $domain] - [dict get $means $name] }]
+      dict set shared $name [expr { [dict get $insertion_target $domain] + [group_offset $name $parent] - [dict get $means $name] }]
     }
   }
 
@@ -761,7 +937,7 @@ for { set round 0 } { $round < 4 } { incr round } {
   }
   foreach group $groups {
     lassign $group domain iterm name pins parent
-    set short [expr { [dict get $insertion_target $domain] - [dict get $means $name] }]
+    set short [expr { [dict get $insertion_target $domain] + [group_offset $name $parent] - [dict get $means $name] }]
     if { $parent ne "" } {
       set short [expr { $short - [dict get $shared $parent] - [station_delay $station_share $parent] }]
     } else {
@@ -823,3 +999,71 @@ foreach feed $feeds {
   incr total [lindex $feed 4]
 }
 utl::report "Clock tree by query: [llength $stations] trunk stations, [llength $taps] taps, $total delay cells"
+
+# PORT REGISTER TRIM
+# The tree stage splits leaves for slew after the balance, and calls this
+# then: the port leaves close up once more, and the port registers' worst
+# distance from the core mean is reported at each corner, midway between the
+# early and the late arrival.
+proc corner_arrivals { pin_name } {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop} [$path tag] -> corner] } {
+        dict lappend found $corner [expr { [$path arrival] * 1e12 }]
+      }
+    }
+    $paths finish
+  }
+  return [dict map {corner times} $found { expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 } }]
+}
+
+proc report_port_spread { what } {
+  global core_registers port_registers
+  report_checks -path_delay min_max -group_path_count 1 > /dev/null
+  set sums {}
+  foreach name $core_registers {
+    dict for {corner time} [corner_arrivals $name] {
+      dict lappend sums $corner $time
+    }
+  }
+  set means [dict map {corner times} $sums { expr { [tcl::mathop::+ {*}$times] / [llength $times] } }]
+  if { [dict size $means] == 0 } {
+    utl::error FLW 89 "$what: no clock arrival found at the core registers"
+  }
+  foreach corner [lsort [dict keys $means]] {
+    set worst {}
+    dict for {name group} $port_registers {
+      set arrivals [corner_arrivals $name]
+      if { [dict exists $arrivals $corner] } {
+        set offset [expr { [dict get $arrivals $corner] - [dict get $means $corner] }]
+        foreach key [list ${group}_early ${group}_late] test {{$offset < [dict get $worst $key]} {$offset > [dict get $worst $key]}} {
+          if { ![dict exists $worst $key] || [expr $test] } {
+            dict set worst $key $offset
+          }
+        }
+      }
+    }
+    utl::report [format "%s, %s corner: core mean %.1f ps; port registers %s" $what $corner [dict get $means $corner] \
+      [join [lmap group {ingress axi completion} { format "%s %+.1f to %+.1f ps" $group \
+        [dict get $worst ${group}_early] [dict get $worst ${group}_late] }] ", "]]
+  }
+}
+
+proc trim_port_registers {} {
+  global port_balance_groups
+  if { [info exists ::env(PORT_LEAF_SKEW_PS)] } {
+    report_port_spread "After the leaf split"
+    foreach group $port_balance_groups {
+      lassign $group domain iterm name pins parent
+      if { [is_port_group $name] } {
+        compress_port_leaves $name $pins
+      }
+    }
+    estimate_parasitics -placement
+  }
+  report_port_spread "Port register offsets"
+}
