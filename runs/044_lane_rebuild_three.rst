@@ -56,3 +56,6 @@ build passed in about 12 minutes::
    ir drop/VDD pass 0.30829 % (at most 1); drop/VSS 0.31714 %
    figures: setup_slack_ns=0.007054 hold_slack_ns=0.004309 cell_area_um2=7101.7 power_mw=41.069
    SIGNOFF PASS rxp_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The scan flush (``scripts/scan_shift_sim rxp_lane``) passed on the final
+netlist (exit 0): 10,449 of 10,449 scan flops in 4 chains.

@@ -24,8 +24,8 @@ Figures that rest on the typical-only SRAM models or on the lanes'
 abstract views are estimates. The limits changed at RTL freeze: the lane
 outline is now 126.36 x 125 um (15,795 um2 against the 15,800-um2 goal),
 and the top's cell limit is 140,000. The lane is signed off on that
-outline (run 041, built by `make` from 0ab1710 on a new machine with run
-037's figures; first in run 034). The
+outline (run 044, built by `make` from b87f648 on a new machine with run
+034's figures; also runs 037 and 041). The
 top on those lanes, rebuilt by `make` on lane 041 (run 042), reaches
 global route with no overflow in run 043, and is not yet routed to the end;
 the only routed top is run 020 on the 130-um lanes, and its rows say so.
@@ -38,10 +38,10 @@ the only routed top is run 020 on the 130-um lanes, and its rows say so.
 | Arm rate | one arm per 20.75 ns (22 fragments at line rate) | one per 20.0 ns | bench `test=registers`, ac4d57c |
 | Lane outline | at most 15,800 um2 | 126.36 x 125 um = 15,795 um2 | 6be9a4e |
 | Lane placed utilization | 54% within about a point | 53.8% placed (cells over core less macros), 62.2% final | runs 030, 034 |
-| Lane setup, slow corner | meets 0.943 ns | +6.8 ps in the whole sign-off run of the routed lane (runs 037 and 041; routed -29.0 ps, +6.8 ps after 24 threshold swaps in its ECO stage) (estimate) | runs 037 and 041, 0ab1710 |
-| Lane hold | met at every corner | +5.7 ps at the fast corner in the sign-off run (estimate) | runs 037 and 041, 0ab1710 |
-| Lane clock slew at TT | at most 60 ps | 33.3 ps, no pin over; port registers 35.7 ps from the mean at SS against 47 ps | runs 037 and 041, 0ab1710 |
-| Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (also runs 034 and 037; run 019 on 130 um: FAIL on clocks and electrical) | runs 037 and 041, 0ab1710 |
+| Lane setup, slow corner | meets 0.943 ns | +7.1 ps in the whole sign-off run of the routed lane (routed -16.0 ps, +6.3 ps after 6 threshold swaps in its ECO stage, as in run 034; runs 037 and 041, whose global route differed: +6.8 ps) (estimate) | run 044, b87f648 |
+| Lane hold | met at every corner | +4.3 ps at the fast corner in the sign-off run (runs 037 and 041: +5.7 ps) (estimate) | run 044, b87f648 |
+| Lane clock slew at TT | at most 60 ps | 33.1 ps, no pin over; port registers 36.3 ps from the mean at SS against 47 ps | run 044, b87f648 |
+| Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (also runs 034, 037 and 041; run 019 on 130 um: FAIL on clocks and electrical) | run 044, b87f648 |
 | Top setup at placement, slow corner | WNS no worse than -47 ps | -60.4 ps (TNS -5,272.0 ps) on lane 3's wheel operation into its walk bits, in the top rebuilt by `make` on lane 041 (run 038: -82.7 ps; run 031: -55.4 ps) | run 042, 0ab1710 |
 | Top tree, port registers from the mean | within 47 ps | every tap group 836 to 869 ps against the mean 847.6 ps after the tree stage, placement estimate (run 029: port registers -18.8 to +20.2 ps); tree stage -2.4 ps setup, -14.6 ps hold on the final lane views (run 039) | runs 038, 039 |
 | Top timing at global route | meets 0.943 ns, hold met | -8.3 ps setup (TNS -22.7 ps) on lane 0's walk bits into its control message, -17.9 ps hold at the fast corner on `ing_data` into the parser, no overflow after a whole reroute at a layer adjustment of 0.18, on the top rebuilt by `make` (run 039 on run 038's placement: -2.5 / -13.5 ps) (estimate) | run 043, 49e8b09; run 039, c7146ee |
@@ -50,7 +50,7 @@ the only routed top is run 020 on the 130-um lanes, and its rows say so.
 | Cells at the top | about 70,000 (limit 140,000) | 70,306 by the sign-off count at synthesis | run 020 |
 | SLVT share of cells | at most 32% | lane 8.0% final (run 037); top 6.9% placed, 6.6% final (run 020) | `scripts/targets`, runs 037 and 020 |
 | Plain channels between lanes | at most 12 um | 10.17 um gaps, which hold rows | run 017 |
-| Static IR drop, lane | 1% of 0.7 V | 0.31% VDD, 0.32% VSS in the sign-off run (runs 037 and 041); the project's script reads 0.68% and 0.69% (0.84% and 0.85% at 0.63 V) on lane 037 inside run 038's top (estimate) | runs 037 and 041, 0ab1710; `scripts/targets/ir_drop.py` |
+| Static IR drop, lane | 1% of 0.7 V | 0.31% VDD, 0.32% VSS in the sign-off run (runs 037, 041 and 044); the project's script reads 0.68% and 0.69% (0.84% and 0.85% at 0.63 V) on lane 037 inside run 038's top (estimate) | run 044, b87f648; `scripts/targets/ir_drop.py` |
 | Static IR drop, top | 2% of 0.7 V | the project's script, fed at the sign-off points with each lane's power at its pins, reads 1.47% VDD and 1.60% VSS on run 038's global route with the committed grid (1.81% and 1.97% at 0.63 V) (estimate); run 020's sign-off run (old grid, no lane power): 2.55% VDD, 2.89% VSS | run 038, ea491cc; run 020 |
 | Flat timing with extracted parasitics | closes at both corners | run 020 with lane 018: -45.4 ps setup slow, -60.8 ps hold slow, -65.1 ps hold fast | `scripts/flat_timing`, 9e5e359 |
 | Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | pass (three survivors in lane and clock-gate code) | 5c608df |
@@ -59,22 +59,23 @@ the only routed top is run 020 on the 130-um lanes, and its rows say so.
 
 ## Sign-off runs
 
-Lane, run 041, whole (`signoff run signoff/rxp_lane.toml`), on the
-126.36-um outline, built by `make` from 0ab1710, SIGNOFF PASS::
+Lane, run 044, whole (`signoff run signoff/rxp_lane.toml`), on the
+126.36-um outline, built by `make` from b87f648, SIGNOFF PASS::
 
-    PASS  electrical   13 of 13 items passed
-    PASS  slack        36 of 36 items passed
-    PASS  lvs          7 of 7 items passed
-    PASS  drc          3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+            port_skew/func/SS/core_clk: 0.03626 ns (at most 0.04715)
+            slew/func/TT: 33.062 ps (at most 60)
     PASS  ir           2 of 2 items passed
             drop/VDD: 0.30829 % (at most 1); drop/VSS: 0.31714 %
-    PASS  clocks       10 of 10 items passed
-            port_skew/func/SS/core_clk: 0.035718 ns (at most 0.04715)
-            slew/func/TT: 33.322 ps (at most 60)
+    electrical slew/func/SS: 0 pins over; worst 0.3156 ns (at most 0.32)
+    figures: setup_slack_ns=0.007054 hold_slack_ns=0.004309 cell_area_um2=7101.7 power_mw=41.069
     SIGNOFF PASS rxp_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The run took about 17 minutes. Run 041 rebuilt the lane from the current
-flow on a new machine and gave every figure of run 037 (see
+The run took about 12 minutes. Run 044 rebuilt the lane by `make` on a
+new machine; its global route came out as run 034's, not as runs 037's
+and 041's, and the later stages followed run 034 (see
+`runs/044_lane_rebuild_three.rst`). Run 041 rebuilt the lane from the
+current flow on a new machine and gave every figure of run 037 (see
 `runs/041_lane_head_rebuild.rst`). Run 037 rebuilt run 034's flow on a new
 machine: every stage up to global route gave the same or nearly the same
 figures, and the detailed route differed (see `runs/037_lane_rebuild.rst`).
@@ -82,7 +83,7 @@ Run 019 on the 130-um outline had failed clocks (port skew 54.3 ps, 54
 clock pins over 60 ps at TT) and electrical (35 slew pins behind the input
 delay cells); the port buffers, the leaf split by reach, the port-register
 retap and the chain ends on the mean closed them (runs 019 to 034). The
-scan flush (`scripts/scan_shift_sim rxp_lane`) passes on run 041's final
+scan flush (`scripts/scan_shift_sim rxp_lane`) passes on run 044's final
 netlist: 4 chains of 2,612 and 2,613 flops, 10,449 in all.
 
 Top, run 020, whole, with the lane of run 018 whose views it was built on
