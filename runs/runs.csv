@@ -43,3 +43,4 @@ run,level,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 042,rxp_top,rebuild,global route (failed),-6.4,-6.4,-24.9,0,not run,,29.0,"top rebuilt by make on lane 041: placed -60.4 ps (lane 3 wheel data_op into walk_bits), tree -6.4 / -24.9 ps (ing_data both sides), 1,087 hold cells and 478 resized; bus plan 29 station misses placed; global route no overflow, setup repair to -3.2 ps, then hold repair stopped with RSZ-3009 at an ingress input buffer whose loads are dont_touch hold cells; no database"
 043,rxp_top,grt_reroute,detailed route (cut off),-8.3,-22.7,-17.9,0,"35,729 after the first pass, 5,680 after the second","",,"run 042's tree with RSZ-3009 caught (1,968 hold cells at data pins, 1,682 resized) and a whole reroute at adjustment 0.18 after a congested incremental route: global route no overflow, -8.3 ps setup, -17.9 ps hold fast on ing_data; ingress pin row 92% filled; detailed route passes of 56 and 88 min (run 040: 24 and 35), cut off in the third"
 044,rxp_lane,rebuild_three,final,6.3,0.0,4.3,0,0,7101.7,53.8,"lane rebuilt by make from b87f648 on a new machine: stages to global route in 16 minutes at 8 threads, global route +10.0 / +10.1 ps as in run 034 (runs 037 and 041: +10.5 / +9.9), detailed route 1 h 49 min at 10 threads to no marker (a first route was ended in its eighth pass), routed -16.0 ps, 6 threshold swaps to +6.3 ps, hold +4.3 ps at the fast corner; sign-off run PASS (+7.1 / +4.3 ps, port skew 36.3 ps)"
+045,rxp_top,port_leaves,global route,-32.1,-44.1,-2.9,0,not run,,29.0,"tree stage with port groups measured by their latest leaf and closed up within 10 ps, the ingress group 20 ps ahead of the mean and clock gates sized for slew, on lane 044's global-route views in a second checkout: ingress bus register -29.1 to -13.2 ps from the mean at the slow corner (run 043: +61), 8 gates sized (lane 1's control gate 379 to 156 ps), tree -22.7 / -6.7 ps, global route with no overflow at -32.1 ps (ing_header into ing_ready_q) and -2.9 ps hold, 236 delay cells at data pins (run 043: 1,968 and 1,682 resized); the pin row's fullest 10-um square still 91%"
