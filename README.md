@@ -26,9 +26,10 @@ outline is now 126.36 x 125 um (15,795 um2 against the 15,800-um2 goal),
 and the top's cell limit is 140,000. The lane is signed off on that
 outline (run 044, built by `make` from b87f648 on a new machine with run
 034's figures; also runs 037 and 041). The
-top on those lanes, rebuilt by `make` on lane 041 (run 042), reaches
-global route with no overflow in run 043, and is not yet routed to the end;
-the only routed top is run 020 on the 130-um lanes, and its rows say so.
+top on lane 044's final views (run 046, built by `make` from 3a17ba2,
+with the tree stage's port leaves and gate sizing of run 045) reaches the
+tree stage, and no top on the 126.36-um lanes is routed to the end; the
+only routed top is run 020 on the 130-um lanes, and its rows say so.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -42,8 +43,8 @@ the only routed top is run 020 on the 130-um lanes, and its rows say so.
 | Lane hold | met at every corner | +4.3 ps at the fast corner in the sign-off run (runs 037 and 041: +5.7 ps) (estimate) | run 044, b87f648 |
 | Lane clock slew at TT | at most 60 ps | 33.1 ps, no pin over; port registers 36.3 ps from the mean at SS against 47 ps | run 044, b87f648 |
 | Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (also runs 034, 037 and 041; run 019 on 130 um: FAIL on clocks and electrical) | run 044, b87f648 |
-| Top setup at placement, slow corner | WNS no worse than -47 ps | -60.4 ps (TNS -5,272.0 ps) on lane 3's wheel operation into its walk bits, in the top rebuilt by `make` on lane 041 (run 038: -82.7 ps; run 031: -55.4 ps) | run 042, 0ab1710 |
-| Top tree, port registers from the mean | within 47 ps | every tap group 836 to 869 ps against the mean 847.6 ps after the tree stage, placement estimate (run 029: port registers -18.8 to +20.2 ps); tree stage -2.4 ps setup, -14.6 ps hold on the final lane views (run 039) | runs 038, 039 |
+| Top setup at placement, slow corner | WNS no worse than -47 ps | -137.1 ps (TNS -837.4 ps) on lane 3's control message head into the control muxes' `head_ready`, on lane 044's final views (run 042 on lane 041: -60.4 ps; run 031: -55.4 ps); +0.2 ps after the tree stage's repairs | run 046, 3a17ba2 |
+| Top tree, port registers from the mean | within 47 ps at every corner | -52.5 to +17.9 ps at the slow corner (axi leaves 52.5 ps early), -40.3 to +13.7 ps at the fast corner, placement estimate; tree stage +0.2 ps setup, -13.7 ps hold at the fast corner (`ing_header[1]` into `ing_ready_q`); run 045 on lane 044's global-route views: -39.4 to +20.5 ps slow, ingress bus register 13 to 29 ps ahead of the mean (run 043: 61 ps after it) (estimate) | run 046, 3a17ba2; run 045 |
 | Top timing at global route | meets 0.943 ns, hold met | -8.3 ps setup (TNS -22.7 ps) on lane 0's walk bits into its control message, -17.9 ps hold at the fast corner on `ing_data` into the parser, no overflow after a whole reroute at a layer adjustment of 0.18, on the top rebuilt by `make` (run 039 on run 038's placement: -2.5 / -13.5 ps) (estimate) | run 043, 49e8b09; run 039, c7146ee |
 | Top routed timing | meets 0.943 ns, hold met | not routed on the 126.36-um lanes (run 038's detailed route stalled; runs 040 and 043 were each cut off in their third pass); run 020 (130 um): -11.5 ps setup, -55.1 ps hold in its sign-off run (estimate) | runs 038, 040, 043, 020 |
 | Cells per lane | about 32,500 (limit 42,000) | 32,532 at synthesis, 38,877 final (10,449 flops) | runs 019, 037 |
@@ -192,22 +193,29 @@ Open:
   target from 409.6 to 457.8 ps, so run 038 was balanced to the wrong
   lane latency.
 - The top rebuilt by `make` on lane 041 (run 042, after the machine and
-  its build folder were replaced) reached the tree stage at -6.4 ps setup
-  and -24.9 ps hold on `ing_data`. Its global route (run 043) goes on
-  from RSZ-3009 in hold repair to the delay cells at data pins (1,968
-  placed, 1,682 resized), and routes the whole design again when the
-  incremental route after a repair is congested: -8.3 ps setup, -17.9 ps
-  hold at the fast corner on `ing_data`, no overflow. The ingress hold
-  comes from the 5% derates over 500 to 900 ps of clock insertion, with
-  no common clock path between a port's reference register and the
-  register that captures it; it asks for a lower insertion at the port
-  registers, not for more delay cells. Two clock pins at lane 1's control
-  gate read 336 ps of slew against 320 ps. The bus-plan check reads 29
-  station misses on its placement.
+  its build folder were replaced) reached global route in run 043 at
+  -8.3 ps setup and -17.9 ps hold at the fast corner on `ing_data`, after
+  1,968 delay cells at data pins and 1,682 resized, with the parser's
+  ingress bus register clocked 61 ps after the core mean. The tree stage
+  now measures each port group by its latest leaf, closes its leaves up
+  with delay cells, and sizes clock gates up for slew (3a17ba2). On
+  lane 044's global-route views (run 045) the ingress register moved 13 to
+  29 ps ahead of the mean and global route took 236 delay cells at data
+  pins, with no overflow, at -32.1 ps setup (`ing_header[1]` into
+  `ing_ready_q`) and -2.9 ps hold. On lane 044's final views (run 046,
+  tree stage +0.2 ps setup, -13.7 ps hold) the axi port group keeps
+  leaves 52.5 ps ahead of the mean at the slow corner, over the 47 ps
+  limit: the step delays only buffers that drive registers alone. Every
+  ingress bit keeps needing some hold delay: the timer gives an input
+  delay's reference register no common-path credit, so the 5% derates act
+  on the whole insertion (about 48 ps at the fast corner; run 045).
+  The bus-plan check reads 29 station misses on run 042's placement.
 - The lane's global-route database was not the same byte for byte in one
   of three runs (164 bytes differed; the written DEF and routing guides
   were identical). The stamps hash a database's bytes, so such a run makes
-  `make` route the lane again.
+  `make` route the lane again. The lane's global route has also come out
+  in two versions with different figures (runs 034 and 044 against 037
+  and 041), each signed off; which one a run gives has not been traced.
 - The top's detailed route on the new grid stalled in its first pass
   (run 038: 10% after a minute, then 62 minutes without progress while
   memory grew to 39 GB) and was stopped. Probes on the same database
@@ -219,6 +227,12 @@ Open:
   minutes for its first pass (35,729 markers) and 88 for its second (5,680),
   and was cut off in the third: the ingress pin row, 92%
   filled with delay cells in its fullest 10-um square, needs room first.
+  With fewer delay cells at data pins it is still 91% filled (runs 045 and
+  046), mostly by the port buffer and delay cell that the tree stage puts
+  at each input after placement. A partial placement blockage over the
+  row stopped placement (the detailed placer's check counts the tap cells
+  under it as out of rows; run 046); placing those cells before global
+  placement is the next measure.
 - The top's stations stand outside their bus-plan regions (29 misses on
   run 031). Holding them there in placement cost 96 ps of placed setup on
   L2's `out_` skid into the merge unit (run 036), which needs a register
