@@ -16,7 +16,8 @@ APB block, on an L-shaped outline around the host interface block.
 
 The picture is the routed top of run 020: the lane column and lane 3 in the
 short leg as abstracts, the wheel SRAMs at the north end, the spine of top
-logic beside the notch.
+logic beside the notch. `doc/images/rxp_top_placed.png` is the placed top of
+run 046 on the 126.36-um lanes, drawn by `make images`.
 
 ## Targets and results
 
