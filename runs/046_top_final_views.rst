@@ -61,3 +61,48 @@ A partial placement blockage over the pin row (``create_blockage
 the second checkout: the detailed placer's check counted the 115 tap
 cells under it as out of rows (DPL-0004, then DPL-0033), and placement
 stopped. It is not in the flow.
+
+The bus-plan check on this placement (``check_bus_plan.py --placed``)
+reads 29 station misses, the count of runs 031 and 042 (L2's ``out_``
+station 908 registers outside its region, ``whl_`` stations of L0, L1 and
+L3, 15 of the parser's 538 pin registers).
+
+Global route
+------------
+
+The stage took 38 minutes at 12 threads. The first route had no overflow
+(29.8% usage), so no whole reroute followed::
+
+   [INFO RSZ-0046] Found 1777 endpoints with hold violations.
+   Hold at data pins: 243 delay cells, 395 resized, worst hold 4.0 ps
+   Global route: worst setup -2.0 ps, TNS -3.1 ps, worst hold -11.1 ps, 0 overflowing edges
+
+The worst setup path is ``ing_data[437]`` into the parser's bus register
+(-2.0 ps, slow corner), the worst hold ``ing_data[345]`` into the same
+register (-11.1 ps, fast corner): the ingress bits sit between the two,
+and the hold step left bus register pins whose setup margin it would have
+spent (FLW-0125). The database holds 1,250 delay cells at data pins and
+592 at the inputs (run 043: 3,055 and 583), and the pin row's fullest
+10-um square is 93% filled (571 cells, 196 of them delay cells).
+
+=============================  ====================  ====================
+Figure                         run 043               run 046
+=============================  ====================  ====================
+lane views                     lane 041, final       lane 044, final
+placed setup                   -60.4 ps (run 042)    -137.1 ps
+tree stage setup / hold        -6.4 / -24.9 ps       +0.2 / -13.7 ps
+                               (run 042)
+port registers from the mean   ingress bus register  -52.5 to +17.9 ps
+(slow corner)                  +61 ps                (axi early)
+delay cells at data pins,      1,968 placed,         243 placed,
+global route                   1,682 resized         395 resized
+global route setup (TNS)       -8.3 ps (-22.7)       -2.0 ps (-3.1)
+global route hold, fast        -17.9 ps              -11.1 ps
+overflow                       0 after a whole       0 at the first route
+                               reroute at 0.18
+fullest 10-um square           92%                   93%
+=============================  ====================  ====================
+
+Setup and hold rest on typical-only SRAM models and on the lane's views,
+and are estimates. The database is kept for the detailed route; this
+session ended before it could start.

@@ -29,8 +29,9 @@ outline (run 044, built by `make` from b87f648 on a new machine with run
 034's figures; also runs 037 and 041). The
 top on lane 044's final views (run 046, built by `make` from 3a17ba2,
 with the tree stage's port leaves and gate sizing of run 045) reaches the
-tree stage, and no top on the 126.36-um lanes is routed to the end; the
-only routed top is run 020 on the 130-um lanes, and its rows say so.
+global route with no overflow at -2.0 ps setup and -11.1 ps hold, and no
+top on the 126.36-um lanes is routed to the end; the only routed top is
+run 020 on the 130-um lanes, and its rows say so.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -46,7 +47,7 @@ only routed top is run 020 on the 130-um lanes, and its rows say so.
 | Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (also runs 034, 037 and 041; run 019 on 130 um: FAIL on clocks and electrical) | run 044, b87f648 |
 | Top setup at placement, slow corner | WNS no worse than -47 ps | -137.1 ps (TNS -837.4 ps) on lane 3's control message head into the control muxes' `head_ready`, on lane 044's final views (run 042 on lane 041: -60.4 ps; run 031: -55.4 ps); +0.2 ps after the tree stage's repairs | run 046, 3a17ba2 |
 | Top tree, port registers from the mean | within 47 ps at every corner | -52.5 to +17.9 ps at the slow corner (axi leaves 52.5 ps early), -40.3 to +13.7 ps at the fast corner, placement estimate; tree stage +0.2 ps setup, -13.7 ps hold at the fast corner (`ing_header[1]` into `ing_ready_q`); run 045 on lane 044's global-route views: -39.4 to +20.5 ps slow, ingress bus register 13 to 29 ps ahead of the mean (run 043: 61 ps after it) (estimate) | run 046, 3a17ba2; run 045 |
-| Top timing at global route | meets 0.943 ns, hold met | -8.3 ps setup (TNS -22.7 ps) on lane 0's walk bits into its control message, -17.9 ps hold at the fast corner on `ing_data` into the parser, no overflow after a whole reroute at a layer adjustment of 0.18, on the top rebuilt by `make` (run 039 on run 038's placement: -2.5 / -13.5 ps) (estimate) | run 043, 49e8b09; run 039, c7146ee |
+| Top timing at global route | meets 0.943 ns, hold met | -2.0 ps setup (TNS -3.1 ps) and -11.1 ps hold at the fast corner, both on `ing_data` into the parser's bus register, no overflow at the first route, 243 delay cells at data pins and 395 resized, on lane 044's final views (run 043 on lane 041: -8.3 / -17.9 ps after 1,968 delay cells and 1,682 resized, and a whole reroute) (estimate) | run 046, 3a17ba2; run 043, 49e8b09 |
 | Top routed timing | meets 0.943 ns, hold met | not routed on the 126.36-um lanes (run 038's detailed route stalled; runs 040 and 043 were each cut off in their third pass); run 020 (130 um): -11.5 ps setup, -55.1 ps hold in its sign-off run (estimate) | runs 038, 040, 043, 020 |
 | Cells per lane | about 32,500 (limit 42,000) | 32,532 at synthesis, 38,877 final (10,449 flops) | runs 019, 037 |
 | Cells at the top | about 70,000 (limit 140,000) | 70,306 by the sign-off count at synthesis | run 020 |
@@ -209,7 +210,11 @@ Open:
   limit: the step delays only buffers that drive registers alone. Every
   ingress bit keeps needing some hold delay: the timer gives an input
   delay's reference register no common-path credit, so the 5% derates act
-  on the whole insertion (about 48 ps at the fast corner; run 045).
+  on the whole insertion (about 48 ps at the fast corner; run 045). Run
+  046's global route reads -2.0 ps setup and -11.1 ps hold at the fast
+  corner, both on `ing_data` into the parser (243 delay cells at data
+  pins, 395 resized), with no overflow; its database waits for the
+  detailed route.
   The bus-plan check reads 29 station misses on run 042's placement.
 - The lane's global-route database was not the same byte for byte in one
   of three runs (164 bytes differed; the written DEF and routing guides
@@ -228,8 +233,8 @@ Open:
   minutes for its first pass (35,729 markers) and 88 for its second (5,680),
   and was cut off in the third: the ingress pin row, 92%
   filled with delay cells in its fullest 10-um square, needs room first.
-  With fewer delay cells at data pins it is still 91% filled (runs 045 and
-  046), mostly by the port buffer and delay cell that the tree stage puts
+  With fewer delay cells at data pins it is still 91 to 93% filled (runs
+  045 and 046), mostly by the port buffer and delay cell that the tree stage puts
   at each input after placement. A partial placement blockage over the
   row stopped placement (the detailed placer's check counts the tap cells
   under it as out of rows; run 046); placing those cells before global
