@@ -38,7 +38,7 @@ endef
 SCAN_DIR ?= $(SCRIPTS)/scan
 
 OPENROAD = source $(BUILD)/$(1)/vars.sh && cd $(BUILD)/$(1) && \
-	LEVEL=$(1) PROJECT_DIR=$(PROJECT_DIR) FLOW_SCRIPTS=$(SCRIPTS) STAGE=$(2) PREVIOUS_DB=$(PREVIOUS_$(2)) SCAN_DIR=$(SCAN_DIR) \
+	LEVEL=$(1) PROJECT_DIR=$(PROJECT_DIR) FLOW_SCRIPTS=$(SCRIPTS) STAGE=$(2) PREVIOUS_DB=$(call previous,$(1),$(2)) SCAN_DIR=$(SCAN_DIR) \
 	openroad -no_init -exit -threads $(NUM_CORES) -log $(BUILD)/$(1)/logs/$(2).log $(SCRIPTS)/$(2).tcl
 
 # SETTINGS
@@ -70,7 +70,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.sha
 
 # OPENROAD STAGES
 # Each stage reads the database of the stage before and writes its own.
-STAGES := 2_floorplan 3_macros 4_pins 5_pdn 6_scan 7_place 8_cts 9_grt 10_route 10_eco 11_final
+STAGES := 2_floorplan 3_macros 4_pins 5_pdn 6_scan 7_place 8_cts 9_grt 10_route 10_port_clock 10_eco 11_final
 PREVIOUS_2_floorplan := 1_synth.v
 PREVIOUS_3_macros    := 2_floorplan.odb
 PREVIOUS_4_pins      := 3_macros.odb
@@ -80,7 +80,12 @@ PREVIOUS_7_place     := 6_scan.odb
 PREVIOUS_8_cts       := 7_place.odb
 PREVIOUS_9_grt       := 8_cts.odb
 PREVIOUS_10_route    := 9_grt.odb
+PREVIOUS_10_port_clock := 10_route.odb
 PREVIOUS_10_eco      := 10_route.odb
+# The top's port registers get their own clock buffers on the routed
+# database before its ECO (10_port_clock.tcl); the lane goes straight on.
+PREVIOUS_10_eco_rxp_top := 10_port_clock.odb
+previous = $(or $(PREVIOUS_$(2)_$(1)),$(PREVIOUS_$(2)))
 PREVIOUS_11_final    := 10_eco.odb
 
 INPUTS_3_macros := $(SCRIPTS)/macros_LEVEL.tcl
@@ -99,7 +104,7 @@ INPUTS_8_cts_rxp_top := $(SCRIPTS)/clock_tree_rxp_top.tcl
 LEVEL_INPUTS_rxp_top := $(foreach view,rxp_lane.lef rxp_lane_slow.lib rxp_lane_fast.lib rxp_lane_typical.lib,$(BUILD)/rxp_lane/$(view))
 
 define stage_rules
-$(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(PREVIOUS_$(2)) $(BUILD)/$(1)/vars.sh FORCE
+$(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(call previous,$(1),$(2)) $(BUILD)/$(1)/vars.sh FORCE
 	$$(call stamp,$$< $(BUILD)/$(1)/vars.sh $(SCRIPTS)/$(2).tcl $(SCRIPTS)/setup.tcl $(subst LEVEL,$(1),$(INPUTS_$(2))) $(INPUTS_$(2)_$(1)) $(LEVEL_INPUTS_$(1)),$(2))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha

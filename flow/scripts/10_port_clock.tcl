@@ -1,0 +1,274 @@
+source $::env(FLOW_SCRIPTS)/setup.tcl
+read_db $::env(PREVIOUS_DB)
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+
+# PORT REGISTER CLOCKS ON THE ROUTED DATABASE
+# The tree stage closes up a port group's leaves only where a leaf's buffer
+# drives registers alone. In run 046 the axi group kept leaves 52.5 ps ahead
+# of the core mean at the slow corner (sign-off allows 5% of the period,
+# 47.15 ps), on buffers that also drive further buffers. This stage reads
+# the routed and extracted database, and gives the port registers of each
+# leaf that arrive more than PORT_CLOCK_EARLY_PS ahead of the mean a chain of
+# clock buffers of their own, about 28 ps a cell at the slow corner, counted
+# so that none overshoots the mean. Only the new cells move, and only the
+# leaf nets that lost registers are routed again. Port registers are the
+# registers within reach of the PORT_CLOCK_PORTS through logic alone.
+# Settings: PORT_CLOCK, PORT_CLOCK_PORTS and PORT_CLOCK_EARLY_PS; the
+# defaults are the top's (a 30-ps start keeps 17 ps inside the limit for the
+# route's and extraction's spread).
+foreach {name value} {PORT_CLOCK core_clk PORT_CLOCK_PORTS {ing_* axi_* cpl_*} PORT_CLOCK_EARLY_PS 30} {
+  if { ![info exists ::env($name)] } {
+    set ::env($name) $value
+  }
+}
+set clock_name $::env(PORT_CLOCK)
+set early_limit $::env(PORT_CLOCK_EARLY_PS)
+set delay_step 28.0
+
+proc read_routed_parasitics { spef } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc clock_arrival { pin side } {
+  set value [get_property $pin arrival_${side}_rise]
+  if { $value eq "" || $value eq "INF" || $value eq "-INF" } {
+    return ""
+  }
+  return $value
+}
+
+# Each corner is judged on its own side: the latest arrival at the slow
+# corner and the earliest at the fast one, each against the mean of all
+# registers on the clock on the same side.
+proc port_offsets {} {
+  global clock_name
+  set core [all_registers -clock $clock_name -clock_pins]
+  if { [llength $core] == 0 } {
+    utl::error FLW 120 "no registers on clock $clock_name"
+  }
+  set registers {}
+  foreach pattern $::env(PORT_CLOCK_PORTS) {
+    set ports [get_ports -quiet $pattern]
+    if { [llength $ports] == 0 } {
+      utl::error FLW 121 "PORT_CLOCK_PORTS: $pattern matches no port"
+    }
+    foreach port $ports {
+      set direction [get_property $port direction]
+      if { $direction eq "input" } {
+        set ends [get_fanout -from $port -endpoints_only -flat]
+      } else {
+        set ends [get_fanin -to $port -startpoints_only -flat]
+      }
+      foreach pin $ends {
+        if { [$pin is_top_level_port] } {
+          continue
+        }
+        set inst [$pin instance]
+        set master [get_name [$inst liberty_cell]]
+        if { ![regexp {^(DFF|SDF)} $master] } {
+          continue
+        }
+        dict set registers [get_full_name $inst]/CLK $pattern
+      }
+    }
+  }
+  report_checks -path_delay min_max -group_path_count 1 > /dev/null
+  set result {}
+  foreach side {max min} {
+    set sum 0.0
+    set count 0
+    foreach pin $core {
+      set value [clock_arrival $pin $side]
+      if { $value ne "" } {
+        set sum [expr { $sum + $value }]
+        incr count
+      }
+    }
+    if { $count == 0 } {
+      utl::error FLW 122 "no clock arrival at the registers of $clock_name"
+    }
+    set mean [expr { $sum / $count }]
+    dict set result mean_$side $mean
+    dict for {name pattern} $registers {
+      set value [clock_arrival [get_pins $name] $side]
+      if { $value eq "" } {
+        utl::error FLW 123 "port register $name has no clock arrival"
+      }
+      dict set result $side $name [expr { $value - $mean }]
+      dict set result group $name $pattern
+    }
+  }
+  return $result
+}
+
+proc report_offsets { what offsets } {
+  foreach side {max min} corner {slow fast} {
+    set worst {}
+    dict for {name offset} [dict get $offsets $side] {
+      set group [dict get $offsets group $name]
+      if { ![dict exists $worst $group] } {
+        dict set worst $group [list $offset $offset]
+      }
+      lassign [dict get $worst $group] low high
+      dict set worst $group [list [expr { min($low, $offset) }] [expr { max($high, $offset) }]]
+    }
+    utl::report [format "%s, %s corner: mean %.1f ps; %s" $what $corner [dict get $offsets mean_$side] \
+      [join [lmap {group range} $worst { format "%s %+.1f to %+.1f ps" $group {*}$range }] ", "]]
+  }
+}
+
+# PLAN
+# Extraction drops the detailed router's patches from the database it runs
+# on, so the plan comes from a session of its own, whose database is thrown
+# away, as a list of "leaf net, cells, registers" lines.
+if { [info exists ::env(PORT_CLOCK_PLAN)] } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(PORT_CLOCK_SPEF)
+  read_routed_parasitics $::env(PORT_CLOCK_SPEF)
+  set offsets [port_offsets]
+  report_offsets "Routed port registers" $offsets
+  set leaves {}
+  dict for {name offset} [dict get $offsets max] {
+    if { $offset >= -$early_limit } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    dict lappend leaves [$net getName] [list [[$iterm getInst] getName] $offset]
+  }
+  set stream [open $::env(PORT_CLOCK_PLAN) w]
+  dict for {net entries} $leaves {
+    set latest [tcl::mathfunc::max {*}[lmap entry $entries { lindex $entry 1 }]]
+    set cells [expr { int(floor(-$latest / $delay_step)) }]
+    if { $cells > 0 } {
+      puts $stream [list $net $cells [lmap entry $entries { lindex $entry 0 }]]
+    }
+  }
+  close $stream
+  exit
+}
+
+set plan [file join [pwd] reports 10_port_clock_plan.txt]
+set spef [file join [pwd] 10_port_clock_routed.spef]
+file delete $plan $spef
+exec env PORT_CLOCK_PLAN=$plan PORT_CLOCK_SPEF=$spef \
+  openroad -no_init -exit -threads [thread_count] -log logs/10_port_clock_plan.log \
+  $::env(FLOW_SCRIPTS)/10_port_clock.tcl >@ stdout 2>@ stderr
+if { ![file exists $plan] } {
+  utl::error FLW 124 "the planning session wrote no plan"
+}
+set stream [open $plan]
+set lines [split [string trim [read $stream]] "\n"]
+close $stream
+
+# ECO
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+set master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_route -start_incremental
+set changed {}
+set added 0
+set index 0
+foreach line $lines {
+  if { $line eq "" } {
+    continue
+  }
+  lassign $line net_name cells pins
+  set net [$block findNet $net_name]
+  if { $net eq "NULL" } {
+    utl::error FLW 125 "plan names an unknown net: $net_name"
+  }
+  set iterms {}
+  set x 0
+  set y 0
+  foreach inst_name $pins {
+    set inst [$block findInst $inst_name]
+    set iterm [expr { $inst eq "NULL" ? "NULL" : [$inst findITerm CLK] }]
+    if { $iterm eq "NULL" || [$iterm getNet] ne $net } {
+      utl::error FLW 126 "plan names $inst_name, whose clock pin is not on $net_name"
+    }
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set x [expr { $x + $inst_x }]
+    set y [expr { $y + $inst_y }]
+    lappend iterms $iterm
+  }
+  set x [expr { int($x / [llength $iterms]) }]
+  set y [expr { int($y / [llength $iterms]) }]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  set input $net
+  for { set step 0 } { $step < $cells } { incr step } {
+    set name port_clock_${index}_$step
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input $output
+    incr added
+  }
+  foreach iterm $iterms {
+    $iterm connect $input
+  }
+  dict set changed $net_name $net
+  incr index
+  utl::report [format "Leaf %s: %d port registers behind %d clock buffers" $net_name [llength $iterms] $cells]
+}
+
+# Only the new cells move: every other cell is locked through legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+dict for {name net} $changed {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set held_vias [hold_upper_supply_vias]
+detailed_route -output_drc reports/10_port_clock_drc.rpt -droute_end_iter 64 -verbose 1
+restore_upper_supply_vias $held_vias
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+utl::report "Port clock ECO: $index leaves, $added clock buffers, [dict size $changed] nets routed again"
+save_stage
+
+# REPORTS
+# The stage's database is written; extraction may now change the one in
+# memory.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef 10_port_clock.spef
+read_routed_parasitics 10_port_clock.spef
+report_offsets "Port registers after the ECO" [port_offsets]
+set markers 0
+if { [file exists reports/10_port_clock_drc.rpt] } {
+  set stream [open reports/10_port_clock_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+}
+utl::report [format "Port clock ECO: setup %.1f ps, hold %.1f ps, %d router markers" \
+  [sta::worst_slack -max] [sta::worst_slack -min] $markers]
