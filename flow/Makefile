@@ -70,7 +70,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.sha
 
 # OPENROAD STAGES
 # Each stage reads the database of the stage before and writes its own.
-STAGES := 2_floorplan 3_macros 4_pins 5_pdn 6_scan 7_place 8_cts 9_grt 10_route 10_port_clock 10_eco 11_final
+STAGES := 2_floorplan 3_macros 4_pins 5_pdn 6_scan 7_place 8_cts 9_grt 10_route 10_top_eco 10_eco 11_final
 PREVIOUS_2_floorplan := 1_synth.v
 PREVIOUS_3_macros    := 2_floorplan.odb
 PREVIOUS_4_pins      := 3_macros.odb
@@ -80,11 +80,11 @@ PREVIOUS_7_place     := 6_scan.odb
 PREVIOUS_8_cts       := 7_place.odb
 PREVIOUS_9_grt       := 8_cts.odb
 PREVIOUS_10_route    := 9_grt.odb
-PREVIOUS_10_port_clock := 10_route.odb
+PREVIOUS_10_top_eco := 10_route.odb
 PREVIOUS_10_eco      := 10_route.odb
-# The top's port registers get their own clock buffers on the routed
-# database before its ECO (10_port_clock.tcl); the lane goes straight on.
-PREVIOUS_10_eco_rxp_top := 10_port_clock.odb
+# The top's own ECO (port register clocks and hold, 10_top_eco.tcl) runs on
+# the routed database ahead of the ECO stage; the lane goes straight on.
+PREVIOUS_10_eco_rxp_top := 10_top_eco.odb
 previous = $(or $(PREVIOUS_$(2)_$(1)),$(PREVIOUS_$(2)))
 PREVIOUS_11_final    := 10_eco.odb
 

@@ -4,17 +4,19 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 
-# PORT REGISTER CLOCKS ON THE ROUTED DATABASE
-# The tree stage closes up a port group's leaves only where a leaf's buffer
-# drives registers alone. In run 046 the axi group kept leaves 52.5 ps ahead
-# of the core mean at the slow corner (sign-off allows 5% of the period,
-# 47.15 ps), on buffers that also drive further buffers. This stage reads
-# the routed and extracted database, and gives the port registers of each
-# leaf that arrive more than PORT_CLOCK_EARLY_PS ahead of the mean a chain of
-# clock buffers of their own, about 28 ps a cell at the slow corner, counted
-# so that none overshoots the mean. Only the new cells move, and only the
-# leaf nets that lost registers are routed again. Port registers are the
-# registers within reach of the PORT_CLOCK_PORTS through logic alone.
+# THE TOP'S OWN ECO ON THE ROUTED DATABASE
+# Port register clocks first, then hold, with one incremental route for both;
+# the ECO stage after it makes the threshold swaps for setup.
+#
+# Port register clocks. The tree stage closes up a port group's leaves only
+# where a leaf's buffer drives registers alone. In run 046 the axi group kept
+# leaves 52.5 ps ahead of the core mean at the slow corner (sign-off allows
+# 5% of the period, 47.15 ps), on buffers that also drive further buffers.
+# This stage reads the routed and extracted database, and gives the port
+# registers of each leaf that arrive more than PORT_CLOCK_EARLY_PS ahead of
+# the mean a chain of clock buffers of their own, about 28 ps a cell at the
+# slow corner, counted so that none overshoots the mean. Port registers are
+# the registers within reach of the PORT_CLOCK_PORTS through logic alone.
 # Settings: PORT_CLOCK, PORT_CLOCK_PORTS and PORT_CLOCK_EARLY_PS; the
 # defaults are the top's (a 30-ps start keeps 17 ps inside the limit for the
 # route's and extraction's spread).
@@ -153,12 +155,12 @@ if { [info exists ::env(PORT_CLOCK_PLAN)] } {
   exit
 }
 
-set plan [file join [pwd] reports 10_port_clock_plan.txt]
-set spef [file join [pwd] 10_port_clock_routed.spef]
+set plan [file join [pwd] reports 10_top_eco_plan.txt]
+set spef [file join [pwd] 10_top_eco_routed.spef]
 file delete $plan $spef
 exec env PORT_CLOCK_PLAN=$plan PORT_CLOCK_SPEF=$spef \
-  openroad -no_init -exit -threads [thread_count] -log logs/10_port_clock_plan.log \
-  $::env(FLOW_SCRIPTS)/10_port_clock.tcl >@ stdout 2>@ stderr
+  openroad -no_init -exit -threads [thread_count] -log logs/10_top_eco_plan.log \
+  $::env(FLOW_SCRIPTS)/10_top_eco.tcl >@ stdout 2>@ stderr
 if { ![file exists $plan] } {
   utl::error FLW 124 "the planning session wrote no plan"
 }
@@ -169,8 +171,12 @@ close $stream
 # ECO
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [$inst getMaster]
 }
+read_routed_parasitics $spef
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+utl::report [format "Routed: worst setup %.1f ps, worst hold %.1f ps" $setup_before $hold_before]
 set master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -224,15 +230,49 @@ foreach line $lines {
   foreach iterm $iterms {
     $iterm connect $input
   }
-  dict set changed $net_name $net
   incr index
   utl::report [format "Leaf %s: %d port registers behind %d clock buffers" $net_name [llength $iterms] $cells]
 }
 
-# Only the new cells move: every other cell is locked through legalization.
+# Hold. The top's hold misses at global route sat at the ingress data pins
+# (run 046: -11.1 ps at the fast corner), where the hold repair stopped once
+# with RSZ-3009 at an input buffer whose loads were all held delay cells (run
+# 042); the delay cells at data pins then take the pins that it leaves.
+use_repair_cells
+if { [sta::worst_slack -min] < 2 } {
+  if { [catch { repair_timing -hold -hold_margin 2 -max_buffer_percent 5 } message] } {
+    if { ![string match "*RSZ-3009*" $message] } {
+      error $message
+    }
+    utl::warn FLW 127 "hold repair stopped ($message); delay cells at data pins take the rest"
+  }
+  repair_hold_at_data_pins 2 0 3
+}
+
+# Only new and resized cells move, and only nets whose pins changed lose
+# their wires.
+set touched {}
+set touched_names {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [dict get $before $name] ne [$inst getMaster] } {
+    lappend touched $inst
+    dict set touched_names $name 1
+  }
+}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+
+# Every other cell is locked through legalization.
 set locked {}
 foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+  if { ![dict exists $touched_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -248,12 +288,12 @@ dict for {name net} $changed {
 }
 global_route -end_incremental
 set held_vias [hold_upper_supply_vias]
-detailed_route -output_drc reports/10_port_clock_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc reports/10_top_eco_drc.rpt -droute_end_iter 64 -verbose 1
 restore_upper_supply_vias $held_vias
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-utl::report "Port clock ECO: $index leaves, $added clock buffers, [dict size $changed] nets routed again"
+utl::report "Top ECO: $index leaves, $added clock buffers, [llength $touched] cells new or resized, [dict size $changed] nets routed again"
 save_stage
 
 # REPORTS
@@ -261,14 +301,14 @@ save_stage
 # memory.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef 10_port_clock.spef
-read_routed_parasitics 10_port_clock.spef
+write_spef 10_top_eco.spef
+read_routed_parasitics 10_top_eco.spef
 report_offsets "Port registers after the ECO" [port_offsets]
 set markers 0
-if { [file exists reports/10_port_clock_drc.rpt] } {
-  set stream [open reports/10_port_clock_drc.rpt]
+if { [file exists reports/10_top_eco_drc.rpt] } {
+  set stream [open reports/10_top_eco_drc.rpt]
   set markers [regexp -all -line {^\s*violation type:} [read $stream]]
   close $stream
 }
-utl::report [format "Port clock ECO: setup %.1f ps, hold %.1f ps, %d router markers" \
-  [sta::worst_slack -max] [sta::worst_slack -min] $markers]
+utl::report [format "Top ECO: setup %.1f to %.1f ps, hold %.1f to %.1f ps, %d router markers" \
+  $setup_before [sta::worst_slack -max] $hold_before [sta::worst_slack -min] $markers]
