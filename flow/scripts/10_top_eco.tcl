@@ -5,8 +5,17 @@ read_constraints
 set block [ord::get_db_block]
 
 # THE TOP'S OWN ECO ON THE ROUTED DATABASE
-# Port register clocks first, then hold, with one incremental route for both;
-# the ECO stage after it makes the threshold swaps for setup.
+# Clock first (the hardened blocks' clock pins, then the port registers),
+# then slew, setup and hold, with one incremental route for all of them; the
+# ECO stage after it makes the threshold swaps.
+#
+# Block clock pins. The tree stage balances each lane's clock pin with
+# placement parasitics. Extracted after the route, the long feeds came out
+# slower: in run 047 lane 2's pin arrived 134 ps after its target (the core
+# mean less the lane's own tree, max_clock_tree_path of its slow view), and
+# its outputs missed setup into the top's output station by 77 ps. Each
+# block pin later than its target loses delay cells of its feed, nearest the
+# pin first, as many as fit into its lateness, so that none turns early.
 #
 # Port register clocks. The tree stage closes up a port group's leaves only
 # where a leaf's buffer drives registers alone. In run 046 the axi group kept
@@ -123,10 +132,73 @@ proc report_offsets { what offsets } {
   }
 }
 
+proc block_tree_delay { master } {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if { [string match *[$master getName]_slow.lib $lib] } {
+      set stream [open $lib]
+      set found [regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $stream] -> insertion]
+      close $stream
+      if { $found } {
+        return $insertion
+      }
+    }
+  }
+  utl::error FLW 128 "no clock tree delay for [$master getName] in its slow view"
+}
+
+proc max_arrival { inst term } {
+  return [get_property [get_pins [$inst getName]/$term] arrival_max_rise]
+}
+
+# Delay cells to take out of each block's clock feed, as "remove" lines.
+proc plan_block_pins { stream mean } {
+  global block clock_name
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set pin [$inst findITerm $clock_name]
+    if { $pin eq "NULL" || [$pin getNet] eq "NULL" } {
+      continue
+    }
+    set target [expr { $mean - [block_tree_delay [$inst getMaster]] }]
+    set late [expr { [max_arrival $inst $clock_name] - $target }]
+    set removed 0.0
+    set cells {}
+    set net [$pin getNet]
+    while { 1 } {
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver eq "NULL" || [llength [$net getITerms]] != 2 || [$driver findITerm A] eq "NULL" } {
+        break
+      }
+      # The feed's repeaters and the buffer beside the pin stay.
+      if { [string match *_delay_* [$driver getName]] } {
+        set delay [expr { [max_arrival $driver Y] - [max_arrival $driver A] }]
+        if { $removed + $delay > $late } {
+          break
+        }
+        set removed [expr { $removed + $delay }]
+        lappend cells [$driver getName]
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    utl::report [format "Block pin %s: %+.1f ps from its target %.1f ps, %d delay cells (%.1f ps) out" \
+      [$inst getName] $late $target [llength $cells] $removed]
+    foreach name $cells {
+      puts $stream [list remove $name]
+    }
+  }
+}
+
 # PLAN
 # Extraction drops the detailed router's patches from the database it runs
 # on, so the plan comes from a session of its own, whose database is thrown
-# away, as a list of "leaf net, cells, registers" lines.
+# away, as "remove cell" and "leaf net cells registers" lines.
 if { [info exists ::env(PORT_CLOCK_PLAN)] } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -144,11 +216,12 @@ if { [info exists ::env(PORT_CLOCK_PLAN)] } {
     dict lappend leaves [$net getName] [list [[$iterm getInst] getName] $offset]
   }
   set stream [open $::env(PORT_CLOCK_PLAN) w]
+  plan_block_pins $stream [dict get $offsets mean_max]
   dict for {net entries} $leaves {
     set latest [tcl::mathfunc::max {*}[lmap entry $entries { lindex $entry 1 }]]
     set cells [expr { int(floor(-$latest / $delay_step)) }]
     if { $cells > 0 } {
-      puts $stream [list $net $cells [lmap entry $entries { lindex $entry 0 }]]
+      puts $stream [list leaf $net $cells [lmap entry $entries { lindex $entry 0 }]]
     }
   }
   close $stream
@@ -186,11 +259,40 @@ global_route -start_incremental
 set changed {}
 set added 0
 set index 0
+set removed 0
 foreach line $lines {
-  if { $line eq "" } {
+  if { [lindex $line 0] ne "remove" } {
     continue
   }
-  lassign $line net_name cells pins
+  set cell [$block findInst [lindex $line 1]]
+  if { $cell eq "NULL" } {
+    utl::error FLW 129 "plan names an unknown cell: [lindex $line 1]"
+  }
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $cell
+  dict unset changed [$output getName]
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  dict set changed [$input getName] $input
+  incr removed
+}
+foreach line $lines {
+  if { [lindex $line 0] ne "leaf" } {
+    continue
+  }
+  lassign $line - net_name cells pins
   set net [$block findNet $net_name]
   if { $net eq "NULL" } {
     utl::error FLW 125 "plan names an unknown net: $net_name"
@@ -234,20 +336,30 @@ foreach line $lines {
   utl::report [format "Leaf %s: %d port registers behind %d clock buffers" $net_name [llength $iterms] $cells]
 }
 
-# Hold. The top's hold misses at global route sat at the ingress data pins
-# (run 046: -11.1 ps at the fast corner), where the hold repair stopped once
-# with RSZ-3009 at an input buffer whose loads were all held delay cells (run
+# Slew, setup and hold, as at global route. In run 047 a hold cell of the
+# global route (HB4xp67) drove 14 fF of routed wire to two station entries
+# with 326 ps of slew (0.32 ns allowed). The hold repair stopped once with
+# RSZ-3009 at an input buffer whose loads were all held delay cells (run
 # 042); the delay cells at data pins then take the pins that it leaves.
+# The changed clock nets keep no extracted parasitics here, which leaves
+# their short wires out (a few ps); the hold margin is 5 ps for that.
 use_repair_cells
-if { [sta::worst_slack -min] < 2 } {
-  if { [catch { repair_timing -hold -hold_margin 2 -max_buffer_percent 5 } message] } {
-    if { ![string match "*RSZ-3009*" $message] } {
-      error $message
-    }
-    utl::warn FLW 127 "hold repair stopped ($message); delay cells at data pins take the rest"
-  }
-  repair_hold_at_data_pins 2 0 3
+set setup_bound {}
+if { [info exists ::env(REPAIR_MAX_ITERATIONS)] } {
+  set setup_bound [list -max_iterations $::env(REPAIR_MAX_ITERATIONS)]
 }
+# Routed parasitics need less slew margin than the global route's 20%.
+repair_design -slew_margin 10 -cap_margin 5
+speed_hold_pin_cells 0 5 1
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp {*}$setup_bound
+if { [catch { repair_timing -hold -hold_margin 5 -max_buffer_percent 5 } message] } {
+  if { ![string match "*RSZ-3009*" $message] } {
+    error $message
+  }
+  utl::warn FLW 127 "hold repair stopped ($message); delay cells at data pins take the rest"
+}
+repair_hold_at_data_pins 5 0 3
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp {*}$setup_bound
 
 # Only new and resized cells move, and only nets whose pins changed lose
 # their wires.
@@ -293,7 +405,7 @@ restore_upper_supply_vias $held_vias
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-utl::report "Top ECO: $index leaves, $added clock buffers, [llength $touched] cells new or resized, [dict size $changed] nets routed again"
+utl::report "Top ECO: $removed feed delay cells out, $index leaves, $added clock buffers, [llength $touched] cells new or resized, [dict size $changed] nets routed again"
 save_stage
 
 # REPORTS
@@ -303,7 +415,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef 10_top_eco.spef
 read_routed_parasitics 10_top_eco.spef
-report_offsets "Port registers after the ECO" [port_offsets]
+set offsets [port_offsets]
+report_offsets "Port registers after the ECO" $offsets
+set null [open /dev/null w]
+plan_block_pins $null [dict get $offsets mean_max]
+close $null
 set markers 0
 if { [file exists reports/10_top_eco_drc.rpt] } {
   set stream [open reports/10_top_eco_drc.rpt]
