@@ -385,6 +385,16 @@ Notes
   global-routed tree shows the need.
 * Figures rest on the abstract lane views and the typical-only SRAM
   model, and are estimates.
+* Extracted after the detailed route (run 047), the long hops of the lane
+  feeds took 110 to 144 ps each where the placement estimate had given
+  far less, and lane 2's clock pin came 134 ps after its target (lanes
+  0, 1 and 3: 36, 8 and 30 ps). The axi port registers sat 70.5 ps ahead
+  of the mean at the slow corner, against 52.5 ps estimated. The top's
+  own ECO stage on the routed database (``10_top_eco``) therefore
+  measures both again with routed parasitics: a lane pin later than its
+  target loses delay cells of its feed, none past the target, and port
+  registers more than 30 ps ahead of the mean get a BUFx12 chain of
+  their own on their leaf.
 
 Floorplan and partitions
 ------------------------
