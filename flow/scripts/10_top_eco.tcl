@@ -399,8 +399,34 @@ dict for {name net} $changed {
   }
 }
 global_route -end_incremental
+# The router can stop on a pin without an access point (DRT-1231), as in the
+# ECO stage; that pin's net then loses its wires and the route runs again,
+# up to three times (run 048: the scan enable pin of a completion flop).
 set held_vias [hold_upper_supply_vias]
-detailed_route -output_drc reports/10_top_eco_drc.rpt -droute_end_iter 64 -verbose 1
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { detailed_route -output_drc reports/10_top_eco_drc.rpt -droute_end_iter 64 -verbose 1 } message] } {
+    break
+  }
+  set pin ""
+  regexp {Pin (\S+) does not have access point} $message -> pin
+  if { $pin eq "" } {
+    set stream [open logs/$::env(STAGE).log]
+    foreach line [split [read $stream] \n] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+    }
+    close $stream
+  }
+  set iterm [expr { $pin eq "" ? "NULL" : [$block findITerm $pin] }]
+  if { $attempt > 3 || $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    restore_upper_supply_vias $held_vias
+    utl::error FLW 130 "detailed route of the top's ECO stopped: $message"
+  }
+  set net [$iterm getNet]
+  utl::warn FLW 131 "pin $pin has no access point: net [$net getName] is routed again"
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 restore_upper_supply_vias $held_vias
 filler_placement $::env(FILL_CELLS)
 global_connect
