@@ -404,18 +404,14 @@ global_route -end_incremental
 # up to three times (run 048: the scan enable pin of a completion flop).
 set held_vias [hold_upper_supply_vias]
 for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { detailed_route -output_drc reports/10_top_eco_drc.rpt -droute_end_iter 64 -verbose 1 } message] } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc reports/10_top_eco_drc.rpt -droute_end_iter 64 -verbose 1 } message]
+  set messages [utl::teeStringEnd]
+  if { !$failed } {
     break
   }
   set pin ""
-  regexp {Pin (\S+) does not have access point} $message -> pin
-  if { $pin eq "" } {
-    set stream [open logs/$::env(STAGE).log]
-    foreach line [split [read $stream] \n] {
-      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
-    }
-    close $stream
-  }
+  regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin
   set iterm [expr { $pin eq "" ? "NULL" : [$block findITerm $pin] }]
   if { $attempt > 3 || $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
     restore_upper_supply_vias $held_vias
