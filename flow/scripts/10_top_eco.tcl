@@ -399,29 +399,23 @@ dict for {name net} $changed {
   }
 }
 global_route -end_incremental
-# The router can stop on a pin without an access point (DRT-1231), as in the
-# ECO stage; that pin's net then loses its wires and the route runs again,
-# up to three times (run 048: the scan enable pin of a completion flop).
+# In two runs of this stage (run 048) the router stopped at 60% of its first
+# pass on a pin without an access point (DRT-1231, the scan enable of a
+# completion flop, on a net driven by a slew buffer of the global route).
+# A second route in the same session, with that net's wires taken off,
+# restarted from the first one's markers (4,239) and grew them to 6,766 at
+# 30%, and was stopped. The stage now writes its database for that case,
+# so that the pin can be read, and stops naming it.
 set held_vias [hold_upper_supply_vias]
-for { set attempt 1 } { 1 } { incr attempt } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc reports/10_top_eco_drc.rpt -droute_end_iter 64 -verbose 1 } message]
-  set messages [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  set pin ""
+utl::teeStringBegin
+set failed [catch { detailed_route -output_drc reports/10_top_eco_drc.rpt -droute_end_iter 64 -verbose 1 } message]
+set messages [utl::teeStringEnd]
+if { $failed } {
+  set pin "unknown"
   regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin
-  set iterm [expr { $pin eq "" ? "NULL" : [$block findITerm $pin] }]
-  if { $attempt > 3 || $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
-    restore_upper_supply_vias $held_vias
-    utl::error FLW 130 "detailed route of the top's ECO stopped: $message"
-  }
-  set net [$iterm getNet]
-  utl::warn FLW 131 "pin $pin has no access point: net [$net getName] is routed again"
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
+  restore_upper_supply_vias $held_vias
+  write_db $::env(STAGE)_failed.odb
+  utl::error FLW 130 "detailed route of the top's ECO stopped ($message, pin $pin); database in $::env(STAGE)_failed.odb"
 }
 restore_upper_supply_vias $held_vias
 filler_placement $::env(FILL_CELLS)
