@@ -419,7 +419,24 @@ if { $failed } {
 }
 restore_upper_supply_vias $held_vias
 filler_placement $::env(FILL_CELLS)
+
+# SUPPLY PINS OF HELD CELLS
+# global_connect leaves dont_touch cells alone, so the delay cells at data
+# pins of the tree and global-route stages (1,250 at the top of run 047)
+# kept their VDD and VSS pins on no net, and sign-off's grid check failed on
+# 2,500 pins (run 049). Their hold is lifted around the connection.
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+utl::report "Supply pins of [llength $held] held cells connected"
 check_placement -verbose
 utl::report "Top ECO: $removed feed delay cells out, $index leaves, $added clock buffers, [llength $touched] cells new or resized, [dict size $changed] nets routed again"
 save_stage
