@@ -8,9 +8,9 @@ on ``ing_``, writes them to host memory through the host interface block on
 ``axi_``, reports each message on ``cpl_`` and is programmed over APB.
 Ports, registers and behaviour are specified in the Mallorca-RXP interface.
 
-The lane is signed off (runs 034 and 037). The top on those lanes has reached
-global route (runs 038 and 039) and is not yet routed, so the block is not
-signed off. Where
+The lane is signed off (run 044; before it runs 034 and 037). The top on
+lane 044 is routed (run 047) and fails its sign-off run (run 049), so the
+block is not signed off. Where
 a figure below comes from an earlier top or rests on an estimate, we say so.
 
 Outline and notch
@@ -363,6 +363,9 @@ top, committed grid                     1.30%   3.57%   run 031, placed top with
 top, committed grid, notch on the       1.47%   1.60%   run 038, global route, lanes of run 037 at
 row grid                                                their pins, project's script (estimate)
 lane 037 inside the top of run 038      0.68%   0.69%   run 038, project's script (estimate)
+top, committed grid, routed             1.13%   1.45%   run 049, sign-off run on run 047's routed top,
+                                                        each lane at 41.07 mW, held cells' supply
+                                                        pins tied in a copy (estimate)
 ======================================  ======  ======  ============================================
 
 The 3.57% VSS of run 031 lay on the last row under the notch's south edge,
@@ -473,30 +476,31 @@ has been built, and the pair is not signed off.
 Known limits
 ------------
 
-* The block is not signed off. The top's latest build (run 039, on the
-  final views of lane 037) reached global route at -2.5 ps setup and
-  -13.5 ps hold at the fast corner with no overflow (estimate), and is not
-  yet routed. Run 038's detailed route stalled in the first pass. No
-  sign-off run has judged a top on the 126.36-um lanes.
-* The only routed top, run 020, was built on lanes 130 um wide and failed
-  sign-off on macros, lvs, electrical, slack, clocks, ir and levels. Its
-  figures describe no view that will be handed over. Every output got a
-  buffer of its own after it, and no sign-off run has judged that yet.
+* The block is not signed off. The routed top of run 047 on lane 044,
+  judged as routed with no ECO (run 049), fails sign-off on slack (-77.0
+  ps setup on lane 2's outputs into its output station, -23.2 ps hold at
+  the fast corner), clocks (port skew 65.8 ps on one register), electrical
+  (117 slew pins), grid and ir (supply pins of held delay cells, which pass
+  once tied), drc (54 V7.AUX.1 markers) and record. lvs, levels, the port
+  buffers and the clock slew at TT pass. The top's ECO stage does not yet
+  finish its route (run 048).
 * Every timing figure and every Liberty view rests on the typical-only SRAM
   models, and the top's figures before routing also rest on the lanes'
   abstract views, so they are estimates.
 * The slow Liberty views keep the latest clock-to-output arrival. Hold at
   the slow corner on the views is therefore optimistic, and flat timing of
   the routed pair remains the check for it.
-* The committed top grid and the rounded notch edge have been built only
-  up to global route (run 038), and the top's IR drop on them is an
-  estimate.
-* The top's stations stand outside their bus-plan regions (29 misses on
-  run 031), and L2's bus over L3 on M7 is not built. Both affect only the
-  block's own timing.
-* Still to come with the routed top are the insertion delay by port group,
-  the top's chain lengths, flat timing, the latency run and the scan flush
-  of the new pair, the top's supply pins in its LEF, the block's power on
-  the sustained workload and release 1.0.
+* The top's IR drop on the committed grid rests on the typical-only SRAM
+  models and is an estimate (run 049).
+* The top's stations stand outside their bus-plan regions (89 misses on
+  run 049's routed top), and L2's bus over L3 on M7 is not built. Both
+  affect only the block's own timing.
+* Flat timing of the routed pair of run 049 reads -175.4 ps setup at the
+  slow corner and -32.6 ps hold at the fast corner; the scan flush (20
+  chains, 60,758 flops) and the latency run (9 and 12 cycles) pass on its
+  netlists.
+* Still to come with a signed-off top are the insertion delay by port
+  group, the top's supply pins in its LEF, the block's power on the
+  sustained workload and release 1.0.
 
 Every known miss stands in ``signoff/pending`` with its figure.
