@@ -197,8 +197,10 @@ Open:
   - clocks: port skew 65.8 ps at SS on one register
     (`u_merge.g_entry[0].addr[9]`); the clock slew at TT passes (58.7 ps).
   - electrical: 117 pins over 0.32 ns of slew at SS.
-  - grid and ir: 1,250 held delay cells had their supply pins on no net;
-    tied in a copy, grid, lvs and ir pass (1.13% / 1.45%).
+  - grid and ir: 1,250 held delay cells had their supply pins on no net,
+    since `global_connect` skips dont_touch cells; tied in a copy, grid,
+    lvs and ir pass (1.13% / 1.45%). The top's ECO stage now ties them;
+    the stages shared with the lane (in the lane's stamps) do not yet.
   - drc: 54 V7.AUX.1 markers in one row above the column's third lane.
   - record: the recorded figures are run 020's, and run 049 is not a
     `make` build, so it was not recorded.
@@ -235,7 +237,9 @@ Open:
   into the merge unit (run 036), which needs a register stage or a wider
   region first.
 - Flat timing on the new pair: -175.4 ps setup slow, -32.6 ps hold fast
-  (run 049). The scan flush (60,758 flops in 20 chains) and the latency
+  (run 049); the worst setup path runs through lane 2's input hold cell,
+  where the top's timing on the lane's slow view reads +138.5 ps, and the
+  difference is not traced. The scan flush (60,758 flops in 20 chains) and the latency
   run (9 and 12 cycles) pass on run 047's routed netlists with lane 044's,
   which are not a `make` build. Release 1.0 is not built.
 - With the revolution check the arm hold no longer shows at the ports; only
