@@ -58,9 +58,13 @@ restarted from the first route's markers and grew them to 6,766 at 30%;
 it was stopped after 18 minutes.
 
 Not known: why the router finds no access point on that pin. The database
-of a stopped route is now written (``10_top_eco_failed.odb``, 71f9f66), so
-that the next run can show the pin's neighbours after legalization and
-which nets the repairs changed around it.
+of a stopped route is now written (``10_top_eco_failed.odb``, 71f9f66). A
+third run of the whole stage at 6 threads (9463c07) stopped at the same
+point on the same pin and wrote it. In it the flop, its scan enable net
+(the same driver and 21 pins) and every cell within 3 um of it are as in
+the routed database: the ECO changed none of them, so the router came to
+that pin while routing again around markers of its own, with access
+points that its pin access of this session had not given the pin.
 
 Sign-off of the routed database as it stands
 --------------------------------------------
