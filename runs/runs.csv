@@ -46,5 +46,5 @@ run,level,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 045,rxp_top,port_leaves,global route,-32.1,-44.1,-2.9,0,not run,,29.0,"tree stage with port groups measured by their latest leaf and closed up within 10 ps, the ingress group 20 ps ahead of the mean and clock gates sized for slew, on lane 044's global-route views in a second checkout: ingress bus register -29.1 to -13.2 ps from the mean at the slow corner (run 043: +61), 8 gates sized (lane 1's control gate 379 to 156 ps), tree -22.7 / -6.7 ps, global route with no overflow at -32.1 ps (ing_header into ing_ready_q) and -2.9 ps hold, 236 delay cells at data pins (run 043: 1,968 and 1,682 resized); the pin row's fullest 10-um square still 91%"
 046,rxp_top,final_views,global route,-2.0,-3.1,-11.1,0,not run,,29.0,"top built by make from 3a17ba2 on lane 044's final views at 12 threads: placed -137.1 ps (lane 3 control message head into the control muxes' head_ready), 11 clock gates sized, tree stage +0.2 ps setup and -13.7 ps hold at the fast corner (ing_header into ing_ready_q), 1,007 delay cells at data pins and 210 resized; port registers -52.5 to +17.9 ps from the mean at the slow corner (axi leaves early on buffers that also drive buffers); the pin row's fullest 10-um square 91%; a partial placement blockage over the row stopped placement (DPL-0033); global route in 38 min with no overflow at the first route, -2.0 ps setup and -11.1 ps hold at the fast corner, both on ing_data into the parser, 243 delay cells at data pins and 395 resized (run 043: 1,968 and 1,682), pin row 93%"
 047,rxp_top,first_full_route,detailed route,-77.0,-15284.0,-23.2,0,0,,29.0,"run 046 routed by make at 12 threads: 34,062 markers after the first pass, 4,900 after the second, 173 after the fourth, none after the seventeenth, 1 h 44 min of detailed route (peak 38.4 GB); extracted: -77.0 ps setup (lane 2 outputs into its output station; lane 2's clock pin 134 ps after its target, lane 0 36, lane 3 30, on feed hops of 110 to 144 ps each; a hold cell driving 326 ps of slew), -23.2 ps hold (into lane 2), axi port registers 70.5 ps early at the slow corner"
-048,rxp_top,eco_stage,top ECO (stopped),,,5.0,,"stopped at 60% of the incremental route (4,239 markers), DRT-1231",,,"10_top_eco on run 047's routed database, three times by make at 12 threads: lane 0, 2 and 3 feeds lose 1, 4 and 1 delay cells (23.3, 94.8 and 23.6 ps), 5 axi and ingress leaves get clock buffers, slew, setup and hold repair leave no setup miss and +5.0 ps hold (estimate, changed clock nets without wires); the incremental detailed route stopped twice with DRT-1231 on a completion flop's scan enable pin, and a route again in the same session grew the markers to 6,766 and was stopped; no database"
+048,rxp_top,eco_stage,top ECO (stopped),,,5.0,,"stopped at 60% of the incremental route (4,239 markers), DRT-1231",,,"10_top_eco on run 047's routed database by make, twice at 12 threads and once at 6 (a first, partial version was stopped by hand): lane 0, 2 and 3 feeds lose 1, 4 and 1 delay cells (23.3, 94.8 and 23.6 ps), 5 axi and ingress leaves get clock buffers, slew, setup and hold repair leave no setup miss and +5.0 ps hold (estimate, changed clock nets without wires); the incremental detailed route stopped twice with DRT-1231 on a completion flop's scan enable pin, a route again in the same session grew the markers to 6,766 and was stopped, and the 6-thread run stopped on the same pin and wrote its database for reading"
 049,rxp_top,routed_signoff,sign-off (run 047 as routed),-77.0,-12880.0,-23.2,0,"54 (V7.AUX.1, 337 of 1,683 windows)",15035,,"run 047's routed top to final files by hand, whole sign-off run: SIGNOFF FAIL on grid and ir (2,500 supply pins of 1,250 held delay cells on no net; PASS on a patched copy, IR 1.13% VDD, 1.45% VSS), drc (54 V7.AUX.1), slack (-77.0 / -23.2 ps), clocks (port skew 65.8 ps, one register; slew 58.7 ps at TT), electrical (117 slew pins), record; lvs, routing, macros, levels pass; flat -175.4 ps setup slow, -32.6 ps hold fast; scan flush 60,758 flops PASS; latency 9 and 12 cycles"
