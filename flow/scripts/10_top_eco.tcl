@@ -1,4 +1,84 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
+
+# SESSIONS
+# The stage's own session only drives: the plan, the ECO and each route run
+# in sessions of their own (TOP_ECO_ROLE), so that the top's detailed route
+# (38.4 GB at its peak in run 047) never shares the machine's memory with a
+# loaded ECO session. Up to TOP_ECO_ROUTE_ATTEMPTS incremental routes, each
+# with the nets of the pins that the ones before it could not reach
+# unrouted first; then one route with every signal wire off and the guides
+# kept.
+proc run_session { role log settings } {
+  set failed [catch { exec env TOP_ECO_ROLE=$role {*}$settings \
+    openroad -no_init -exit -threads [thread_count] -log logs/$log.log \
+    $::env(FLOW_SCRIPTS)/10_top_eco.tcl >@ stdout 2>@ stderr } message]
+  return $failed
+}
+
+if { ![info exists ::env(TOP_ECO_ROLE)] } {
+  if { ![info exists ::env(TOP_ECO_ROUTE_ATTEMPTS)] } {
+    set ::env(TOP_ECO_ROUTE_ATTEMPTS) 2
+  }
+  set plan [file join [pwd] reports 10_top_eco_plan.txt]
+  set spef [file join [pwd] 10_top_eco_routed.spef]
+  set preroute [file join [pwd] $::env(STAGE)_preroute.odb]
+  set before [file join [pwd] reports 10_top_eco_before.txt]
+  set result [file join [pwd] reports 10_top_eco_route.txt]
+  set nets_file [file join [pwd] reports 10_top_eco_route_nets.txt]
+  file delete $plan $spef $preroute $before $result $nets_file $::env(STAGE).odb
+  run_session plan 10_top_eco_plan [list PORT_CLOCK_PLAN=$plan PORT_CLOCK_SPEF=$spef]
+  if { ![file exists $plan] } {
+    utl::error FLW 124 "the planning session wrote no plan"
+  }
+  run_session eco 10_top_eco_edit [list PORT_CLOCK_PLAN_FILE=$plan PORT_CLOCK_SPEF=$spef \
+    TOP_ECO_PREROUTE=$preroute TOP_ECO_BEFORE_FILE=$before]
+  if { ![file exists $preroute] || ![file exists $before] } {
+    utl::error FLW 135 "the ECO session wrote no database"
+  }
+  set stream [open $before]
+  set figures [string trim [read $stream]]
+  close $stream
+  set access_nets {}
+  set routed 0
+  for { set attempt 1 } { $attempt <= $::env(TOP_ECO_ROUTE_ATTEMPTS) + 1 } { incr attempt } {
+    if { $attempt > $::env(TOP_ECO_ROUTE_ATTEMPTS) } {
+      set what all
+      utl::report "Route attempt $attempt: every signal wire off"
+    } else {
+      set stream [open $nets_file w]
+      puts $stream [join $access_nets "\n"]
+      close $stream
+      set what $nets_file
+      utl::report "Route attempt $attempt: [llength $access_nets] nets off"
+    }
+    file delete $result
+    run_session route 10_top_eco_route_$attempt [list TOP_ECO_ROUTE=$what TOP_ECO_ROUTE_RESULT=$result \
+      PREVIOUS_DB=$preroute TOP_ECO_BEFORE=$figures]
+    if { ![file exists $result] } {
+      utl::error FLW 132 "route attempt $attempt wrote no result"
+    }
+    set stream [open $result]
+    set line [string trim [read $stream]]
+    close $stream
+    if { [lindex $line 0] eq "access" } {
+      utl::warn FLW 130 "route attempt $attempt stopped on [lindex $line 1] (DRT-1231), net [lindex $line 2]"
+      lappend access_nets [lindex $line 2]
+      continue
+    }
+    if { $line ne "routed" } {
+      utl::error FLW 133 "route attempt $attempt stopped: $line"
+    }
+    set routed 1
+    break
+  }
+  if { !$routed || ![file exists $::env(STAGE).odb] } {
+    utl::error FLW 134 "the top's ECO was not routed"
+  }
+  file delete $preroute
+  utl::report "Top ECO routed at attempt $attempt"
+  exit
+}
+
 read_db $::env(PREVIOUS_DB)
 set ::clock_tree_built 1
 read_constraints
@@ -195,6 +275,122 @@ proc plan_block_pins { stream mean } {
   }
 }
 
+# ROUTE SESSION
+# Each detailed route runs in a session of its own, on the database that the
+# ECO session writes before it. TOP_ECO_ROUTE names a file of nets whose
+# wires go first, one a line, or is "all". In run 048 the router's
+# incremental pin access (6,877 pins of 613 unique cells) left an untouched
+# pin that it reached while rerouting around its own markers without an
+# access point (DRT-1231), and a second route in the failed session
+# restarted from those markers and grew them. With the named pin's net
+# unrouted, its pins are accessed afresh; with "all", every signal wire goes
+# and the guides stay.
+proc route_session {} {
+  global block
+  set result $::env(TOP_ECO_ROUTE_RESULT)
+  set cleared 0
+  if { $::env(TOP_ECO_ROUTE) eq "all" } {
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  } else {
+    set stream [open $::env(TOP_ECO_ROUTE)]
+    set names [split [string trim [read $stream]] "\n"]
+    close $stream
+    foreach name $names {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        utl::error FLW 131 "route session: unknown net $name"
+      }
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  utl::report "Route session: wires of $cleared nets taken off first"
+  set held_vias [hold_upper_supply_vias]
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc reports/10_top_eco_drc.rpt -droute_end_iter 64 -verbose 1 } message]
+  set messages [utl::teeStringEnd]
+  set stream [open $result w]
+  if { $failed } {
+    set pin ""
+    set net ""
+    if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin] } {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+      if { $inst ne "NULL" } {
+        set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+        if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+          set net [[$iterm getNet] getName]
+        }
+      }
+    }
+    if { $net ne "" } {
+      puts $stream [list access $pin $net]
+    } else {
+      puts $stream [list stopped $message $pin]
+    }
+    close $stream
+    exit 1
+  }
+  restore_upper_supply_vias $held_vias
+  filler_placement $::env(FILL_CELLS)
+
+  # SUPPLY PINS OF HELD CELLS
+  # global_connect leaves dont_touch cells alone, so the delay cells at data
+  # pins of the tree and global-route stages (1,250 at the top of run 047)
+  # kept their VDD and VSS pins on no net, and sign-off's grid check failed
+  # on 2,500 pins (run 049). Their hold is lifted around the connection.
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst isDoNotTouch] } {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  utl::report "Supply pins of [llength $held] held cells connected"
+  check_placement -verbose
+  save_stage
+  puts $stream routed
+  close $stream
+
+  # REPORTS
+  # The stage's database is written; extraction may now change the one in
+  # memory.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef 10_top_eco.spef
+  read_routed_parasitics 10_top_eco.spef
+  set offsets [port_offsets]
+  report_offsets "Port registers after the ECO" $offsets
+  set null [open /dev/null w]
+  plan_block_pins $null [dict get $offsets mean_max]
+  close $null
+  set markers 0
+  if { [file exists reports/10_top_eco_drc.rpt] } {
+    set stream [open reports/10_top_eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+  }
+  lassign $::env(TOP_ECO_BEFORE) setup_before hold_before
+  utl::report [format "Top ECO: setup %.1f to %.1f ps, hold %.1f to %.1f ps, %d router markers" \
+    $setup_before [sta::worst_slack -max] $hold_before [sta::worst_slack -min] $markers]
+}
+
+if { [info exists ::env(TOP_ECO_ROUTE)] } {
+  route_session
+  exit
+}
+
 # PLAN
 # Extraction drops the detailed router's patches from the database it runs
 # on, so the plan comes from a session of its own, whose database is thrown
@@ -228,15 +424,8 @@ if { [info exists ::env(PORT_CLOCK_PLAN)] } {
   exit
 }
 
-set plan [file join [pwd] reports 10_top_eco_plan.txt]
-set spef [file join [pwd] 10_top_eco_routed.spef]
-file delete $plan $spef
-exec env PORT_CLOCK_PLAN=$plan PORT_CLOCK_SPEF=$spef \
-  openroad -no_init -exit -threads [thread_count] -log logs/10_top_eco_plan.log \
-  $::env(FLOW_SCRIPTS)/10_top_eco.tcl >@ stdout 2>@ stderr
-if { ![file exists $plan] } {
-  utl::error FLW 124 "the planning session wrote no plan"
-}
+set plan $::env(PORT_CLOCK_PLAN_FILE)
+set spef $::env(PORT_CLOCK_SPEF)
 set stream [open $plan]
 set lines [split [string trim [read $stream]] "\n"]
 close $stream
@@ -399,65 +588,10 @@ dict for {name net} $changed {
   }
 }
 global_route -end_incremental
-# In two runs of this stage (run 048) the router stopped at 60% of its first
-# pass on a pin without an access point (DRT-1231, the scan enable of a
-# completion flop, on a net driven by a slew buffer of the global route).
-# A second route in the same session, with that net's wires taken off,
-# restarted from the first one's markers (4,239) and grew them to 6,766 at
-# 30%, and was stopped. The stage now writes its database for that case,
-# so that the pin can be read, and stops naming it.
-set held_vias [hold_upper_supply_vias]
-utl::teeStringBegin
-set failed [catch { detailed_route -output_drc reports/10_top_eco_drc.rpt -droute_end_iter 64 -verbose 1 } message]
-set messages [utl::teeStringEnd]
-if { $failed } {
-  set pin "unknown"
-  regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin
-  restore_upper_supply_vias $held_vias
-  write_db $::env(STAGE)_failed.odb
-  utl::error FLW 130 "detailed route of the top's ECO stopped ($message, pin $pin); database in $::env(STAGE)_failed.odb"
-}
-restore_upper_supply_vias $held_vias
-filler_placement $::env(FILL_CELLS)
-
-# SUPPLY PINS OF HELD CELLS
-# global_connect leaves dont_touch cells alone, so the delay cells at data
-# pins of the tree and global-route stages (1,250 at the top of run 047)
-# kept their VDD and VSS pins on no net, and sign-off's grid check failed on
-# 2,500 pins (run 049). Their hold is lifted around the connection.
-set held {}
-foreach inst [$block getInsts] {
-  if { [$inst isDoNotTouch] } {
-    $inst setDoNotTouch 0
-    lappend held $inst
-  }
-}
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
-utl::report "Supply pins of [llength $held] held cells connected"
 check_placement -verbose
 utl::report "Top ECO: $removed feed delay cells out, $index leaves, $added clock buffers, [llength $touched] cells new or resized, [dict size $changed] nets routed again"
-save_stage
 
-# REPORTS
-# The stage's database is written; extraction may now change the one in
-# memory.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef 10_top_eco.spef
-read_routed_parasitics 10_top_eco.spef
-set offsets [port_offsets]
-report_offsets "Port registers after the ECO" $offsets
-set null [open /dev/null w]
-plan_block_pins $null [dict get $offsets mean_max]
-close $null
-set markers 0
-if { [file exists reports/10_top_eco_drc.rpt] } {
-  set stream [open reports/10_top_eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-}
-utl::report [format "Top ECO: setup %.1f to %.1f ps, hold %.1f to %.1f ps, %d router markers" \
-  $setup_before [sta::worst_slack -max] $hold_before [sta::worst_slack -min] $markers]
+write_db $::env(TOP_ECO_PREROUTE)
+set stream [open $::env(TOP_ECO_BEFORE_FILE) w]
+puts $stream [list $setup_before $hold_before]
+close $stream
