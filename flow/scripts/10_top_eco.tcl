@@ -275,6 +275,57 @@ proc plan_block_pins { stream mean } {
   }
 }
 
+# SUPPLY VIAS THAT OVERHANG THEIR METAL
+# pdngen joins each lane grid's M7 straps to a core M8 strap that they
+# overlap by 14 nm only where they end (y 270.92 um), with one row of V7
+# cuts 32 nm tall: sign-off's deck found 54 V7.AUX.1 markers there in run
+# 049. A supply via whose cuts stand outside its own metal on either layer
+# is taken out; the straps keep their other vias, and the grid check that
+# follows (restore_upper_supply_vias) finds both nets whole.
+proc remove_overhanging_supply_vias {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set boxes {}
+  foreach net [$block getNets] {
+    foreach swire [expr { [$net isSpecial] ? [$net getSWires] : {} }] {
+      lappend boxes {*}[lmap box [$swire getWires] { expr { [$box isVia] && [$box getBlockVia] ne "NULL" ? $box : [continue] } }]
+    }
+  }
+  foreach box $boxes {
+    set cuts {}
+    set metal [dict create]
+    foreach shape [[$box getBlockVia] getBoxes] {
+      set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if { [[$shape getTechLayer] getType] eq "CUT" } {
+        lappend cuts $rect
+      } else {
+        dict lappend metal [[$shape getTechLayer] getName] $rect
+      }
+    }
+    set overhangs 0
+    foreach cut $cuts {
+      lassign $cut cut_x1 cut_y1 cut_x2 cut_y2
+      dict for {layer rects} $metal {
+        set inside 0
+        foreach rect $rects {
+          lassign $rect x1 y1 x2 y2
+          if { $cut_x1 >= $x1 && $cut_y1 >= $y1 && $cut_x2 <= $x2 && $cut_y2 <= $y2 } {
+            set inside 1
+          }
+        }
+        if { !$inside } {
+          set overhangs 1
+        }
+      }
+    }
+    if { $overhangs } {
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+  utl::report "Supply vias whose cuts overhang their metal taken out: $removed"
+}
+
 # ROUTE SESSION
 # Each detailed route runs in a session of its own, on the database that the
 # ECO session writes before it. TOP_ECO_ROUTE names a file of nets whose
@@ -338,6 +389,7 @@ proc route_session {} {
     close $stream
     exit 1
   }
+  remove_overhanging_supply_vias
   restore_upper_supply_vias $held_vias
   filler_placement $::env(FILL_CELLS)
 
