@@ -81,6 +81,68 @@ if { $corner eq "fast" } {
   utl::report "$lib: $shifted clock-to-output arcs moved to the earliest arrival"
 }
 
+# INPUT SLEW LIMITS
+# write_timing_model gives the input pins no slew limit, and their setup and
+# hold constraints are scalars, so the top neither repaired nor judged the
+# slew that it brings to a lane pin. On the routed top of run 047, 300 of
+# the 2,448 lane input pins saw more than 320 ps at the slow corner (up to
+# 1.0 ns), and flat timing found lane 2's input hold cell 286 ps slower
+# than the lane's own timing does (-175.4 ps setup where the view-based
+# timing read +138.5 ps). Each input pin gets the limit of the cells that it
+# drives, less the slew that the lane's own wire adds on the way to them.
+# The limit is that of the standard cells (ASAP7's libraries: 320 ps, their
+# default_max_transition); LANE_INPUT_MAX_SLEW_PS sets another.
+if { [info exists ::env(LANE_INPUT_MAX_SLEW_PS)] } {
+  set slew_limit $::env(LANE_INPUT_MAX_SLEW_PS)
+} else {
+  set slew_limit 320
+}
+set port_limits [dict create]
+foreach port [all_inputs] {
+  set added 0.0
+  set net [get_nets -quiet [get_full_name $port]]
+  if { $net ne "" } {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if { $slew ne "" && $slew > $added } {
+        set added $slew
+      }
+    }
+  }
+  dict set port_limits [get_full_name $port] [expr { floor($slew_limit - $added) }]
+}
+set stream [open $lib]
+set text [read $stream]
+close $stream
+set pieces {}
+set start 0
+set limited 0
+foreach {match name indent} [regexp -all -indices -inline {\n\s*pin\("([^"]+)"\) \{\n(\s*)direction : input;\n} $text] {
+  set port [string range $text {*}$name]
+  if { ![dict exists $port_limits $port] } {
+    # The supply pins stand in the view as inputs.
+    set net [[ord::get_db_block] findNet $port]
+    if { $net ne "NULL" && [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    utl::error FLW 142 "$lib: input pin $port is no input port of the lane"
+  }
+  set end [lindex $match 1]
+  lappend pieces [string range $text $start $end] \
+    "[string range $text {*}$indent]max_transition : [format %.1f [dict get $port_limits $port]];\n"
+  set start [expr { $end + 1 }]
+  incr limited
+}
+lappend pieces [string range $text $start end]
+if { $limited != [dict size $port_limits] } {
+  utl::error FLW 143 "$lib: $limited input pins limited, the lane has [dict size $port_limits] input ports"
+}
+set stream [open $lib w]
+puts -nonewline $stream [join $pieces ""]
+close $stream
+utl::report [format "%s: %d input pins limited to %.0f ps less the lane's own wire (tightest %.1f ps)" \
+  $lib $limited $slew_limit [tcl::mathfunc::min {*}[dict values $port_limits]]]
+
 # OBSTRUCTIONS
 # The abstract obstructs each layer only over the extent of the lane's own
 # shapes, which moves with every lane build. The top of run 020 routed in the
