@@ -463,6 +463,16 @@ SHA-256 of every file in it.
   because the SRAM models exist only at the typical corner.
 * The views are written from the functional constraints without driving
   cells, so their arcs count no driver at the inputs.
+* The lane's setup and hold constraints at its inputs are single values,
+  not tables of input slew, so each of its input pins carries a
+  ``max_transition``: 320 ps, the standard cells' limit, less the slew
+  that the lane's own wire adds on the way to its loads (270 to 319 ps at
+  the lane of run 044), and the top's repairs hold each lane pin to it.
+  The views of run 044 as built had no such limit; on the routed top of
+  run 047, 300 of the 2,448 lane input pins saw more than 320 ps (up to 1.0
+  ns), and flat timing read lane 2's input hold cell 286 ps slower than the
+  views did (run 049). The limit stands in the views from 40e998b, and no
+  top has been built on them yet.
 * The SDC files source the sign-off command's ``sdc.tcl`` for the mean
   clock arrival that the budgets count from, so they read only where that
   command is installed. They set propagated clocks only when
