@@ -9,8 +9,8 @@ on ``ing_``, writes them to host memory through the host interface block on
 Ports, registers and behaviour are specified in the Mallorca-RXP interface.
 
 The lane is signed off (run 044; before it runs 034 and 037). The top on
-lane 044 is routed (run 047) and fails its sign-off run (run 049), so the
-block is not signed off. Where
+lane 044 is routed with its ECO (run 050) and fails its sign-off run on
+slack and electrical (run 051), so the block is not signed off. Where
 a figure below comes from an earlier top or rests on an estimate, we say so.
 
 Outline and notch
@@ -363,9 +363,9 @@ top, committed grid                     1.30%   3.57%   run 031, placed top with
 top, committed grid, notch on the       1.47%   1.60%   run 038, global route, lanes of run 037 at
 row grid                                                their pins, project's script (estimate)
 lane 037 inside the top of run 038      0.68%   0.69%   run 038, project's script (estimate)
-top, committed grid, routed             1.13%   1.45%   run 049, sign-off run on run 047's routed top,
-                                                        each lane at 41.07 mW, held cells' supply
-                                                        pins tied in a copy (estimate)
+top, committed grid, routed             1.13%   1.45%   run 051, sign-off run on the ECO stage's top,
+                                                        each lane at 41.07 mW (run 049 on a patched
+                                                        copy of run 047: the same) (estimate)
 ======================================  ======  ======  ============================================
 
 The 3.57% VSS of run 031 lay on the last row under the notch's south edge,
@@ -486,14 +486,15 @@ has been built, and the pair is not signed off.
 Known limits
 ------------
 
-* The block is not signed off. The routed top of run 047 on lane 044,
-  judged as routed with no ECO (run 049), fails sign-off on slack (-77.0
-  ps setup on lane 2's outputs into its output station, -23.2 ps hold at
-  the fast corner), clocks (port skew 65.8 ps on one register), electrical
-  (117 slew pins), grid and ir (supply pins of held delay cells, which pass
-  once tied), drc (54 V7.AUX.1 markers) and record. lvs, levels, the port
-  buffers and the clock slew at TT pass. The top's ECO stage does not yet
-  finish its route (run 048).
+* The block is not signed off. The top's ECO stage database (run 050) on
+  lane 044, taken to final files by hand, fails sign-off (run 051) on
+  slack (-242.1 ps setup on 30 endpoints through a repeater of the ECO's
+  slew repair, -23.1 ps output setup into ``axi_awaddr``), electrical (52
+  slew and 7 capacitance pins, the latter all repeaters of that repair)
+  and record. grid, ir (1.13% VDD, 1.45% VSS), drc, clocks (port skew
+  27.9 ps), lvs, levels and hold at every corner pass. ``make`` does not
+  yet reach the top's final files (the flow's ECO stage after the top's
+  own was stopped in run 050).
 * Every timing figure and every Liberty view rests on the typical-only SRAM
   models, and the top's figures before routing also rest on the lanes'
   abstract views, so they are estimates.
@@ -501,14 +502,15 @@ Known limits
   the slow corner on the views is therefore optimistic, and flat timing of
   the routed pair remains the check for it.
 * The top's IR drop on the committed grid rests on the typical-only SRAM
-  models and is an estimate (run 049).
+  models and is an estimate (run 051).
 * The top's stations stand outside their bus-plan regions (89 misses on
-  run 049's routed top), and L2's bus over L3 on M7 is not built. Both
+  run 051's routed top), and L2's bus over L3 on M7 is not built. Both
   affect only the block's own timing.
-* Flat timing of the routed pair of run 049 reads -175.4 ps setup at the
-  slow corner and -32.6 ps hold at the fast corner; the scan flush (20
-  chains, 60,758 flops) and the latency run (9 and 12 cycles) pass on its
-  netlists.
+* Flat timing of top 050 with lane 044 reads -299.4 ps setup at the slow
+  corner (lane 2's inputs, whose slew the views as built did not limit)
+  and -14.8 ps hold at the slow corner, -2.4 ps at the fast; shift
+  passes. The scan flush (20 chains, 60,758 flops) and the latency run (9
+  and 12 cycles) pass on its netlists (run 051).
 * Still to come with a signed-off top are the insertion delay by port
   group, the top's supply pins in its LEF, the block's power on the
   sustained workload and release 1.0.

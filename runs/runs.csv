@@ -48,3 +48,5 @@ run,level,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 047,rxp_top,first_full_route,detailed route,-77.0,-15284.0,-23.2,0,0,,29.0,"run 046 routed by make at 12 threads: 34,062 markers after the first pass, 4,900 after the second, 173 after the fourth, none after the seventeenth, 1 h 44 min of detailed route (peak 38.4 GB); extracted: -77.0 ps setup (lane 2 outputs into its output station; lane 2's clock pin 134 ps after its target, lane 0 36, lane 3 30, on feed hops of 110 to 144 ps each; a hold cell driving 326 ps of slew), -23.2 ps hold (into lane 2), axi port registers 70.5 ps early at the slow corner"
 048,rxp_top,eco_stage,top ECO (stopped),,,5.0,,"stopped at 60% of the incremental route (4,239 markers), DRT-1231",,,"10_top_eco on run 047's routed database by make, twice at 12 threads and once at 6 (a first, partial version was stopped by hand): lane 0, 2 and 3 feeds lose 1, 4 and 1 delay cells (23.3, 94.8 and 23.6 ps), 5 axi and ingress leaves get clock buffers, slew, setup and hold repair leave no setup miss and +5.0 ps hold (estimate, changed clock nets without wires); the incremental detailed route stopped twice with DRT-1231 on a completion flop's scan enable pin, a route again in the same session grew the markers to 6,766 and was stopped, and the 6-thread run stopped on the same pin and wrote its database for reading"
 049,rxp_top,routed_signoff,sign-off (run 047 as routed),-77.0,-12880.0,-23.2,0,"54 (V7.AUX.1, 337 of 1,683 windows)",15035,,"run 047's routed top to final files by hand, whole sign-off run: SIGNOFF FAIL on grid and ir (2,500 supply pins of 1,250 held delay cells on no net; PASS on a patched copy, IR 1.13% VDD, 1.45% VSS), drc (54 V7.AUX.1), slack (-77.0 / -23.2 ps), clocks (port skew 65.8 ps, one register; slew 58.7 ps at TT), electrical (117 slew pins), record; lvs, routing, macros, levels pass; flat -175.4 ps setup slow, -32.6 ps hold fast; scan flush 60,758 flops PASS; latency 9 and 12 cycles"
+050,rxp_top,eco_routed,top ECO (routed),-242.1,-1557.7,3.3,,0,,,"10_top_eco by make from e62d2d3 on run 047's routed database at 12 threads: plan and repairs as in run 048; route try 1 stopped with DRT-1231 at 60% of the first pass (net15893), try 2 with that net unrouted stopped in its third pass on another scan enable (net15241), try 3 with every signal wire off and the guides kept routed to no marker in 20 passes (2 h 01 min, 38.4 GB); 25 overhanging V7 arrays taken out, 1,260 held cells' supplies tied; extracted: hold -23.2 to +3.3 ps, port registers -70.5 to -28.9 ps from the mean, lane 2's clock pin +133.6 to +41.2 ps, setup -77.0 to -242.1 ps through a repeater of the stage's slew repair added as HB1xp67 on a net that the repairs timed without wires (EST-0027); the ECO stage after it (swaps) reached -78.9 ps in its first round and was stopped in its second"
+051,rxp_top,eco_signoff,sign-off (run 050 to final files by hand),-242.1,,2.7,0,"0 (337 of 1,683 windows)",15045,,"run 050's ECO stage database to final files and GDS by hand, whole sign-off run with lane 044 at 12 threads (52 min): SIGNOFF FAIL on slack (-242.1 ps setup on 30 endpoints through an HB1xp67 repeater of the ECO's slew repair; -23.1 ps output setup), electrical (52 slew, 7 capacitance pins, all wire repeaters of the ECO) and record; grid, ir (1.13% VDD, 1.45% VSS), drc, clocks (port skew 27.9 ps, clock slew 53.9 ps at TT), lvs, levels, routing and 20 more pass; hold met at every corner; flat -299.4 ps setup slow (lane 2's input hold cell at 826.8 ps, up to 1.0 ns of slew at lane pins), -14.8 / -2.4 ps hold, shift passes; scan flush 60,758 flops PASS; latency 9 and 12 cycles; bus plan 89 station misses"

@@ -14,8 +14,9 @@ APB block, on an L-shaped outline around the host interface block.
 
 <img src="doc/images/rxp_top_routed.png" width="300" alt="rxp_top routed">
 
-The picture is the routed top of run 047 on the 126.36-um lanes, drawn by
-`flow/scripts/image.py` from run 049's final DEF: the lane column (three
+The picture is the routed top of run 050 on the 126.36-um lanes (the
+top's ECO stage with its full reroute), drawn by `flow/scripts/image.py`
+from run 051's final DEF: the lane column (three
 lanes) and the fourth lane in the short leg as abstracts (hatched), the
 four wheel SRAMs along the north edge, and the spine of top logic and its
 wiring (solid) between the column and the notch, which is the empty
@@ -31,16 +32,19 @@ and the top's cell limit is 140,000. The lane is signed off on that
 outline (run 044, built by `make` from b87f648 on a new machine with run
 034's figures; also runs 037 and 041). The
 top on lane 044's final views (run 046, built by `make` from 3a17ba2) is
-routed to no marker (run 047) and judged as routed, without an ECO, by a
-whole sign-off run (run 049): SIGNOFF FAIL on grid, ir, drc, slack,
-clocks, electrical and record. The top's ECO stage (`10_top_eco`, run 048)
-does not yet finish: its incremental route stops on one pin (DRT-1231).
+routed to no marker (run 047). The top's ECO stage (`10_top_eco`) now
+routes to no marker too (run 050, by `make` from e62d2d3, at its third
+try), and its database, taken to final files by hand, was judged by a
+whole sign-off run (run 051): SIGNOFF FAIL on slack, electrical and
+record only; grid, ir, drc, clocks, lvs and 22 more pass. The flow's ECO
+stage after it was stopped in its second round for want of time, so `make` has not yet
+reached the top's final files.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Ingress throughput (`bench_ingress_gbps`) | at least 542.7 Gb/s | 542.9 Gb/s | bench `test=workload`, 5c608df |
-| Fragment header to AXI write request | at most 18 cycles | 9 cycles in RTL; 9 on the routed netlists of top 047 with lane 044 | bench `test=latency`, 5c608df; `scripts/netlist_latency`, run 049 |
-| Wheel tick to completion record | at most 14 cycles | 12 cycles in RTL; 12 on the routed netlists of top 047 with lane 044 | as above |
+| Fragment header to AXI write request | at most 18 cycles | 9 cycles in RTL; 9 on the routed netlists of top 050 (ECO stage) with lane 044 | bench `test=latency`, 5c608df; `scripts/netlist_latency`, run 051 |
+| Wheel tick to completion record | at most 14 cycles | 12 cycles in RTL; 12 on the routed netlists of top 050 with lane 044 | as above |
 | Arm rate | one arm per 20.75 ns (22 fragments at line rate) | one per 20.0 ns | bench `test=registers`, ac4d57c |
 | Lane outline | at most 15,800 um2 | 126.36 x 125 um = 15,795 um2 | 6be9a4e |
 | Lane placed utilization | 54% within about a point | 53.8% placed (cells over core less macros), 62.2% final | runs 030, 034 |
@@ -49,17 +53,17 @@ does not yet finish: its incremental route stops on one pin (DRT-1231).
 | Lane clock slew at TT | at most 60 ps | 33.1 ps, no pin over; port registers 36.3 ps from the mean at SS against 47 ps | run 044, b87f648 |
 | Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (also runs 034, 037 and 041; run 019 on 130 um: FAIL on clocks and electrical) | run 044, b87f648 |
 | Top setup at placement, slow corner | WNS no worse than -47 ps | -137.1 ps (TNS -837.4 ps) on lane 3's control message head into the control muxes' `head_ready`, on lane 044's final views (run 042 on lane 041: -60.4 ps; run 031: -55.4 ps); +0.2 ps after the tree stage's repairs | run 046, 3a17ba2 |
-| Top tree, port registers from the mean | within 47 ps at every corner | sign-off port skew 65.8 ps at SS, 53.4 ps at TT, 45.9 ps at FF, one register over (`u_merge.g_entry[0].addr[9]`) on the routed top (run 020: 84.3 ps); clock slew at TT 58.7 ps, no pin over 60; the tree stage's placement estimate read -52.5 to +17.9 ps (estimate) | run 049 on run 047; run 046, 3a17ba2 |
+| Top tree, port registers from the mean | within 47 ps at every corner | sign-off port skew 27.9 ps at SS, 23.8 ps at TT, 22.5 ps at FF, no register over (run 049 before the ECO: 65.8 ps); clock slew at TT 53.9 ps, no pin over 60 | run 051 on run 050, e62d2d3 |
 | Top timing at global route | meets 0.943 ns, hold met | -2.0 ps setup (TNS -3.1 ps) and -11.1 ps hold at the fast corner, both on `ing_data` into the parser's bus register, no overflow at the first route, 243 delay cells at data pins and 395 resized, on lane 044's final views (run 043 on lane 041: -8.3 / -17.9 ps after 1,968 delay cells and 1,682 resized, and a whole reroute) (estimate) | run 046, 3a17ba2; run 043, 49e8b09 |
-| Top routed timing | meets 0.943 ns, hold met | -77.0 ps setup at SS (lane 2's outputs into its output station, 812 endpoints; lane 2's clock pin 134 ps after its target once extracted), -27.1 ps output setup, -23.2 ps hold at FF, in the sign-off run of the routed top with no ECO; routed to no marker in 1 h 44 min of detailed route at 12 threads (estimate) | run 049 on run 047 (3a17ba2 up to the route) |
+| Top routed timing | meets 0.943 ns, hold met | hold met at every corner (run 049: -23.2 ps at FF); setup -242.1 ps at SS on 30 endpoints, through a repeater that the ECO stage's slew repair added as HB1xp67 on a net that it timed without wires (608.6 ps of slew), and -23.1 ps output setup (merge read slot to `axi_awaddr`); before the ECO -77.0 ps on 812 endpoints (run 049); the ECO stage routed to no marker at its third try, every signal wire rerouted in 2 h 01 min at 12 threads (estimate) | run 051 on run 050, e62d2d3 |
 | Cells per lane | about 32,500 (limit 42,000) | 32,532 at synthesis, 38,877 final (10,449 flops) | runs 019, 037 |
-| Cells at the top | about 70,000 (limit 140,000) | 70,306 by the sign-off count at synthesis (run 020); 99,142 in the routed netlist of run 047, lanes not counted | run 020; run 049 |
+| Cells at the top | about 70,000 (limit 140,000) | 70,306 by the sign-off count at synthesis (run 020); 99,228 in the routed netlist of run 050, lanes not counted | run 020; run 051 |
 | SLVT share of cells | at most 32% | lane 8.0% final (run 037); top 6.9% placed, 6.6% final (run 020) | `scripts/targets`, runs 037 and 020 |
 | Plain channels between lanes | at most 12 um | 10.17 um gaps, which hold rows | run 017 |
 | Static IR drop, lane | 1% of 0.7 V | 0.31% VDD, 0.32% VSS in the sign-off run (runs 037, 041 and 044); the project's script reads 0.68% and 0.69% (0.84% and 0.85% at 0.63 V) on lane 037 inside run 038's top (estimate) | run 044, b87f648; `scripts/targets/ir_drop.py` |
-| Static IR drop, top | 2% of 0.7 V | 1.13% VDD, 1.45% VSS in sign-off's ir on the routed top of run 047 (each lane at its run's 41.07 mW), on a copy whose held delay cells have their supply pins tied (the whole run stopped there with an error); the project's script read 1.47% and 1.60% on run 038's global route (estimate) | run 049; run 038, ea491cc |
-| Flat timing with extracted parasitics | closes at both corners | routed top of run 047 with lane 044: -175.4 ps setup slow (lane 2's fragment station into its payload through the lane's input hold cell), -9.0 ps hold slow, -32.6 ps hold fast; shift -20.4 ps hold fast (estimate) | `scripts/flat_timing`, run 049 |
-| Top sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF FAIL: grid, ir, drc (54 V7.AUX.1), slack, clocks, electrical (117 slew pins at SS), record; lvs, routing, macros, levels and 19 more pass | run 049 on run 047 |
+| Static IR drop, top | 2% of 0.7 V | 1.13% VDD, 1.45% VSS in sign-off's ir on the ECO stage's top (each lane at its run's 41.07 mW; run 049 gave the same on a patched copy); the project's script read 1.47% and 1.60% on run 038's global route (estimate) | run 051 on run 050, e62d2d3 |
+| Flat timing with extracted parasitics | closes at both corners | top 050 with lane 044: -299.4 ps setup slow (lane 2's fragment station into its payload through the lane's input hold cell, which the top drives at up to 1.0 ns of slew), -14.8 ps hold slow, -2.4 ps hold fast; shift passes (+27.9 / +1.8 ps hold); run 049: -175.4 / -32.6 ps (estimate) | `scripts/flat_timing`, run 051 |
+| Top sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF FAIL: slack (-242.1 ps setup, -23.1 ps output setup), electrical (52 slew, 7 capacitance pins), record; grid, ir, drc, clocks, lvs, levels, routing and 20 more pass (run 049: also grid, ir, drc and clocks failed) | run 051 on run 050, e62d2d3 |
 | Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | pass (three survivors in lane and clock-gate code) | 5c608df |
 | Coverage (sign-off) | 90% of lines and branches | pass | 5c608df |
 | Protocol models (`make model`) | no error | messages 8.7 M states, lane pipeline 1.2 M states, no error | 8740e56 |
@@ -93,57 +97,70 @@ retap and the chain ends on the mean closed them (runs 019 to 034). The
 scan flush (`scripts/scan_shift_sim rxp_lane`) passes on run 044's final
 netlist: 4 chains of 2,612 and 2,613 flops, 10,449 in all.
 
-Top, run 049: the routed top of run 047 (lane 044's views, no ECO) taken
-to final files by hand and judged whole (`signoff run signoff/rxp_top.toml
--D top=...`), SIGNOFF FAIL::
+Top, run 051: the database of the top's ECO stage (run 050, by `make`
+from e62d2d3 on run 047's routed database, lane 044's views) taken to
+final files and GDS by hand and judged whole (`signoff run
+signoff/rxp_top.toml -D top=...`)::
 
-    FAIL  grid         fail pins: 2500 supply pins are on no net of their kind: hold_pin_8_cts_0/VDD, ...
-    FAIL  electrical   fail slew/func/SS: 117 pins over; worst _087261_/Y 0.4312 ns (at most 0.32)
-    FAIL  slack        fail setup/func/SS: -0.076961 ns, u_lane2/out_data[364] to g_lane[2].u_out_station.g_entry[1].data[364]
-                       fail output_setup/func/SS: -0.027125 ns, u_merge.read_slot[12] to axi_wdata[432]
-                       fail hold/func/FF: -0.023167 ns, g_lane[2].u_ctl_station.out_data[63] to u_lane2/ctl_msg[5]
-    ERROR ir           the current of hold_pin_8_cts_0 and 1249 more cannot be counted, since their supply pins are on no supply net
+    FAIL  electrical   1 of 13 items passed
+            fail slew/func/SS: 52 pins over; worst place10462/A 0.6505 ns (at most 0.32)
+            fail capacitance/func/SS: 7 pins over; worst wire32479/Y 32.94 fF (at most 23.04)
+    FAIL  slack        43 of 45 items passed
+            fail setup/func/SS: -0.24207 ns, u_core_regs.pair_valid[0] to g_lane[1].u_ctl_mux.ctl_arg[17]; 30 of 41616 endpoints miss
+            fail output_setup/func/SS: -0.023095 ns, u_merge.read_slot[14] to axi_awaddr[15]; 43 of 894 endpoints miss
+    PASS  grid         7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+            drop/VDD: 1.1294 % (at most 2); drop/VSS: 1.4549 %
     PASS  lvs          7 of 7 items passed
-    FAIL  clocks       fail port_skew/func/SS/core_clk: 0.065794 ns (at most 0.04715); 1 of 2286 port registers over
-                       slew/func/TT: 58.66 ps (at most 60)
-    FAIL  drc          fail rule/V7.AUX.1: 54 of 'V7 must be inside M7 and M8' at (120.37, 270.93) in rxp_top and 53 more
-    PASS  levels       1 of 1 items passed
-    FAIL  record       (the recorded figures are run 020's)
-    SIGNOFF FAIL rxp_top (not signed off): 23 passed; failed: grid, ir, drc, slack, clocks, electrical, record
+    PASS  clocks       16 of 16 items passed
+            port_skew/func/SS/core_clk: 0.02793 ns (at most 0.04715); slew/func/TT: 53.899 ps (at most 60)
+    PASS  drc          3 of 3 items passed (on 337 of 1,683 windows)
+    FAIL  record       10 of 18 items passed (the recorded figures are run 020's)
+    figures: setup_slack_ns=-0.24207 hold_slack_ns=0.00271 cell_area_um2=15045 power_mw=253.63 port_skew_ns=0.037152
+    SIGNOFF FAIL rxp_top (not signed off): 27 passed; failed: slack, electrical, record
 
-The run took 48 minutes at 12 threads. The supply pins belong to the
-1,250 delay cells at data pins, which are held dont_touch, and
-`global_connect` skips held cells; with them tied in a copy, grid, lvs
-and ir pass (IR 1.13% VDD, 1.45% VSS). The slack misses are those that
-the project's own extraction read on the same database to 0.1 ps. Against
-run 020 (130-um lanes), lvs (6 shorts), macros (12 LEF differences), the
-40 ports without a buffer, levels and the clock slew at TT (323.5 ps) are
-closed. See `runs/049_top_routed_signoff.rst`.
+Against run 049 (run 047's routed top with no ECO): grid and ir now pass
+(the ECO stage ties the supply pins of the 1,260 held cells), hold passes
+at every corner (was -23.2 ps at FF), clocks pass (port skew 27.9 ps,
+was 65.8 ps: the ECO gave the early port leaves clock buffers of their
+own), and drc passes (the 25 overhanging V7 arrays are gone). The run
+took 52 minutes at 12 threads. The setup miss grew from
+-77.0 ps on 812 endpoints to -242.1 ps on 30: the ECO stage's repairs time
+each net whose pins they change with no wires (`EST-0027`), so a repeater
+of its slew repair came out as a delay cell (HB1xp67) and drives 31.5 fF
+at 608.6 ps of slew; its other wire repeaters make the 7 capacitance
+misses. See `runs/050_top_eco_routed.rst` and
+`runs/051_top_eco_signoff.rst`. Run 049's full listing is in
+`runs/049_top_routed_signoff.rst`.
 
 ## Flat timing
 
 `scripts/flat_timing` times the routed top with the routed lane's netlist
 and SPEF in each of the four lane instances, in sta, at the slow and fast
-corners in both modes. On the routed top of run 047 with lane 044, whose
-views it was built on, with the held cells' supply pins tied (run 049;
-figures in ps):
+corners in both modes. On the top of run 050 (the ECO stage's database)
+with lane 044, whose views it was built on (run 051; figures in ps):
 
 | Mode | Corner | Setup WNS | Setup TNS | Hold WNS | Hold TNS |
 |---|---|---|---|---|---|
-| func | slow | -175.4 | -18,011.5 | -9.0 | -49.8 |
-| func | fast | +130.3 | 0 | -32.6 | -2,054.6 |
-| shift | slow | +3,637.5 | 0 | +3.7 | 0 |
-| shift | fast | +3,753.9 | 0 | -20.4 | -86.3 |
+| func | slow | -299.4 | -12,061.6 | -14.8 | -71.3 |
+| func | fast | +133.1 | 0 | -2.4 | -9.4 |
+| shift | slow | +3,646.5 | 0 | +27.9 | 0 |
+| shift | fast | +3,760.5 | 0 | +1.8 | 0 |
 
-No driver with a load lacks parasitics; 1,821 drivers without a load have
-none. The worst setup path runs from lane 2's fragment station into lane
-2's payload entries through the lane's input hold cell (HB4xp67, 750.7 ps)
-and port buffer; the top's timing on the lane's slow view reads +138.5 ps
-on that side, and the difference is not traced. Run 020 with lane 018 read
--45.4 ps setup and -65.1 ps hold. The fast lane view takes the earliest
-clock-to-output arrival and the slow view the latest, so hold at the slow
-corner on the views stays optimistic and flat timing remains the check for
-it. The SRAMs have typical views only, so these figures are estimates.
+Run 049 (run 047's top, no ECO) read -175.4 / -9.0 / -32.6 ps in func and
+-20.4 ps hold in shift at the fast corner. No driver with a load lacks
+parasitics; 1,821 drivers without a load have none. The worst setup path
+runs from lane 2's fragment station into lane 2's payload through the
+lane's input hold cell (HB4xp67, 826.8 ps), whose input the top drives
+through a long wire. The cause is in the lane's views as built (run 044):
+their setup and hold at an input are single values, not tables of input
+slew, and the input pins carry no slew limit, so neither the top's
+repairs nor its sign-off see the slew at a lane pin. On run 047's top,
+300 of the 2,448 lane inputs saw more than 320 ps, up to 1.0 ns. The
+views now give every input pin a `max_transition` of 320 ps less the
+lane's own wire (40e998b); no top has yet been built on them. The ECO
+stage took lane 2's clock 92 ps earlier, which made that path worse. The
+SRAMs have typical views only, so these figures are estimates.
 
 ## What is closed and what is open
 
@@ -164,10 +181,15 @@ Closed:
   built by `make` from b87f648; before it runs 034, 037 and 041), its
   views written one corner a session from that build, and its scan flush
   on the final netlist.
-- At the top, on the routed top of run 047 (run 049): lvs (run 020: six
-  shorts at the lanes' edges), the lane's LEF against its layout, a buffer
-  at every switching port, levels, routing, and the clock slew at TT
-  (58.7 ps, limit 60).
+- At the top, on the routed top of run 047 (run 049) and its ECO stage
+  (run 051): lvs (run 020: six shorts at the lanes' edges), the lane's LEF
+  against its layout, a buffer at every switching port, levels, routing,
+  the clock slew at TT (58.7 ps, limit 60), and, in run 051, grid, ir and
+  hold at every corner.
+- The top's ECO stage routes: a route that stops on a pin without an
+  access point (DRT-1231) is run again with that net unrouted, then with
+  every signal wire off and the guides kept (run 050: 0 markers at the
+  third try).
 - Flow fixes that the closing runs need, each with its run record: the
   fast lane view on the earliest clock-to-output, a lane abstract with
   each pin open and the rest of every layer obstructed, a delay cell ahead
@@ -177,42 +199,39 @@ Closed:
   project's IR script fed at the sign-off points, and a designed top clock
   tree (trunk, taps, local trees, balance).
 - The top's grid (M7 over each lane at about 5.2 um, M8 at 5.4 um, M9 1.9
-  um wide): sign-off's ir on run 047's routed top, with the held cells'
-  supply pins tied, reads 1.13% VDD and 1.45% VSS against 2% (run 049,
-  estimate: typical-only SRAM models).
+  um wide): sign-off's ir on the ECO stage's top reads 1.13% VDD and
+  1.45% VSS against 2% (run 051, estimate: typical-only SRAM models), and
+  grid passes with the held cells' supply pins tied by the ECO stage.
+- The top's clocks: port skew 27.9 ps at SS against 47.15 ps and clock
+  slew 53.9 ps at TT, no register or pin over (run 051).
+- The top's drc: no judged marker (run 051; run 049's 54 V7.AUX.1 markers
+  were 25 one-row V7 arrays where the lane grids' M7 straps end inside a
+  core M8 strap, which the ECO stage now takes out).
 - `make handoff` (views of both levels with a manifest, the top's Liberty
   read back against its own timing) and the bus-plan check (the placed
   lane in CI, the routed top in `make signoff`).
 
 Open:
 
-- The top is not SIGNOFF PASS. Its first sign-off run on the 126.36-um
-  lanes (run 049, the routed top of run 047 with no ECO) fails on:
-  - slack: -77.0 ps setup at SS on lane 2's outputs into its output
-    station and -23.2 ps hold at FF into lane 2. Extracted after the
-    route, lane 2's feed hops took 110 to 144 ps each and its clock pin
-    came 134 ps after its target (lanes 0 and 3: 36 and 30 ps), where the
-    tree stage's placement estimate had put it within 10 ps; a hold cell
-    of the global route drove 326 ps of slew into two station entries.
-  - clocks: port skew 65.8 ps at SS on one register
-    (`u_merge.g_entry[0].addr[9]`); the clock slew at TT passes (58.7 ps).
-  - electrical: 117 pins over 0.32 ns of slew at SS.
-  - grid and ir: 1,250 held delay cells had their supply pins on no net,
-    since `global_connect` skips dont_touch cells; tied in a copy, grid,
-    lvs and ir pass (1.13% / 1.45%). The top's ECO stage now ties them;
-    the stages shared with the lane (in the lane's stamps) do not yet.
-  - drc: 54 V7.AUX.1 markers in one row above the column's third lane.
-  - record: the recorded figures are run 020's, and run 049 is not a
-    `make` build, so it was not recorded.
-- The top's own ECO stage (`10_top_eco`, run 048) plans the fixes of the
-  clock on the routed database (lane 0, 2 and 3 feeds lose 1, 4 and 1
-  delay cells; five early port leaves get clock buffers) and the slew,
-  setup and hold repair (no setup miss and +5.0 ps hold by its estimate),
-  but its incremental detailed route stops at 60% of its first pass with
-  DRT-1231 on one completion flop's scan enable pin, in both runs; the
-  cause is not found. So `make` stops at that stage for the top, and the
-  routed top and its sign-off run of run 049 were made by hand from run
-  047's routed database (`runs/049_top_routed_signoff.rst`).
+- The top is not SIGNOFF PASS. Its sign-off run on the ECO stage's
+  database (run 051) fails on:
+  - slack: -242.1 ps setup at SS on 30 endpoints and -23.1 ps output
+    setup on 43. The ECO stage's repairs time every net whose pins they
+    change with no wires (`EST-0027`); one repeater of its slew repair came
+    out as a delay cell (HB1xp67) on 31.5 fF of routed wire. Before the
+    ECO, -77.0 ps on 812 endpoints (run 049).
+  - electrical: 52 slew pins at SS (run 049: 117) and 7 capacitance pins,
+    the latter all wire repeaters of the ECO stage.
+  - record: the recorded figures are run 020's; run 051 is not a `make`
+    build and was not recorded.
+- `make` stops short of the top's final files: the flow's ECO stage after
+  the top's own (threshold swaps, then buffers with an incremental route)
+  took setup from -242.1 to -78.9 ps in its first round and was stopped
+  by hand in its second for want of time (run 050). Run 051's final files
+  were made from the top's ECO stage database by hand.
+- The top's ECO stage must time its changes on wires: either a second
+  round on its own routed database, or repairs on the global route's
+  estimate throughout (which stops with `EST-0104` once a SPEF is read).
 - Every ingress bit keeps needing some hold delay: the timer gives an
   input delay's reference register no common-path credit, so the 5%
   derates act on the whole insertion (about 48 ps at the fast corner; run
@@ -231,17 +250,19 @@ Open:
   046), mostly by the port buffer and delay cell that the tree stage puts
   at each input after placement.
 - The top's stations stand outside their bus-plan regions: the bus-plan
-  check on run 049's routed top reads 89 station misses (run 031: 29 on
-  its placement), with the cut use within the plan at every cut. Holding
+  check on run 051's routed top reads 89 station misses, as on run 049's (run 031: 29
+  on its placement), with the cut use within the plan at every cut. Holding
   them there in placement cost 96 ps of placed setup on L2's `out_` skid
   into the merge unit (run 036), which needs a register stage or a wider
   region first.
-- Flat timing on the new pair: -175.4 ps setup slow, -32.6 ps hold fast
-  (run 049); the worst setup path runs through lane 2's input hold cell,
-  where the top's timing on the lane's slow view reads +138.5 ps, and the
-  difference is not traced. The scan flush (60,758 flops in 20 chains) and the latency
-  run (9 and 12 cycles) pass on run 047's routed netlists with lane 044's,
-  which are not a `make` build. Release 1.0 is not built.
+- Flat timing on top 050 with lane 044: -299.4 ps setup slow, -14.8 ps
+  hold slow, -2.4 ps hold fast; shift passes (run 051). The setup miss is
+  the slew that the top brings to lane inputs (up to 1.0 ns), which the
+  lane's views as built neither limit nor model; the views now carry a
+  limit on every input (40e998b), and the top must be built again on them.
+  The scan flush (60,758 flops in 20 chains) and the latency run (9 and 12
+  cycles) pass on run 050's netlists with lane 044's, which are not a
+  complete `make` build. Release 1.0 is not built.
 - With the revolution check the arm hold no longer shows at the ports; only
   the Murphi lane pipeline model checks it. The planned crossing of L3 by
   L2's write data on M7 is not built (review R19), and the denser M7 over
