@@ -7,7 +7,8 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 # loaded ECO session. Up to TOP_ECO_ROUTE_ATTEMPTS incremental routes, each
 # with the nets of the pins that the ones before it could not reach
 # unrouted first; then one route with every signal wire off and the guides
-# kept.
+# kept. One incremental route by default: in runs 048 and 050 the first two
+# each stopped on another pin (DRT-1231), the second after 62 minutes.
 proc run_session { role log settings } {
   set failed [catch { exec env TOP_ECO_ROLE=$role {*}$settings \
     openroad -no_init -exit -threads [thread_count] -log logs/$log.log \
@@ -17,7 +18,7 @@ proc run_session { role log settings } {
 
 if { ![info exists ::env(TOP_ECO_ROLE)] } {
   if { ![info exists ::env(TOP_ECO_ROUTE_ATTEMPTS)] } {
-    set ::env(TOP_ECO_ROUTE_ATTEMPTS) 2
+    set ::env(TOP_ECO_ROUTE_ATTEMPTS) 1
   }
   set plan [file join [pwd] reports 10_top_eco_plan.txt]
   set spef [file join [pwd] 10_top_eco_routed.spef]
@@ -122,6 +123,56 @@ proc read_routed_parasitics { spef } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+}
+
+# The repairs time each net whose pins they change with the placement
+# estimate, and every other net with its extracted parasitics. Read alone,
+# the SPEF leaves the estimator with no source (EST-0027), and each changed
+# net was timed with no wire: in run 050 a repeater of the slew repair came
+# out as HB1xp67 and drove 31.5 fF at 608.6 ps of slew, and 7 others broke
+# the capacitance limit. So the placement estimate goes first and the SPEF
+# over it, less the nets that the plan's edits changed, whose pins no longer
+# match their extracted networks; the estimator then re-estimates each net
+# that a repair touches.
+proc write_spef_without { spef names filtered } {
+  set skip [dict create]
+  # The SPEF escapes dots and brackets, the database brackets only.
+  foreach name $names {
+    dict set skip [string map {\\ {}} $name] 1
+  }
+  set in [open $spef]
+  set out [open $filtered w]
+  set keys [dict create]
+  set dropped 0
+  set copy 1
+  set section header
+  while { [gets $in line] >= 0 } {
+    if { $section eq "header" && [string match {\*NAME_MAP*} $line] } {
+      set section map
+    } elseif { $section eq "map" } {
+      if { [string match {\*D_NET *} $line] || [string match {\*PORTS*} $line] } {
+        set section nets
+      } elseif { [regexp {^(\*[0-9]+) (.*)$} $line -> key name] && [dict exists $skip [string map {\\ {}} $name]] } {
+        dict set keys $key 1
+      }
+    }
+    if { [string match {\*D_NET *} $line] } {
+      set key [lindex $line 1]
+      set copy [expr { !([dict exists $keys $key] || [dict exists $skip $key]) }]
+      if { !$copy } {
+        incr dropped
+      }
+    }
+    if { $copy } {
+      puts $out $line
+    }
+    if { !$copy && [string match {\*END*} $line] } {
+      set copy 1
+    }
+  }
+  close $in
+  close $out
+  return $dropped
 }
 
 proc clock_arrival { pin side } {
@@ -496,8 +547,8 @@ remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-global_route -start_incremental
 set changed {}
+set destroyed {}
 set added 0
 set index 0
 set removed 0
@@ -522,6 +573,7 @@ foreach line $lines {
   }
   odb::dbInst_destroy $cell
   dict unset changed [$output getName]
+  lappend destroyed [$output getName]
   odb::dbNet_destroy $output
   foreach iterm $loads {
     $iterm connect $input
@@ -557,6 +609,7 @@ foreach line $lines {
   foreach iterm $iterms {
     $iterm disconnect
   }
+  dict set changed $net_name $net
   set input $net
   for { set step 0 } { $step < $cells } { incr step } {
     set name port_clock_${index}_$step
@@ -582,9 +635,25 @@ foreach line $lines {
 # with 326 ps of slew (0.32 ns allowed). The hold repair stopped once with
 # RSZ-3009 at an input buffer whose loads were all held delay cells (run
 # 042); the delay cells at data pins then take the pins that it leaves.
-# The changed clock nets keep no extracted parasitics here, which leaves
-# their short wires out (a few ps); the hold margin is 5 ps for that.
+# The changed nets are timed on the placement estimate; the hold margin is
+# 5 ps for its spread.
+set filtered [file join [pwd] [file rootname [file tail $spef]]_eco.spef]
+set changed_names [dict keys $changed]
+set dropped [write_spef_without $spef [concat $changed_names $destroyed] $filtered]
+if { $dropped != [llength $changed_names] + [llength $destroyed] } {
+  utl::error FLW 144 "the SPEF held $dropped of the [expr { [llength $changed_names] + [llength $destroyed] }] nets that the plan's edits changed or removed"
+}
+estimate_parasitics -placement
+read_routed_parasitics $filtered
+file delete $filtered
+utl::report [format "Repair parasitics: %d changed nets from placement, the rest extracted; setup %.1f ps, hold %.1f ps" \
+  [llength $changed_names] [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# The delay cells are for hold alone. Free in the slew and setup repairs,
+# they were taken as repeaters (run 050: HB1xp67 on the worst path).
+set delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 use_repair_cells
+set_dont_use $delay_cells
 set setup_bound {}
 if { [info exists ::env(REPAIR_MAX_ITERATIONS)] } {
   set setup_bound [list -max_iterations $::env(REPAIR_MAX_ITERATIONS)]
@@ -593,6 +662,7 @@ if { [info exists ::env(REPAIR_MAX_ITERATIONS)] } {
 repair_design -slew_margin 10 -cap_margin 5
 speed_hold_pin_cells 0 5 1
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp {*}$setup_bound
+unset_dont_use $delay_cells
 if { [catch { repair_timing -hold -hold_margin 5 -max_buffer_percent 5 } message] } {
   if { ![string match "*RSZ-3009*" $message] } {
     error $message
@@ -600,6 +670,7 @@ if { [catch { repair_timing -hold -hold_margin 5 -max_buffer_percent 5 } message
   utl::warn FLW 127 "hold repair stopped ($message); delay cells at data pins take the rest"
 }
 repair_hold_at_data_pins 5 0 3
+set_dont_use $delay_cells
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp {*}$setup_bound
 
 # Only new and resized cells move, and only nets whose pins changed lose
@@ -620,6 +691,26 @@ foreach inst $touched {
       dict set changed [$net getName] $net
     }
   }
+}
+
+# The global router starts only now: with its routes loaded, the repairs
+# took their parasitics from it and stopped on a changed net (GRT-0703). A
+# net joins its incremental route when a pin connects to it, so each changed
+# net has one pin connected again, dont_touch lifted for that moment.
+global_route -start_incremental
+dict for {name net} $changed {
+  set iterm [lindex [$net getITerms] 0]
+  if { $iterm eq "" } {
+    continue
+  }
+  set inst [$iterm getInst]
+  set held [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch [lindex $held 0]
+  $net setDoNotTouch [lindex $held 1]
 }
 
 # Every other cell is locked through legalization.
