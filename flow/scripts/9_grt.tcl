@@ -85,12 +85,39 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip
 # outputs ahead of long paths; setup is repaired once more after it.
 # On the top of run 042 the hold repair stopped with RSZ-3009 ("no loads
 # specified") at an input buffer whose loads were all held hold cells; the
-# delay cells at data pins below then take the pins that it leaves.
-if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40 } message] } {
+# delay cells at data pins below then take the pins that it leaves. In run
+# 053 it stopped so at its first endpoint, on a delay cell of the tree stage
+# (hold18606/Y), and left all 2,906 endpoints to the delay cells at data
+# pins: 3,070 cells and 3,151 resized, after which the second setup repair
+# stopped in the router's pin access (DRT-9419). Each driver that the repair
+# stops on now has its net held while the repair runs again, up to
+# HOLD_REPAIR_ATTEMPTS times; the nets are freed after it.
+set held_nets {}
+set attempts [expr { [info exists ::env(HOLD_REPAIR_ATTEMPTS)] ? $::env(HOLD_REPAIR_ATTEMPTS) : 20 }]
+for { set attempt 1 } { $attempt <= $attempts } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40 } message]
+  set messages [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
   if { ![string match "*RSZ-3009*" $message] } {
     error $message
   }
-  utl::warn FLW 141 "hold repair stopped ($message); delay cells at data pins take the rest"
+  if { ![regexp {RSZ-3009\] insert_buffer failed on drvr_pin '([^']+)'} $messages -> pin] } {
+    utl::error FLW 145 "hold repair stopped with RSZ-3009 and no driver pin in its message"
+  }
+  set net [get_nets -of_objects [get_pins $pin]]
+  if { [lsearch -exact $held_nets [get_full_name $net]] >= 0 || $attempt == $attempts } {
+    utl::warn FLW 141 "hold repair stopped on $pin (RSZ-3009, attempt $attempt); delay cells at data pins take the rest"
+    break
+  }
+  lappend held_nets [get_full_name $net]
+  set_dont_touch $net
+  utl::report "Hold repair stopped on $pin (RSZ-3009): its net is held and the repair runs again"
+}
+foreach name $held_nets {
+  unset_dont_touch [get_nets $name]
 }
 repair_hold_at_data_pins $::env(HOLD_MARGIN_PS) $::env(SETUP_MARGIN_PS) 3
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_last_gasp {*}$setup_bound
