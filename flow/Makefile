@@ -39,7 +39,7 @@ SCAN_DIR ?= $(SCRIPTS)/scan
 
 OPENROAD = source $(BUILD)/$(1)/vars.sh && cd $(BUILD)/$(1) && \
 	LEVEL=$(1) PROJECT_DIR=$(PROJECT_DIR) FLOW_SCRIPTS=$(SCRIPTS) STAGE=$(2) PREVIOUS_DB=$(call previous,$(1),$(2)) SCAN_DIR=$(SCAN_DIR) \
-	openroad -no_init -exit -threads $(NUM_CORES) -log $(BUILD)/$(1)/logs/$(2).log $(SCRIPTS)/$(2).tcl
+	openroad -no_init -exit -threads $(NUM_CORES) -log $(BUILD)/$(1)/logs/$(2).log $(SCRIPTS)/$(or $(SCRIPT_$(2)_$(1)),$(2)).tcl
 
 # SETTINGS
 # The platform and level settings are dumped once per run and kept only when they change.
@@ -97,6 +97,11 @@ INPUTS_8_cts   := $(SCAN_DIR)/restitch.tcl $(SCAN_DIR)/common.tcl
 INPUTS_10_eco  := $(SCRIPTS)/10_eco_swaps.tcl
 # The top builds its tree by query in a script of its own.
 INPUTS_8_cts_rxp_top := $(SCRIPTS)/clock_tree_rxp_top.tcl
+# The top's global-route stage runs the shared one inside a script of its
+# own (hold repair on free delay cells), which leaves the lane's stage as
+# it is.
+SCRIPT_9_grt_rxp_top := 9_grt_rxp_top
+INPUTS_9_grt_rxp_top := $(SCRIPTS)/9_grt_rxp_top.tcl
 
 # Every top stage times against the lane's views, so their content is in the
 # top's stamps (a top placed on the placed lane's views read -178.8 ps, and

@@ -40,6 +40,17 @@ record only; grid, ir, drc, clocks, lvs and 22 more pass. The flow's ECO
 stage after it was stopped in its second round for want of time, so `make` has not yet
 reached the top's final files.
 
+The lane's views now give every input pin a slew limit (40e998b), and the
+top is being built again on them by `make` (run 053): it placed at
+-13.2 ps (run 046: -137.1 ps) and its tree stage reached 0.0 ps setup and
+-27.1 ps hold. Its global-route stage stopped (hold repair on RSZ-3009 at
+its first endpoint, then the router's pin access, DRT-9419); the stage
+now holds the stopping driver's net and repairs again (f61dc72). That
+script is shared with the lane, so `make` routes the lane again before
+the top goes on. The top's ECO stage now times the nets that its repairs
+change on the placement estimate and every other net on the extracted
+SPEF (a030cdd, run 052); no routed top has been through it yet.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Ingress throughput (`bench_ingress_gbps`) | at least 542.7 Gb/s | 542.9 Gb/s | bench `test=workload`, 5c608df |
@@ -52,7 +63,7 @@ reached the top's final files.
 | Lane hold | met at every corner | +4.3 ps at the fast corner in the sign-off run (runs 037 and 041: +5.7 ps) (estimate) | run 044, b87f648 |
 | Lane clock slew at TT | at most 60 ps | 33.1 ps, no pin over; port registers 36.3 ps from the mean at SS against 47 ps | run 044, b87f648 |
 | Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (also runs 034, 037 and 041; run 019 on 130 um: FAIL on clocks and electrical) | run 044, b87f648 |
-| Top setup at placement, slow corner | WNS no worse than -47 ps | -137.1 ps (TNS -837.4 ps) on lane 3's control message head into the control muxes' `head_ready`, on lane 044's final views (run 042 on lane 041: -60.4 ps; run 031: -55.4 ps); +0.2 ps after the tree stage's repairs | run 046, 3a17ba2 |
+| Top setup at placement, slow corner | WNS no worse than -47 ps | -13.2 ps (TNS -68.0 ps) on lane 044's views with input slew limits; 0.0 ps after the tree stage's repairs (run 046 on the views without them: -137.1 ps, TNS -837.4 ps; run 031: -55.4 ps) | run 053, 8dac493; run 046, 3a17ba2 |
 | Top tree, port registers from the mean | within 47 ps at every corner | sign-off port skew 27.9 ps at SS, 23.8 ps at TT, 22.5 ps at FF, no register over (run 049 before the ECO: 65.8 ps); clock slew at TT 53.9 ps, no pin over 60 | run 051 on run 050, e62d2d3 |
 | Top timing at global route | meets 0.943 ns, hold met | -2.0 ps setup (TNS -3.1 ps) and -11.1 ps hold at the fast corner, both on `ing_data` into the parser's bus register, no overflow at the first route, 243 delay cells at data pins and 395 resized, on lane 044's final views (run 043 on lane 041: -8.3 / -17.9 ps after 1,968 delay cells and 1,682 resized, and a whole reroute) (estimate) | run 046, 3a17ba2; run 043, 49e8b09 |
 | Top routed timing | meets 0.943 ns, hold met | hold met at every corner (run 049: -23.2 ps at FF); setup -242.1 ps at SS on 30 endpoints, through a repeater that the ECO stage's slew repair added as HB1xp67 on a net that it timed without wires (608.6 ps of slew), and -23.1 ps output setup (merge read slot to `axi_awaddr`); before the ECO -77.0 ps on 812 endpoints (run 049); the ECO stage routed to no marker at its third try, every signal wire rerouted in 2 h 01 min at 12 threads (estimate) | run 051 on run 050, e62d2d3 |
@@ -229,9 +240,12 @@ Open:
   took setup from -242.1 to -78.9 ps in its first round and was stopped
   by hand in its second for want of time (run 050). Run 051's final files
   were made from the top's ECO stage database by hand.
-- The top's ECO stage must time its changes on wires: either a second
-  round on its own routed database, or repairs on the global route's
-  estimate throughout (which stops with `EST-0104` once a SPEF is read).
+- The top's ECO stage now times the nets that its repairs change on the
+  placement estimate and every other net on the extracted SPEF, keeps the
+  delay cells out of slew and setup repair, and starts the global router
+  after the repairs (a030cdd). On run 047's database with run 050's plan
+  it inserts no delay cell as a repeater (run 050: 21) and leaves 1,240
+  nets to route (run 052); no route or extraction has followed yet.
 - Every ingress bit keeps needing some hold delay: the timer gives an
   input delay's reference register no common-path credit, so the 5%
   derates act on the whole insertion (about 48 ps at the fast corner; run
@@ -259,7 +273,8 @@ Open:
   hold slow, -2.4 ps hold fast; shift passes (run 051). The setup miss is
   the slew that the top brings to lane inputs (up to 1.0 ns), which the
   lane's views as built neither limit nor model; the views now carry a
-  limit on every input (40e998b), and the top must be built again on them.
+  limit on every input (40e998b), and the top is being built again on
+  them (run 053).
   The scan flush (60,758 flops in 20 chains) and the latency run (9 and 12
   cycles) pass on run 050's netlists with lane 044's, which are not a
   complete `make` build. Release 1.0 is not built.
