@@ -81,3 +81,58 @@ global-route stage script, which the lane's flow shares, so ``make``
 rebuilt the lane from its global route on: its global route gave run
 044's figures (+10.0 ps setup, +10.1 ps hold, no overflow, no delay cell
 at data pins), and its detailed route was run again.
+
+The retries hold the stopping net and move on, but each attempt stopped on
+another driver (``hold18606``, ``hold18581``, ``hold18568``, ``hold18563``,
+``hold18599``, ...: a trial of the stage by hand at 3 threads). Each is a
+hold buffer of the tree stage (HB4xp67) whose one load is a held delay
+cell at a data pin (``hold_pin_8_cts_*``, HB1xp67). The tree-stage
+database has 949 such nets, all of them driving only held delay cells.
+The top's global-route stage now runs the shared script inside one of its
+own (``9_grt_rxp_top.tcl``, 7035354), whose hold repair frees the held
+delay cells for its length and holds them again after it, so that the
+lane's stage and its stamp stay as they are.
+
+The trial by hand of f61dc72's stage script (3 threads, outside ``make``)
+held 11 nets in turn; the twelfth repair ran to its end::
+
+   [INFO RSZ-0046] Found 2854 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 12 hold buffers.
+   Hold at data pins: 14 delay cells, 359 resized, worst hold 10.0 ps
+   Global route: worst setup -17.7 ps, TNS -33.3 ps, worst hold -5.9 ps, 0 overflowing edges
+
+The stage completed in 1 h 24 min, with no DRT-9419. Its database is not
+used further: the stage by ``make`` runs the script of 7035354.
+
+Global route by make
+--------------------
+
+The stage by ``make`` from 7035354 (12 threads, 1 h 14 min) ran one hold
+repair, with no RSZ-3009::
+
+   Hold repair with 1075 delay cells at data pins freed
+   [INFO RSZ-0046] Found 2906 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 11 hold buffers.
+   Hold at data pins: 14 delay cells, 359 resized, worst hold 10.0 ps
+   Repairing 13 slew violations after the incremental route
+   Global route: worst setup -17.1 ps, TNS -38.4 ps, worst hold -6.6 ps, 0 overflowing edges
+
+The estimator warned 32 times of a missing route to a freed delay cell
+that the hold repair had resized (EST-0026), before the incremental
+route gave those nets their routes. The stage's report lists no slew,
+capacitance or fanout violator, the lane input pins with their new limits
+among them.
+
+=====================================  ===================  ===================
+Endpoint (global route, estimate)      slack                path
+=====================================  ===================  ===================
+``g_lane[3].u_ctl_mux.ctl_msg[3]``     -17.1 ps setup       lane 3's wheel walk bits into its control mux
+``g_lane[1].u_wheel.u_ram.u_ram``      -12.9 ps setup       lane 1's wheel write bit into its SRAM
+``u_parser.bus_data[434]``             -6.6 ps hold (fast)  ``ing_data[434]``
+``u_parser.ing_ready_q``               -4.2 ps hold (fast)  ``ing_header[1]``
+=====================================  ===================  ===================
+
+Against run 046 (-2.0 ps setup, -11.1 ps hold, 243 delay cells at data
+pins and 395 resized) setup is 15 ps worse and hold 4.5 ps better. The
+detailed route began at once and was still running when this record was
+written; the session ended before it, so this run has no routed figures.

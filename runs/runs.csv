@@ -51,3 +51,5 @@ run,level,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 050,rxp_top,eco_routed,top ECO (routed),-242.1,-1557.7,3.3,,0,,,"10_top_eco by make from e62d2d3 on run 047's routed database at 12 threads: plan and repairs as in run 048; route try 1 stopped with DRT-1231 at 60% of the first pass (net15893), try 2 with that net unrouted stopped in its third pass on another scan enable (net15241), try 3 with every signal wire off and the guides kept routed to no marker in 20 passes (2 h 01 min, 38.4 GB); 25 overhanging V7 arrays taken out, 1,260 held cells' supplies tied; extracted: hold -23.2 to +3.3 ps, port registers -70.5 to -28.9 ps from the mean, lane 2's clock pin +133.6 to +41.2 ps, setup -77.0 to -242.1 ps through a repeater of the stage's slew repair added as HB1xp67 on a net that the repairs timed without wires (EST-0027); the ECO stage after it (swaps) reached -78.9 ps in its first round and was stopped in its second"
 051,rxp_top,eco_signoff,sign-off (run 050 to final files by hand),-242.1,,2.7,0,"0 (337 of 1,683 windows)",15045,,"run 050's ECO stage database to final files and GDS by hand, whole sign-off run with lane 044 at 12 threads (52 min): SIGNOFF FAIL on slack (-242.1 ps setup on 30 endpoints through an HB1xp67 repeater of the ECO's slew repair; -23.1 ps output setup), electrical (52 slew, 7 capacitance pins, all wire repeaters of the ECO) and record; grid, ir (1.13% VDD, 1.45% VSS), drc, clocks (port skew 27.9 ps, clock slew 53.9 ps at TT), lvs, levels, routing and 20 more pass; hold met at every corner; flat -299.4 ps setup slow (lane 2's input hold cell at 826.8 ps, up to 1.0 ns of slew at lane pins), -14.8 / -2.4 ps hold, shift passes; scan flush 60,758 flops PASS; latency 9 and 12 cycles; bus plan 89 station misses"
 052,rxp_top,eco_parasitics,top ECO session (no route),,,5.0,,not run,,,"the ECO session of 10_top_eco alone on run 047's routed database with run 050's plan, from a030cdd at 3 threads: placement estimate first, then the SPEF less the 8 nets that the plan's edits changed and the 6 that they removed, global router started after the repairs, delay cells out of slew and setup repair; no HB1xp67 slew repeater (run 050: 21), 20 slew buffers (26), 106 resized by setup repair (258), 52 delay cells at data pins (10), 587 cells new or resized (744), 1,240 nets to route (1,675); figures rest on the placement estimate for the changed nets, not routed"
+053,rxp_top,slew_views,global route,,,,0,not run,,29.1,"top by make from 8dac493 on lane 044's views with input slew limits at 12 threads: placed -13.2 ps, TNS -68.0 ps (run 046: -137.1 ps), tree stage 0.0 / -27.1 ps, axi port registers -26.9 to +16.1 ps (run 046: -52.5); first global route no overflow, setup repair from -57.3 ps, hold repair stopped with RSZ-3009 at its first endpoint (2,906 endpoints; a tree-stage hold buffer driving only a held delay cell, 949 such nets), 3,070 delay cells at data pins and 3,151 resized, then DRT-9419 in the second setup repair, no database; a trial by hand of f61dc72's retry (11 nets held) gave -17.7 ps setup, -5.9 ps hold, no overflow; the stage by make now runs 7035354's top script (held delay cells freed during hold repair)"
+054,rxp_lane,reroute,final,6.3,0.0,4.3,0,0,7101.7,53.8,"lane from its global route again by make at 12 threads after f61dc72 changed the shared global-route script: global route as run 044 (+10.0 / +10.1 ps), detailed route in 1 h 30 min to no marker on run 044's pass counts (peak 19.2 GB), routed -16.0 ps, 6 threshold swaps to +6.3 ps, +4.3 ps hold; whole sign-off run PASS with run 044's figures (port skew 36.3 ps)"

@@ -43,13 +43,17 @@ reached the top's final files.
 The lane's views now give every input pin a slew limit (40e998b), and the
 top is being built again on them by `make` (run 053): it placed at
 -13.2 ps (run 046: -137.1 ps) and its tree stage reached 0.0 ps setup and
--27.1 ps hold. Its global-route stage stopped (hold repair on RSZ-3009 at
-its first endpoint, then the router's pin access, DRT-9419); the stage
-now holds the stopping driver's net and repairs again (f61dc72). That
-script is shared with the lane, so `make` routes the lane again before
-the top goes on. The top's ECO stage now times the nets that its repairs
-change on the placement estimate and every other net on the extracted
-SPEF (a030cdd, run 052); no routed top has been through it yet.
+-27.1 ps hold. Its first global route stopped (hold repair on RSZ-3009 at
+its first endpoint, 3,070 delay cells at data pins, then the router's pin
+access, DRT-9419). The top's global-route stage now frees the held delay
+cells for its hold repair (7035354), and reached -17.1 ps setup, -6.6 ps
+hold and no overflow by `make` (run 053, estimate); its detailed route
+has not been run to its end. A change to the shared global-route script
+(f61dc72) made `make` route the lane again: every figure of run 044, and
+SIGNOFF PASS in a whole sign-off run (run 054). The top's ECO stage now
+times the nets that its repairs change on the placement estimate and
+every other net on the extracted SPEF (a030cdd, run 052); no routed top
+has been through it yet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -62,10 +66,10 @@ SPEF (a030cdd, run 052); no routed top has been through it yet.
 | Lane setup, slow corner | meets 0.943 ns | +7.1 ps in the whole sign-off run of the routed lane (routed -16.0 ps, +6.3 ps after 6 threshold swaps in its ECO stage, as in run 034; runs 037 and 041, whose global route differed: +6.8 ps) (estimate) | run 044, b87f648 |
 | Lane hold | met at every corner | +4.3 ps at the fast corner in the sign-off run (runs 037 and 041: +5.7 ps) (estimate) | run 044, b87f648 |
 | Lane clock slew at TT | at most 60 ps | 33.1 ps, no pin over; port registers 36.3 ps from the mean at SS against 47 ps | run 044, b87f648 |
-| Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (also runs 034, 037 and 041; run 019 on 130 um: FAIL on clocks and electrical) | run 044, b87f648 |
+| Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (also runs 034, 037, 041 and 054, the last routed again by `make` from f61dc72 with the same figures; run 019 on 130 um: FAIL on clocks and electrical) | run 044, b87f648; run 054, f61dc72 |
 | Top setup at placement, slow corner | WNS no worse than -47 ps | -13.2 ps (TNS -68.0 ps) on lane 044's views with input slew limits; 0.0 ps after the tree stage's repairs (run 046 on the views without them: -137.1 ps, TNS -837.4 ps; run 031: -55.4 ps) | run 053, 8dac493; run 046, 3a17ba2 |
 | Top tree, port registers from the mean | within 47 ps at every corner | sign-off port skew 27.9 ps at SS, 23.8 ps at TT, 22.5 ps at FF, no register over (run 049 before the ECO: 65.8 ps); clock slew at TT 53.9 ps, no pin over 60 | run 051 on run 050, e62d2d3 |
-| Top timing at global route | meets 0.943 ns, hold met | -2.0 ps setup (TNS -3.1 ps) and -11.1 ps hold at the fast corner, both on `ing_data` into the parser's bus register, no overflow at the first route, 243 delay cells at data pins and 395 resized, on lane 044's final views (run 043 on lane 041: -8.3 / -17.9 ps after 1,968 delay cells and 1,682 resized, and a whole reroute) (estimate) | run 046, 3a17ba2; run 043, 49e8b09 |
+| Top timing at global route | meets 0.943 ns, hold met | -17.1 ps setup (TNS -38.4 ps, lane 3's wheel walk bits into its control mux) and -6.6 ps hold at the fast corner (`ing_data` into the parser), no overflow, 14 delay cells at data pins and 359 resized, on lane 044's views with input slew limits (estimate; run 053, 7035354); before: -2.0 ps setup (TNS -3.1 ps) and -11.1 ps hold at the fast corner, both on `ing_data` into the parser's bus register, no overflow at the first route, 243 delay cells at data pins and 395 resized, on lane 044's views without the limits (run 046; run 043 on lane 041: -8.3 / -17.9 ps after 1,968 delay cells and 1,682 resized, and a whole reroute) (estimate) | run 053, 7035354; run 046, 3a17ba2; run 043, 49e8b09 |
 | Top routed timing | meets 0.943 ns, hold met | hold met at every corner (run 049: -23.2 ps at FF); setup -242.1 ps at SS on 30 endpoints, through a repeater that the ECO stage's slew repair added as HB1xp67 on a net that it timed without wires (608.6 ps of slew), and -23.1 ps output setup (merge read slot to `axi_awaddr`); before the ECO -77.0 ps on 812 endpoints (run 049); the ECO stage routed to no marker at its third try, every signal wire rerouted in 2 h 01 min at 12 threads (estimate) | run 051 on run 050, e62d2d3 |
 | Cells per lane | about 32,500 (limit 42,000) | 32,532 at synthesis, 38,877 final (10,449 flops) | runs 019, 037 |
 | Cells at the top | about 70,000 (limit 140,000) | 70,306 by the sign-off count at synthesis (run 020); 99,228 in the routed netlist of run 050, lanes not counted | run 020; run 051 |
@@ -282,6 +286,10 @@ Open:
   the Murphi lane pipeline model checks it. The planned crossing of L3 by
   L2's write data on M7 is not built (review R19), and the denser M7 over
   the lanes would leave it about 450 of its 512 tracks.
+- The top on the slew-limited views (run 053) is at global route: its
+  detailed route, its ECO stage with the mixed parasitics of a030cdd, the
+  ECO stage, final files and a whole sign-off run are still to run, then
+  flat timing, the scan flush and the latency run on its netlists.
 - The design is not signed off.
 
 Every known miss stands in `signoff/pending` with its figure.
