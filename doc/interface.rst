@@ -103,7 +103,7 @@ both have completed, so with ``axi_awready`` and ``axi_wready`` held high
 one write leaves per cycle. Writes of one lane leave in the order the lane
 accepted the fragments. Writes of different lanes are interleaved round
 robin. At most 32 writes per AWID are outstanding (AW taken, B not yet
-received). B responses of one AWID return in order, as AXI4 requires.
+received). A lane at that limit holds only its own writes. B responses of one AWID return in order, as AXI4 requires.
 
 Completion (``cpl_``)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -132,7 +132,8 @@ A record of a completed message has ``holes`` all zero. A record leaves
 ``cpl_`` only after the B responses of every write of its lane that the
 merge unit issued before it have arrived (the write fence). Records of one
 lane leave in the order their lane closed the messages. Records of
-different lanes are taken round robin.
+different lanes are taken round robin among the lanes whose oldest record
+has its fence met, starting after the lane taken last.
 
 APB (``apb_``)
 ~~~~~~~~~~~~~~
@@ -186,11 +187,13 @@ Offset  Name             Access  Reset        Description
   handshake and takes wait states (at most 8 ``apb_clk`` cycles with both
   clocks running). While the core domain is in reset, an access to
   TICK_INTERVAL, DESC_RESULT or a counter ends with PSLVERR and reads zero.
-* A write of TICK_INTERVAL below 16 stores 16. The new interval takes effect
-  from the tick after the next one.
+* Bits 31:16 of TICK_INTERVAL are ignored on write and read zero, and a
+  write whose bits 15:0 are below 16 stores 16. The new interval takes
+  effect from the tick after the next one.
 * STATUS bit 0 (wheel ready) is set when the wheel clear after a core reset
-  has ended. It reads zero, with PSLVERR, while the core domain is in reset.
-  STATUS bits 15:8 give the row of the latest tick taken (zero before the
+  has ended. While the core domain is in reset, a STATUS read ends with
+  PSLVERR and returns the free entries in bits 7:4, with bit 0 and bits
+  15:8 zero. STATUS bits 15:8 give the row of the latest tick taken (zero before the
   first tick), so software can choose a slot at least two ticks ahead.
 
 Descriptors
@@ -217,7 +220,8 @@ order:
 * DONE (bits 15:0) counts the descriptors decided since the core reset,
   modulo 65536.
 * REJECTED (bits 31:16) holds the outcomes of the latest 16 decided
-  descriptors, bit 16 the latest, set when it was rejected.
+  descriptors, bit 16 the latest, set when it was rejected. Bits of
+  outcomes not decided since the core reset read zero.
 
 Software numbers the descriptors it queues (writes that end without
 PSLVERR) from 1 after the core reset. Descriptor ``n`` is decided once DONE
@@ -238,8 +242,9 @@ queue is full or when the core domain is in reset. Arms and base writes
 queued after a core reset wait until the wheel clear has ended.
 
 A core reset zeroes DESC_RESULT and drops every descriptor not yet decided,
-so software numbers from 1 again. An APB reset alone drops the descriptors
-still in the queue, and they are never counted. Those that had crossed are
+so software numbers from 1 again. An APB reset alone drops every
+descriptor that the core domain has not yet taken, up to two held in the
+crossing included, and they are never counted. Those that had crossed are
 decided and counted as usual, so software reads DONE again after an APB
 reset before it numbers new descriptors.
 
@@ -419,13 +424,18 @@ apb_rst_n         2 ``apb_clk`` cycles, with     resets the APB registers and em
   From the moment ``apb_rst_n`` falls ``apb_pready`` is low, until the
   second ``apb_clk`` edge after it rises.
 * The first cycle after a reset ends: ``ing_ready`` may rise at edge 2,
-  and a beat offered then is taken as normal. An APB access that starts in
-  the first cycle after ``apb_rst_n`` is released completes normally, with
-  at most one wait state more than usual, because its setup phase meets the
-  edge at which the synchronizer releases. Arms queued
-  right after a core reset wait for the wheel clear.
+  and a beat offered then is taken as normal. An APB access whose setup
+  phase is sampled at the first ``apb_clk`` edge after ``apb_rst_n`` rises
+  completes normally with two wait states more than usual, and one sampled
+  at the second edge with one more. Arms queued right after a core reset
+  wait for the wheel clear.
+* An access to a core-domain register, to STATUS or to the descriptor
+  queue whose setup phase is sampled at the first or second ``apb_clk``
+  edge after ``core_rst_n`` rises still ends as in reset, with PSLVERR.
 * A descriptor or register access cut by a reset of either domain is
-  dropped, never replayed, and its APB access ends with PSLVERR.
+  dropped, never replayed, and its APB access ends with PSLVERR. A
+  register write cut by an APB reset takes effect once if its request had
+  reached the core domain, and never later.
 * ``core_rst_n`` is also the reset of the AXI and completion interfaces at
   the host: writes and records outstanding at a core reset are lost, and
   the host must drop its B responses for them.

@@ -20,7 +20,7 @@ Parameters and storage
 ==================  =======  ==================================================
 Parameter           Value    Meaning
 ==================  =======  ==================================================
-STAGING_ENTRIES     3        staging entries, 2 to 4 accepted
+STAGING_ENTRIES     2        staging entries, 2 to 4 accepted
 FRAG_CREDITS        6        fragment buffer entries
 CTL_CREDITS         4        control buffer entries
 WB_ENTRIES          4        write buffer entries per bitmap bank (fixed)
@@ -429,9 +429,9 @@ fragment to ``frag_drop``             k+5
 arm or base write to ``ctl_accept``   k+5, and the same to ``ctl_reject``
 ====================================  ==========================================
 
-Every operation behind an arm or base write that acts waits one cycle for
-the context write, and every operation behind an early expire one cycle
-for its hold.
+Every operation behind an arm that acts or an early expire waits one
+cycle. Behind a base write that acts, the next two operations go on and
+every later one waits one cycle.
 
 Reset
 -----
@@ -480,7 +480,7 @@ run), where every early expire must be set again and the message must
 close at its deadline.
 
 ========================================  ========
-Figure (STAGING_ENTRIES 3)                Measured
+Figure (STAGING_ENTRIES 2)                Measured
 ========================================  ========
 fragment to ``out_valid``                 5 edges
 expire to ``out_valid``                   5 edges

@@ -701,13 +701,12 @@ from the Timing wheel note, section "Expiry latency".
 Fragment header to write request   Edge    Register loaded
 =================================  ======  =====================================
 ``ing_`` transfer                  e       pin register
-parser                             e + 1   broadcast register
-``frag_`` station at the lane      e + 2   station
-lane input (k)                     e + 3   fragment buffer
-lane staging                       e + 7   ``out_valid``, sampled at k + 5
-``out_`` station                   e + 8   station
-merge                              e + 9   AW and W registers, ``axi_awvalid``
-first edge sampling it high        e + 10  10 cycles against 18
+``frag_`` station at the lane      e + 1   station
+lane input (k)                     e + 2   fragment buffer
+lane staging                       e + 6   ``out_valid``, sampled at k + 5
+``out_`` station                   e + 7   station
+merge                              e + 8   AW and W registers, ``axi_awvalid``
+first edge sampling it high        e + 9   9 cycles against 18
 =================================  ======  =====================================
 
 =================================  ======  =====================================
@@ -727,7 +726,7 @@ first edge sampling it high        t + 12  12 cycles against 14
 
 The merge passes a request from the ``out_`` station straight to its AW
 and W registers or to the completion queue when its skid buffer is empty,
-which it is without contention. The fragment path keeps eight cycles of
+which it is without contention. The fragment path keeps nine cycles of
 margin and the expiry path two, after the stations on ``ctl_`` and
 ``out_`` have taken one cycle each. At most two more registers may
 therefore be added between the tick and ``cpl_valid``. The latency run

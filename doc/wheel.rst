@@ -251,8 +251,8 @@ Expiry latency
 --------------
 
 A lone expiry, with the lowest set bit of a row whose tick finds the
-sequencer and the walker free, reaches ``cpl_valid`` 11 cycles after its
-tick edge T. The limit is 14.
+sequencer and the walker free, is first sampled high on ``cpl_valid`` at
+edge T+12, 12 cycles as the interface counts them. The limit is 14.
 
 =======  ==============================================================
 Edge     Step

@@ -3,7 +3,7 @@
 
 module lane_tb;
 
-  parameter int STAGING_ENTRIES = 3;
+  parameter int STAGING_ENTRIES = 2;
   localparam int FRAG_CREDITS    = 6;
   localparam int CTL_CREDITS     = 4;
 

@@ -3,7 +3,7 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}    # another copy of rtl/ can be run instead
-staging=${STAGING_ENTRIES:-3}
+staging=${STAGING_ENTRIES:-2}
 work=${WORK_DIR:-$root/build/lane_rtl/bench_$staging}
 standin=$work/standin
 mkdir -p "$standin"

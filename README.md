@@ -11,6 +11,9 @@ SS, 0.63 V, 100 C) as four hardened lane partitions (`rxp_lane`, instances
 bitmap banks) and a top (`rxp_top`) that holds the ingress parser, the
 timing wheel (four 256x256 SRAMs), the merge and completion units and the
 APB block, on an L-shaped outline around the host interface block.
+Each lane is built with two staging entries (`STAGING_ENTRIES` 2), which
+absorb an AXI stall of 2 cycles for one lane at full rate and of 8 with
+traffic over four lanes.
 
 <img src="doc/images/rxp_top_routed.png" width="300" alt="rxp_top routed">
 
