@@ -41,6 +41,7 @@
       "rtl/rxp_merge.sv",
       "rtl/rxp_out_skid.sv",
       "rtl/rxp_parser.sv",
+      "rtl/rxp_reset_view.sv",
       "rtl/rxp_station.sv",
       "rtl/rxp_tick.sv",
       "rtl/rxp_wheel.sv",

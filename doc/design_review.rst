@@ -95,8 +95,11 @@ floorplan check of that CI run were made.
      - high
      - Each reset is brought into the other domain and clears that end of
        every handshake. A command cut by a reset is dropped and its APB
-       access ends with PSLVERR.
-     - reset_crossing (each reset alone in every cycle of a crossing)
+       access ends with PSLVERR. An access that ends without PSLVERR after
+       ``core_rst_n`` fell takes effect after the reset: its descriptor
+       stays queued and a TICK_INTERVAL write is sent again.
+     - reset_crossing (each reset alone in every cycle of a crossing, and
+       ``core_rst_n`` falling across an arm's setup and access phases)
      - passed
    * - R9. AXI and fence out of step after a core reset, and write errors
        lost

@@ -124,8 +124,13 @@ Resets
 
 ``core_rst_n`` and ``apb_rst_n`` are active low, asserted asynchronously
 and released through ``rxp_reset_sync`` in their own domain. Each is also
-brought into the other domain, where it clears that domain's end of every
-handshake, so a command cut by a reset is dropped and never replayed.
+brought into the other domain, whose logic takes it only at its own clock
+edges (``rxp_reset_view`` on ``apb_clk``, ``rxp_sync`` on ``core_clk``), and
+there it clears that domain's end of every handshake. A command cut by a
+reset is dropped and never replayed. An APB access that ends after
+``core_rst_n`` falls but before the APB block sees the reset takes effect
+after it: its descriptor stays queued, and a TICK_INTERVAL write is sent
+again.
 Core logic uses a synchronous reset from the synchronizer, because no ASAP7
 scan flop has an asynchronous one. The lanes receive the synchronized core
 reset. Clock gates are forced open while their domain is in reset, so that
@@ -757,6 +762,23 @@ and a queue filled during the wheel clear is decided at about 12.6 ns a
 descriptor from the end of the clear. With a single descriptor per handshake the
 crossing would take 30 ns an arm, fill the queue within 24 writes and hold
 line rate only for messages of 32 fragments or more.
+
+The arm rate is not the only limit. A lane decides one operation per
+cycle, and its fragment buffer covers the four-cycle credit loop with two
+entries to spare. Once those are used, every lane cycle spent on anything
+but a fragment refuses a beat while that lane's beats come back to back.
+A completed message costs one cycle, because its record leaves ``out_`` in
+the cycle after its write from the same staging entry, and with two
+entries the pipeline holds for it. An arm or base write that acts costs
+two (its issue and the context write), and so does an early expire (its
+issue and the wheel-set hold). Over four lanes the merge's round robin
+adds a cycle whenever it writes for another lane while a lane's staging is
+full. The bench's ``lane_rate`` run measures 534.0 and 536.2 Gb/s for one
+lane's in-order messages, 514.8 Gb/s for a 256-fragment message under
+eight arms, and 542.6 Gb/s (in order) and 541.5 Gb/s (sprayed) for
+sustained batches of 16 messages, so the block does not reach 543 Gb/s
+or the specification's 542.7 Gb/s on such traffic. The balanced workload
+reaches 542.9 Gb/s.
 
 Staging absorption
 ~~~~~~~~~~~~~~~~~~

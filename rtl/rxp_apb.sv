@@ -3,7 +3,7 @@ module rxp_apb (
   input  logic        clk,
   input  logic        rst_n,            // APB reset, synchronized
   input  logic        link_rst_n,       // APB or core reset, for the crossing ends
-  input  logic        core_up,          // core reset released, seen in this domain
+  input  logic        core_up,          // core reset released, seen at apb_clk edges
   input  logic        scan_en,
 
   input  logic        apb_psel,
@@ -20,6 +20,7 @@ module rxp_apb (
   // register access crossing
   output logic        command_launch,
   input  logic        command_busy,
+  output logic        command_resend,
   output logic        command_write,
   output logic [3:0]  command_index,
   output logic [15:0] command_data,
@@ -90,6 +91,8 @@ module rxp_apb (
   logic        push_refused;
   logic [68:0] push_entry;
   logic [1:0]  taken;
+  logic        core_fell;
+  logic        kept;
 
   assign free_entries = 4'(QueueDepth) - count;
   assign push_refused = !core_up | (count == 4'(QueueDepth));
@@ -108,7 +111,7 @@ module rxp_apb (
 
     rxp_clock_gate u_entry_gate (
       .clk_in  (clk),
-      .enable  ((push & (write_pointer == 3'(i))) | !link_rst_n),
+      .enable  ((push & (write_pointer == 3'(i))) | !rst_n),
       .scan_en (scan_en),
       .clk_out (entry_clk)
     );
@@ -125,19 +128,28 @@ module rxp_apb (
   assign desc_launch = !desc_busy & (count != 4'd0) & core_up;
   assign taken = !desc_launch ? 2'd0 : (count == 4'd1) ? 2'd1 : 2'd2;
 
+  // A core reset empties the queue except for a descriptor whose write may
+  // have ended after core_rst_n fell.
   always_ff @(posedge clk) begin
-    if (!link_rst_n) begin
+    if (!rst_n) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
       count <= 4'd0;
-      desc_two <= 1'b0;
+    end else if (core_fell) begin
+      read_pointer <= write_pointer - {2'd0, kept};
+      count <= {3'd0, kept};
     end else begin
       write_pointer <= write_pointer + {2'd0, push};
       read_pointer <= read_pointer + {1'b0, taken};
       count <= count + {3'd0, push} - {2'd0, taken};
-      if (desc_launch)
-        desc_two <= taken == 2'd2;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!link_rst_n)
+      desc_two <= 1'b0;
+    else if (desc_launch)
+      desc_two <= taken == 2'd2;
   end
 
   // Held for the whole handshake.
@@ -164,9 +176,12 @@ module rxp_apb (
   // ACCESS SEQUENCE
   // APB-domain registers answer in the first access cycle. Core-domain
   // registers cross by handshake, and an access cut by a core reset ends
-  // with PSLVERR.
+  // with PSLVERR. A core-domain access waits in Idle while a resent write
+  // is still crossing.
   logic [31:0] local_data;
   logic        local_error;
+  logic        command_wanted;
+  logic        command_written;
 
   always_comb begin
     local_data = 32'd0;
@@ -181,7 +196,9 @@ module rxp_apb (
   end
 
   assign local_error = !mapped | (apb_pwrite & is_read_only) | (apb_pwrite & is_push & push_refused) | (is_core & !core_up);
-  assign command_launch = setup & is_core & mapped & !(apb_pwrite & is_read_only) & core_up;
+  assign command_wanted = setup & is_core & mapped & !(apb_pwrite & is_read_only) & core_up;
+  assign command_launch = command_wanted & !command_busy;
+  assign command_written = (state == Wait) & core_up & !command_busy & command_write;
 
   always_ff @(posedge clk) begin
     if (command_launch) begin
@@ -190,6 +207,33 @@ module rxp_apb (
       command_data <= apb_pwdata[15:0];
     end
   end
+
+  // CORE RESET
+  // core_up falls at the first edge after core_rst_n does, so an access
+  // decided at that edge or the one before completes after the fall. Such an
+  // access takes effect: the queue keeps its descriptor, and a TICK_INTERVAL
+  // write is sent again once the core end runs.
+  logic       core_was_up;
+  logic [1:0] recent_pushes;            // pushes decided at the last two edges
+  logic [1:0] recent_writes;            // core register writes decided there
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_was_up <= 1'b0;
+      recent_pushes <= 2'd0;
+      recent_writes <= 2'd0;
+    end else begin
+      core_was_up <= core_up;
+      if (core_up) begin
+        recent_pushes <= {recent_pushes[0], push};
+        recent_writes <= {recent_writes[0], command_written};
+      end
+    end
+  end
+
+  assign core_fell = core_was_up & !core_up;
+  assign kept = recent_pushes != 2'd0;
+  assign command_resend = recent_writes != 2'd0;
 
   logic reading_status;
 
@@ -206,7 +250,7 @@ module rxp_apb (
           if (command_launch) begin
             state <= Wait;
             reading_status <= is_status;
-          end else if (setup) begin
+          end else if (setup && !command_wanted) begin
             state <= Done;
             pready_q <= 1'b1;
             pslverr_q <= local_error;

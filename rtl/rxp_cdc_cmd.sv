@@ -2,8 +2,9 @@
 module rxp_cdc_cmd (
   // sending end
   input  logic src_clk,
-  input  logic src_rst_n,        // this domain's own reset, for the synchronizer
+  input  logic src_rst_n,        // this domain's own reset
   input  logic src_link_rst_n,   // clears this end, also on the other domain's reset
+  input  logic src_resend,       // request level held while the link is in reset
   input  logic src_launch,       // only while not busy
   output logic src_busy,
 
@@ -21,9 +22,13 @@ module rxp_cdc_cmd (
   logic acknowledge_seen;
 
   // SENDING END
+  // The receiving end restarts with its acknowledge at 0, so a request held at 1
+  // through the link reset is taken once more when that end runs again.
   always_ff @(posedge src_clk) begin
-    if (!src_link_rst_n)
+    if (!src_rst_n)
       request_toggle <= 1'b0;
+    else if (!src_link_rst_n)
+      request_toggle <= src_resend;
     else if (src_launch)
       request_toggle <= !request_toggle;
   end

@@ -56,8 +56,11 @@ module rxp_top (
   logic core_rst_sync_n;
   logic apb_rst_sync_n;
   /* verilator lint_on SYNCASYNCNET */
-  logic core_up_apb;                    // core reset as seen by the APB domain
-  logic apb_up_core;                    // APB reset as seen by the core domain
+  logic core_released_apb;              // core reset released in the APB domain, falls with core_rst_n
+  logic apb_released_core;              // APB reset released in the core domain, falls with apb_rst_n
+  logic core_up_apb;                    // core reset as seen by the APB domain's logic
+  logic apb_up_core;                    // APB reset as seen by the core domain's logic
+  logic apb_ends_settled;
   logic apb_end_cleared;
   logic core_link_rst_n;
   logic apb_link_rst_n;
@@ -113,23 +116,49 @@ module rxp_top (
     .clk       (apb_clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_up_apb)
+    .rst_out_n (core_released_apb)
   );
 
   rxp_reset_sync u_apb_reset_core (
     .clk       (core_clk),
     .rst_in_n  (apb_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (apb_up_core)
+    .rst_out_n (apb_released_core)
+  );
+
+  // The other domain's reset falls at any point of a cycle, so each domain's
+  // logic takes it only at its own clock edges. The APB domain takes the fall
+  // of core_rst_n at the next apb_clk edge, and the core domain takes the APB
+  // reset through a synchronizer.
+  rxp_reset_view u_core_up_apb (
+    .clk       (apb_clk),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_up_apb)
+  );
+
+  rxp_sync u_apb_up_core (
+    .clk      (core_clk),
+    .rst_n    (core_rst_sync_n),
+    .data_in  (apb_released_core),
+    .data_out (apb_up_core)
   );
 
   // A core reset can be shorter than an APB cycle. The core ends stay cleared
-  // until the APB ends have been cleared too, or a request toggle still held
-  // there would be taken as a new command.
+  // until the APB ends have taken their state after it, or a request toggle
+  // still held there would be taken as a new command. This chain releases two
+  // edges after core_up_apb rises, and core_up_apb is low for an edge at least.
+  rxp_reset_sync u_core_reset_apb_ends (
+    .clk       (apb_clk),
+    .rst_in_n  (core_released_apb),
+    .test_mode (test_mode),
+    .rst_out_n (apb_ends_settled)
+  );
+
   rxp_sync u_apb_end_cleared (
     .clk      (core_clk),
     .rst_n    (core_rst_sync_n),
-    .data_in  (core_up_apb),
+    .data_in  (apb_ends_settled),
     .data_out (apb_end_cleared)
   );
 
@@ -596,6 +625,7 @@ module rxp_top (
   // CROSSINGS
   logic        command_launch;
   logic        command_busy;
+  logic        command_resend;
   logic        command_pending;
   logic        command_take;
   logic        command_write;
@@ -614,6 +644,7 @@ module rxp_top (
     .src_clk        (apb_clk),
     .src_rst_n      (apb_rst_sync_n),
     .src_link_rst_n (apb_link_rst_n),
+    .src_resend     (command_resend),
     .src_launch     (command_launch),
     .src_busy       (command_busy),
     .dst_clk        (core_clk),
@@ -627,6 +658,7 @@ module rxp_top (
     .src_clk        (apb_clk),
     .src_rst_n      (apb_rst_sync_n),
     .src_link_rst_n (apb_link_rst_n),
+    .src_resend     (1'b0),
     .src_launch     (desc_launch),
     .src_busy       (desc_busy),
     .dst_clk        (core_clk),
@@ -686,6 +718,7 @@ module rxp_top (
     .pslverr_q      (pslverr_q),
     .command_launch (command_launch),
     .command_busy   (command_busy),
+    .command_resend (command_resend),
     .command_write  (command_write),
     .command_index  (command_index),
     .command_data   (command_data),

@@ -73,8 +73,8 @@ reason = "request and acknowledge toggles, each through a two-stage rxp_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_apb.stage2"]
-reason = "the APB end's reset state, a level, keeps the core end cleared until the APB end is cleared too"
+from = ["u_core_reset_apb_ends.stage2"]
+reason = "the APB ends' state after a core reset, a level, keeps the core ends cleared until the APB ends have taken it"
 
 [[crossing]]
 scheme = "reset"

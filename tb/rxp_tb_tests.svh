@@ -813,12 +813,13 @@
     end
   endtask
 
-  // An access that is still waiting a whole apb_clk cycle after core_rst_n falls has been cut,
-  // and must end with PSLVERR. One that ends within that cycle may have been answered already.
-  function automatic void expect_cut_error(bit error, string what);
-    if (core_reset_fell_ns < apb_ready_ns - 10.0 && !error)
+  // An access that ends more than two apb_clk cycles after core_rst_n falls must end with
+  // PSLVERR. One that ends after the fall without PSLVERR must take effect after the reset.
+  function automatic bit kept_after_fall(bit error, string what);
+    if (!error && apb_ready_ns - core_reset_fell_ns > 20.0)
       fail($sformatf("%s cut by a core reset %0.1f ns before its end completed without PSLVERR", what,
                      apb_ready_ns - core_reset_fell_ns));
+    return !error && apb_ready_ns > core_reset_fell_ns;
   endfunction
 
   // A register write and read cut at every cycle of their crossing.
@@ -827,7 +828,10 @@
     logic [31:0] previous;
     bit error;
     bit cut;
+    bit kept;
     int value;
+    int kept_writes;
+    kept_writes = 0;
     for (int offset = 0; offset < span; offset += xing_step) begin
       step = $sformatf("%s reset %0d cycles into a register crossing", core ? "core" : "APB", offset);
       if (!core)
@@ -837,13 +841,16 @@
         apb_access(1'b1, REG_TICK, 32'(value), data, error, cut);
         reset_during(core, offset);
       join
-      if (core)
-        expect_cut_error(error, "TICK_INTERVAL write");
+      kept = core && kept_after_fall(error, "TICK_INTERVAL write");
+      kept_writes += int'(kept);
       core_wait(24);
 
-      // TICK_INTERVAL is out of reset during the wheel clear, so its checks overlap the clear
+      // TICK_INTERVAL is out of reset during the wheel clear, so its checks overlap the clear.
+      // The first read after the reset must already see a write that was kept.
       if (core) begin
-        apb_expect(REG_TICK, 32'd1024, 32'hFFFF, "TICK_INTERVAL after a core reset cut its write");
+        apb_expect(REG_TICK, kept ? 32'(value) : 32'd1024, 32'hFFFF,
+                   kept ? "TICK_INTERVAL after its write ended without PSLVERR after core_rst_n fell" :
+                          "TICK_INTERVAL after a core reset cut its write");
       end else begin
         apb_read_ok(REG_TICK, data);
         if (data[15:0] != previous[15:0] && data[15:0] != 16'(value))
@@ -863,7 +870,7 @@
         reset_during(core, offset);
       join
       if (core)
-        expect_cut_error(error, "DROP_UNARMED read");
+        void'(kept_after_fall(error, "DROP_UNARMED read"));
       if (!error && !cut && data != previous && data != 0)
         fail($sformatf("DROP_UNARMED read %0d when cut by a reset, expected %0d or 0", data, previous));
       core_wait(24);
@@ -873,6 +880,8 @@
       void'(send_fragment(message_id(14, 3), 0, 0));
       wait_idle(8);
     end
+    if (core)
+      $display("register crossing: %0d TICK_INTERVAL writes ended without PSLVERR after core_rst_n fell", kept_writes);
     check_counters("after registers cut by resets");
   endtask
 
@@ -926,6 +935,57 @@
     check_counters("after arms cut by resets");
   endtask
 
+  // An arm whose access meets the fall of core_rst_n, in steps of two core cycles from 20 ns
+  // before its setup edge to after its end. It ends with PSLVERR and queues nothing, or it ends
+  // without PSLVERR after the fall and is decided once after the reset, or it ended before the
+  // fall and the reset drops it. A second arm after the wheel clear tells these apart, because it
+  // is rejected only when the first one landed.
+  task automatic crossing_arm_falls(inout int next_message);
+    int m;
+    int u;
+    int kept;
+    int refused;
+    bit error;
+    kept = 0;
+    refused = 0;
+    for (int offset = 0; offset < 34; offset += 2 * xing_step) begin
+      step = $sformatf("core reset %0d core cycles into an arm", offset);
+      m = next_message;
+      next_message = next_message + 1;
+      @(posedge apb_clk);
+      #0.2;
+      fork
+        arm(m, 1, 200, 18, u, error);
+        begin
+          #(real'(offset) * period_ns);
+          core_reset_assert();
+        end
+      join
+      u = -1;
+      if (kept_after_fall(error, "ARM write")) begin
+        desc_queued(1'b0);
+        u = new_use(m, 1, 200, 18, cyc);
+        use_expect[u] = EXPECT_EXPIRE;
+        kept++;
+      end
+      refused += int'(error);
+      core_reset_release(4);
+      wait_wheel_ready();
+      if (u >= 0) begin
+        apb_write_ok(REG_ARM, {6'd19, 8'd200, 8'd0, 10'(m)});
+        desc_queued(1'b1);
+        exp_counter[CTL_REJECTED]++;
+      end else begin
+        arm_ok(m, 1, 200, 19, u);
+        use_expect[u] = EXPECT_EXPIRE;
+      end
+      wait_desc_result(8, "after an arm that met the fall of core_rst_n");
+    end
+    $display("arms meeting the fall of core_rst_n: %0d kept, %0d refused, %0d dropped after their end", kept,
+             refused, (33 / (2 * xing_step) + 1) - kept - refused);
+    check_counters("after arms that met the fall of core_rst_n");
+  endtask
+
   task automatic test_reset_crossing();
     int span;
     int next_message;
@@ -948,6 +1008,7 @@
     next_message = message_id(10, 0);
     crossing_arms(1'b1, 48, next_message);
     crossing_arms(1'b0, 48, next_message);
+    crossing_arm_falls(next_message);
 
     // An invented arm would expire within one revolution and give an unexpected record
     set_interval(16);

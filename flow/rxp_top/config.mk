@@ -25,8 +25,8 @@ export SYNTH_HIERARCHICAL = 0
 # drives the port gating and all four lanes. The front end names each module
 # after its instance path.
 RESET_SYNCS := u_core_reset u_core_reset_ingress u_core_reset_host u_apb_reset u_core_reset_apb u_apb_reset_core \
-               g_lane_reset[0].u_sync g_lane_reset[1].u_sync g_lane_reset[2].u_sync g_lane_reset[3].u_sync
-export SYNTH_KEEP_MODULES = $(foreach sync,$(RESET_SYNCS),rxp_reset_sync$$rxp_top.$(sync))
+               u_core_reset_apb_ends g_lane_reset[0].u_sync g_lane_reset[1].u_sync g_lane_reset[2].u_sync g_lane_reset[3].u_sync
+export SYNTH_KEEP_MODULES = $(foreach sync,$(RESET_SYNCS),rxp_reset_sync$$rxp_top.$(sync)) rxp_reset_view$$rxp_top.u_core_up_apb
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
                          $(LANE_DIR)/rxp_lane.lef
