@@ -293,7 +293,8 @@ Difference (mod 512)    Expire is
 ======================  =====================================================
 0                       on time, and closes the message
 1 to 256                early: the scan read the row in an earlier revolution
-                        than the deadline's
+                        than the deadline's, or 256 to 511 revolutions after
+                        it (Timing wheel note, Revolutions)
 257 to 511              late, and closes the message
 ======================  =====================================================
 

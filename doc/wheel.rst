@@ -150,10 +150,12 @@ in it, so a tick that finds the sequencer free is scanned in its own cycle
 and never counted. A scan waits for the walk of the previous row to finish,
 and back-pressure on ``ctl_`` stalls the walk, so ticks accumulate while a
 lane is held and are then scanned in order. An expire can thus be late by
-the time the walk was held, and no row is skipped. The count saturates at
-65535 owed ticks, about 1 ms at the smallest interval, and the RTL asserts
-that it never reaches that value. The revolution check below rests on this
-bound.
+the time the walk was held, and no row is skipped. When more than 256
+ticks are owed, the count falls by 256 at the next edge and the scan count
+rises by 256, so the next scan reads the same row with its revolution one
+higher. Each row is then read at most one revolution later than it would
+have been. The count never exceeds 257, and the RTL asserts this bound, on
+which the revolution check below rests.
 
 Walk
 ----
@@ -282,7 +284,8 @@ cycles after the walk resumes, about 250 ticks before the deadline. Each
 scan therefore carries its revolution, and each arm the revolution of its
 deadline.
 
-* Each sequencer counts its scans like the tick timer, in 17 bits. A scan
+* Each sequencer counts its scans like the tick timer, in 17 bits, and
+  adds 256 for each revolution that it drops. A scan
   takes the count's revolution into its data stage and the walk register
   keeps it beside the row.
 * When the control mux sends an arm with slot s, the top loads the
@@ -298,15 +301,18 @@ deadline.
   row that the scan has just cleared.
 
 The width follows from the owed-tick bound. The deadline lies at most 255
-ticks after the next tick when the arm is sent, and the scanner is fewer
-than 65,535 ticks behind, so the deadline's row can be read at most 65,789
-ticks early. Early reads come in whole revolutions, so that is at most 256
-revolutions. Nine bits give 512 values: 256 for early expires, one for the
-deadline's revolution and 255 for late ones. A late expire comes from a set
+ticks after the next tick when the arm is sent, and the scanner is at most
+257 ticks behind, so the deadline's row is read at most two revolutions
+early. Nine bits give 512 values, which the lane splits into 256 for early
+expires, one for the deadline's revolution and 255 for late ones. A late expire comes from a set
 that missed the scan of its deadline (an arm sent in the cycle of its own
 row's tick, or a set of an early expire held in the lane past the
-deadline). It is one revolution late, and could only be taken as early
-after a lane held for 255 revolutions, beyond the owed-tick bound.
+deadline). That expire is one revolution late. Each revolution that the
+sequencer drops while a row waits makes its expires one revolution later,
+and a row left unread while 256 to 511 of them are dropped, counted modulo
+512, is taken as early. Such a message is set again each revolution and
+closes at most 256 revolutions after the walk resumes, never before its
+deadline.
 
 The check also covers the stale expire that the arm hold guards against.
 Read before the re-arm, it carries the revolution of an earlier scan, so a

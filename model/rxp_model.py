@@ -319,6 +319,10 @@ class RxpModel:
     def walk(self, lane_number):
         """Scan every row that the lane owes, in order, unless back-pressure holds its walk."""
         lane = self.lanes[lane_number]
+        # A scanner that owes more than a revolution of ticks drops one and reads its next row a
+        # revolution later.
+        while self.ticks - lane.scan_tick > SLOTS:
+            lane.scan_tick += SLOTS
         while not lane.walk_held and lane.scan_tick < self.ticks:
             row = lane.scan_tick % SLOTS
             revolution = lane.scan_tick // SLOTS % REVOLUTIONS

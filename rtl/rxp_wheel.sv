@@ -132,7 +132,8 @@ module rxp_wheel (
 
   // ISSUE
   logic [16:0] scan_tick;              // tick of the next scan, revolution in 16:8
-  logic [15:0] owed;
+  logic [8:0]  owed;                   // at most 257
+  logic        revolution_owed;
   logic        walk_empty;
   logic        port_free;
   logic        scan_wanted;
@@ -144,7 +145,7 @@ module rxp_wheel (
   logic [7:0]  issue_bit;
 
   assign port_free = wheel_ready & !write_valid;
-  assign scan_wanted = (tick | (owed != 16'd0)) & walk_empty & !(data_valid & (data_op == OpScan));
+  assign scan_wanted = (tick | (owed != 9'd0)) & walk_empty & !(data_valid & (data_op == OpScan));
   assign issue_set = port_free & (set_count != 4'd0);
   assign issue_scan = port_free & !issue_set & scan_wanted;
   assign issue_clear = port_free & !issue_set & !scan_wanted & clear_head_live;
@@ -167,20 +168,22 @@ module rxp_wheel (
     end
   end
 
+  // A scanner more than a revolution behind drops 256 owed ticks and reads its next row a revolution
+  // later. Rows are still read in order, and the owed count stays within the revolution check's
+  // bound however long the walk is held.
+  assign revolution_owed = owed > 9'd256;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_valid <= 1'b0;
       write_valid <= 1'b0;
       scan_tick <= 17'd0;
-      owed <= 16'd0;
+      owed <= 9'd0;
     end else begin
       data_valid <= issue;
       write_valid <= data_valid;
-      scan_tick <= scan_tick + {16'd0, issue_scan};
-      if (tick && !issue_scan && owed != 16'hffff)
-        owed <= owed + 16'd1;
-      else if (!tick && issue_scan)
-        owed <= owed - 16'd1;
+      scan_tick <= scan_tick + {8'd0, revolution_owed, 7'd0, issue_scan};
+      owed <= owed + {8'd0, tick} - {8'd0, issue_scan} - {revolution_owed, 8'd0};
     end
   end
 
@@ -354,8 +357,8 @@ module rxp_wheel (
     if (rst_n && checks_on) begin
       assert (!(set_push && set_count == 4'(SetDepth) && !set_pop))
         else $error("wheel set queue overflow, a set was lost");
-      assert (!(tick && !issue_scan && owed == 16'hffff))
-        else $error("wheel owed tick count saturated, a tick was lost");
+      assert (owed <= 9'd257)
+        else $error("wheel owes more than 257 ticks");
     end
   end
 

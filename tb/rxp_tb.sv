@@ -132,6 +132,8 @@ module rxp_tb;
   `include "rxp_tb_sweeps.svh"
   `include "rxp_tb_arms.svh"
   `include "rxp_tb_tests.svh"
+  `include "rxp_tb_stall.svh"
+  `include "rxp_tb_rate.svh"
 
   // TEST SELECTION
   initial begin
@@ -156,6 +158,8 @@ module rxp_tb;
       "reset_crossing": test_reset_crossing();
       "registers":      test_registers();
       "random":         test_random();
+      "stall_owed":     test_stall_owed();
+      "lane_rate":      test_lane_rate();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -342,6 +342,23 @@ def test_held_scanner_expires_late_but_on_its_own_revolution():
     assert record.expired
 
 
+def test_scanner_held_over_a_revolution_reads_its_rows_a_revolution_later():
+    model = ready_model()
+    model.apb_write(rm.REG_TICK_INTERVAL, 16)
+    model.advance(model.next_tick_edge - model.edge)
+    start = model.ticks
+    arm(model, 2, 1, (start + 100) % 256, 0)
+    model.hold_walk(2, True)
+    take_ticks_until(model, start + 300)
+    model.hold_walk(2, False)
+    assert records(model) == []
+    take_ticks_until(model, start + 355)
+    assert records(model) == []
+    take_ticks_until(model, start + 356)
+    (record,) = records(model)
+    assert record.expired
+
+
 @pytest.mark.parametrize("gap, early", [(0, False), (1, True), (256, True), (257, False), (511, False)])
 def test_expire_revolution_window(gap, early):
     model = ready_model()
