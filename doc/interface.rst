@@ -241,8 +241,9 @@ A write to BASE_SET or ARM ends with PSLVERR and queues nothing when the
 queue is full or when the core domain is in reset. Arms and base writes
 queued after a core reset wait until the wheel clear has ended.
 
-A core reset zeroes DESC_RESULT and drops every descriptor not yet decided,
-so software numbers from 1 again. An APB reset alone drops every
+A core reset zeroes DESC_RESULT and drops every descriptor not yet decided
+whose write ended before ``core_rst_n`` fell. Software numbers from 1 again,
+starting with the writes that end without PSLVERR after the fall. An APB reset alone drops every
 descriptor that the core domain has not yet taken, up to two held in the
 crossing included, and they are never counted. Those that had crossed are
 decided and counted as usual, so software reads DONE again after an APB
@@ -326,8 +327,9 @@ never earlier.
 * Each lane's scanner counts the ticks it owes. It reads the next row when
   its previous row's expires have all been sent and a tick is owed, so an
   expire can be late by the time back-pressure held the walk, and no row
-  is ever skipped. A scanner owes fewer than 65,535 ticks at any time
-  (about 1 ms at the smallest interval).
+  is ever skipped. A scanner that owes more than 256 ticks drops 256 of
+  them and reads its next row one revolution later, so it never owes more
+  than 257, and an expire can be late by one revolution more.
 * A set or clear request is a read-modify-write of one row. Each lane's
   wheel memory has its own sequencer that orders requests and scans, and
   forwards the row between back-to-back requests on it. A set is never
@@ -338,14 +340,17 @@ never earlier.
   one revolution (256 ticks) later. Software arms with a slot at least two
   ticks ahead of the current one to avoid the second case.
 * An arm while its lane's scanner is behind: the scanner can read the
-  slot's row in an earlier revolution than the deadline's, at most 256
-  revolutions earlier, because it owes fewer than 65,535 ticks and the
+  slot's row in an earlier revolution than the deadline's, at most two
+  revolutions earlier, because it owes at most 257 ticks and the
   deadline is at most 255 ticks after the arm. The expire of that scan is
   early, and the lane sets the bit again in the same row. That set is
   applied before the scan of the deadline, unless back-pressure holds the
   expire in the lane until after the deadline's tick, and then the message
   expires one revolution late. An expire 1 to 255 revolutions past the
-  deadline's closes the message.
+  deadline's closes the message. A message whose row stays unread while
+  its scanner drops 256 to 511 revolutions, counted modulo 512, is taken
+  as early, set again, and closes at most 256 revolutions after the walk
+  resumes, never before its deadline.
 * An arm that waits at the top, behind back-pressure on the control bus of
   its own or another lane, takes its deadline from the tick when the
   control mux sends it. If the tick count reached its slot's row in the
@@ -365,9 +370,10 @@ Flow control and rates
 ----------------------
 
 * The parser holds credits for each lane's input buffers (fragments and
-  control operations), so a lane takes one fragment per cycle whatever its
-  staging depth. The parser stalls ``ing_ready`` only for a beat whose lane
-  has no credit.
+  control operations). A credit returns four cycles after it is spent and
+  a lane has six, so a lane takes one fragment per cycle whatever its
+  staging depth, with two to spare. The parser stalls ``ing_ready`` only
+  for a beat whose lane has no credit.
 * Each lane sustains one operation per cycle while every bitmap bank has a
   cycle without a read for each write it must make. Fragment ``i`` goes to
   bank ``i mod 4``, so consecutive fragments of one message use the four
@@ -375,10 +381,18 @@ Flow control and rates
   on one bank in rows that miss the bank's write buffer, is one fragment
   per two cycles.
 * Each lane stages ``STAGING_ENTRIES`` writes. When staging is full the
-  pipeline holds and the input buffer fills. The block runs at one beat per
-  cycle (543 Gb/s of payload) while messages average at least 22 fragments,
-  the AXI host takes one write per cycle and B responses keep fewer than 32
-  writes per AWID outstanding.
+  pipeline holds and the input buffer fills.
+* A lane decides one operation per cycle. While one lane's beats come back
+  to back, ingress refuses a beat for each message that the lane
+  completes, two for each arm, base write or early expire that acts, and
+  one for any other control operation, less two after the lane was idle.
+  When lanes share the traffic, a lane also loses a cycle when the merge
+  writes for another lane while its staging is full.
+* The block runs at one beat per cycle (543 Gb/s of payload) only while
+  each lane's beats leave it a free cycle for each of these, the AXI host
+  takes one write per cycle, and B responses keep fewer than 32 writes per
+  AWID outstanding. Messages of at least 22 fragments on average keep up
+  with the arm rate but are not enough on their own.
 
 Latency
 -------
@@ -401,7 +415,9 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. It is also brought into the other domain,
-where it clears that domain's end of every handshake.
+whose logic takes it only at its own clock edges, and there it clears that
+domain's end of every handshake. The APB block sees a core reset from the
+first ``apb_clk`` edge after ``core_rst_n`` falls.
 
 ================  =============================  ===============================================
 Reset             Minimum length                 Alone, it
@@ -410,8 +426,9 @@ core_rst_n        4 ``core_clk`` cycles, with    returns every message to FREE, 
                   ``core_clk`` running           buffer, queue and staging entry, zeroes the
                                                  counters and DESC_RESULT, sets TICK_INTERVAL
                                                  to 1024, clears the wheel after release, and
-                                                 empties the descriptor queue. BASE_LO and
-                                                 BASE_HI keep their values.
+                                                 empties the descriptor queue except for a
+                                                 descriptor whose write ended after the fall.
+                                                 BASE_LO and BASE_HI keep their values.
 apb_rst_n         2 ``apb_clk`` cycles, with     resets the APB registers and empties the
                   ``apb_clk`` running            descriptor queue. Armed messages, counters
                                                  and TICK_INTERVAL keep their values.
@@ -436,6 +453,13 @@ apb_rst_n         2 ``apb_clk`` cycles, with     resets the APB registers and em
   dropped, never replayed, and its APB access ends with PSLVERR. A
   register write cut by an APB reset takes effect once if its request had
   reached the core domain, and never later.
+* An access that ends less than two ``apb_clk`` cycles (20 ns) after
+  ``core_rst_n`` falls can still end without PSLVERR, and it then takes
+  effect. Its descriptor stays queued and is decided once after the wheel
+  clear, a TICK_INTERVAL write is made again before any later register
+  access crosses, and a register read returns its value from before the
+  reset. A descriptor or core-domain register access that ends later ends
+  with PSLVERR.
 * ``core_rst_n`` is also the reset of the AXI and completion interfaces at
   the host: writes and records outstanding at a core reset are lost, and
   the host must drop its B responses for them.

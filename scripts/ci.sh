@@ -27,6 +27,7 @@ function_group() {
   step lane_function signoff run signoff/rxp_lane.toml --only lock,design,bench --out "$out/signoff/rxp_lane.function"
   step model_tests python3 -m pytest -q tests/model
   step lane_unit_bench tests/lane/run.sh
+  step bench_long_runs tests/bench/run.sh stall_owed lane_rate
   step xprop tests/xprop/run.sh
   step scan_sim_bad_inputs python3 -m pytest -q tests/scan/test_scan_shift_sim.py -k "small_top or mixed_clocks or synchronizer_end"
   step latency_judge_bad_inputs python3 -m pytest -q tests/scan/test_netlist_latency.py -k "passing_log or missing_figure or above_limit"

@@ -301,7 +301,7 @@ Every known miss stands in `signoff/pending` with its figure.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage at the top and of the bench at the lane, model tests, the lane unit bench, the four-state check, the bad-input tests of the project's scripts, the lane flow through placement with its checks, early sign-off of both levels and the floorplan check |
+| `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage at the top and of the bench at the lane, model tests, the lane unit bench, the bench's long runs (`tests/bench/run.sh`: a completion stall of over 65,535 ticks and one lane at line rate), the four-state check, the bad-input tests of the project's scripts, the lane flow through placement with its checks, early sign-off of both levels and the floorplan check |
 | `make function` | the sign-off function checks of the top (lock, design, bench) |
 | `make model` | the five Murphi runs (outside CI, about nine minutes) |
 | `make lane`, `make views`, `make top` | the flow of each level through placement, and the lane's views for the top |
