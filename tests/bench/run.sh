@@ -14,19 +14,10 @@ for sram in fakeram_256x64 fakeram_256x128 fakeram7_256x256; do
   sed -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' "$kit/$sram.v" > "$work/$sram.v"
   grep -q 'mem\[addr_in\] <= wd_in;' "$work/$sram.v"
 done
-cat > "$work/ICGx1_ASAP7_75t_R.v" <<'MODEL'
-module ICGx1_ASAP7_75t_R (input wire CLK, input wire ENA, input wire SE, output wire GCLK);
-  reg enable_latch;
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latch = ENA | SE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-MODEL
 
 verilator --binary --timing --assert -j "${BENCH_THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style \
   --top-module rxp_tb --timescale 1ns/1ps -I"$root/tb" -Mdir "$work/obj" -o rxp_tb \
-  "$work/ICGx1_ASAP7_75t_R.v" "$work/fakeram_256x64.v" "$work/fakeram_256x128.v" "$work/fakeram7_256x256.v" \
+  "$root/tests/models/ICGx1_ASAP7_75t_R.v" "$work/fakeram_256x64.v" "$work/fakeram_256x128.v" "$work/fakeram7_256x256.v" \
   $(python3 -c "import json; print(' '.join(json.load(open('$root/designs/rxp_top.json'))['files']))" | sed "s|[^ ]*|$root/&|g") \
   "$root/tb/rxp_tb.sv" > "$work/build.log" 2>&1 || { tail -40 "$work/build.log"; exit 1; }
 

@@ -15,21 +15,11 @@ for size in 256x64 256x128; do
   grep -q 'mem\[addr_in\] <= wd_in;' "$standin/fakeram_$size.v"
 done
 
-cat > "$standin/ICGx1_ASAP7_75t_R.v" <<'MODEL'
-module ICGx1_ASAP7_75t_R (input wire CLK, input wire ENA, input wire SE, output wire GCLK);
-  reg enable_latch;
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latch = ENA | SE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-MODEL
-
 verilator --binary --timing --assert --x-assign unique --x-initial unique -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module lane_tb -GSTAGING_ENTRIES="$staging" -Mdir "$work/obj" -o lane_tb \
   "$rtl/rxp_clock_gate.sv" "$rtl/rxp_sram_256x64.sv" "$rtl/rxp_sram_256x128.sv" \
   "$rtl"/rxp_lane_*.sv "$rtl/rxp_lane.sv" \
-  "$standin/ICGx1_ASAP7_75t_R.v" "$standin/fakeram_256x64.v" "$standin/fakeram_256x128.v" \
+  "$root/tests/models/ICGx1_ASAP7_75t_R.v" "$standin/fakeram_256x64.v" "$standin/fakeram_256x128.v" \
   "$root/tests/lane/lane_tb.sv" > "$work/build.log" 2>&1 || { tail -40 "$work/build.log"; exit 1; }
 
 "$work/obj/lane_tb" | tee "$work/run.log"

@@ -1,0 +1,7 @@
+module ICGx1_ASAP7_75t_R (input wire CLK, input wire ENA, input wire SE, output wire GCLK);
+  reg enable_latch;
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
