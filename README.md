@@ -31,37 +31,25 @@ of run 046, drawn by `make images`.
 Figures that rest on the typical-only SRAM models or on the lanes'
 abstract views are estimates. The limits changed at RTL freeze: the lane
 outline is now 126.36 x 125 um (15,795 um2 against the 15,800-um2 goal),
-and the top's cell limit is 140,000. The lane is signed off on that
-outline (run 044, built by `make` from b87f648 on a new machine with run
-034's figures; also runs 037 and 041). The
-top on lane 044's final views (run 046, built by `make` from 3a17ba2) is
-routed to no marker (run 047). The top's ECO stage (`10_top_eco`) now
-routes to no marker too (run 050, by `make` from e62d2d3, at its third
-try), and its database, taken to final files by hand, was judged by a
-whole sign-off run (run 051): SIGNOFF FAIL on slack, electrical and
-record only; grid, ir, drc, clocks, lvs and 22 more pass. The flow's ECO
-stage after it was stopped in its second round for want of time, so `make` has not yet
-reached the top's final files.
+and the top's cell limit is 140,000.
 
-The lane's views now give every input pin a slew limit (40e998b), and the
-top is being built again on them by `make` (run 053): it placed at
--13.2 ps (run 046: -137.1 ps) and its tree stage reached 0.0 ps setup and
--27.1 ps hold. Its first global route stopped (hold repair on RSZ-3009 at
-its first endpoint, 3,070 delay cells at data pins, then the router's pin
-access, DRT-9419). The top's global-route stage now frees the held delay
-cells for its hold repair (7035354), and reached -17.1 ps setup, -6.6 ps
-hold and no overflow by `make` (run 053, estimate); its detailed route
-has not been run to its end. A change to the shared global-route script
-(f61dc72) made `make` route the lane again: every figure of run 044, and
-SIGNOFF PASS in a whole sign-off run (run 054). The top's ECO stage now
-times the nets that its repairs change on the placement estimate and
-every other net on the extracted SPEF (a030cdd, run 052); no routed top
-has been through it yet.
+The RTL of the top changed after its last layout: each clock domain now
+takes the other domain's reset only at its own clock edges, an APB access
+that ends without PSLVERR after `core_rst_n` falls takes effect (913f172),
+and a wheel scanner more than a revolution behind drops a revolution of
+owed ticks instead of losing ticks (cfc688c). The lane's RTL did not
+change. Both levels are being laid out anew by `make` on a new machine:
+the lane was rebuilt from 108fb79 (run 055) with the figures of runs 044
+and 054, and the top on the new RTL (run 056) is placed: -8.7 ps setup,
+TNS -42.1 ps (estimate). Its tree stage was running when this was
+written. Every other top figure below is therefore of the RTL
+before 913f172: the routed top of run 050 judged whole in run 051, and
+the top on the slew-limited lane views at global route (run 053).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Ingress throughput (`bench_ingress_gbps`) | at least 542.7 Gb/s | 542.9 Gb/s | bench `test=workload`, 5c608df |
-| Fragment header to AXI write request | at most 18 cycles | 9 cycles in RTL; 9 on the routed netlists of top 050 (ECO stage) with lane 044 | bench `test=latency`, 5c608df; `scripts/netlist_latency`, run 051 |
+| Ingress throughput (`bench_ingress_gbps`) | at least 542.7 Gb/s (543 Gb/s in the requirements) | 542.9 Gb/s on the balanced workload; missed where one lane's beats come back to back: 534.0 and 536.2 Gb/s for one lane's messages in order, 514.8 Gb/s for a 256-fragment message under eight arms of its lane, 542.6 Gb/s for sustained in-order batches of 16 messages and 541.5 Gb/s sprayed (a lane decides one operation a cycle; see Interface, Flow control and rates) | bench `test=workload`, ccf9cfa; `tests/bench/run.sh lane_rate`, ccf9cfa |
+| Fragment header to AXI write request | at most 18 cycles | 9 cycles in RTL; 9 on the routed netlists of top 050 (ECO stage, RTL before 913f172) with lane 044 | bench `test=latency`, ccf9cfa; `scripts/netlist_latency`, run 051 |
 | Wheel tick to completion record | at most 14 cycles | 12 cycles in RTL; 12 on the routed netlists of top 050 with lane 044 | as above |
 | Arm rate | one arm per 20.75 ns (22 fragments at line rate) | one per 20.0 ns | bench `test=registers`, ac4d57c |
 | Lane outline | at most 15,800 um2 | 126.36 x 125 um = 15,795 um2 | 6be9a4e |
@@ -69,8 +57,8 @@ has been through it yet.
 | Lane setup, slow corner | meets 0.943 ns | +7.1 ps in the whole sign-off run of the routed lane (routed -16.0 ps, +6.3 ps after 6 threshold swaps in its ECO stage, as in run 034; runs 037 and 041, whose global route differed: +6.8 ps) (estimate) | run 044, b87f648 |
 | Lane hold | met at every corner | +4.3 ps at the fast corner in the sign-off run (runs 037 and 041: +5.7 ps) (estimate) | run 044, b87f648 |
 | Lane clock slew at TT | at most 60 ps | 33.1 ps, no pin over; port registers 36.3 ps from the mean at SS against 47 ps | run 044, b87f648 |
-| Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (also runs 034, 037, 041 and 054, the last routed again by `make` from f61dc72 with the same figures; run 019 on 130 um: FAIL on clocks and electrical) | run 044, b87f648; run 054, f61dc72 |
-| Top setup at placement, slow corner | WNS no worse than -47 ps | -13.2 ps (TNS -68.0 ps) on lane 044's views with input slew limits; 0.0 ps after the tree stage's repairs (run 046 on the views without them: -137.1 ps, TNS -837.4 ps; run 031: -55.4 ps) | run 053, 8dac493; run 046, 3a17ba2 |
+| Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (also runs 034, 037, 041 and 054, the last routed again by `make` from f61dc72 with the same figures; run 055, rebuilt by `make` from 108fb79 on a new machine with the same figures, passed its first 26 groups, the rest not yet reported; run 019 on 130 um: FAIL on clocks and electrical) | run 044, b87f648; run 054, f61dc72 |
+| Top setup at placement, slow corner | WNS no worse than -47 ps | -8.7 ps (TNS -42.1 ps) on the RTL of 913f172 and cfc688c with lane 055's views (run 056); on the RTL before, -13.2 ps (TNS -68.0 ps) on lane 044's views with input slew limits; 0.0 ps after the tree stage's repairs (run 046 on the views without them: -137.1 ps, TNS -837.4 ps; run 031: -55.4 ps) | run 056, 108fb79; run 053, 8dac493; run 046, 3a17ba2 |
 | Top tree, port registers from the mean | within 47 ps at every corner | sign-off port skew 27.9 ps at SS, 23.8 ps at TT, 22.5 ps at FF, no register over (run 049 before the ECO: 65.8 ps); clock slew at TT 53.9 ps, no pin over 60 | run 051 on run 050, e62d2d3 |
 | Top timing at global route | meets 0.943 ns, hold met | -17.1 ps setup (TNS -38.4 ps, lane 3's wheel walk bits into its control mux) and -6.6 ps hold at the fast corner (`ing_data` into the parser), no overflow, 14 delay cells at data pins and 359 resized, on lane 044's views with input slew limits (estimate; run 053, 7035354); before: -2.0 ps setup (TNS -3.1 ps) and -11.1 ps hold at the fast corner, both on `ing_data` into the parser's bus register, no overflow at the first route, 243 delay cells at data pins and 395 resized, on lane 044's views without the limits (run 046; run 043 on lane 041: -8.3 / -17.9 ps after 1,968 delay cells and 1,682 resized, and a whole reroute) (estimate) | run 053, 7035354; run 046, 3a17ba2; run 043, 49e8b09 |
 | Top routed timing | meets 0.943 ns, hold met | hold met at every corner (run 049: -23.2 ps at FF); setup -242.1 ps at SS on 30 endpoints, through a repeater that the ECO stage's slew repair added as HB1xp67 on a net that it timed without wires (608.6 ps of slew), and -23.1 ps output setup (merge read slot to `axi_awaddr`); before the ECO -77.0 ps on 812 endpoints (run 049); the ECO stage routed to no marker at its third try, every signal wire rerouted in 2 h 01 min at 12 threads (estimate) | run 051 on run 050, e62d2d3 |
@@ -82,8 +70,8 @@ has been through it yet.
 | Static IR drop, top | 2% of 0.7 V | 1.13% VDD, 1.45% VSS in sign-off's ir on the ECO stage's top (each lane at its run's 41.07 mW; run 049 gave the same on a patched copy); the project's script read 1.47% and 1.60% on run 038's global route (estimate) | run 051 on run 050, e62d2d3 |
 | Flat timing with extracted parasitics | closes at both corners | top 050 with lane 044: -299.4 ps setup slow (lane 2's fragment station into its payload through the lane's input hold cell, which the top drives at up to 1.0 ns of slew), -14.8 ps hold slow, -2.4 ps hold fast; shift passes (+27.9 / +1.8 ps hold); run 049: -175.4 / -32.6 ps (estimate) | `scripts/flat_timing`, run 051 |
 | Top sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF FAIL: slack (-242.1 ps setup, -23.1 ps output setup), electrical (52 slew, 7 capacitance pins), record; grid, ir, drc, clocks, lvs, levels, routing and 20 more pass (run 049: also grid, ir, drc and clocks failed) | run 051 on run 050, e62d2d3 |
-| Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | pass (three survivors in lane and clock-gate code) | 5c608df |
-| Coverage (sign-off) | 90% of lines and branches | pass | 5c608df |
+| Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | pass: 29 of 30 and 18 of 20 in control; survivors 20 (a lane clock gate's clock), 91 (a lane bitmap bank's drain choice) and 107 (the lane's push of fragments and expires) | ccf9cfa |
+| Coverage (sign-off) | 90% of lines and branches | pass | ccf9cfa |
 | Protocol models (`make model`) | no error | messages 8.7 M states, lane pipeline 1.2 M states, no error | 8740e56 |
 
 ## Sign-off runs
@@ -186,12 +174,17 @@ Closed:
 
 - The specification (`doc/interface.rst`), the plan with its derivations,
   the bus plan, the integration notes and the design review table.
-- The whole RTL at full size, frozen at ac4d57c with one later change: the
+- The whole RTL at full size, frozen at ac4d57c with later changes: the
   merge and completion units hold their ports in two entries behind their
   own clock gates, so that the host ready inputs reach no gate enable, with
-  the read slot in 16 and 8 copies (5c608df). The Murphi models, the Python
-  reference model and the self-checking testbench meet the sign-off bars
-  for mutants and coverage, in CI.
+  the read slot in 16 and 8 copies (5c608df); each domain takes the other
+  domain's reset only at its own clock edges, and an APB access that ends
+  without PSLVERR after `core_rst_n` falls takes effect (913f172); a wheel
+  scanner more than a revolution behind drops a revolution of owed ticks
+  (cfc688c). The Murphi models, the Python reference model and the
+  self-checking testbench meet the sign-off bars for mutants and coverage,
+  in CI, which also runs the bench's long runs (a 66,000-tick completion
+  stall and one lane at line rate).
 - The limits of RTL freeze: the lane outline (15,795 um2) placed at 53.8%,
   the top's cell count under its limit, and the lane's port budgets given
   their modes.
@@ -230,6 +223,28 @@ Closed:
   lane in CI, the routed top in `make signoff`).
 
 Open:
+
+- The top has not been laid out on the RTL of 913f172 and cfc688c. Its
+  build by `make` (run 056) was started on lane 055's views and is to be
+  taken through detailed route, both ECO stages, final files and a whole
+  sign-off run, then flat timing, the scan flush and the latency run.
+  Sign-off's crossings check has not yet read a netlist with the new reset
+  views. `u_core_up_apb.stage2`, the APB domain's view of the core reset,
+  has no clear, so the scan swap takes it into a chain like any plain flop.
+- Ingress misses 543 Gb/s where one lane's beats come back to back, and
+  the specification's 542.7 Gb/s on sustained batches with arms written
+  meanwhile (542.6 Gb/s in order, 541.5 Gb/s sprayed; `lane_rate` run).
+  A lane decides one operation a cycle, so each completed message costs
+  it a cycle and each arm, base write or early expire that acts two. The
+  interface now states that rule; meeting the rate needs a lane that
+  decides a record or an arm beside a fragment.
+- A core-domain register read that ends within 20 ns after `core_rst_n`
+  falls ends without PSLVERR and returns its value from before the reset
+  (the interface says so). After a completion stall of more than 65,536
+  ticks, a message whose row the held walk left unread can close up to 256
+  revolutions after the walk resumes (never before its deadline).
+- The bench's twelve sign-off runs take about 60 s together, over the 40 s
+  that sign-off asks for (gatesim and mutants are slower for it).
 
 - The top is not SIGNOFF PASS. Its sign-off run on the ECO stage's
   database (run 051) fails on:
@@ -289,10 +304,10 @@ Open:
   the Murphi lane pipeline model checks it. The planned crossing of L3 by
   L2's write data on M7 is not built (review R19), and the denser M7 over
   the lanes would leave it about 450 of its 512 tracks.
-- The top on the slew-limited views (run 053) is at global route: its
-  detailed route, its ECO stage with the mixed parasitics of a030cdd, the
-  ECO stage, final files and a whole sign-off run are still to run, then
-  flat timing, the scan flush and the latency run on its netlists.
+- No top on the slew-limited views has been routed: run 053 (RTL before
+  913f172) reached global route, and its database was lost with the
+  machine. The top's ECO stage with the mixed parasitics of a030cdd has
+  not yet run on a routed top.
 - The design is not signed off.
 
 Every known miss stands in `signoff/pending` with its figure.
