@@ -35,11 +35,21 @@ routed setup / hold            -16.0 / +4.3 ps       -16.0 / +4.3 ps
 after the ECO stage            +6.3 ps, 6 swaps      +6.3 ps, 6 swaps
 =============================  ====================  ====================
 
-A whole sign-off run of this build (``signoff run signoff/rxp_lane.toml
--j 3``) was still running when the session ended: its first 26 groups
-had passed, none had failed, and its last groups (drc and gatesim among
-them) had not reported, so the run has no verdict. The scan flush
-(``scripts/scan_shift_sim rxp_lane``) passed on the final netlist: 10,449
-flops in 4 chains.
+A first whole sign-off run of this build (``signoff run
+signoff/rxp_lane.toml -j 3``) had passed 26 groups, with none failed,
+when the session ended, so it gave no verdict. The second, at 3 threads
+beside the top's tree and global-route stages, recorded its figures
+(``--record``) and gave SIGNOFF PASS with run 044's figures in 51
+minutes::
+
+   PASS  clocks       port_skew/func/SS/core_clk: 0.03626 ns (at most 0.04715); slew/func/TT: 33.062 ps (at most 60)
+   PASS  ir           drop/VDD: 0.30829 % (at most 1); drop/VSS: 0.31714 %
+   PASS  mutants      survivors 17, 97 and 103 (a bitmap bank's access match and drain choice, the push of expires)
+   figures: setup_slack_ns=0.007054 hold_slack_ns=0.004309 cell_area_um2=7101.7 power_mw=41.069
+   SIGNOFF PASS rxp_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The lane's rows of ``runs/signoff.csv`` now hold this run's figures. The
+scan flush (``scripts/scan_shift_sim rxp_lane``) passed on the final
+netlist: 10,449 flops in 4 chains.
 
 Setup and hold rest on typical-only SRAM models and are estimates.

@@ -53,5 +53,5 @@ run,level,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 052,rxp_top,eco_parasitics,top ECO session (no route),,,5.0,,not run,,,"the ECO session of 10_top_eco alone on run 047's routed database with run 050's plan, from a030cdd at 3 threads: placement estimate first, then the SPEF less the 8 nets that the plan's edits changed and the 6 that they removed, global router started after the repairs, delay cells out of slew and setup repair; no HB1xp67 slew repeater (run 050: 21), 20 slew buffers (26), 106 resized by setup repair (258), 52 delay cells at data pins (10), 587 cells new or resized (744), 1,240 nets to route (1,675); figures rest on the placement estimate for the changed nets, not routed"
 053,rxp_top,slew_views,global route,,,,0,not run,,29.1,"top by make from 8dac493 on lane 044's views with input slew limits at 12 threads: placed -13.2 ps, TNS -68.0 ps (run 046: -137.1 ps), tree stage 0.0 / -27.1 ps, axi port registers -26.9 to +16.1 ps (run 046: -52.5); first global route no overflow, setup repair from -57.3 ps, hold repair stopped with RSZ-3009 at its first endpoint (2,906 endpoints; a tree-stage hold buffer driving only a held delay cell, 949 such nets), 3,070 delay cells at data pins and 3,151 resized, then DRT-9419 in the second setup repair, no database; a trial by hand of f61dc72's retry (11 nets held) gave -17.7 ps setup, -5.9 ps hold, no overflow; the stage by make now runs 7035354's top script (held delay cells freed during hold repair)"
 054,rxp_lane,reroute,final,6.3,0.0,4.3,0,0,7101.7,53.8,"lane from its global route again by make at 12 threads after f61dc72 changed the shared global-route script: global route as run 044 (+10.0 / +10.1 ps), detailed route in 1 h 30 min to no marker on run 044's pass counts (peak 19.2 GB), routed -16.0 ps, 6 threshold swaps to +6.3 ps, +4.3 ps hold; whole sign-off run PASS with run 044's figures (port skew 36.3 ps)"
-055,rxp_lane,new_machine,final,6.3,0.0,4.3,0,0,7101.7,53.8,"lane by make from 108fb79 on a new machine at 10 threads (lane sources as in run 054): every stage as in runs 044 and 054 (placed +22.2 ps, tree +18.2 ps, global route +10.0 / +10.1 ps, routed -16.0 ps, 6 threshold swaps to +6.3 ps, +4.3 ps hold); detailed route on run 044's pass counts in 3 h 28 min and 30.4 CPU hours beside the function runs and a CI rehearsal (run 054: 1 h 30 min, 15.5 CPU hours); whole sign-off run at 3 threads; scan flush 10,449 flops in 4 chains PASS"
+055,rxp_lane,new_machine,final,6.3,0.0,4.3,0,0,7101.7,53.8,"lane by make from 108fb79 on a new machine at 10 threads (lane sources as in run 054): every stage as in runs 044 and 054 (placed +22.2 ps, tree +18.2 ps, global route +10.0 / +10.1 ps, routed -16.0 ps, 6 threshold swaps to +6.3 ps, +4.3 ps hold); detailed route on run 044's pass counts in 3 h 28 min and 30.4 CPU hours beside the function runs and a CI rehearsal (run 054: 1 h 30 min, 15.5 CPU hours); whole sign-off run SIGNOFF PASS at 3 threads with run 044's figures (a first run gave no verdict before the stop); scan flush 10,449 flops in 4 chains PASS"
 056,rxp_top,new_rtl,placement,-8.7,-42.1,-49.0,,not run,,29.2,"top by make from 108fb79 (RTL of 913f172 and cfc688c) on lane 055's views at 12 threads: 75,256 cells at synthesis, placed -8.7 ps setup, TNS -42.1 ps (run 053 on the RTL before: -13.2 ps, TNS -68.0 ps), 78,312 cells, 29.2%; the tree stage was running at the stop"

@@ -57,7 +57,7 @@ the top on the slew-limited lane views at global route (run 053).
 | Lane setup, slow corner | meets 0.943 ns | +7.1 ps in the whole sign-off run of the routed lane (routed -16.0 ps, +6.3 ps after 6 threshold swaps in its ECO stage, as in run 034; runs 037 and 041, whose global route differed: +6.8 ps) (estimate) | run 044, b87f648 |
 | Lane hold | met at every corner | +4.3 ps at the fast corner in the sign-off run (runs 037 and 041: +5.7 ps) (estimate) | run 044, b87f648 |
 | Lane clock slew at TT | at most 60 ps | 33.1 ps, no pin over; port registers 36.3 ps from the mean at SS against 47 ps | run 044, b87f648 |
-| Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (also runs 034, 037, 041 and 054, the last routed again by `make` from f61dc72 with the same figures; run 055, rebuilt by `make` from 108fb79 on a new machine with the same figures, passed its first 26 groups, the rest not yet reported; run 019 on 130 um: FAIL on clocks and electrical) | run 044, b87f648; run 054, f61dc72 |
+| Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (also runs 034, 037, 041 and 054, the last routed again by `make` from f61dc72 with the same figures; run 055, rebuilt by `make` from 108fb79 on a new machine, SIGNOFF PASS with the same figures; run 019 on 130 um: FAIL on clocks and electrical) | run 044, b87f648; run 054, f61dc72; run 055, 108fb79 |
 | Top setup at placement, slow corner | WNS no worse than -47 ps | -8.7 ps (TNS -42.1 ps) on the RTL of 913f172 and cfc688c with lane 055's views (run 056); on the RTL before, -13.2 ps (TNS -68.0 ps) on lane 044's views with input slew limits; 0.0 ps after the tree stage's repairs (run 046 on the views without them: -137.1 ps, TNS -837.4 ps; run 031: -55.4 ps) | run 056, 108fb79; run 053, 8dac493; run 046, 3a17ba2 |
 | Top tree, port registers from the mean | within 47 ps at every corner | sign-off port skew 27.9 ps at SS, 23.8 ps at TT, 22.5 ps at FF, no register over (run 049 before the ECO: 65.8 ps); clock slew at TT 53.9 ps, no pin over 60 | run 051 on run 050, e62d2d3 |
 | Top timing at global route | meets 0.943 ns, hold met | -17.1 ps setup (TNS -38.4 ps, lane 3's wheel walk bits into its control mux) and -6.6 ps hold at the fast corner (`ing_data` into the parser), no overflow, 14 delay cells at data pins and 359 resized, on lane 044's views with input slew limits (estimate; run 053, 7035354); before: -2.0 ps setup (TNS -3.1 ps) and -11.1 ps hold at the fast corner, both on `ing_data` into the parser's bus register, no overflow at the first route, 243 delay cells at data pins and 395 resized, on lane 044's views without the limits (run 046; run 043 on lane 041: -8.3 / -17.9 ps after 1,968 delay cells and 1,682 resized, and a whole reroute) (estimate) | run 053, 7035354; run 046, 3a17ba2; run 043, 49e8b09 |
@@ -188,8 +188,9 @@ Closed:
 - The limits of RTL freeze: the lane outline (15,795 um2) placed at 53.8%,
   the top's cell count under its limit, and the lane's port budgets given
   their modes.
-- The lane partition: SIGNOFF PASS on the 126.36-um outline (run 044,
-  built by `make` from b87f648; before it runs 034, 037 and 041), its
+- The lane partition: SIGNOFF PASS on the 126.36-um outline (run 055,
+  built by `make` from 108fb79 on a new machine; before it runs 034, 037,
+  041, 044 and 054, with the same figures since run 044), its
   views written one corner a session from that build, and its scan flush
   on the final netlist.
 - At the top, on the routed top of run 047 (run 049) and its ECO stage
