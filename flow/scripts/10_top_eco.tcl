@@ -7,8 +7,9 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 # loaded ECO session. Up to TOP_ECO_ROUTE_ATTEMPTS incremental routes, each
 # with the nets of the pins that the ones before it could not reach
 # unrouted first; then one route with every signal wire off and the guides
-# kept. One incremental route by default: in runs 048 and 050 the first two
-# each stopped on another pin (DRT-1231), the second after 62 minutes.
+# kept. None by default: in runs 048 and 050 each incremental route stopped
+# on a scan enable pin that the ECO had not touched (DRT-1231), the first
+# after 12 minutes and the second after 62, and only the whole route ended.
 proc run_session { role log settings } {
   set failed [catch { exec env TOP_ECO_ROLE=$role {*}$settings \
     openroad -no_init -exit -threads [thread_count] -log logs/$log.log \
@@ -18,7 +19,7 @@ proc run_session { role log settings } {
 
 if { ![info exists ::env(TOP_ECO_ROLE)] } {
   if { ![info exists ::env(TOP_ECO_ROUTE_ATTEMPTS)] } {
-    set ::env(TOP_ECO_ROUTE_ATTEMPTS) 1
+    set ::env(TOP_ECO_ROUTE_ATTEMPTS) 0
   }
   set plan [file join [pwd] reports 10_top_eco_plan.txt]
   set spef [file join [pwd] 10_top_eco_routed.spef]
