@@ -75,6 +75,67 @@
     end
   endtask
 
+  // DRAINS BETWEEN READS
+  // Lane L gets groups of four fragments on bank L, in five rows in turn so that each one misses
+  // the write buffer, and after each group four fragments of one message on the opposite bank,
+  // which hit. Bank L then has one cycle without a read for each write it must drain, the fewest
+  // at which the lane still takes a fragment every cycle, so no beat may wait at ingress.
+  task automatic bank_drain_gaps();
+    int rows [6] = '{8'h30, 8'h31, 8'h32, 8'h33, 8'h34, 8'h35};
+    int u [4][6];
+    int m;
+    int hit;
+    int first;
+    int last;
+    int miss;
+    int hits;
+
+    bases_shared(4 * rows[0], 24, 1);
+    for (int lane = 0; lane < 4; lane++)
+      for (int k = 0; k < 6; k++) begin
+        m = 4 * rows[k] + lane;
+        arm_ok(m, k < 5 ? 28 : 128, slot_ahead(200), (msg_gen[m] + 1) % 64, u[lane][k]);
+      end
+    core_wait_until(use_arm_cyc[u[3][5]] + ARM_LEAD);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      wait_idle(8);
+      hit = 4 * rows[5] + lane;
+      first = beat_count;
+      miss = 0;
+      hits = 0;
+      for (int group = 0; group < 8; group++) begin
+        for (int i = 0; i < 4; i++) begin
+          m = 4 * rows[miss % 5] + lane;
+          void'(send_fragment(m, lane + 4 * (miss / 5), msg_gen[m]));
+          miss++;
+        end
+        for (int i = 0; i < 4; i++) begin
+          void'(send_fragment(hit, (lane + 2) % 4 + 4 * hits, msg_gen[hit]));
+          hits++;
+        end
+      end
+      last = beat_count - 1;
+
+      while (beat_take[last] < 0)
+        core_wait(1);
+      $display("bank drains between reads, lane %0d: %0d fragments in %0d cycles", lane, last - first + 1,
+               beat_take[last] - beat_take[first] + 1);
+      if (beat_take[last] - beat_take[first] != last - first)
+        fail($sformatf("lane %0d took %0d fragments in %0d cycles with a cycle free for every write to bank %0d",
+                       lane, last - first + 1, beat_take[last] - beat_take[first] + 1, lane));
+    end
+
+    for (int lane = 0; lane < 4; lane++)
+      for (int k = 0; k < 6; k++) begin
+        m = 4 * rows[k] + lane;
+        for (int f = 0; f < use_frags[u[lane][k]]; f++)
+          if (!msg_sent[m][f])
+            void'(send_fragment(m, f, msg_gen[m]));
+      end
+    wait_records(4000);
+  endtask
+
   // EXPIRY AFTER CLEARED BITS
   // Completions spaced apart never fill a clear queue, so each lane's row holds only the
   // message that expires, and its record is a lone expiry within the latency limit.
