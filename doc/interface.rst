@@ -383,9 +383,11 @@ Flow control and rates
 * Each lane stages ``STAGING_ENTRIES`` writes. When staging is full the
   pipeline holds and the input buffer fills.
 * A lane decides one operation per cycle. While one lane's beats come back
-  to back, ingress refuses a beat for each message that the lane
+  to back, ingress refuses at most a beat for each message that the lane
   completes, two for each arm, base write or early expire that acts, and
   one for any other control operation, less two after the lane was idle.
+  A control operation that does not act and reaches the decision while
+  full staging holds the lane for a record costs no beat of its own.
   When lanes share the traffic, a lane also loses a cycle when the merge
   writes for another lane while its staging is full.
 * The block runs at one beat per cycle (543 Gb/s of payload) only while
