@@ -136,6 +136,80 @@
     wait_records(4000);
   endtask
 
+  // LAST WRITE BUFFER ENTRY
+  // Each round misses bank L of lane L in rows A to D while fragments of A to C on other banks
+  // keep those rows from draining, so D takes entry 3 and the second fragment of D finds its word
+  // only there. Entry 3 becomes the only entry free to drain just as the miss of row E reads the
+  // bank. It must drain in the next cycle without a read, or the miss of row F waits for a claim
+  // and the lane's writes show a gap. Fragments of H on the opposite bank let every row drain
+  // before the next round.
+  task automatic bank_last_entry();
+    int rows [7] = '{8'h38, 8'h39, 8'h3A, 8'h3B, 8'h3C, 8'h3D, 8'h3E};   // A to F, then H
+    int row_of [19] = '{0, 1, 2, 3, 0, 1, 2, 3, 1, 2, 1, 4, 2, 6, 5, 6, 6, 6, 6};
+    int bank_of [19] = '{0, 0, 0, 0, 3, 3, 3, 0, 1, 1, 2, 0, 2, 2, 0, 2, 2, 2, 2};   // bank L plus this, modulo 4
+    int u [4][7];
+    int sent_on_bank [7][4];
+    int m;
+    int bank;
+    int first;
+    int last;
+    aw_ready_pct = 100;
+    w_ready_pct = 100;
+
+    for (int lane = 0; lane < 4; lane++)
+      for (int k = 0; k < 7; k++) begin
+        m = 4 * rows[k] + lane;
+        if (!msg_base_ok[m])
+          set_base_ok(m, base_for(m, 11));
+        arm_ok(m, k < 6 ? 24 : 64, slot_ahead(200), (msg_gen[m] + 1) % 64, u[lane][k]);
+      end
+    core_wait_until(use_arm_cyc[u[3][6]] + ARM_LEAD);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int k = 0; k < 7; k++)
+        for (int b = 0; b < 4; b++)
+          sent_on_bank[k][b] = 0;
+      wait_idle(8);
+      first = beat_count;
+      for (int round = 0; round < 3; round++)
+        for (int i = 0; i < 19; i++) begin
+          m = 4 * rows[row_of[i]] + lane;
+          bank = (lane + bank_of[i]) % 4;
+          void'(send_fragment(m, bank + 4 * sent_on_bank[row_of[i]][bank], msg_gen[m]));
+          sent_on_bank[row_of[i]][bank]++;
+        end
+      last = beat_count - 1;
+
+      while (beat_state[last] != BEAT_WRITTEN) begin
+        if (beat_take[last] >= 0 && cyc > beat_take[last] + 200)
+          fail($sformatf("no write for the last fragment on lane %0d", lane));
+        core_wait(1);
+      end
+      $display("last entry of a write buffer, lane %0d: %0d fragments taken in %0d cycles, written in %0d",
+               lane, last - first + 1, beat_take[last] - beat_take[first] + 1,
+               beat_aw_first[last] - beat_aw_first[first] + 1);
+      if (beat_take[last] - beat_take[first] != last - first)
+        fail($sformatf("lane %0d took %0d fragments in %0d cycles with entry 3 of bank %0d last to drain",
+                       lane, last - first + 1, beat_take[last] - beat_take[first] + 1, lane));
+      if (beat_aw_first[last] - beat_aw_first[first] != last - first)
+        fail($sformatf("lane %0d wrote %0d fragments in %0d cycles with entry 3 of bank %0d last to drain",
+                       lane, last - first + 1, beat_aw_first[last] - beat_aw_first[first] + 1, lane));
+    end
+
+    // The first fragment of D on bank L is a duplicate only if its bit survived the merge in entry 3
+    for (int lane = 0; lane < 4; lane++)
+      void'(send_fragment(4 * rows[3] + lane, lane, msg_gen[4 * rows[3] + lane]));
+
+    for (int lane = 0; lane < 4; lane++)
+      for (int k = 0; k < 7; k++) begin
+        m = 4 * rows[k] + lane;
+        for (int f = 0; f < use_frags[u[lane][k]]; f++)
+          if (!msg_sent[m][f])
+            void'(send_fragment(m, f, msg_gen[m]));
+      end
+    wait_records(4000);
+  endtask
+
   // EXPIRY AFTER CLEARED BITS
   // Completions spaced apart never fill a clear queue, so each lane's row holds only the
   // message that expires, and its record is a lone expiry within the latency limit.

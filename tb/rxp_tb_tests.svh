@@ -190,6 +190,8 @@
     sweep_walk();
     step = "bank drains between reads";
     bank_drain_gaps();
+    step = "last entry of a write buffer";
+    bank_last_entry();
     check_counters("after the latency run");
   endtask
 
