@@ -54,4 +54,5 @@ run,level,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 053,rxp_top,slew_views,global route,,,,0,not run,,29.1,"top by make from 8dac493 on lane 044's views with input slew limits at 12 threads: placed -13.2 ps, TNS -68.0 ps (run 046: -137.1 ps), tree stage 0.0 / -27.1 ps, axi port registers -26.9 to +16.1 ps (run 046: -52.5); first global route no overflow, setup repair from -57.3 ps, hold repair stopped with RSZ-3009 at its first endpoint (2,906 endpoints; a tree-stage hold buffer driving only a held delay cell, 949 such nets), 3,070 delay cells at data pins and 3,151 resized, then DRT-9419 in the second setup repair, no database; a trial by hand of f61dc72's retry (11 nets held) gave -17.7 ps setup, -5.9 ps hold, no overflow; the stage by make now runs 7035354's top script (held delay cells freed during hold repair)"
 054,rxp_lane,reroute,final,6.3,0.0,4.3,0,0,7101.7,53.8,"lane from its global route again by make at 12 threads after f61dc72 changed the shared global-route script: global route as run 044 (+10.0 / +10.1 ps), detailed route in 1 h 30 min to no marker on run 044's pass counts (peak 19.2 GB), routed -16.0 ps, 6 threshold swaps to +6.3 ps, +4.3 ps hold; whole sign-off run PASS with run 044's figures (port skew 36.3 ps)"
 055,rxp_lane,new_machine,final,6.3,0.0,4.3,0,0,7101.7,53.8,"lane by make from 108fb79 on a new machine at 10 threads (lane sources as in run 054): every stage as in runs 044 and 054 (placed +22.2 ps, tree +18.2 ps, global route +10.0 / +10.1 ps, routed -16.0 ps, 6 threshold swaps to +6.3 ps, +4.3 ps hold); detailed route on run 044's pass counts in 3 h 28 min and 30.4 CPU hours beside the function runs and a CI rehearsal (run 054: 1 h 30 min, 15.5 CPU hours); whole sign-off run SIGNOFF PASS at 3 threads with run 044's figures (a first run gave no verdict before the stop); scan flush 10,449 flops in 4 chains PASS"
-056,rxp_top,new_rtl,placement,-8.7,-42.1,-49.0,,not run,,29.2,"top by make from 108fb79 (RTL of 913f172 and cfc688c) on lane 055's views at 12 threads: 75,256 cells at synthesis, placed -8.7 ps setup, TNS -42.1 ps (run 053 on the RTL before: -13.2 ps, TNS -68.0 ps), 78,312 cells, 29.2%; the tree stage was running at the stop"
+056,rxp_top,new_rtl,detailed route,-42.4,-1330.6,-11.9,0,0,14939,29.2,"top by make from 821125d (RTL of 913f172 and cfc688c, flow of 108fb79) on lane 055's views at 12 threads: 75,256 cells at synthesis, placed -8.7 ps (TNS -42.1 ps; run 053 on the RTL before: -13.2 ps), tree stage +1.1 / -18.2 ps with 709 balance delay cells and 607 delay cells at data pins, global route in 37 min with no overflow after extra iterations at -15.1 ps (ing_data[67] into the parser's bus register) and -11.2 ps hold (ing_header[0] into u_parser.ing_ready_q), detailed route to 0 markers in 22 passes, 2 h 17 min, 38.7 GB peak, beside function runs at 3 threads; extracted -42.4 ps (lane 3's out_data[61] through a hold cell at 280 ps of slew), -11.9 ps hold; make stopped by hand in the planning session of the top's ECO stage"
+057,rxp_top,routed_new_rtl,sign-off (run 056 as routed),-51.7,-1723.0,-6.4,0,"40 (V7.AUX.1, 337 of 1,683 windows)",14939,,"run 056's routed top to final files by hand, whole sign-off run with lane 055 at 12 threads (53 min): SIGNOFF FAIL on grid and ir (848 held delay cells' supply pins on no net), drc (40 V7.AUX.1), slack (-51.7 ps setup on 181 endpoints at ing_data[67], -8.7 ps output setup, -6.4 ps hold at FF), clocks (slew 64.7 ps at TT on one pin; port skew 46.4 ps passes), electrical (1 slew pin) and record; crossings, equiv, rtl, gatesim, lvs, routing and 17 more pass; flat -49.4 ps setup slow, -17.3 / -8.5 ps hold, shift -3.9 ps hold; bus plan 89 station misses; scan flush 60,736 flops in 20 chains PASS; latency 9 and 12 cycles"
