@@ -117,6 +117,40 @@ chains (run 051: 60,758), 17 synchronizer first stages at the top (5 data,
 FOLDER/11_final.v``: LATENCY PASS, fragment latency 9 cycles (limit 18)
 and expiry latency 12 cycles (limit 14) on every lane.
 
+The top's ECO sessions, by hand
+-------------------------------
+
+The planning and ECO sessions of the top's ECO stage (``TOP_ECO_ROLE``
+plan and eco, 12 threads, without the route session) were run on run
+056's routed database in a folder of their own, to see the stage work on
+this top before ``make`` runs it::
+
+   Routed port registers, slow corner: mean 834.3 ps; ing_* -17.3 to -0.6 ps, axi_* -46.4 to +49.5 ps, cpl_* -10.8 to +16.1 ps
+   Block pin u_lane0: +29.9 ps from its target 443.7 ps, 1 delay cells (23.4 ps) out
+   Block pin u_lane2: +46.7 ps ..., u_lane3: +39.0 ps ..., 1 delay cell each; u_lane1: -6.8 ps, none
+   Repair parasitics: 5 changed nets from placement, the rest extracted; setup -37.9 ps, hold -11.9 ps
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'input18541/Y'.
+   Hold at data pins: 60 delay cells, 6 resized, worst hold -14.3 ps
+
+Hold repair stopped at its first endpoint on the input buffer of
+``ing_data[67]``, which drives only a held delay cell, as the global-route
+stage's did in run 053. The ECO session now frees the delay cells at data
+pins for its hold repair, as that stage does. Run again with that change
+on the same plan and SPEF::
+
+   [INFO RSZ-0046] Found 66 endpoints with hold violations.
+       final |  0 |  0 |  0 | +0.0% | -11.982 | -11.982 | u_parser.ing_ready_q$_SDFF_PN0_/D
+   [WARNING FLW-0125] no hold delay at u_parser.ing_ready_q$_SDFF_PN0_/D: hold -12.0 ps, setup 17.0 ps
+   Hold at data pins: 1 delay cells, 0 resized, worst hold -14.4 ps
+   [INFO RSZ-0098] No setup violations found
+   Top ECO: 3 feed delay cells out, 2 leaves, 2 clock buffers, 173 cells new or resized, 364 nets routed again
+
+Every hold endpoint but one is repaired, with the changed nets on the
+placement estimate. ``u_parser.ing_ready_q`` misses by 12 ps at the fast
+corner with 17 ps of setup slack at the slow one, which no delay cell
+fits, so it needs a change of logic or placement at the parser's input.
+No route followed these sessions.
+
 Not run or not judged here: the top's ECO stage and the flow's ECO
 stage, sign-off of a ``make`` build of the top's final files, and the
 project's IR script. Every figure rests on typical-only SRAM models and

@@ -664,7 +664,23 @@ repair_design -slew_margin 10 -cap_margin 5
 speed_hold_pin_cells 0 5 1
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp {*}$setup_bound
 unset_dont_use $delay_cells
-if { [catch { repair_timing -hold -hold_margin 5 -max_buffer_percent 5 } message] } {
+
+# The delay cells at data pins are freed for the hold repair, as in the
+# global-route stage: on run 056's routed top it stopped with RSZ-3009 at
+# its first endpoint, on an input buffer (input18541) that drives only a
+# held delay cell.
+set freed {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] && [string match hold_pin_* [$inst getName]] } {
+    $inst setDoNotTouch 0
+    lappend freed $inst
+  }
+}
+set failed [catch { repair_timing -hold -hold_margin 5 -max_buffer_percent 5 } message]
+foreach inst $freed {
+  $inst setDoNotTouch 1
+}
+if { $failed } {
   if { ![string match "*RSZ-3009*" $message] } {
     error $message
   }

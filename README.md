@@ -269,7 +269,11 @@ Open:
   - record: the recorded top figures are run 020's.
   The top's ECO stage ties the held cells' supplies, takes out the
   overhanging V7 arrays and repairs slew, setup and hold with the mixed
-  parasitics of a030cdd, which have not yet run on a routed top. The
+  parasitics of a030cdd. Its planning and ECO sessions, run by hand on
+  run 056's database without the route, repair every endpoint but
+  `u_parser.ing_ready_q` (-12.0 ps hold at FF with 17.0 ps of setup slack,
+  which no delay cell fits), once its hold repair frees the delay cells at
+  data pins (run 057, estimate); no route has followed them. The
   flow's ECO stage after it (threshold swaps, then buffers with an
   incremental route) was stopped in its second round in run 050, so
   `make` has never reached the top's final files.
