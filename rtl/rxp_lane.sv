@@ -43,6 +43,7 @@ module rxp_lane #(
   localparam logic [1:0] OP_BASE   = 2'd0;
   localparam logic [1:0] OP_ARM    = 2'd1;
   localparam logic [1:0] OP_EXPIRE = 2'd2;
+  localparam logic [1:0] OP_NONE   = 2'd3;    // reserved, ignored
 
   localparam logic [1:0] DROP_UNARMED   = 2'd0;
   localparam logic [1:0] DROP_STALE     = 2'd1;
@@ -50,8 +51,7 @@ module rxp_lane #(
   localparam logic [1:0] DROP_DUPLICATE = 2'd3;
 
   typedef struct packed {
-    logic       fragment;
-    logic [1:0] op;            // control operation, unused for a fragment
+    logic       fragment;      // an expire otherwise
     logic [7:0] msg;
     logic [7:0] num;
     logic [5:0] gen;
@@ -125,7 +125,6 @@ module rxp_lane #(
 
   // PIPELINE REGISTERS
   logic         hold;
-  logic         write_pending;
   logic         is_valid;
   logic         ac_valid;
   logic         st_valid;
@@ -135,21 +134,45 @@ module rxp_lane #(
   logic [7:0]   table_row;     // copy of ac_op.msg for the state table read
   logic [511:0] is_data;
   logic [511:0] ac_data;
-  logic [511:0] st_data;       // payload, control argument or expire record
+  logic [511:0] st_data;       // payload, expire argument or expire record
 
   logic         is_fire;
+  logic         is_skip;
   logic         is_free;
   logic         decide;
   logic         advance;
   logic         capture;
 
   assign advance = !hold;
-  assign is_fire = is_valid && !hold && !write_pending;
+  assign is_fire = is_valid && !hold;
   assign is_free = !is_valid || is_fire;
   assign decide  = st_valid && !hold;
   assign capture = advance && ac_valid;
 
+  // A fragment right behind an operation on its own message needs no context read.
+  assign is_skip = is_op.fragment && ac_valid && ac_op.msg == is_op.msg;
+
+  // CONTROL STAGE REGISTERS
+  // Arms, base writes and reserved operations are decided at the head of the control buffer,
+  // beside the pipeline. Expires go through the pipeline.
+  logic         context_port_busy;
+  logic         context_write_waiting;
+  logic [7:0]   context_write_row;
+  logic [57:0]  control_base;
+  logic [3:0]   clear_waiting;           // banks still to take an arm's zero word
+  logic [7:0]   clear_row;
+  logic [3:0]   clear_taken;
+  logic         control_op;
+  logic         expire_head;
+  logic         control_pops;
+
+  assign control_op  = ctl_head_valid && ctl_head_op != OP_EXPIRE;
+  assign expire_head = ctl_head_valid && ctl_head_op == OP_EXPIRE;
+
   // ISSUE
+  // A fragment waits while its message has a control operation at the buffer head, a context
+  // write in the write register or a zero word on its way to a write buffer, so the pipeline
+  // never needs forwarding from the control stage. An expire at the head goes first.
   op_t          candidate;
   logic [7:0]   candidate_msg;
   logic         candidate_valid;
@@ -158,8 +181,16 @@ module rxp_lane #(
   logic [3:0]   claim_ok;
   logic         claims_granted;
   logic         issue;
+  logic         fragment_blocked;
+  logic         expire_blocked;
 
-  assign candidate_msg = ctl_head_valid ? ctl_head_msg : frag_head_msg;
+  assign candidate_msg = expire_head ? ctl_head_msg : frag_head_msg;
+
+  assign fragment_blocked = (ctl_head_valid && ctl_head_msg == frag_head_msg)
+                            || (context_write_waiting && context_write_row == frag_head_msg)
+                            || (clear_waiting != 4'd0 && clear_row == frag_head_msg);
+  assign expire_blocked   = (context_write_waiting && context_write_row == ctl_head_msg)
+                            || (clear_waiting != 4'd0 && clear_row == ctl_head_msg);
 
   logic [3:0]   frag_bank;                   // one-hot bank of the fragment head
 
@@ -168,31 +199,24 @@ module rxp_lane #(
   always_comb begin
     candidate     = '0;
     candidate.msg = candidate_msg;
-    if (ctl_head_valid) begin
+    if (expire_head) begin
       candidate.fragment = 1'b0;
-      candidate.op       = ctl_head_op;
+      candidate.read     = ~issue_hit;
     end else begin
       candidate.fragment = 1'b1;
       candidate.num      = frag_head_num;
       candidate.gen      = frag_head_gen;
-    end
-
-    if (candidate.fragment) begin
-      candidate.read  = frag_bank & ~issue_hit;
-      candidate.claim = frag_bank & ~issue_hit;
-    end else if (candidate.op == OP_EXPIRE) begin
-      candidate.read  = ~issue_hit;
-    end else if (candidate.op == OP_ARM) begin
-      candidate.claim = ~issue_hit;
+      candidate.read     = frag_bank & ~issue_hit;
+      candidate.claim    = frag_bank & ~issue_hit;
     end
   end
 
-  assign candidate_valid = ctl_head_valid || frag_head_valid;
-  assign candidate_data  = {frag_head_data[511:58], ctl_head_valid ? ctl_head_arg : frag_head_data[57:0]};
+  assign candidate_valid = expire_head ? !expire_blocked : (frag_head_valid && !fragment_blocked);
+  assign candidate_data  = {frag_head_data[511:58], expire_head ? ctl_head_arg : frag_head_data[57:0]};
   assign claims_granted  = ((candidate.claim & ~claim_ok) == 4'd0);
   assign issue           = is_free && candidate_valid && claims_granted;
-  assign ctl_pop         = issue && ctl_head_valid;
-  assign frag_pop        = issue && !ctl_head_valid;
+  assign ctl_pop         = (issue && expire_head) || control_pops;
+  assign frag_pop        = issue && !expire_head;
 
   // STAGE MOVES
   always_ff @(posedge clk) begin
@@ -250,24 +274,22 @@ module rxp_lane #(
 
   // HOLD
   // The hold is registered so that SRAM enables come from flops, which costs one cycle
-  // after staging frees an entry.
-  // A decision that asks the wheel for a set also holds the pipeline for one cycle, so that set
-  // requests are at least two cycles apart and the wheel's set queue keeps up. After an arm the
-  // hold takes the place of the bubble that its context write leaves.
+  // after staging frees an entry. After an early expire asks the wheel for a set, an expire
+  // that would decide in the next cycle waits one cycle, so that set requests are at least
+  // two cycles apart and the wheel's set queue keeps up.
   logic staging_full_next;
   logic next_valid;
-  logic next_pushes;
-  logic wheel_set;
+  logic next_expire;
+  logic pipeline_set;
 
   assign next_valid  = advance ? ac_valid : st_valid;
-  assign next_pushes = advance ? (ac_op.fragment || ac_op.op == OP_EXPIRE)
-                               : (st_op.fragment || st_op.op == OP_EXPIRE);
+  assign next_expire = advance ? !ac_op.fragment : !st_op.fragment;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold <= 1'b0;
     end else begin
-      hold <= (staging_full_next && next_valid && next_pushes) || wheel_set;
+      hold <= next_valid && (staging_full_next || (pipeline_set && next_expire));
     end
   end
 
@@ -277,6 +299,8 @@ module rxp_lane #(
   logic       new_armed;
   logic [7:0] new_arrived;
   logic       state_write;
+  logic       control_armed;
+  logic       control_arms;
 
   rxp_lane_state u_state (
     .clk           (clk),
@@ -288,7 +312,10 @@ module rxp_lane #(
     .write_en      (state_write),
     .write_row     (st_op.msg),
     .write_armed   (new_armed),
-    .write_arrived (new_arrived)
+    .write_arrived (new_arrived),
+    .control_row   (ctl_head_msg),
+    .control_armed (control_armed),
+    .arm_en        (control_arms)
   );
 
   // CONTEXT STORE
@@ -298,31 +325,36 @@ module rxp_lane #(
   logic [5:0]  access_gen;
   logic [8:0]  access_revolution;
   logic [79:0] context_word;
-  logic [57:0] context_base;
   logic [7:0]  context_count_m1;
   logic [7:0]  context_slot;
   logic [5:0]  context_gen;
-  logic        context_write;
-  logic [88:0] context_new;
   logic [57:0] write_address;
+  logic        control_read;
+  logic        control_write;
+  logic [88:0] control_context;
 
   rxp_lane_context u_context (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .hold           (hold),
-    .read_en        (is_fire),
+    .fire           (is_fire),
+    .skip           (is_skip),
     .read_row       (is_op.msg),
-    .access_row     (ac_op.msg),
     .access_context (access_context),
     .capture        (capture),
-    .write_pending  (write_pending),
-    .state_row      (st_op.msg),
     .state_num      (st_op.num),
     .state_context  (context_word),
     .state_address  (write_address),
-    .write_en       (context_write),
-    .write_context  (context_new)
+    .control_read   (control_read),
+    .control_row    (ctl_head_msg),
+    .control_base   (control_base),
+    .port_busy      (context_port_busy),
+    .write_en       (control_write),
+    .write_row_in   (ctl_head_msg),
+    .write_context  (control_context),
+    .write_waiting  (context_write_waiting),
+    .write_row      (context_write_row)
   );
 
   assign access_count_m1  = access_context[65:58];
@@ -330,7 +362,6 @@ module rxp_lane #(
   assign access_gen       = access_context[79:74];
   assign access_revolution = access_context[88:80];
 
-  assign context_base     = context_word[57:0];
   assign context_count_m1 = context_word[65:58];
   assign context_slot     = context_word[73:66];
   assign context_gen      = context_word[79:74];
@@ -339,11 +370,11 @@ module rxp_lane #(
   logic [3:0]        bank_write;
   logic [63:0]       bank_new;
   logic [63:0]       access_word [4];
-  logic [4:0]        block_valid;
-  logic [4:0][7:0]   block_row;
+  logic [5:0]        block_valid;
+  logic [5:0][7:0]   block_row;
 
-  assign block_valid = {ctl_head_valid, frag_head_valid, st_valid, ac_valid, is_valid};
-  assign block_row   = {ctl_head_msg, frag_head_msg, st_op.msg, ac_op.msg, is_op.msg};
+  assign block_valid = {clear_waiting != 4'd0, ctl_head_valid, frag_head_valid, st_valid, ac_valid, is_valid};
+  assign block_row   = {clear_row, ctl_head_msg, frag_head_msg, st_op.msg, ac_op.msg, is_op.msg};
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [1:0] inflight_claims;
@@ -370,7 +401,10 @@ module rxp_lane #(
       .block_row       (block_row),
       .state_row       (st_op.msg),
       .write_en        (bank_write[b]),
-      .write_word      (bank_new)
+      .write_word      (bank_new),
+      .clear_valid     (clear_waiting[b]),
+      .clear_row       (clear_row),
+      .clear_taken     (clear_taken[b])
     );
   end
 
@@ -448,45 +482,30 @@ module rxp_lane #(
 
   // An expire carries its record in place of its argument, whose slot and revolution are already
   // checked. Only bits 270:0 are written, because staging shows a record as zero above them.
-  logic access_expire;
-
-  assign access_expire = !ac_op.fragment && ac_op.op == OP_EXPIRE;
-
   rxp_lane_gated_reg #(.WIDTH(512)) u_st_data (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .load    (capture),
-    .d       ({ac_data[511:271], access_expire ? access_record[270:0] : ac_data[270:0]}),
+    .d       ({ac_data[511:271], ac_op.fragment ? ac_data[270:0] : access_record[270:0]}),
     .q       (st_data)
   );
 
   // STATE STAGE DECISIONS
-  logic         st_expire;
   logic         accept;
   logic         closing;
   logic         expire_due;
   logic         expire_acts;
-  logic         expire_keeps;
-  logic         arm_acts;
-  logic         base_acts;
-  logic         rejected;
   logic         dropped;
   logic [1:0]   drop_code;
 
-  assign st_expire   = !st_op.fragment && st_op.op == OP_EXPIRE;
-  assign accept      = decide && st_op.fragment && st_armed && st_generation_ok && st_range_ok
-                       && !st_duplicate;
-  assign dropped     = decide && st_op.fragment && !accept;
-  assign closing     = accept && st_last;
-  assign expire_due  = decide && st_expire && st_armed && st_slot_ok;
-  assign expire_acts = expire_due && !st_early;
-  assign expire_keeps = expire_due && st_early;
-  assign wheel_set   = arm_acts || expire_keeps;
-  assign arm_acts    = decide && !st_op.fragment && st_op.op == OP_ARM && !st_armed;
-  assign base_acts   = decide && !st_op.fragment && st_op.op == OP_BASE && !st_armed;
-  assign rejected    = decide && !st_op.fragment && (st_op.op == OP_ARM || st_op.op == OP_BASE)
-                       && st_armed;
+  assign accept       = decide && st_op.fragment && st_armed && st_generation_ok && st_range_ok
+                        && !st_duplicate;
+  assign dropped      = decide && st_op.fragment && !accept;
+  assign closing      = accept && st_last;
+  assign expire_due   = decide && !st_op.fragment && st_armed && st_slot_ok;
+  assign expire_acts  = expire_due && !st_early;
+  assign pipeline_set = expire_due && st_early;
 
   always_comb begin
     if (!st_armed) begin
@@ -501,15 +520,12 @@ module rxp_lane #(
   end
 
   // STATE UPDATE
-  assign state_write = arm_acts || accept || expire_acts;
+  assign state_write = accept || expire_acts;
 
   always_comb begin
     new_armed   = st_armed;
     new_arrived = st_arrived;
-    if (arm_acts) begin
-      new_armed   = 1'b1;
-      new_arrived = 8'd0;
-    end else if (closing || expire_acts) begin
+    if (closing || expire_acts) begin
       new_armed   = 1'b0;
       new_arrived = 8'd0;
     end else if (accept) begin
@@ -519,15 +535,89 @@ module rxp_lane #(
 
   // BITMAP UPDATE
   for (genvar b = 0; b < 4; b++) begin : g_bank_update
-    assign bank_write[b] = arm_acts || (accept && st_op.num[1:0] == 2'(b));
+    assign bank_write[b] = accept && st_op.num[1:0] == 2'(b);
   end
 
-  assign bank_new = arm_acts ? 64'd0 : st_word;
+  assign bank_new = st_word;
 
-  // CONTEXT UPDATE
-  assign context_write = arm_acts || base_acts;
-  assign context_new   = base_acts ? {31'd0, st_data[57:0]}
-                                   : {st_data[30:22], st_data[21:16], st_data[15:8], st_data[7:0], context_base};
+  // CONTROL STAGE
+  // The head's state is read one cycle ahead, in a cycle when the pipeline holds no operation
+  // on its message, and an arm reads the base of its context in a cycle when the pipeline does
+  // not read the context store. The arm's new context and zero words go to the write register
+  // and to the write buffers, and wait there for free cycles of the SRAMs.
+  logic        control_reading;
+  logic        control_landed;
+  logic        control_settled;
+  logic        control_armed_q;
+  logic [57:0] control_base_q;
+  logic        pipeline_on_control;
+  logic        control_ready;
+  logic        control_acts;
+  logic        control_set;
+  logic        set_blocked;
+  logic        set_last;
+
+  assign pipeline_on_control = (is_valid && is_op.msg == ctl_head_msg)
+                               || (ac_valid && ac_op.msg == ctl_head_msg)
+                               || (st_valid && st_op.msg == ctl_head_msg);
+
+  assign control_read = control_op && ctl_head_op == OP_ARM && !control_reading && !control_landed
+                        && !context_port_busy && !context_write_waiting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || control_pops) begin
+      control_reading <= 1'b0;
+      control_landed  <= 1'b0;
+      control_settled <= 1'b0;
+    end else begin
+      control_reading <= control_read;
+      if (control_reading) begin
+        control_landed <= 1'b1;
+      end
+      control_settled <= control_op && !pipeline_on_control;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    control_armed_q <= control_armed;
+    if (control_reading) begin
+      control_base_q <= control_base;
+    end
+  end
+
+  // Set requests of the control stage and of early expires are kept two cycles apart.
+  assign set_blocked   = set_last || (ac_valid && !ac_op.fragment) || (st_valid && !st_op.fragment);
+  assign control_ready = control_op && control_settled
+                         && (ctl_head_op != OP_ARM || control_landed);
+  assign control_acts  = !control_armed_q && (ctl_head_op == OP_ARM || ctl_head_op == OP_BASE);
+  assign control_pops  = control_ready
+                         && (!control_acts || !context_write_waiting)
+                         && (!control_acts || ctl_head_op != OP_ARM || (clear_waiting == 4'd0 && !set_blocked));
+  assign control_write = control_pops && control_acts;
+  assign control_arms  = control_write && ctl_head_op == OP_ARM;
+  assign control_set   = control_arms;
+
+  assign control_context = ctl_head_op == OP_BASE
+                           ? {31'd0, ctl_head_arg[57:0]}
+                           : {ctl_head_arg[30:22], ctl_head_arg[21:16], ctl_head_arg[15:8], ctl_head_arg[7:0],
+                              control_base_q};
+
+  // ZERO WORDS OF AN ARM
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_waiting <= 4'd0;
+    end else if (control_arms) begin
+      clear_waiting <= 4'b1111;
+    end else begin
+      clear_waiting <= clear_waiting & ~clear_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (control_arms) begin
+      clear_row <= ctl_head_msg;
+    end
+  end
 
   // STAGING
   rxp_lane_staging #(.ENTRIES(STAGING_ENTRIES)) u_staging (
@@ -552,6 +642,15 @@ module rxp_lane #(
   );
 
   // PULSES AND WHEEL REQUESTS
+  // A closing clear that meets a set waits one cycle in its own register. A clear only saves
+  // a needless expire, so one that finds that register still taken replaces it.
+  logic       set_now;
+  logic       clear_held;
+  logic [7:0] clear_held_msg;
+  logic [7:0] clear_held_slot;
+
+  assign set_now = control_set || pipeline_set;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frag_drop      <= 1'b0;
@@ -562,17 +661,40 @@ module rxp_lane #(
       whl_set        <= 1'b0;
       whl_msg        <= 8'd0;
       whl_slot       <= 8'd0;
+      set_last       <= 1'b0;
+      clear_held     <= 1'b0;
     end else begin
       frag_drop      <= dropped;
       frag_drop_code <= dropped ? drop_code : 2'd0;
-      ctl_accept     <= arm_acts || base_acts;
-      ctl_reject     <= rejected;
-      whl_valid      <= wheel_set || closing;
-      if (wheel_set || closing) begin
-        whl_set  <= wheel_set;
+      ctl_accept     <= control_write;
+      ctl_reject     <= control_pops && !control_acts && ctl_head_op != OP_NONE;
+      set_last       <= set_now;
+      whl_valid      <= set_now || closing || clear_held;
+      if (set_now) begin
+        whl_set  <= 1'b1;
+        whl_msg  <= control_set ? ctl_head_msg : st_op.msg;
+        whl_slot <= control_set ? ctl_head_arg[15:8] : context_slot;
+      end else if (clear_held) begin
+        whl_set  <= 1'b0;
+        whl_msg  <= clear_held_msg;
+        whl_slot <= clear_held_slot;
+      end else if (closing) begin
+        whl_set  <= 1'b0;
         whl_msg  <= st_op.msg;
-        whl_slot <= arm_acts ? st_data[15:8] : context_slot;
+        whl_slot <= context_slot;
       end
+      if (closing && (set_now || clear_held)) begin
+        clear_held <= 1'b1;
+      end else if (!set_now) begin
+        clear_held <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (closing && (set_now || clear_held)) begin
+      clear_held_msg  <= st_op.msg;
+      clear_held_slot <= context_slot;
     end
   end
 

@@ -15,11 +15,14 @@ module rxp_lane_bank #(
   output logic            issue_hit,
   input  logic [1:0]      inflight_claims,
   output logic            claim_ok,
-  input  logic [4:0]      block_valid,
-  input  logic [4:0][7:0] block_row,
+  input  logic [5:0]      block_valid,
+  input  logic [5:0][7:0] block_row,
   input  logic [7:0]      state_row,
   input  logic            write_en,
-  input  logic [63:0]     write_word
+  input  logic [63:0]     write_word,
+  input  logic            clear_valid,      // an arm's zero word waits for this bank
+  input  logic [7:0]      clear_row,
+  output logic            clear_taken
 );
 
   localparam int INDEX_BITS = $clog2(ENTRIES);
@@ -64,8 +67,8 @@ module rxp_lane_bank #(
   logic [INDEX_BITS-1:0] drain_pick;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_candidate
-    logic [4:0] match;
-    for (genvar k = 0; k < 5; k++) begin : g_block
+    logic [5:0] match;
+    for (genvar k = 0; k < 6; k++) begin : g_block
       assign match[k] = block_valid[k] && (block_row[k] == row[e]);
     end
     assign drain_candidate[e] = valid[e]
@@ -106,13 +109,28 @@ module rxp_lane_bank #(
 
   assign issue_hit = (issue_match != '0);
 
+  // A waiting zero word that needs a new entry holds a claim of its own, so that the
+  // pipeline cannot take the last free entry from it.
+  logic [ENTRIES-1:0]    clear_match;
+  logic                  clear_hit;
+  logic [COUNT_BITS-1:0] taken_entries;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_clear
+    assign clear_match[e] = valid[e]
+                            && (row[e] == clear_row)
+                            && !(drained && drain_index == INDEX_BITS'(e));
+  end
+
+  assign clear_hit = (clear_match != '0);
+
   always_comb begin
-    claims = COUNT_BITS'(inflight_claims);
+    taken_entries = COUNT_BITS'(inflight_claims);
     for (int e = 0; e < ENTRIES; e++) begin
-      claims = claims + COUNT_BITS'(valid[e]);
+      taken_entries = taken_entries + COUNT_BITS'(valid[e]);
     end
   end
 
+  assign claims   = taken_entries + COUNT_BITS'(clear_valid && !clear_hit);
   assign claim_ok = (claims < COUNT_BITS'(ENTRIES));
 
   // ACCESS STAGE LOOKUP
@@ -143,6 +161,8 @@ module rxp_lane_bank #(
   logic [ENTRIES-1:0]    state_match;
   logic [ENTRIES-1:0]    free_first;
   logic [ENTRIES-1:0]    entry_load;
+  logic [7:0]            load_row;
+  logic [63:0]           load_word;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_state
     assign state_match[e] = valid[e] && (row[e] == state_row);
@@ -158,9 +178,17 @@ module rxp_lane_bank #(
     end
   end
 
-  assign entry_load = !write_en         ? '0 :
-                      (state_match != '0) ? state_match :
+  // The zero word of an arm goes in only in a cycle without a write from ST.
+  assign clear_taken = clear_valid && !write_en
+                       && (clear_hit || taken_entries < COUNT_BITS'(ENTRIES));
+
+  assign entry_load = write_en            ? ((state_match != '0) ? state_match : free_first) :
+                      !clear_taken        ? '0 :
+                      clear_hit           ? clear_match :
                                             free_first;
+
+  assign load_row  = write_en ? state_row : clear_row;
+  assign load_word = write_en ? write_word : 64'd0;
 
   // WRITE BUFFER ENTRIES
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -179,7 +207,7 @@ module rxp_lane_bank #(
       .rst_n   (rst_n),
       .scan_en (scan_en),
       .load    (entry_load[e]),
-      .d       ({state_row, write_word}),
+      .d       ({load_row, load_word}),
       .q       ({row[e], word[e]})
     );
   end
@@ -220,8 +248,12 @@ module rxp_lane_bank #(
     if (rst_n && checks_on) begin
       assert (!(write_en && state_match == '0 && free_first == '0))
         else $error("bitmap write buffer overflow");
+      assert (!(clear_taken && !clear_hit && free_first == '0))
+        else $error("bitmap write buffer overflow on a zero word");
       assert (!(write_en && drained && state_match[drain_index]))
         else $error("bitmap write to a draining entry");
+      assert (!(clear_taken && drained && clear_match[drain_index]))
+        else $error("zero word into a draining entry");
       assert (!(read_pending && hold && land_valid))
         else $error("bitmap landing register overrun");
       assert (!(capture && !land_valid && !read_pending))

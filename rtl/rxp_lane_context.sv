@@ -1,54 +1,63 @@
-// Context store with its write register and forwarding of recent writes.
+// Context store shared by the pipeline's reads and the control stage's reads and writes.
 module rxp_lane_context (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        hold,
-  input  logic        read_en,          // IS operation fires
+  input  logic        fire,             // IS operation fires
+  input  logic        skip,             // and takes the context of the operation ahead
   input  logic [7:0]  read_row,
-  input  logic [7:0]  access_row,       // row of the AC operation
-  output logic [88:0] access_context,   // its context, forwarded
+  output logic [88:0] access_context,   // context of the AC operation
   input  logic        capture,          // AC operation moves to ST
-  output logic        write_pending,    // context write takes this cycle
-  input  logic [7:0]  state_row,
   input  logic [7:0]  state_num,
   output logic [79:0] state_context,    // revolution left out, checked in AC
   output logic [57:0] state_address,    // base + state_num, in 64-byte units
+  input  logic        control_read,     // control stage reads its row
+  input  logic [7:0]  control_row,
+  output logic [57:0] control_base,     // base read by the control stage, the cycle after
+  output logic        port_busy,        // the pipeline reads in this cycle
   input  logic        write_en,
-  input  logic [88:0] write_context
+  input  logic [7:0]  write_row_in,
+  input  logic [88:0] write_context,
+  output logic        write_waiting,    // the write register holds a write not yet in the SRAM
+  output logic [7:0]  write_row
 );
 
   logic [127:0] read_data;
+  logic         main_read;
+  logic         drain;
   logic         read_pending;
+  logic         skipped;
   logic         land_valid;
   logic [88:0]  land_context;
-
-  logic         written;                // the write register holds a write
-  logic [7:0]   write_row;
   logic [88:0]  write_data;
 
   // SRAM PORT
+  // The pipeline's read comes first, then the control stage's read, then the drain of the
+  // write register. The control stage reads only while the write register is empty.
+  assign main_read = fire && !skip;
+  assign port_busy = main_read;
+  assign drain     = write_waiting && !main_read && !control_read;
+
   rxp_sram_256x128 u_sram (
     .clk   (clk),
-    .ce    (read_en | write_pending),
-    .we    (write_pending),
-    .addr  (write_pending ? write_row : read_row),
+    .ce    (main_read | control_read | drain),
+    .we    (drain),
+    .addr  (main_read ? read_row : control_read ? control_row : write_row),
     .wdata ({39'd0, write_data}),
     .rdata (read_data)
   );
 
+  assign control_base = read_data[57:0];
+
   // WRITE REGISTER
-  // The register keeps the newest write after the SRAM has taken it and serves as the
-  // forwarding source for reads that fired before the write landed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pending <= 1'b0;
-      written       <= 1'b0;
-    end else begin
-      write_pending <= write_en;
-      if (write_en) begin
-        written <= 1'b1;
-      end
+      write_waiting <= 1'b0;
+    end else if (write_en) begin
+      write_waiting <= 1'b1;
+    end else if (drain) begin
+      write_waiting <= 1'b0;
     end
   end
 
@@ -57,24 +66,17 @@ module rxp_lane_context (
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .load    (write_en),
-    .d       ({state_row, write_context}),
+    .d       ({write_row_in, write_context}),
     .q       ({write_row, write_data})
   );
 
-  // FORWARDING
-  // An operation in AC can miss at most two context writes: the one in the write register
-  // and the one that ST decides in the cycle the operation moves on.
-  logic use_current;
-  logic use_newest;
-
-  assign use_current = write_en && state_row == access_row;
-  assign use_newest  = written && write_row == access_row;
-
+  // ACCESS STAGE SELECTION
+  // A fragment that follows an operation on its own message skips its read and takes the
+  // context that the operation ahead registered into ST. No context write can reach that
+  // message while the pipeline holds an operation on it.
   always_comb begin
-    if (use_current) begin
-      access_context = write_context;
-    end else if (use_newest) begin
-      access_context = write_data;
+    if (skipped) begin
+      access_context = {9'd0, state_context};
     end else if (land_valid) begin
       access_context = land_context;
     end else begin
@@ -118,9 +120,13 @@ module rxp_lane_context (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
+      skipped      <= 1'b0;
       land_valid   <= 1'b0;
     end else begin
-      read_pending <= read_en;
+      read_pending <= main_read;
+      if (fire) begin
+        skipped <= skip;
+      end
       if (read_pending && hold) begin
         land_valid <= 1'b1;
       end else if (capture) begin
@@ -149,8 +155,12 @@ module rxp_lane_context (
       checks_on <= 1'b1;
     end
     if (rst_n && checks_on) begin
-      assert (!(read_en && write_pending))
-        else $error("context read during its write");
+      assert (!(main_read && control_read))
+        else $error("context read by both the pipeline and the control stage");
+      assert (!(control_read && write_waiting))
+        else $error("control read while a context write waits");
+      assert (!(write_en && write_waiting))
+        else $error("context write register overrun");
       assert (!(read_pending && hold && land_valid))
         else $error("context landing register overrun");
     end

@@ -96,8 +96,9 @@
   endtask
 
   // ARM AND SENDER
-  // Lane 0 is held by AXI back-pressure with its control buffer full, so an arm for lane 1 waits
-  // behind lane 0's base writes long after its APB write has completed. DESC_RESULT must show it
+  // Lane 0 is held by AXI back-pressure with its control buffer full of operations on the message
+  // whose fragments it holds, so an arm for lane 1 waits behind them long after its APB write has
+  // completed. DESC_RESULT must show it
   // undecided, a fragment sent then is dropped, and once the arm is shown accepted the sender
   // may start at once.
   task automatic arm_and_sender();
@@ -126,8 +127,13 @@
       void'(send_fragment(held, f, 50));
     core_wait(64);
     earlier = exp_desc_done;
-    for (int i = 0; i < 6; i++)
-      set_base_ok(lane0[i], base_for(lane0[i], 5));
+    // Every operation of lane 0 here is on the held message, so none of them can be decided
+    // before its fragments leave the pipeline.
+    for (int i = 0; i < 5; i++) begin
+      apb_write_ok(REG_BASE_SET, 32'(held));
+      desc_queued(1'b1);
+      exp_counter[CTL_REJECTED]++;
+    end
     apb_write_ok(REG_ARM, {6'd52, 8'(slot_ahead(60)), 8'd3, 10'(held)});
     desc_queued(1'b1);
     exp_counter[CTL_REJECTED]++;
@@ -143,12 +149,12 @@
     apb_read_ok(REG_DESC_RESULT, data);
     if (16'(data[15:0] - 16'(earlier)) != 16'd0)
       fail($sformatf("DESC_RESULT %h shows the arm of message %0d decided while lane 0 holds it", data, target));
-    $display("arm and sender: %0d of 8 descriptors decided with lane 0 held, ingress stalled %0d cycles on lane 0",
+    $display("arm and sender: %0d of 7 descriptors decided with lane 0 held, ingress stalled %0d cycles on lane 0",
              16'(data[15:0] - 16'(earlier)), ing_stall_lane[0]);
     aw_hold = 1'b0;
     w_hold = 1'b0;
 
-    // One read confirms the batch: six base writes, the rejected re-arm and the arm
+    // One read confirms the batch: five rejected base writes, the rejected re-arm and the arm
     wait_desc_result(40, "after lane 0 was released");
     for (int f = 0; f < 4; f++)
       void'(send_fragment(target, f, 51));
@@ -170,8 +176,8 @@
   endtask
 
   // RELEASE LIMIT
-  // Lanes 0 and 1 are held with four base writes each in their control buffers, so eight
-  // descriptors are released and undecided. An arm for lane 2 must then wait in the pair buffer,
+  // Lanes 0 and 1 are held with four base writes each in their control buffers, all for the
+  // message whose fragments the lane holds, so eight descriptors are released and undecided. An arm for lane 2 must then wait in the pair buffer,
   // and a fragment that reaches lane 2 meanwhile is dropped.
   task automatic arm_release_limit();
     logic [31:0] data;
@@ -200,8 +206,11 @@
     core_wait(64);
     earlier = exp_desc_done;
     for (int i = 0; i < 4; i++)
-      for (int k = 0; k < 2; k++)
-        set_base_ok(4 * (161 + i) + k, base_for(held[k], 7));
+      for (int k = 0; k < 2; k++) begin
+        apb_write_ok(REG_BASE_SET, 32'(held[k]));
+        desc_queued(1'b1);
+        exp_counter[CTL_REJECTED]++;
+      end
     arm_ok(target, 2, slot_ahead(60), 55, u);
     use_expect[u] = EXPECT_COMPLETE;
     core_wait(ARM_LEAD);
@@ -219,9 +228,9 @@
   endtask
 
   // OUTCOMES ACROSS A CORE RESET
-  // A rejected re-arm of lane 1 is decided while an older base write waits in the held lane 0,
-  // so its outcome is still kept when the core reset comes. The reset must drop it, or the
-  // first arm of lane 1 after the reset would show that stale rejection.
+  // A rejected re-arm of lane 1 is decided while an older base write of the held message waits
+  // in the held lane 0, so its outcome is still kept when the core reset comes. The reset must
+  // drop it, or the first arm of lane 1 after the reset would show that stale rejection.
   task automatic arm_outcome_reset();
     int held;
     int armed;
@@ -241,7 +250,7 @@
     for (int f = 0; f < 11; f++)
       void'(send_fragment(held, f, 57));
     core_wait(64);
-    set_base_ok(4 * 171, base_for(held, 8));
+    apb_write_ok(REG_BASE_SET, 32'(held));
     apb_write_ok(REG_ARM, {6'd58, 8'(slot_ahead(60)), 8'd7, 10'(armed)});
     core_wait(100);
     core_reset_assert();

@@ -606,16 +606,15 @@
                      expire_message, use_cpl_first[expire_use], use_deadline[expire_use]));
   endtask
 
-  // REJECTED ARM BEHIND A RECORD
+  // REJECTED ARM BESIDE A HELD LANE
   // With AW held, six writes fill the merge's write pair, the out_ skid and staging, and the lane
-  // holds with fragment 6 of an eight-fragment message in ST, its closing fragment in AC and
-  // fragment 0 of the next message in IS. An arm of that next message, still ARMED, queues behind
-  // them. After the release the closing entry's record keeps staging full as the arm moves to ST,
-  // and since only a fragment or an expire is held for staging, the rejected arm takes the cycle
-  // that the record costs. Every write must then leave at the same edge as without the arm.
+  // holds fragments of two messages in its pipeline and its fragment buffer. An arm of a fifth
+  // message of the lane, still ARMED and with no fragment in the lane, queues meanwhile. It is
+  // decided at the control buffer head beside the held pipeline, so every write must leave at
+  // the same edge as without the arm.
   task automatic axi_reject_behind_record();
-    int u [4][4];
-    int m [4][4];
+    int u [4][5];
+    int m [4][5];
     int first;
     longint release_cyc;
     longint edges [2][32];
@@ -628,13 +627,13 @@
     cpl_ready_pct = 100;
     deadline_margin = 120;
 
-    bases_shared(message_id(2, 0), 16, 1);
+    bases_shared(message_id(2, 0), 20, 1);
     for (int lane = 0; lane < 4; lane++)
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 5; k++) begin
         m[lane][k] = message_id(2, 4 * k + lane);
         arm_ok(m[lane][k], k % 2 == 0 ? 8 : 24, slot_ahead(250), (msg_gen[m[lane][k]] + 1) % 64, u[lane][k]);
       end
-    core_wait_until(use_arm_cyc[u[3][3]] + ARM_LEAD);
+    core_wait_until(use_arm_cyc[u[3][4]] + ARM_LEAD);
 
     for (int lane = 0; lane < 4; lane++) begin
       for (int round = 0; round < 2; round++) begin
@@ -650,7 +649,7 @@
         core_wait(40);
 
         if (round == 1) begin
-          apb_write_ok(REG_ARM, {6'd9, 8'(slot_ahead(200)), 8'd7, 10'(m[lane][3])});
+          apb_write_ok(REG_ARM, {6'd9, 8'(slot_ahead(200)), 8'd7, 10'(m[lane][4])});
           desc_queued(1'b1);
           exp_counter[CTL_REJECTED]++;
           core_wait(64);
@@ -670,10 +669,13 @@
       // The first write waits on AW from before the release in both rounds
       for (int i = 1; i < 32; i++)
         if (edges[1][i] != edges[0][i]) begin
-          fail($sformatf("lane %0d: write %0d left %0d edges after the AW release behind a rejected arm, %0d without it",
+          fail($sformatf("lane %0d: write %0d left %0d edges after the AW release beside a rejected arm, %0d without it",
                          lane, i, edges[1][i], edges[0][i]));
           break;
         end
+      for (int f = 0; f < 8; f++)
+        void'(send_fragment(m[lane][4], f, msg_gen[m[lane][4]]));
+      wait_use(u[lane][4], 2000);
     end
   endtask
 
@@ -720,7 +722,7 @@
     engine_drain(8000);
     step = "error responses on every AWID";
     sweep_write_errors();
-    step = "rejected arm behind a record";
+    step = "rejected arm beside a held lane";
     axi_reject_behind_record();
     check_counters("after the AXI run");
   endtask

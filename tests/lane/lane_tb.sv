@@ -119,7 +119,9 @@ module lane_tb;
   frag_item_t frag_queue [$];
   ctl_item_t  ctl_queue [$];
   out_item_t  out_expected [$];
-  bit [16:0]  whl_expected [$];
+  bit [16:0]  whl_expected [$];      // sets, in order
+  bit [15:0]  clear_expected [$];    // clears, in order, any of them may be dropped
+  int         clears_dropped;
   bit [1:0]   drop_expected [$];
   int         reject_expected;
   int         reject_seen;
@@ -132,6 +134,8 @@ module lane_tb;
   int         out_count;
   int         last_out_cycle;
   int         first_out_cycle;
+  int         first_accept_cycle;
+  int         first_whl_cycle;
   int         reset_edges;       // edges sampled in reset so far, outputs clear at the first
 
   function automatic bit [511:0] payload(bit [7:0] msg, bit [7:0] num, bit [5:0] gen, int tag);
@@ -164,7 +168,7 @@ module lane_tb;
         r.addr   = '0;
         r.data   = {241'd0, 1'b0, m.count_m1, m.gen, 256'd0};
         out_expected.push_back(r);
-        whl_expected.push_back({1'b0, f.msg, m.slot});
+        clear_expected.push_back({f.msg, m.slot});
         m.armed   = 1'b0;
         m.arrived = 0;
       end else begin
@@ -223,16 +227,13 @@ module lane_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n) begin
-      // The model follows the lane's own issue order, taken from its buffer pops.
+      // The model follows the lane's own issue order, taken from its buffer pops. Both
+      // buffers pop in one cycle only for operations on different messages, which commute.
       if (dut.ctl_pop) begin
         model_ctl(ctl_queue.pop_front());
       end
       if (dut.frag_pop) begin
         model_frag(frag_queue.pop_front());
-      end
-      if (dut.ctl_pop && dut.frag_pop) begin
-        $display("ERROR cycle %0d: both buffers popped", cycle);
-        errors++;
       end
       if (frag_credit) begin
         frag_credits++;
@@ -263,7 +264,25 @@ module lane_tb;
       if (out_valid && first_out_cycle < 0) begin
         first_out_cycle = cycle;
       end
-      if (whl_valid) begin
+      if (ctl_accept && first_accept_cycle < 0) begin
+        first_accept_cycle = cycle;
+      end
+      if (whl_valid && first_whl_cycle < 0) begin
+        first_whl_cycle = cycle;
+      end
+      if (whl_valid && !whl_set) begin
+        while (clear_expected.size() != 0 && clear_expected[0] !== {whl_msg, whl_slot}) begin
+          void'(clear_expected.pop_front());
+          clears_dropped++;
+        end
+        if (clear_expected.size() == 0) begin
+          $display("ERROR cycle %0d: unexpected whl_ clear msg=%0d slot=%0d", cycle, whl_msg, whl_slot);
+          errors++;
+        end else begin
+          void'(clear_expected.pop_front());
+        end
+      end
+      if (whl_valid && whl_set) begin
         if (whl_expected.size() == 0) begin
           $display("ERROR cycle %0d: unexpected whl_ set=%0d msg=%0d", cycle, whl_set, whl_msg);
           errors++;
@@ -305,8 +324,10 @@ module lane_tb;
   int cover_hold;
   int cover_bank_park;
   int cover_context_park;
-  int cover_current_forward;
-  int cover_register_forward;
+  int cover_context_skip;
+  int cover_control_beside;
+  int cover_zero_word_wait;
+  int cover_clear_held;
   int cover_bitmap_forward;
   int cover_claim_stall;
   int cover_context_write;
@@ -314,16 +335,17 @@ module lane_tb;
   always @(posedge clk) begin
     if (rst_n) begin
       cover_hold          += int'(dut.hold);
-      cover_context_write += int'(dut.write_pending);
+      cover_context_write += int'(dut.u_context.drain);
       cover_context_park  += int'(dut.u_context.read_pending && dut.hold);
       cover_bank_park     += int'(dut.g_bank[0].u_bank.read_pending && dut.hold)
                            + int'(dut.g_bank[1].u_bank.read_pending && dut.hold)
                            + int'(dut.g_bank[2].u_bank.read_pending && dut.hold)
                            + int'(dut.g_bank[3].u_bank.read_pending && dut.hold);
       cover_claim_stall   += int'(dut.is_free && dut.candidate_valid && !dut.claims_granted);
-      cover_current_forward  += int'(dut.capture && dut.u_context.use_current);
-      cover_register_forward += int'(dut.capture && dut.u_context.use_newest
-                                     && !dut.u_context.use_current);
+      cover_context_skip     += int'(dut.capture && dut.u_context.skipped);
+      cover_control_beside   += int'(dut.control_pops && dut.frag_pop);
+      cover_zero_word_wait   += int'(dut.clear_waiting != 4'd0 && dut.clear_taken != dut.clear_waiting);
+      cover_clear_held       += int'(dut.clear_held);
       cover_bitmap_forward   += int'(dut.capture && (dut.g_bank[0].u_bank.access_current
                                                      || dut.g_bank[1].u_bank.access_current
                                                      || dut.g_bank[2].u_bank.access_current
@@ -386,16 +408,18 @@ module lane_tb;
     int wait_cycles;
     wait_cycles = 0;
     while ((out_expected.size() != 0 || frag_queue.size() != 0 || ctl_queue.size() != 0
-            || whl_expected.size() != 0 || drop_expected.size() != 0) && wait_cycles < 5000) begin
+            || whl_expected.size() != 0 || clear_expected.size() != 0 || drop_expected.size() != 0)
+           && wait_cycles < 5000) begin
       @(negedge clk);
       wait_cycles++;
     end
     idle(12);
     if (out_expected.size() != 0 || frag_queue.size() != 0 || ctl_queue.size() != 0
-        || whl_expected.size() != 0 || drop_expected.size() != 0 || out_valid) begin
-      $display("ERROR %s: left out=%0d frag=%0d ctl=%0d whl=%0d drop=%0d", name,
+        || whl_expected.size() != 0 || clear_expected.size() != 0 || drop_expected.size() != 0
+        || out_valid) begin
+      $display("ERROR %s: left out=%0d frag=%0d ctl=%0d whl=%0d clear=%0d drop=%0d", name,
                out_expected.size(), frag_queue.size(), ctl_queue.size(), whl_expected.size(),
-               drop_expected.size());
+               clear_expected.size(), drop_expected.size());
       errors++;
     end
     if (reject_seen != reject_expected) begin
@@ -501,6 +525,32 @@ module lane_tb;
     end
   endtask
 
+  // A closing fragment's clear meets the set of another message's arm at every offset.
+  task automatic test_clear_meets_set();
+    for (int offset = 0; offset <= 6; offset++) begin
+      bit [7:0] msg;
+      bit [7:0] other;
+      msg   = 8'(90 + offset);
+      other = 8'(100 + offset);
+      send_ctl(OP_BASE, msg, 58'h3_0000 + 58'(offset * 4096));
+      send_ctl(OP_BASE, other, 58'h4_0000 + 58'(offset * 4096));
+      arm(msg, 8'd1, 8'd12, 6'd7);
+      drain("clear meets set setup");
+      fork
+        begin
+          send_frag(msg, 8'd0, 6'd7);
+          send_frag(msg, 8'd1, 6'd7);
+        end
+        begin
+          idle(offset);
+          arm(other, 8'd0, 8'd13, 6'd8);
+        end
+      join
+      send_frag(other, 8'd0, 6'd8);
+      drain($sformatf("clear meets set offset %0d", offset));
+    end
+  endtask
+
   // The last fragment and the expire of a message meet at every offset.
   task automatic test_last_meets_expire();
     for (int offset = -4; offset <= 4; offset++) begin
@@ -601,6 +651,7 @@ module lane_tb;
     ctl_queue.delete();
     out_expected.delete();
     whl_expected.delete();
+    clear_expected.delete();
     drop_expected.delete();
     reject_seen  = reject_expected;
     accept_seen  = accept_expected;
@@ -682,6 +733,29 @@ module lane_tb;
       errors++;
     end
     $display("FIGURE lane_expire_latency_edges %0d", first_out_cycle - start);
+    first_accept_cycle = -1;
+    start = cycle;
+    send_ctl(OP_BASE, 8'd21, 58'h5_0000);
+    drain("base write latency");
+    if (first_accept_cycle - start != 3) begin
+      $display("ERROR base write latency %0d", first_accept_cycle - start);
+      errors++;
+    end
+    $display("FIGURE lane_base_accept_latency_edges %0d", first_accept_cycle - start);
+    first_accept_cycle = -1;
+    first_whl_cycle = -1;
+    start = cycle;
+    arm(8'd21, 8'd3, 8'd6, 6'd0);
+    drain("arm latency");
+    if (first_accept_cycle - start != 4 || first_whl_cycle - start != 4) begin
+      $display("ERROR arm latency %0d to ctl_accept, %0d to whl_valid", first_accept_cycle - start,
+               first_whl_cycle - start);
+      errors++;
+    end
+    $display("FIGURE lane_arm_accept_latency_edges %0d", first_accept_cycle - start);
+    $display("FIGURE lane_arm_set_latency_edges %0d", first_whl_cycle - start);
+    expire(8'd21, 8'd6);
+    drain("arm latency expire");
   endtask
 
   task automatic test_rate();
@@ -737,8 +811,11 @@ module lane_tb;
     cover_hold          = 0;
     cover_bank_park     = 0;
     cover_context_park  = 0;
-    cover_current_forward  = 0;
-    cover_register_forward = 0;
+    cover_context_skip     = 0;
+    cover_control_beside   = 0;
+    cover_zero_word_wait   = 0;
+    cover_clear_held       = 0;
+    clears_dropped         = 0;
     cover_bitmap_forward   = 0;
     cover_claim_stall   = 0;
     cover_context_write = 0;
@@ -765,6 +842,7 @@ module lane_tb;
     test_address_carry();
     test_full_message();
     test_arm_race();
+    test_clear_meets_set();
     test_last_meets_expire();
     test_back_pressure();
     test_latency();
@@ -777,12 +855,14 @@ module lane_tb;
     test_random(4000, 3, 64, 35);
     test_random(4000, 5, 128, 60);
 
-    $display("COVER hold %0d, bank park %0d, context park %0d, current forward %0d, register forward %0d, bitmap forward %0d, claim stall %0d, context write %0d",
-             cover_hold, cover_bank_park, cover_context_park, cover_current_forward,
-             cover_register_forward, cover_bitmap_forward, cover_claim_stall, cover_context_write);
+    $display("COVER hold %0d, bank park %0d, context park %0d, context skip %0d, control beside %0d, zero word wait %0d, clear held %0d, bitmap forward %0d, claim stall %0d, context write %0d",
+             cover_hold, cover_bank_park, cover_context_park, cover_context_skip, cover_control_beside,
+             cover_zero_word_wait, cover_clear_held, cover_bitmap_forward, cover_claim_stall,
+             cover_context_write);
     if (cover_hold == 0 || cover_bank_park == 0 || cover_context_park == 0
-        || cover_current_forward == 0 || cover_register_forward == 0 || cover_bitmap_forward == 0
-        || cover_claim_stall == 0 || cover_context_write == 0) begin
+        || cover_context_skip == 0 || cover_control_beside == 0 || cover_zero_word_wait == 0
+        || cover_clear_held == 0 || cover_bitmap_forward == 0 || cover_claim_stall == 0
+        || cover_context_write == 0) begin
       $display("ERROR a pipeline case was never reached");
       errors++;
     end
