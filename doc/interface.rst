@@ -211,8 +211,9 @@ after the message's record has left ``cpl_``.
 
 A completed write to BASE_SET or ARM means only that the descriptor is
 queued. Its lane decides it later, and the delay has no bound: a lane whose
-pipeline is held by back-pressure on ``axi_`` or ``cpl_`` holds its control
-operations, and the descriptors behind them wait too. Each descriptor is decided exactly once,
+pipeline is held by back-pressure on ``axi_`` or ``cpl_`` holds a control
+operation on a message whose fragments the pipeline holds, and the
+descriptors behind it wait too. Each descriptor is decided exactly once,
 accepted when its message is FREE and rejected (and counted in
 CTL_REJECTED) when it is ARMED. DESC_RESULT shows the outcomes in queue
 order:
@@ -255,8 +256,11 @@ Message protocol
 Each lane keeps, for each of its 256 message indices, a state (FREE or
 ARMED), an arrived count, and a context (base, count, slot, revolution,
 generation).
-All four operations on a message are decided in one place, the state stage
-of the lane pipeline, one operation per cycle, in the order they reach it.
+Fragments and expires are decided in the state stage of the lane pipeline,
+one per cycle. Arms and base writes are decided beside them, at the head of
+the lane's control buffer. Operations on one message are decided one at a
+time, in the order they reach the lane, with a control operation ahead of
+a fragment that reaches the lane in the same cycle or later.
 
 Base write
   Stores the base of a FREE message. Dropped and counted in CTL_REJECTED
@@ -295,11 +299,10 @@ of a message meet, the one that reaches the state stage first closes the
 message and the other finds it FREE. The bench accepts either order, and
 checks that the record agrees with the writes that were issued.
 
-A fragment and an arm of the same message that reach the lane in
-neighbouring cycles are ordered by the lane's pipeline. The lane forwards
-context, state, count and bitmap between back-to-back operations on one
-message, so a fragment that follows an arm, however closely, sees the new
-context. A stale fragment of an earlier use is dropped by its generation. The
+A fragment waits in the lane while an arm or base write of its message is
+at the head of the control buffer, and an arm waits there while the
+pipeline holds a fragment of its message. So a fragment that follows an
+arm, however closely, sees the new context. A stale fragment of an earlier use is dropped by its generation. The
 generation has six bits, so a fragment delayed across 64 uses of its
 message ID is taken as current. The network's lifetime for a fragment must
 stay below 64 uses of an ID.
@@ -333,8 +336,9 @@ never earlier.
 * A set or clear request is a read-modify-write of one row. Each lane's
   wheel memory has its own sequencer that orders requests and scans, and
   forwards the row between back-to-back requests on it. A set is never
-  dropped. A clear only saves a needless expire, and is dropped when the
-  sequencer's queue is full.
+  dropped. A clear only saves a needless expire. It is dropped when the
+  sequencer's queue is full, and a lane drops one when three of its clears
+  meet two sets within three cycles (see Lane partition ports).
 * A set and the scan of its own row: a set that the sequencer applies
   before the scan's read expires at this tick; one applied after it expires
   one revolution (256 ticks) later. Software arms with a slot at least two
@@ -514,9 +518,10 @@ The lane's fragment buffer holds ``FRAG_CREDITS`` (6) entries and its
 control buffer ``CTL_CREDITS`` (4). After a reset the top holds the full
 credit counts. A lane returns a credit pulse in the cycle after it takes an
 entry out of a buffer. ``out_`` is a plain valid/ready port: the lane holds
-``out_valid`` and the request until ``out_ready``. When both input buffers
-hold an operation, the lane takes control operations first. Every arm and
+``out_valid`` and the request until ``out_ready``. The lane takes an
+expire at the head of the control buffer ahead of the fragment buffer's
+head, and decides arms and base writes beside its fragments. Every arm and
 base write gives exactly one pulse, on ``ctl_accept`` or ``ctl_reject``, in
-the order the lane received them. Two set
-requests on ``whl_`` are at least two cycles apart, because a lane that has
-just asked for a set holds its pipeline for one cycle.
+the order the lane received them. Two set requests on ``whl_`` are at least
+two cycles apart. A clear that meets a set waits one cycle, and a newer
+clear replaces it when it meets a set again.

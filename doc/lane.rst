@@ -1,12 +1,14 @@
 Lane pipeline
 =============
 
-The lane partition ``rxp_lane`` owns the 256 messages of its lane. Every
-operation on a message (fragment, base write, arm, expire) passes one
-pipeline of three stages, and every change to a message is decided in the
-last of them, the state stage. The pipeline takes one operation per cycle.
-It stops only for staging, for bitmap write buffer space and for context
-writes, as listed under Stalls below. Ports, operations and their outcomes
+The lane partition ``rxp_lane`` owns the 256 messages of its lane.
+Fragments and expires pass a pipeline of three stages, and every change
+they make to a message is decided in the last of them, the state stage.
+Arms, base writes and reserved operations are decided at the head of the
+control buffer, in the control stage beside the pipeline, so they take no
+pipeline cycle. The pipeline takes one operation per cycle. It stops only
+for staging, for bitmap write buffer space and for its own wait rules, as
+listed under Stalls below. Ports, operations and their outcomes
 are given in "Mallorca-RXP interface", sections "Message protocol" and
 "Lane partition ports". This note gives the cycle-level design behind them.
 
@@ -53,7 +55,7 @@ first base write of the message.
 Pipeline
 --------
 
-An operation enters from the head of one of the two input buffers into the
+A fragment or an expire enters from the head of its input buffer into the
 issue stage (IS), moves to the access stage (AC) and then to the state stage
 (ST). AC and ST advance at every edge that does not fall in a hold, and the
 IS operation moves on only when it fires (see Firing and holds). A stage
@@ -65,22 +67,25 @@ Stage       Reads                                         Writes (at the edge th
 buffer      ``frag_`` and ``ctl_`` inputs                 fragment and control buffers
 issue       buffer heads, write buffer rows, claims       IS register (operation and its bank flags),
 (into IS)                                                 pops the buffer, credit pulse next cycle
-IS          IS register, drives the SRAM addresses        context read for every operation, bank
-                                                          ``b`` read when the bank flag ``rd[b]`` is set
+IS          IS register, drives the SRAM addresses        context read unless skipped, bank ``b``
+                                                          read when the bank flag ``rd[b]`` is set
 AC          state table at ``msg`` (256:1 mux) with the   ST registers: state, arrived count, context
-            state bypass, SRAM read data or landing       bits 79:0, the check flags, the fragment's
-            registers, context and bitmap forwarding      new bitmap word, and the payload or expire
-                                                          record (landing registers during a hold)
-ST          ST registers only                             state table, write buffers, context write
-                                                          register, staging, ``whl_``,
-                                                          ``frag_drop``, ``ctl_accept``,
-                                                          ``ctl_reject``
+            state bypass, SRAM read data, landing         bits 79:0, the check flags, the fragment's
+            registers or ST's context, bitmap             new bitmap word, and the payload or expire
+            forwarding                                    record (landing registers during a hold)
+ST          ST registers only                             state table, write buffers, staging,
+                                                          ``whl_``, ``frag_drop``
+control     control buffer head, state table at the       context write register, state table,
+            head's ``msg``, context read data             zero-word register, ``whl_``,
+                                                          ``ctl_accept``, ``ctl_reject``, pops the
+                                                          control buffer
 staging     head entry                                    ``out_`` (the head entry, selected)
 ==========  ============================================  ===========================================
 
-The state stage is the only place where a message changes. Every check it
-decides on is made in AC and registered as the operation moves to ST, so ST
-decides from flip-flops alone. With no stall, an operation taken into a buffer
+A message changes only in ST and in the control stage, and never in both
+for one message at a time (see Control stage). Every check that ST decides
+on is made in AC and registered as the operation moves to ST, so ST decides
+from flip-flops alone. With no stall, an operation taken into a buffer
 at edge k is in IS in cycle k+2, in AC in cycle k+3 and in ST in cycle k+4,
 and its results are in their registers from edge k+4.
 
@@ -97,17 +102,28 @@ shift mux per entry. An input with ``frag_valid`` or
 cycle k+1. The top never offers more operations than it holds credits for.
 An arrival into a full buffer is an error, caught by an assertion.
 
-When an operation leaves a buffer at edge k (it is issued into IS),
-``frag_credit`` or ``ctl_credit`` is high in cycle k+1 for exactly one
-cycle. Both buffers can be written and popped at the same edge.
+When an operation leaves a buffer at edge k (a fragment or an expire is
+issued into IS, or the control stage decides its head), ``frag_credit`` or
+``ctl_credit`` is high in cycle k+1 for exactly one cycle. Both buffers can
+be written and popped at the same edge.
 
 Issue
 -----
 
 In each cycle the issue logic offers one candidate to IS. The candidate is
-the control buffer head when the control buffer is not empty, and otherwise
-the fragment buffer head. A fragment head never overtakes a waiting control
-operation, even when that operation cannot issue.
+the control buffer head when it is an expire, and otherwise the fragment
+buffer head. A fragment head never overtakes a waiting expire, even when
+the expire cannot issue. A fragment head waits while:
+
+* the control buffer head is an operation on its message,
+* the context write register holds a write of its message that has not
+  reached the SRAM, or
+* the zero words of an arm of its message have not all reached their write
+  buffers.
+
+An expire waits for the last two in the same way. These rules keep every
+operation in the pipeline clear of the control stage's writes, so the
+pipeline needs no forwarding from it.
 
 The candidate is issued at the end of the cycle when IS is free (empty, or
 its operation fires in this cycle, see below) and its write buffer claims
@@ -115,20 +131,22 @@ are granted. For each bank ``b`` the candidate touches, a hit is computed:
 row ``msg`` is in a valid entry of the bank's write buffer that is not
 draining in this cycle.
 
-=============  ===================  ======================  ===========================
-Operation      Context read         Bank ``b`` read         Claim on bank ``b``
-=============  ===================  ======================  ===========================
-fragment       yes                  ``b = frag[1:0]`` and   same as the read
-                                    no hit
-expire         yes                  every bank without hit  none
-arm            yes (for the base)   none                    every bank without hit
-base write     yes                  none                    none
-reserved (3)   yes                  none                    none
-=============  ===================  ======================  ===========================
+=============  ======================  ======================  ===========================
+Operation      Context read            Bank ``b`` read         Claim on bank ``b``
+=============  ======================  ======================  ===========================
+fragment       yes, unless skipped     ``b = frag[1:0]`` and   same as the read
+                                       no hit
+expire         yes                     every bank without hit  none
+=============  ======================  ======================  ===========================
+
+A fragment skips its context read when the operation in AC, which moves to
+ST as the fragment fires, is on the same message. In AC the fragment then
+takes the context that the operation ahead registered into ST.
 
 The claims on bank ``b`` in a cycle are its valid write buffer entries plus
-the operations in IS, AC and ST that hold a claim on ``b``. A candidate that
-needs a claim on bank ``b`` is issued only when that number is below
+the operations in IS, AC and ST that hold a claim on ``b``, plus one while
+an arm's zero word for ``b`` waits and its row has no entry. A candidate
+that needs a claim on bank ``b`` is issued only when that number is below
 ``WB_ENTRIES``. A claim is held until the operation leaves ST, whether or
 not the operation then writes the bank. An entry that drains in the current
 cycle is still counted.
@@ -136,30 +154,66 @@ cycle is still counted.
 Firing and holds
 ----------------
 
-Two registers stop the pipeline. They are set at an edge and act in the
-following cycle, so every SRAM control comes from a register through at
-most one gate and one mux.
+``hold`` is a register. It is set at an edge and acts in the following
+cycle, so every SRAM control comes from a register through at most one gate
+and one mux. It is set for cycle c+1 when an operation will be in ST in
+cycle c+1 and either staging will hold ``STAGING_ENTRIES`` entries after
+edge c, or ST decides an early expire's wheel set in cycle c and the
+operation that will be in ST is an expire (see Early expires). While
+``hold`` is set, IS does not fire, ST decides nothing and no stage advances.
+IS may still be loaded if it is empty. Write buffer drains, the context
+write and the control stage go on.
 
-* ``hold`` is set for cycle c+1 when staging will hold ``STAGING_ENTRIES``
-  entries after edge c and the operation in ST in cycle c+1 is a fragment
-  or an expire. It is also set for cycle c+1 when ST decides a wheel set
-  in cycle c (an arm that acts or an early expire, see Early expires).
-  While ``hold`` is set, IS does not fire, ST decides nothing and no stage
-  advances. IS may still be loaded if it is empty. Write buffer drains and
-  the context write go on.
-* ``cw_valid`` is set for cycle c+1 when the operation in ST in cycle c
-  writes the context (an arm or base write that acts). In that cycle the
-  context SRAM is written and IS does not fire. After a base write, ST and
-  AC still advance and a bubble enters AC. After an arm, ``hold`` is set
-  in the same cycle, so nothing advances and no bubble is made.
-
-The IS operation fires in a cycle when IS is valid and neither ``hold`` nor
-``cw_valid`` is set. Only a firing operation reads SRAM, and it moves to AC
-at the end of that cycle. Every SRAM read lands in a register at the next
+The IS operation fires in a cycle when IS is valid and ``hold`` is not set.
+Only a firing operation reads SRAM for the pipeline, and it moves to AC at
+the end of that cycle. Every such read lands in a register at the next
 edge: through the AC selection into the ST registers when that edge
 advances the pipeline, and into the landing registers when ``hold`` is set.
 An operation that waited in AC takes its data from the landing registers
 when it moves on.
+
+Control stage
+-------------
+
+The control stage works on the head of the control buffer when it is an
+arm, a base write or a reserved operation, and decides it in place. The
+head leaves the buffer at the edge of its decision. Its steps:
+
+1. The head's state is read from the state table and registered in every
+   cycle. The head is settled in a cycle when, in the cycle before, it was
+   already the head and IS, AC and ST held no operation on its message.
+   Since a fragment of that message cannot issue while the head is on it,
+   the registered state is then current.
+2. An arm reads its context row for the base, in a cycle when the pipeline
+   does not read the context SRAM and the context write register is empty.
+   The base is registered at the next edge.
+3. The head is decided in the first cycle when it is settled (an arm also
+   needs its base) and, if it will act, the context write register is empty.
+   An arm that acts also waits until the zero-word register is empty, no
+   set was sent in the cycle before, and AC and ST hold no expire, so that
+   set requests stay two cycles apart.
+
+=============  ========  ===================================================
+Operation      Acts when Result
+=============  ========  ===================================================
+base write     FREE      context write ``{base, count_m1 = 0, slot = 0, gen =
+                         0, revolution = 0}``, ``ctl_accept`` pulse
+arm            FREE      context write of the read base with the arm's
+                         count_m1, slot, generation and revolution
+                         (``ctl_arg`` bits 30:22), ARMED with arrived 0 in
+                         the state table, zero words for all four banks,
+                         wheel set (index, arm slot), ``ctl_accept`` pulse
+either, ARMED  never     ``ctl_reject`` pulse, nothing else
+reserved (3)   never     nothing
+=============  ========  ===================================================
+
+The context write goes into the context write register and reaches the
+SRAM in the first cycle when neither the pipeline nor the control stage
+reads it. The zero words go into the zero-word register (row and one flag
+per bank). Bank ``b`` takes its word into its write buffer in a cycle when
+ST does not write that bank and the buffer has an entry for the row or an
+unclaimed free entry. Every control operation gives its pulse in the order
+the lane received them, because the control stage decides the head only.
 
 Bitmap banks and write buffers
 ------------------------------
@@ -174,7 +228,8 @@ Drain rule
   In cycle c-1 the lane chooses the entry to drain in cycle c. It is the
   lowest-numbered valid entry that is not draining in cycle c-1 and whose
   row differs from the message index of every valid operation in IS, AC
-  and ST and of both buffer heads, all as seen in cycle c-1. The entry
+  and ST, of both buffer heads and of waiting zero words, all as seen in
+  cycle c-1. The entry
   number is registered and the choice is made again in every cycle. In
   cycle c the chosen entry's row and word are written to the SRAM straight
   from the entry, and the entry is freed at edge c, unless the bank is read
@@ -192,51 +247,39 @@ Hit rule
   operation that skipped its read still finds the entry, and an operation
   that read a stale word finds the newer entry. No write to row ``msg`` can
   follow that cycle before the operation decides in ST, because only the
-  operation in ST writes the buffers.
+  operation in ST writes the buffers for a row that the pipeline holds.
 
 A fragment keeps only the word of its own bank. AC registers the bit
 ``word[frag[7:2]]`` as the duplicate flag and ``word | (1 << frag[7:2])`` as
 the word to write. An expire keeps no word, because AC builds its holes from
 the four words and registers the record in place of the payload.
 
-ST writes a write buffer at its edge. An accepted fragment writes its
-registered word into bank ``frag[1:0]``, and an arm that acts
-writes zero into all four banks. The write goes into the entry of that row
-when there is one (replacing its word), and otherwise into the
-lowest-numbered invalid entry. The claims guarantee a free entry. An arm
-that finds an entry of the earlier use of its row overwrites it, so a word
-of the earlier use can never reach the SRAM after the arm's zero word.
+ST writes a write buffer at its edge: an accepted fragment writes its
+registered word into bank ``frag[1:0]``. A waiting zero word of an arm is
+written in a cycle without that write. Either goes into the entry of its
+row when there is one (replacing its word), and otherwise into the
+lowest-numbered invalid entry. The claims guarantee a free entry. A zero
+word that finds an entry of the earlier use of its row overwrites it, so a
+word of the earlier use can never reach the SRAM after the arm's zero word.
 
-Context store and forwarding
-----------------------------
+Context store
+-------------
 
-The context SRAM is read by every operation when it fires from IS. It is
-written from the context write register in the cycle after an arm or base
-write acts in ST, and that write takes the cycle from IS (``cw_valid``).
+The context SRAM has one port. In each cycle it serves, in this order, the
+read of the IS operation that fires without skipping, the control stage's
+read of an arm's base, and the drain of the context write register. The
+control stage reads only while the write register is empty, so a drain
+waits only for the pipeline's reads. The write register holds one write
+(row and word) and a flag that is set until the SRAM has taken it.
 
-* A base write that acts writes ``{base, count_m1 = 0, slot = 0, gen = 0,
-  revolution = 0}``.
-* An arm that acts writes the base of the current context with the arm's
-  count_m1, slot, generation and revolution (``ctl_arg`` bits 30:22).
-
-AC selects all 89 bits, but only bits 79:0 are registered into ST. The
-revolution is used by the early check in AC and nowhere else.
-
-The context write register (row and word) keeps the newest context write
-after the SRAM has taken it, and a flag marks it valid from the first write
-after reset. In AC, in the cycle the operation moves to ST, the context of
-``msg`` is, in this order: the write that ST decides in that same cycle when
-its row matches, the write register when its row matches, and otherwise the
-word read when the operation fired (from the landing register after a
-hold). The choice is registered into ST.
-
-At most two writes can be missed by an operation's read: the one decided in
-the cycle it fires, by the operation then in ST, and the one decided by the
-operation then in AC. The first is in the write register by the time the
-operation leaves AC, because the second is decided exactly in the cycle it
-leaves. A write decided earlier has reached the SRAM before the read, since
-the ``cw_valid`` cycle blocks firing. No context write can follow before the
-operation decides.
+In AC the context of ``msg`` is the context registered into ST by the
+operation ahead when the fragment skipped its read, and otherwise the word
+read when the operation fired (from the landing register after a hold).
+No forwarding is needed, because no operation in the pipeline shares a
+message with a context write that has not reached the SRAM, and the
+control stage writes no message that the pipeline holds. AC selects all 89
+bits, but only bits 79:0 are registered into ST. The revolution is used by
+the early check in AC and nowhere else.
 
 State stage decisions
 ---------------------
@@ -244,19 +287,14 @@ State stage decisions
 The state and arrived count enter ST from the state table read in AC. When
 the operation in ST in that same cycle decides on the same index, its new
 state and count are taken instead (the state bypass). AC also compares the
-forwarded values and registers the results as flags: generation equal,
-``frag <= count_m1``, duplicate bit, expire slot equal, expire early, and
-arrived count equal to count_m1. The operation in ST then acts as follows.
+context and bitmap with the operation and registers the results as flags:
+generation equal, ``frag <= count_m1``, duplicate bit, expire slot equal,
+expire early, and arrived count equal to count_m1. The operation in ST then
+acts as follows.
 
 =============  ===================================  ===================================================
 Operation      Acts when                            Result
 =============  ===================================  ===================================================
-base write     FREE                                 context write, ``ctl_accept`` pulse. When ARMED:
-                                                    ``ctl_reject`` pulse
-arm            FREE                                 context write, zero words into four write buffers,
-                                                    ARMED, arrived 0, wheel set (index, arm slot),
-                                                    ``ctl_accept`` pulse. When ARMED: ``ctl_reject``
-                                                    pulse
 expire         ARMED, context slot equals the       FREE, arrived 0, record entry into staging
                expire slot, not early               (``expired`` 1, holes)
 expire, early  ARMED, context slot equals the       stays ARMED with its count and bitmap, wheel set
@@ -267,9 +305,6 @@ fragment       ARMED, gen equals context gen,       bit into the write buffer, a
                                                     FREE, arrived 0, record follows the write, wheel
                                                     clear (index, context slot)
 =============  ===================================  ===================================================
-
-A control operation with ``ctl_op`` 3 is reserved. It passes the pipeline
-like the others and changes nothing.
 
 A fragment that fails is dropped with ``frag_drop`` and the code of the
 first failing check, in the order of the table (0 unarmed, 1 stale, 2 range,
@@ -339,31 +374,36 @@ Wheel requests and pulses
 -------------------------
 
 ``whl_valid``, ``frag_drop``, ``frag_drop_code``, ``ctl_accept`` and
-``ctl_reject`` are registers loaded at the edge that ends the ST cycle, so
-each is high for one cycle. Like ``frag_credit``, ``ctl_credit`` and
-``out_valid`` they drive their ports straight from the register. ``whl_msg``
-and ``whl_slot`` load only with a request and otherwise keep their values.
+``ctl_reject`` are registers loaded at the edge that ends the deciding
+cycle, so each is high for one cycle. Like ``frag_credit``, ``ctl_credit``
+and ``out_valid`` they drive their ports straight from the register.
+``whl_msg`` and ``whl_slot`` load only with a request and otherwise keep
+their values.
 
-==============================  ======================================================
-Decision in ST                  Pulse or request
-==============================  ======================================================
-arm that acts                   ``ctl_accept``, and a set of (index, arm slot)
-base write that acts            ``ctl_accept``
-arm or base write, ARMED        ``ctl_reject``
-early expire                    a set of (index, context slot)
-closing fragment                a clear of (index, context slot)
-dropped fragment                ``frag_drop`` with its code
-==============================  ======================================================
+==============================  ===============  =======================================
+Decision                        Where            Pulse or request
+==============================  ===============  =======================================
+arm that acts                   control stage    ``ctl_accept``, and a set of (index,
+                                                 arm slot)
+base write that acts            control stage    ``ctl_accept``
+arm or base write, ARMED        control stage    ``ctl_reject``
+early expire                    ST               a set of (index, context slot)
+closing fragment                ST               a clear of (index, context slot)
+dropped fragment                ST               ``frag_drop`` with its code
+==============================  ===============  =======================================
 
 An operation makes at most one wheel request. ``whl_`` has no ready, and
-the top's wheel sequencer takes a request in every cycle. A set sets
-``hold`` for the next cycle, so two set requests are at least two cycles
-apart, and no request of any kind follows a set in the next cycle. A
-clear does not hold the pipeline, so a set can follow a clear in the next
-cycle. Every arm and base write gives exactly one pulse, on
-``ctl_accept`` or ``ctl_reject`` and never both, and control operations
-reach ST in the order the lane received them, so the pulses come in that
-order too. Expires and reserved operations give no pulse.
+the top's wheel sequencer takes a request in every cycle. Set requests are
+at least two cycles apart: the control stage sends no set in the cycle
+after a set or while an expire is in AC or ST, and an expire waits in AC
+for one cycle after ST has sent a set (see Firing and holds). A clear that
+meets a set in the same cycle waits one cycle in a register of its own and
+goes out before any later clear. A clear that finds that register taken in
+a cycle with a set replaces the waiting clear, which is lost. A clear only
+saves a needless expire, so this costs nothing but that expire. Every arm
+and base write gives exactly one pulse, on ``ctl_accept`` or
+``ctl_reject`` and never both, in the order the lane received them.
+Expires and reserved operations give no pulse.
 
 Stalls and bypasses
 -------------------
@@ -373,22 +413,26 @@ These are all of them.
 =============================  ================================================================
 Stall                          Condition
 =============================  ================================================================
-staging hold                   ``hold`` as above: staging full after the last edge and a
-                               fragment or expire in ST
-context write                  ``cw_valid``: IS does not fire in the cycle after an arm or
-                               base write acted
-wheel set                      ``hold`` for one cycle after an arm that acted or an early
-                               expire
+staging hold                   ``hold`` as above: staging full after the last edge and an
+                               operation in ST
+expire after a set             ``hold`` for one cycle after an early expire's set when an
+                               expire would decide next
 write buffer claim             candidate needs a claim on a bank whose claims equal
                                ``WB_ENTRIES``, so nothing is issued
-control first                  a waiting control operation blocks the fragment head
+expire first                   a waiting expire blocks the fragment head
+message waits                  a fragment or expire waits while its message has a control
+                               operation at the head (fragment only), a context write not yet in
+                               the SRAM or a zero word not yet in a write buffer
+control waits                  the control stage waits for its settled cycle, the context port,
+                               the empty write register, the empty zero-word register and the set
+                               spacing, as listed under Control stage
 =============================  ================================================================
 
 =============================  ================================================================
 Bypass                         From, to
 =============================  ================================================================
 state bypass                   decision in ST to the state read of AC, same index
-context forwarding             ST's context write and the write register to AC, same index
+context skip                   ST's registered context to a fragment in AC, same index
 bitmap                         ST's bitmap write and the write buffer entry to AC, same bank
                                and row (hit rule)
 landing registers              SRAM read data held while ``hold`` is set
@@ -397,13 +441,18 @@ landing registers              SRAM read data held while ``hold`` is set
 Rates
 -----
 
-* One operation per cycle for fragments while every claim is granted and
-  staging drains. Consecutive fragments of one message claim one entry in
-  each bank for the first fragment on that bank, and hit afterwards.
-  Interleaved fragments of up to four messages hit the same way.
-* An arm or base write that acts costs one extra cycle (``cw_valid``,
-  together with ``hold`` after an arm), and so does an early expire
-  (``hold``).
+* One fragment per cycle while every claim is granted and staging drains.
+  Consecutive fragments of one message claim one entry in each bank for
+  the first fragment on that bank, and hit afterwards. Interleaved
+  fragments of up to four messages hit the same way.
+* Arms, base writes and reserved operations cost the pipeline no cycle. An
+  arm waits for a cycle in which the pipeline does not read the context
+  SRAM: any cycle without a fragment, and any fragment that follows an
+  operation on its own message. Its context write waits for another such
+  cycle. A fragment of a message whose control operation is at the head
+  waits for it, and so does the fragment behind it in the buffer.
+* An expire takes a pipeline cycle. An early expire takes one more only
+  when another expire would decide right after it.
 * Worst case, every fragment on one bank in rows that miss its write
   buffer: one fragment per two cycles.
 * With ``out_ready`` held low, staging fills after ``STAGING_ENTRIES``
@@ -420,19 +469,17 @@ sampled at edge k:
 Path                                  First edge with the output high
 ====================================  ==========================================
 ``frag_valid`` to ``frag_credit``     k+2
-``ctl_valid`` to ``ctl_credit``       k+2
+``ctl_valid`` to ``ctl_credit``       k+2 for an expire, k+3 for a base write,
+                                      k+4 for an arm
 fragment to ``out_valid`` (write)     k+5, record of a closing fragment k+6
 expire to ``out_valid`` (record)      k+5
-arm to ``whl_valid`` (set)            k+5
+arm to ``whl_valid`` (set)            k+4
 early expire to ``whl_valid`` (set)   k+5
 closing fragment to ``whl_valid``     k+5
 fragment to ``frag_drop``             k+5
-arm or base write to ``ctl_accept``   k+5, and the same to ``ctl_reject``
+base write to ``ctl_accept``          k+3, and the same to ``ctl_reject``
+arm to ``ctl_accept``                 k+4, and the same to ``ctl_reject``
 ====================================  ==========================================
-
-Every operation behind an arm that acts or an early expire waits one
-cycle. Behind a base write that acts, the next two operations go on and
-every later one waits one cycle.
 
 Reset
 -----
@@ -440,7 +487,8 @@ Reset
 ``core_rst_n`` is synchronous, driven by a register of the top. At the
 first edge at which it is sampled low every message becomes FREE, and both
 buffers, the three stages, the write buffers, staging, the landing flags,
-the context write flags, ``hold`` and every output register are cleared.
+the context write flag, the control stage's flags, the zero-word flags, the
+waiting clear, ``hold`` and every output register are cleared.
 ``out_valid``, ``whl_valid``, ``frag_credit``, ``ctl_credit``,
 ``frag_drop``, ``ctl_accept`` and ``ctl_reject`` are therefore low from
 that edge until the end of reset. In the cycle before it they still show
@@ -463,14 +511,19 @@ behavioural model of the message protocol. The model takes operations in
 the order the lane pops its buffers, so it checks outcomes and not the
 issue order itself. The bench covers in-order, reversed and duplicate
 fragments, stale generations, out-of-range and unarmed fragments, an arm
-followed by a fragment of the same index at offsets 0 to 5 cycles, a last
+followed by a fragment of the same index at offsets 0 to 5 cycles, a
+closing fragment meeting another message's arm at offsets 0 to 6, a last
 fragment meeting its expire at offsets -4 to 4, address carries,
 back-pressure on ``out_``, a reset of four cycles with staging full followed
 by an arm in the first cycle after it, and random traffic on 8 to 128
 messages. Every output must be low at each edge in reset after the first.
-The bench fails unless holds, landings in both SRAM paths, context
-forwarding from ST's write and from the write register, bitmap forwarding
-from ST's write, claim stalls and context writes have all occurred. It
+The bench fails unless holds, landings in both SRAM paths, context skips,
+control decisions in a cycle that also issues a fragment, zero words that
+wait for a bank, clears that wait behind a set, bitmap forwarding from
+ST's write, claim stalls and context writes have all occurred. Since both
+buffers pop in one cycle only for operations on different messages, the
+model takes the control operation first. It checks sets in order and clears
+in order, allowing a clear to be missing. It
 counts the ``ctl_accept`` pulses against its model and fails when
 ``ctl_accept`` and ``ctl_reject`` are high together.
 
@@ -485,6 +538,8 @@ Figure (STAGING_ENTRIES 2)                Measured
 ========================================  ========
 fragment to ``out_valid``                 5 edges
 expire to ``out_valid``                   5 edges
+base write to ``ctl_accept``              3 edges
+arm to ``ctl_accept`` and ``whl_valid``   4 edges
 consecutive fragments of one message      1.00 cycles per fragment
 four messages interleaved                 1.00 cycles per fragment
 every fragment on bank 0, rows missing    1.95 cycles per fragment

@@ -23,8 +23,9 @@ Unit               Level  Function
 ingress parser     top    registers ``ing_`` beats at the pins, decodes the header, picks
                           the lane ``msg_id[1:0]``, holds the lanes' credits and broadcasts
                           one bus to the four lanes
-lane pipeline      lane   one operation per cycle (fragment, expire, arm, base write), owns
-                          all state of its 256 messages
+lane pipeline      lane   one fragment or expire per cycle, with arms and base writes decided
+                          beside it at the control buffer head, owns all state of its 256
+                          messages
 context store      lane   one 256x128 SRAM with base, count, slot and generation per message
 arrival bitmap     lane   four 256x64 banks, fragment ``i`` in bank ``i[1:0]``, bit ``i[7:2]``
 staging            lane   FIFO of ``STAGING_ENTRIES`` write requests (address and 512 bits)
