@@ -336,9 +336,8 @@ never earlier.
 * A set or clear request is a read-modify-write of one row. Each lane's
   wheel memory has its own sequencer that orders requests and scans, and
   forwards the row between back-to-back requests on it. A set is never
-  dropped. A clear only saves a needless expire. It is dropped when the
-  sequencer's queue is full, and a lane drops one when three of its clears
-  meet two sets within three cycles (see Lane partition ports).
+  dropped. A clear only saves a needless expire, and is dropped when the
+  sequencer's queue is full.
 * A set and the scan of its own row: a set that the sequencer applies
   before the scan's read expires at this tick; one applied after it expires
   one revolution (256 ticks) later. Software arms with a slot at least two
@@ -523,5 +522,4 @@ expire at the head of the control buffer ahead of the fragment buffer's
 head, and decides arms and base writes beside its fragments. Every arm and
 base write gives exactly one pulse, on ``ctl_accept`` or ``ctl_reject``, in
 the order the lane received them. Two set requests on ``whl_`` are at least
-two cycles apart. A clear that meets a set waits one cycle, and a newer
-clear replaces it when it meets a set again.
+two cycles apart.

@@ -185,13 +185,14 @@ head leaves the buffer at the edge of its decision. Its steps:
    Since a fragment of that message cannot issue while the head is on it,
    the registered state is then current.
 2. An arm reads its context row for the base, in a cycle when the pipeline
-   does not read the context SRAM and the context write register is empty.
-   The base is registered at the next edge.
-3. The head is decided in the first cycle when it is settled (an arm also
-   needs its base) and, if it will act, the context write register is empty.
-   An arm that acts also waits until the zero-word register is empty, no
+   does not read the context SRAM and both the context write register and
+   the zero-word register are empty. The base arrives in the next cycle.
+3. A base write or a reserved operation is decided in the first cycle when
+   it is settled and, for a base write that acts, the context write
+   register is empty. An arm is decided in the cycle its base arrives, if
+   it is settled and, when it acts, ST writes no state in that cycle, no
    set was sent in the cycle before, and AC and ST hold no expire, so that
-   set requests stay two cycles apart.
+   set requests stay two cycles apart. Otherwise it reads its base again.
 
 =============  ========  ===================================================
 Operation      Acts when Result
@@ -200,8 +201,9 @@ base write     FREE      context write ``{base, count_m1 = 0, slot = 0, gen =
                          0, revolution = 0}``, ``ctl_accept`` pulse
 arm            FREE      context write of the read base with the arm's
                          count_m1, slot, generation and revolution
-                         (``ctl_arg`` bits 30:22), ARMED with arrived 0 in
-                         the state table, zero words for all four banks,
+                         (``ctl_arg`` bits 30:22), ARMED with arrived 0
+                         through ST's state table port, zero words for all
+                         four banks,
                          wheel set (index, arm slot), ``ctl_accept`` pulse
 either, ARMED  never     ``ctl_reject`` pulse, nothing else
 reserved (3)   never     nothing
@@ -228,8 +230,7 @@ Drain rule
   In cycle c-1 the lane chooses the entry to drain in cycle c. It is the
   lowest-numbered valid entry that is not draining in cycle c-1 and whose
   row differs from the message index of every valid operation in IS, AC
-  and ST, of both buffer heads and of waiting zero words, all as seen in
-  cycle c-1. The entry
+  and ST and of both buffer heads, all as seen in cycle c-1. The entry
   number is registered and the choice is made again in every cycle. In
   cycle c the chosen entry's row and word are written to the SRAM straight
   from the entry, and the entry is freed at edge c, unless the bank is read
@@ -257,8 +258,9 @@ the four words and registers the record in place of the payload.
 ST writes a write buffer at its edge: an accepted fragment writes its
 registered word into bank ``frag[1:0]``. A waiting zero word of an arm is
 written in a cycle without that write. Either goes into the entry of its
-row when there is one (replacing its word), and otherwise into the
-lowest-numbered invalid entry. The claims guarantee a free entry. A zero
+row when there is one and it is not draining in that cycle (replacing its
+word), and otherwise into the lowest-numbered invalid entry. The claims
+guarantee a free entry. A zero
 word that finds an entry of the earlier use of its row overwrites it, so a
 word of the earlier use can never reach the SRAM after the arm's zero word.
 
@@ -396,11 +398,9 @@ An operation makes at most one wheel request. ``whl_`` has no ready, and
 the top's wheel sequencer takes a request in every cycle. Set requests are
 at least two cycles apart: the control stage sends no set in the cycle
 after a set or while an expire is in AC or ST, and an expire waits in AC
-for one cycle after ST has sent a set (see Firing and holds). A clear that
-meets a set in the same cycle waits one cycle in a register of its own and
-goes out before any later clear. A clear that finds that register taken in
-a cycle with a set replaces the waiting clear, which is lost. A clear only
-saves a needless expire, so this costs nothing but that expire. Every arm
+for one cycle after ST has sent a set (see Firing and holds). A set and a
+clear never meet, because an arm is decided only in a cycle when ST writes
+no state, and a closing fragment writes it. Every arm
 and base write gives exactly one pulse, on ``ctl_accept`` or
 ``ctl_reject`` and never both, in the order the lane received them.
 Expires and reserved operations give no pulse.
@@ -424,8 +424,9 @@ message waits                  a fragment or expire waits while its message has 
                                operation at the head (fragment only), a context write not yet in
                                the SRAM or a zero word not yet in a write buffer
 control waits                  the control stage waits for its settled cycle, the context port,
-                               the empty write register, the empty zero-word register and the set
-                               spacing, as listed under Control stage
+                               the empty write register, the empty zero-word register, a cycle
+                               without a state write by ST and the set spacing, as listed under
+                               Control stage
 =============================  ================================================================
 
 =============================  ================================================================
@@ -447,9 +448,10 @@ Rates
   fragments of up to four messages hit the same way.
 * Arms, base writes and reserved operations cost the pipeline no cycle. An
   arm waits for a cycle in which the pipeline does not read the context
-  SRAM: any cycle without a fragment, and any fragment that follows an
-  operation on its own message. Its context write waits for another such
-  cycle. A fragment of a message whose control operation is at the head
+  SRAM (any cycle without a fragment, and any fragment that follows an
+  operation on its own message), followed by one in which ST writes no
+  state (no fragment accepted and no expire closing). Its context write
+  waits for another cycle without a context read. A fragment of a message whose control operation is at the head
   waits for it, and so does the fragment behind it in the buffer.
 * An expire takes a pipeline cycle. An early expire takes one more only
   when another expire would decide right after it.
@@ -469,16 +471,16 @@ sampled at edge k:
 Path                                  First edge with the output high
 ====================================  ==========================================
 ``frag_valid`` to ``frag_credit``     k+2
-``ctl_valid`` to ``ctl_credit``       k+2 for an expire, k+3 for a base write,
-                                      k+4 for an arm
+``ctl_valid`` to ``ctl_credit``       k+2 for an expire, k+3 for a base write
+                                      or an arm
 fragment to ``out_valid`` (write)     k+5, record of a closing fragment k+6
 expire to ``out_valid`` (record)      k+5
-arm to ``whl_valid`` (set)            k+4
+arm to ``whl_valid`` (set)            k+3
 early expire to ``whl_valid`` (set)   k+5
 closing fragment to ``whl_valid``     k+5
 fragment to ``frag_drop``             k+5
 base write to ``ctl_accept``          k+3, and the same to ``ctl_reject``
-arm to ``ctl_accept``                 k+4, and the same to ``ctl_reject``
+arm to ``ctl_accept``                 k+3, and the same to ``ctl_reject``
 ====================================  ==========================================
 
 Reset
@@ -487,8 +489,8 @@ Reset
 ``core_rst_n`` is synchronous, driven by a register of the top. At the
 first edge at which it is sampled low every message becomes FREE, and both
 buffers, the three stages, the write buffers, staging, the landing flags,
-the context write flag, the control stage's flags, the zero-word flags, the
-waiting clear, ``hold`` and every output register are cleared.
+the context write flag, the control stage's flags, the zero-word flags,
+``hold`` and every output register are cleared.
 ``out_valid``, ``whl_valid``, ``frag_credit``, ``ctl_credit``,
 ``frag_drop``, ``ctl_accept`` and ``ctl_reject`` are therefore low from
 that edge until the end of reset. In the cycle before it they still show
@@ -511,19 +513,20 @@ behavioural model of the message protocol. The model takes operations in
 the order the lane pops its buffers, so it checks outcomes and not the
 issue order itself. The bench covers in-order, reversed and duplicate
 fragments, stale generations, out-of-range and unarmed fragments, an arm
-followed by a fragment of the same index at offsets 0 to 5 cycles, a
-closing fragment meeting another message's arm at offsets 0 to 6, a last
+followed by a fragment of the same index at offsets 0 to 5 cycles, an arm
+of another message at offsets 0 to 10 into a stream with one dropped
+fragment, a last
 fragment meeting its expire at offsets -4 to 4, address carries,
 back-pressure on ``out_``, a reset of four cycles with staging full followed
 by an arm in the first cycle after it, and random traffic on 8 to 128
 messages. Every output must be low at each edge in reset after the first.
 The bench fails unless holds, landings in both SRAM paths, context skips,
 control decisions in a cycle that also issues a fragment, zero words that
-wait for a bank, clears that wait behind a set, bitmap forwarding from
-ST's write, claim stalls and context writes have all occurred. Since both
-buffers pop in one cycle only for operations on different messages, the
-model takes the control operation first. It checks sets in order and clears
-in order, allowing a clear to be missing. It
+wait for a bank, bitmap forwarding from ST's write, claim stalls and
+context writes have all occurred. Since both buffers pop in one cycle only
+for operations on different messages, the model takes the control
+operation first. It checks sets in order and clears in order, each kind on
+its own, because the control stage and ST send them. It
 counts the ``ctl_accept`` pulses against its model and fails when
 ``ctl_accept`` and ``ctl_reject`` are high together.
 
@@ -539,7 +542,7 @@ Figure (STAGING_ENTRIES 2)                Measured
 fragment to ``out_valid``                 5 edges
 expire to ``out_valid``                   5 edges
 base write to ``ctl_accept``              3 edges
-arm to ``ctl_accept`` and ``whl_valid``   4 edges
+arm to ``ctl_accept`` and ``whl_valid``   3 edges
 consecutive fragments of one message      1.00 cycles per fragment
 four messages interleaved                 1.00 cycles per fragment
 every fragment on bank 0, rows missing    1.95 cycles per fragment

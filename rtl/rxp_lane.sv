@@ -212,7 +212,7 @@ module rxp_lane #(
   end
 
   assign candidate_valid = expire_head ? !expire_blocked : (frag_head_valid && !fragment_blocked);
-  assign candidate_data  = {frag_head_data[511:58], expire_head ? ctl_head_arg : frag_head_data[57:0]};
+  assign candidate_data  = {frag_head_data[511:17], expire_head ? ctl_head_arg[16:0] : frag_head_data[16:0]};
   assign claims_granted  = ((candidate.claim & ~claim_ok) == 4'd0);
   assign issue           = is_free && candidate_valid && claims_granted;
   assign ctl_pop         = (issue && expire_head) || control_pops;
@@ -302,6 +302,7 @@ module rxp_lane #(
   logic       control_armed;
   logic       control_arms;
 
+  // An arm writes the state table through ST's port, in a cycle when ST does not write it.
   rxp_lane_state u_state (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -309,13 +310,12 @@ module rxp_lane #(
     .read_row      (table_row),
     .read_armed    (table_armed),
     .read_arrived  (table_arrived),
-    .write_en      (state_write),
-    .write_row     (st_op.msg),
-    .write_armed   (new_armed),
-    .write_arrived (new_arrived),
+    .write_en      (state_write || control_arms),
+    .write_row     (state_write ? st_op.msg : ctl_head_msg),
+    .write_armed   (state_write ? new_armed : 1'b1),
+    .write_arrived (state_write ? new_arrived : 8'd0),
     .control_row   (ctl_head_msg),
-    .control_armed (control_armed),
-    .arm_en        (control_arms)
+    .control_armed (control_armed)
   );
 
   // CONTEXT STORE
@@ -370,11 +370,11 @@ module rxp_lane #(
   logic [3:0]        bank_write;
   logic [63:0]       bank_new;
   logic [63:0]       access_word [4];
-  logic [5:0]        block_valid;
-  logic [5:0][7:0]   block_row;
+  logic [4:0]        block_valid;
+  logic [4:0][7:0]   block_row;
 
-  assign block_valid = {clear_waiting != 4'd0, ctl_head_valid, frag_head_valid, st_valid, ac_valid, is_valid};
-  assign block_row   = {clear_row, ctl_head_msg, frag_head_msg, st_op.msg, ac_op.msg, is_op.msg};
+  assign block_valid = {ctl_head_valid, frag_head_valid, st_valid, ac_valid, is_valid};
+  assign block_row   = {ctl_head_msg, frag_head_msg, st_op.msg, ac_op.msg, is_op.msg};
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [1:0] inflight_claims;
@@ -542,14 +542,13 @@ module rxp_lane #(
 
   // CONTROL STAGE
   // The head's state is read one cycle ahead, in a cycle when the pipeline holds no operation
-  // on its message, and an arm reads the base of its context in a cycle when the pipeline does
-  // not read the context store. The arm's new context and zero words go to the write register
-  // and to the write buffers, and wait there for free cycles of the SRAMs.
+  // on its message. An arm reads the base of its context in a cycle when the pipeline does not
+  // read the context store, and is decided in the cycle its base arrives, or reads it again.
+  // The arm's new context and zero words go to the write register and to the write buffers,
+  // and wait there for free cycles of the SRAMs.
   logic        control_reading;
-  logic        control_landed;
   logic        control_settled;
   logic        control_armed_q;
-  logic [57:0] control_base_q;
   logic        pipeline_on_control;
   logic        control_ready;
   logic        control_acts;
@@ -561,38 +560,31 @@ module rxp_lane #(
                                || (ac_valid && ac_op.msg == ctl_head_msg)
                                || (st_valid && st_op.msg == ctl_head_msg);
 
-  assign control_read = control_op && ctl_head_op == OP_ARM && !control_reading && !control_landed
-                        && !context_port_busy && !context_write_waiting;
+  assign control_read = control_op && ctl_head_op == OP_ARM && !control_reading
+                        && !context_port_busy && !context_write_waiting && clear_waiting == 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n || control_pops) begin
       control_reading <= 1'b0;
-      control_landed  <= 1'b0;
       control_settled <= 1'b0;
     end else begin
       control_reading <= control_read;
-      if (control_reading) begin
-        control_landed <= 1'b1;
-      end
       control_settled <= control_op && !pipeline_on_control;
     end
   end
 
   always_ff @(posedge clk) begin
     control_armed_q <= control_armed;
-    if (control_reading) begin
-      control_base_q <= control_base;
-    end
   end
 
   // Set requests of the control stage and of early expires are kept two cycles apart.
   assign set_blocked   = set_last || (ac_valid && !ac_op.fragment) || (st_valid && !st_op.fragment);
   assign control_ready = control_op && control_settled
-                         && (ctl_head_op != OP_ARM || control_landed);
+                         && (ctl_head_op != OP_ARM || control_reading);
   assign control_acts  = !control_armed_q && (ctl_head_op == OP_ARM || ctl_head_op == OP_BASE);
   assign control_pops  = control_ready
                          && (!control_acts || !context_write_waiting)
-                         && (!control_acts || ctl_head_op != OP_ARM || (clear_waiting == 4'd0 && !set_blocked));
+                         && (!control_acts || ctl_head_op != OP_ARM || (!set_blocked && !state_write));
   assign control_write = control_pops && control_acts;
   assign control_arms  = control_write && ctl_head_op == OP_ARM;
   assign control_set   = control_arms;
@@ -600,7 +592,7 @@ module rxp_lane #(
   assign control_context = ctl_head_op == OP_BASE
                            ? {31'd0, ctl_head_arg[57:0]}
                            : {ctl_head_arg[30:22], ctl_head_arg[21:16], ctl_head_arg[15:8], ctl_head_arg[7:0],
-                              control_base_q};
+                              control_base};
 
   // ZERO WORDS OF AN ARM
   always_ff @(posedge clk) begin
@@ -642,12 +634,9 @@ module rxp_lane #(
   );
 
   // PULSES AND WHEEL REQUESTS
-  // A closing clear that meets a set waits one cycle in its own register. A clear only saves
-  // a needless expire, so one that finds that register still taken replaces it.
-  logic       set_now;
-  logic       clear_held;
-  logic [7:0] clear_held_msg;
-  logic [7:0] clear_held_slot;
+  // A closing fragment writes the state table, so an arm never decides beside it, and a set
+  // and a clear never meet.
+  logic set_now;
 
   assign set_now = control_set || pipeline_set;
 
@@ -662,39 +651,33 @@ module rxp_lane #(
       whl_msg        <= 8'd0;
       whl_slot       <= 8'd0;
       set_last       <= 1'b0;
-      clear_held     <= 1'b0;
     end else begin
       frag_drop      <= dropped;
       frag_drop_code <= dropped ? drop_code : 2'd0;
       ctl_accept     <= control_write;
       ctl_reject     <= control_pops && !control_acts && ctl_head_op != OP_NONE;
       set_last       <= set_now;
-      whl_valid      <= set_now || closing || clear_held;
-      if (set_now) begin
-        whl_set  <= 1'b1;
+      whl_valid      <= set_now || closing;
+      if (set_now || closing) begin
+        whl_set  <= set_now;
         whl_msg  <= control_set ? ctl_head_msg : st_op.msg;
         whl_slot <= control_set ? ctl_head_arg[15:8] : context_slot;
-      end else if (clear_held) begin
-        whl_set  <= 1'b0;
-        whl_msg  <= clear_held_msg;
-        whl_slot <= clear_held_slot;
-      end else if (closing) begin
-        whl_set  <= 1'b0;
-        whl_msg  <= st_op.msg;
-        whl_slot <= context_slot;
-      end
-      if (closing && (set_now || clear_held)) begin
-        clear_held <= 1'b1;
-      end else if (!set_now) begin
-        clear_held <= 1'b0;
       end
     end
   end
 
+  // CHECKS
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (closing && (set_now || clear_held)) begin
-      clear_held_msg  <= st_op.msg;
-      clear_held_slot <= context_slot;
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on) begin
+      assert (!(control_set && (pipeline_set || closing)))
+        else $error("two wheel requests in one cycle");
+      assert (!(set_now && set_last))
+        else $error("wheel set requests one cycle apart");
     end
   end
 

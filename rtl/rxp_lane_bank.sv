@@ -15,8 +15,8 @@ module rxp_lane_bank #(
   output logic            issue_hit,
   input  logic [1:0]      inflight_claims,
   output logic            claim_ok,
-  input  logic [5:0]      block_valid,
-  input  logic [5:0][7:0] block_row,
+  input  logic [4:0]      block_valid,
+  input  logic [4:0][7:0] block_row,
   input  logic [7:0]      state_row,
   input  logic            write_en,
   input  logic [63:0]     write_word,
@@ -67,8 +67,8 @@ module rxp_lane_bank #(
   logic [INDEX_BITS-1:0] drain_pick;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_candidate
-    logic [5:0] match;
-    for (genvar k = 0; k < 6; k++) begin : g_block
+    logic [4:0] match;
+    for (genvar k = 0; k < 5; k++) begin : g_block
       assign match[k] = block_valid[k] && (block_row[k] == row[e]);
     end
     assign drain_candidate[e] = valid[e]

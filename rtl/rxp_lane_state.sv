@@ -11,32 +11,24 @@ module rxp_lane_state (
   input  logic       write_armed,
   input  logic [7:0] write_arrived,
   input  logic [7:0] control_row,
-  output logic       control_armed,
-  input  logic       arm_en            // control stage arms control_row: ARMED, arrived 0
+  output logic       control_armed
 );
 
   logic [255:0] armed;
   logic [7:0]   arrived [256];
 
   // ROW DECODE
-  // The pipeline and the control stage never write the same row in one cycle.
   logic [15:0]  row_high;
   logic [15:0]  row_low;
-  logic [15:0]  arm_high;
-  logic [15:0]  arm_low;
   logic [255:0] row_write;
-  logic [255:0] row_arm;
 
   for (genvar h = 0; h < 16; h++) begin : g_predecode
     assign row_high[h] = write_en && write_row[7:4] == 4'(h);
     assign row_low[h]  = write_row[3:0] == 4'(h);
-    assign arm_high[h] = arm_en && control_row[7:4] == 4'(h);
-    assign arm_low[h]  = control_row[3:0] == 4'(h);
   end
 
   for (genvar m = 0; m < 256; m++) begin : g_row
     assign row_write[m] = row_high[m / 16] && row_low[m % 16];
-    assign row_arm[m]   = arm_high[m / 16] && arm_low[m % 16];
   end
 
   // ARMED FLAGS
@@ -46,8 +38,6 @@ module rxp_lane_state (
     for (int m = 0; m < 256; m++) begin
       if (!rst_n) begin
         armed[m] <= 1'b0;
-      end else if (row_arm[m]) begin
-        armed[m] <= 1'b1;
       end else if (row_write[m]) begin
         armed[m] <= write_armed;
       end
@@ -63,13 +53,13 @@ module rxp_lane_state (
 
     rxp_clock_gate u_gate (
       .clk_in  (clk),
-      .enable  (row_write[m] | row_arm[m]),
+      .enable  (row_write[m]),
       .scan_en (scan_en),
       .clk_out (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      count <= write_arrived & {8{!row_arm[m]}};
+      count <= write_arrived;
     end
 
     assign arrived[m] = count;
@@ -79,18 +69,5 @@ module rxp_lane_state (
   assign read_armed    = armed[read_row];
   assign read_arrived  = arrived[read_row];
   assign control_armed = armed[control_row];
-
-  // CHECKS
-  logic checks_on = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
-    end
-    if (rst_n && checks_on) begin
-      assert (!(write_en && arm_en && write_row == control_row))
-        else $error("state row written by the pipeline and the control stage");
-    end
-  end
 
 endmodule

@@ -120,8 +120,7 @@ module lane_tb;
   ctl_item_t  ctl_queue [$];
   out_item_t  out_expected [$];
   bit [16:0]  whl_expected [$];      // sets, in order
-  bit [15:0]  clear_expected [$];    // clears, in order, any of them may be dropped
-  int         clears_dropped;
+  bit [15:0]  clear_expected [$];    // clears, in order
   bit [1:0]   drop_expected [$];
   int         reject_expected;
   int         reject_seen;
@@ -271,15 +270,12 @@ module lane_tb;
         first_whl_cycle = cycle;
       end
       if (whl_valid && !whl_set) begin
-        while (clear_expected.size() != 0 && clear_expected[0] !== {whl_msg, whl_slot}) begin
-          void'(clear_expected.pop_front());
-          clears_dropped++;
-        end
         if (clear_expected.size() == 0) begin
           $display("ERROR cycle %0d: unexpected whl_ clear msg=%0d slot=%0d", cycle, whl_msg, whl_slot);
           errors++;
-        end else begin
-          void'(clear_expected.pop_front());
+        end else if (clear_expected.pop_front() !== {whl_msg, whl_slot}) begin
+          $display("ERROR cycle %0d: whl_ clear msg=%0d slot=%0d differs", cycle, whl_msg, whl_slot);
+          errors++;
         end
       end
       if (whl_valid && whl_set) begin
@@ -327,7 +323,6 @@ module lane_tb;
   int cover_context_skip;
   int cover_control_beside;
   int cover_zero_word_wait;
-  int cover_clear_held;
   int cover_bitmap_forward;
   int cover_claim_stall;
   int cover_context_write;
@@ -345,7 +340,6 @@ module lane_tb;
       cover_context_skip     += int'(dut.capture && dut.u_context.skipped);
       cover_control_beside   += int'(dut.control_pops && dut.frag_pop);
       cover_zero_word_wait   += int'(dut.clear_waiting != 4'd0 && dut.clear_taken != dut.clear_waiting);
-      cover_clear_held       += int'(dut.clear_held);
       cover_bitmap_forward   += int'(dut.capture && (dut.g_bank[0].u_bank.access_current
                                                      || dut.g_bank[1].u_bank.access_current
                                                      || dut.g_bank[2].u_bank.access_current
@@ -525,21 +519,24 @@ module lane_tb;
     end
   endtask
 
-  // A closing fragment's clear meets the set of another message's arm at every offset.
-  task automatic test_clear_meets_set();
-    for (int offset = 0; offset <= 6; offset++) begin
+  // An arm of another message is decided in the one cycle of a stream whose fragment is
+  // dropped, so the next accepted fragment's bitmap write holds back one of its zero words.
+  task automatic test_arm_in_stream();
+    for (int offset = 0; offset <= 10; offset++) begin
       bit [7:0] msg;
       bit [7:0] other;
       msg   = 8'(90 + offset);
-      other = 8'(100 + offset);
+      other = 8'(110 + offset);
       send_ctl(OP_BASE, msg, 58'h3_0000 + 58'(offset * 4096));
       send_ctl(OP_BASE, other, 58'h4_0000 + 58'(offset * 4096));
-      arm(msg, 8'd1, 8'd12, 6'd7);
-      drain("clear meets set setup");
+      arm(msg, 8'd23, 8'd12, 6'd7);
+      drain("arm in stream setup");
       fork
-        begin
-          send_frag(msg, 8'd0, 6'd7);
-          send_frag(msg, 8'd1, 6'd7);
+        for (int f = 0; f < 24; f++) begin
+          send_frag(msg, 8'(f), 6'd7);
+          if (f == 7) begin
+            send_frag(msg, 8'd7, 6'd7);
+          end
         end
         begin
           idle(offset);
@@ -547,7 +544,7 @@ module lane_tb;
         end
       join
       send_frag(other, 8'd0, 6'd8);
-      drain($sformatf("clear meets set offset %0d", offset));
+      drain($sformatf("arm in stream offset %0d", offset));
     end
   endtask
 
@@ -747,7 +744,7 @@ module lane_tb;
     start = cycle;
     arm(8'd21, 8'd3, 8'd6, 6'd0);
     drain("arm latency");
-    if (first_accept_cycle - start != 4 || first_whl_cycle - start != 4) begin
+    if (first_accept_cycle - start != 3 || first_whl_cycle - start != 3) begin
       $display("ERROR arm latency %0d to ctl_accept, %0d to whl_valid", first_accept_cycle - start,
                first_whl_cycle - start);
       errors++;
@@ -814,8 +811,6 @@ module lane_tb;
     cover_context_skip     = 0;
     cover_control_beside   = 0;
     cover_zero_word_wait   = 0;
-    cover_clear_held       = 0;
-    clears_dropped         = 0;
     cover_bitmap_forward   = 0;
     cover_claim_stall   = 0;
     cover_context_write = 0;
@@ -842,7 +837,7 @@ module lane_tb;
     test_address_carry();
     test_full_message();
     test_arm_race();
-    test_clear_meets_set();
+    test_arm_in_stream();
     test_last_meets_expire();
     test_back_pressure();
     test_latency();
@@ -855,13 +850,13 @@ module lane_tb;
     test_random(4000, 3, 64, 35);
     test_random(4000, 5, 128, 60);
 
-    $display("COVER hold %0d, bank park %0d, context park %0d, context skip %0d, control beside %0d, zero word wait %0d, clear held %0d, bitmap forward %0d, claim stall %0d, context write %0d",
+    $display("COVER hold %0d, bank park %0d, context park %0d, context skip %0d, control beside %0d, zero word wait %0d, bitmap forward %0d, claim stall %0d, context write %0d",
              cover_hold, cover_bank_park, cover_context_park, cover_context_skip, cover_control_beside,
-             cover_zero_word_wait, cover_clear_held, cover_bitmap_forward, cover_claim_stall,
+             cover_zero_word_wait, cover_bitmap_forward, cover_claim_stall,
              cover_context_write);
     if (cover_hold == 0 || cover_bank_park == 0 || cover_context_park == 0
         || cover_context_skip == 0 || cover_control_beside == 0 || cover_zero_word_wait == 0
-        || cover_clear_held == 0 || cover_bitmap_forward == 0 || cover_claim_stall == 0
+        || cover_bitmap_forward == 0 || cover_claim_stall == 0
         || cover_context_write == 0) begin
       $display("ERROR a pipeline case was never reached");
       errors++;
