@@ -208,10 +208,10 @@ floorplan check of that CI run were made.
      - high
      - Each arm carries the revolution of its deadline, taken from the
        tick count, and the lane keeps it in the context. Each expire
-       carries the revolution of its scan. An expire 1 to 256 revolutions
-       early leaves the message ARMED and sets its wheel bit again. Nine
-       bits follow from the owed-tick bound. A lane spaces its set requests
-       two cycles apart so that the set queue keeps up.
+       carries the revolution of its scan. An expire one or two
+       revolutions early, the most that the owed-tick bound allows, leaves
+       the message ARMED and sets its wheel bit again. A lane spaces its
+       set requests two cycles apart so that the set queue keeps up.
      - axi, step "axi scanner behind" (lane 0's walk held about 200 ticks
        behind by completion back-pressure, 26 arms for one slot 246 ticks
        ahead, one completes and the rest expire at their tick), messages

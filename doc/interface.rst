@@ -287,7 +287,7 @@ Fragment (index, frag, generation)
 Expire (index, slot, revolution)
   Sent by the wheel scanner. Acts only when the message is ARMED and its
   armed slot equals ``slot``, and is otherwise ignored without a count.
-  When the armed revolution is 1 to 256 ahead of ``revolution``, modulo
+  When the armed revolution is 1 or 2 ahead of ``revolution``, modulo
   512, the expire is early: the message stays ARMED and the lane asks the
   wheel to set bit ``index`` in row ``slot`` again. Otherwise the expire
   closes the message (FREE) and gives a record with ``expired`` 1 whose
@@ -349,11 +349,12 @@ never earlier.
   early, and the lane sets the bit again in the same row. That set is
   applied before the scan of the deadline, unless back-pressure holds the
   expire in the lane until after the deadline's tick, and then the message
-  expires one revolution late. An expire 1 to 255 revolutions past the
+  expires one revolution late. An expire 1 to 509 revolutions past the
   deadline's closes the message. A message whose row stays unread while
-  its scanner drops 256 to 511 revolutions, counted modulo 512, is taken
-  as early, set again, and closes at most 256 revolutions after the walk
-  resumes, never before its deadline.
+  its scanner drops revolutions therefore closes at the first scan of
+  that row after the walk resumes. When 510 or 511 revolutions were
+  dropped, counted modulo 512, that scan is taken as early and the
+  message closes one or two revolutions later, never before its deadline.
 * An arm that waits at the top, behind back-pressure on the control bus of
   its own or another lane, takes its deadline from the tick when the
   control mux sends it. If the tick count reached its slot's row in the

@@ -329,10 +329,10 @@ expire's revolution from the armed one in the forwarded context, modulo
 Difference (mod 512)    Expire is
 ======================  =====================================================
 0                       on time, and closes the message
-1 to 256                early: the scan read the row in an earlier revolution
-                        than the deadline's, or 256 to 511 revolutions after
+1 or 2                  early: the scan read the row one or two revolutions
+                        before the deadline's, or 510 or 511 revolutions after
                         it (Timing wheel note, Revolutions)
-257 to 511              late, and closes the message
+3 to 511                late, and closes the message
 ======================  =====================================================
 
 The result is registered into ST as the early flag, next to the slot flag.

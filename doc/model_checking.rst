@@ -87,8 +87,8 @@ is 0). The messages model therefore leaves out:
   testbench and the lane's unit bench send duplicates,
 * expires more than one revolution early and the late range beyond one
   revolution. With three revolution values, a difference of 1 is early
-  and 2 is late, while the lane splits 512 values into 256 early and 255
-  late,
+  and 2 is late, while the lane takes 1 and 2 of its 512 values as early
+  and 3 to 511 as late,
 * a scanner that owes more than one tick.
 
 Lane pipeline model

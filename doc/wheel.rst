@@ -296,26 +296,22 @@ deadline.
   of an arm and bits 16:8 of an expire.
 * The lane keeps the revolution in bits 88:80 of its context word. Its
   access stage subtracts the expire's revolution from the armed one,
-  modulo 512, and a result of 1 to 256 marks the expire early. The state
+  modulo 512, and a result of 1 or 2 marks the expire early. The state
   stage then keeps the message ARMED and asks for a set of its bit in the
   row that the scan has just cleared.
 
-The width follows from the owed-tick bound. The deadline lies at most 255
-ticks after the next tick when the arm is sent, and the scanner is at most
-257 ticks behind, so the deadline's row is read at most two revolutions
-early. Nine bits give 512 values, which the lane splits into 256 for early
-expires, one for the deadline's revolution and 255 for late ones. A late expire comes from a set
-that missed the scan of its deadline (an arm sent in the cycle of its own
-row's tick, or a set of an early expire held in the lane past the
-deadline). That expire is one revolution late. Each revolution that the
-sequencer drops while a row waits makes its expires one revolution later,
-and a row left unread while 256 to 511 of them are dropped, counted modulo
-512, is taken as early. Such a message is set again each revolution and
-closes at most 256 revolutions after the walk resumes, never before its
-deadline.
+The early range follows from the owed-tick bound. The deadline lies at
+most 255 ticks after the next tick when the arm is sent, and the scanner is
+at most 257 ticks behind, so the deadline's row is read at most two
+revolutions early. A late expire comes from a set that missed the scan of
+its deadline (an arm sent in the cycle of its own row's tick, or a set of
+an early expire held in the lane past the deadline), and that expire is
+one revolution late. Each revolution that the sequencer drops while a row
+waits makes its expires one revolution later, and the difference comes
+back into the early range only when 510 or 511 revolutions are dropped,
+counted modulo 512.
 
-The check also covers the stale expire that the arm hold guards against.
-Read before the re-arm, it carries the revolution of an earlier scan, so a
-re-armed use with the same slot would keep it as early. The hold stays, so
-such an expire still reaches the lane ahead of the arm and finds the
-earlier use closed.
+The check covers the stale expire that the arm hold guards against only
+when that expire's scan came at most two revolutions before the new use's
+deadline, so the hold stays. Such an expire reaches the lane ahead of the
+arm and finds the earlier use closed.

@@ -430,14 +430,14 @@ module rxp_lane #(
 
   assign access_record = {241'd0, 1'b1, access_count_m1, access_gen, access_holes};
 
-  // An expire is early when the deadline's revolution is 1 to 256 ahead of the expire's, modulo 512.
-  // The scanner lags the tick by fewer than 65,535 ticks, so an early expire is never further ahead,
-  // and the other half of the range is left for late expires.
+  // An expire is early when the deadline's revolution is 1 or 2 ahead of the expire's, modulo 512.
+  // The scanner owes at most 257 ticks and a deadline lies at most 255 ticks after the arm's next
+  // tick, so a scan is at most two revolutions early, and every other difference is a late expire.
   logic [8:0] revolution_gap;
   logic       access_early;
 
   assign revolution_gap = access_revolution - ac_data[16:8];
-  assign access_early   = revolution_gap != 9'd0 && (!revolution_gap[8] || revolution_gap[7:0] == 8'd0);
+  assign access_early   = revolution_gap == 9'd1 || revolution_gap == 9'd2;
 
   logic         st_armed;
   logic [7:0]   st_arrived;

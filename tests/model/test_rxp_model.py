@@ -296,6 +296,13 @@ def hold_scanner_behind(model, lane_number, ticks):
     model.advance(ticks * 16)
 
 
+def ticking_model():
+    model = ready_model()
+    model.apb_write(rm.REG_TICK_INTERVAL, 16)
+    model.advance(model.next_tick_edge - model.edge)
+    return model
+
+
 def take_ticks_until(model, n):
     while model.ticks <= n:
         model.advance(model.next_tick_edge - model.edge)
@@ -329,9 +336,7 @@ def test_arm_behind_the_scanner_completes_from_its_fragments():
 
 
 def test_held_scanner_expires_late_but_on_its_own_revolution():
-    model = ready_model()
-    model.apb_write(rm.REG_TICK_INTERVAL, 16)
-    model.advance(model.next_tick_edge - model.edge)
+    model = ticking_model()
     deadline = model.ticks + 5
     arm(model, 2, 1, deadline % 256, 0)
     model.hold_walk(2, True)
@@ -343,9 +348,7 @@ def test_held_scanner_expires_late_but_on_its_own_revolution():
 
 
 def test_scanner_held_over_a_revolution_reads_its_rows_a_revolution_later():
-    model = ready_model()
-    model.apb_write(rm.REG_TICK_INTERVAL, 16)
-    model.advance(model.next_tick_edge - model.edge)
+    model = ticking_model()
     start = model.ticks
     arm(model, 2, 1, (start + 100) % 256, 0)
     model.hold_walk(2, True)
@@ -359,7 +362,20 @@ def test_scanner_held_over_a_revolution_reads_its_rows_a_revolution_later():
     assert record.expired
 
 
-@pytest.mark.parametrize("gap, early", [(0, False), (1, True), (256, True), (257, False), (511, False)])
+def test_row_left_unread_through_dropped_revolutions_closes_at_its_first_scan():
+    model = ticking_model()
+    start = model.ticks
+    arm(model, 2, 1, (start + 100) % 256, 0)
+    for lane_number in range(rm.LANES):
+        model.hold_walk(lane_number, True)
+    take_ticks_until(model, start + 66000)
+    model.hold_walk(2, False)
+    (record,) = records(model)
+    assert record.expired
+
+
+@pytest.mark.parametrize("gap, early", [(0, False), (1, True), (2, True), (3, False), (256, False), (510, False),
+                                        (511, False)])
 def test_expire_revolution_window(gap, early):
     model = ready_model()
     arm(model, 0, 1, 9, 0)

@@ -37,7 +37,8 @@ The top's RTL changed after run 051: each clock domain now takes the
 other domain's reset only at its own clock edges, an APB access that ends
 without PSLVERR after `core_rst_n` falls takes effect (913f172), and a
 wheel scanner more than a revolution behind drops a revolution of owed
-ticks instead of losing ticks (cfc688c). The lane's RTL did not change.
+ticks instead of losing ticks (cfc688c). The lane's RTL changed after
+run 055 only in its revolution check, and no lane has been built from it.
 On a new machine the lane was rebuilt by `make` from 108fb79 and signed
 off again with run 044's figures (run 055). The top on the new RTL was
 built by `make` through detailed route (run 056: no overflow, no router
@@ -291,9 +292,7 @@ Open:
   decides a record or an arm beside a fragment.
 - A core-domain register read that ends within 20 ns after `core_rst_n`
   falls ends without PSLVERR and returns its value from before the reset
-  (the interface says so). After a completion stall of more than 65,536
-  ticks, a message whose row the held walk left unread can close up to 256
-  revolutions after the walk resumes (never before its deadline).
+  (the interface says so).
 - Bench steps that are tied to the built configuration: the step
   "rejected arm behind a record" (axi run) depends on a write pair of 2,
   an `out_` skid of 2 and two staging entries, and "last entry of a write
