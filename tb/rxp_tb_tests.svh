@@ -950,8 +950,8 @@
       join
       if (core)
         void'(kept_after_fall(error, "DROP_UNARMED read"));
-      if (!error && !cut && data != previous && data != 0)
-        fail($sformatf("DROP_UNARMED read %0d when cut by a reset, expected %0d or 0", data, previous));
+      if (!error && !cut && data != previous)
+        fail($sformatf("DROP_UNARMED read %0d without PSLVERR when cut by a reset, expected %0d", data, previous));
       core_wait(24);
       apb_expect(REG_TICK, core ? 32'd1024 : 32'd1000 + 32'(offset), 32'hFFFF, "TICK_INTERVAL after a cut read");
       if (core)
@@ -1065,6 +1065,109 @@
     check_counters("after arms that met the fall of core_rst_n");
   endtask
 
+  // A core-domain read and a STATUS read whose access meets the fall of a minimum-length core
+  // reset, in steps of two core cycles from just before the setup edge to two apb_clk cycles
+  // past the end of an uncut read. Each ends with PSLVERR or returns the value that its
+  // register held before the reset. TICK_INTERVAL holds 0x85, and DESC_RESULT, DROP_UNARMED
+  // and the STATUS tick row are brought off their reset values first.
+  task automatic crossing_read_falls();
+    logic [11:0] address [4] = '{REG_TICK, REG_STATUS, REG_DESC_RESULT, REG_COUNTERS + 12'(4 * DROP_UNARMED)};
+    string name [4] = '{"TICK_INTERVAL", "STATUS", "DESC_RESULT", "DROP_UNARMED"};
+    logic [31:0] data;
+    logic [31:0] held;
+    logic [31:0] held_next;
+    bit error;
+    bit cut;
+    int m;
+    int waits;
+    int span;
+    int cycle;
+    int ended_before;
+    int kept;
+    int refused;
+    int falls [8];
+    real setup_ns;
+    m = message_id(14, 3);
+    apb_read_ok(REG_TICK, data);
+    waits = apb_last_waits;
+    span = int'((10.0 * real'(waits + 3)) / period_ns);
+    $display("crossing register read takes %0d wait states", waits);
+
+    foreach (address[r]) begin
+      ended_before = 0;
+      kept = 0;
+      refused = 0;
+      foreach (falls[i])
+        falls[i] = 0;
+      for (int offset = 0; offset < span; offset += 2 * xing_step) begin
+        step = $sformatf("core reset %0d core cycles into a %s read", offset, name[r]);
+
+        // Values that the reset would change
+        set_interval(32'h85);
+        set_base_ok(m, base_for(m, 1));
+        void'(send_fragment(m, 0, 0));
+        wait_idle(8);
+        wait_desc_result(8, "before a read that meets the fall of core_rst_n");
+        if (address[r] == REG_STATUS)
+          core_wait_until(tick_cycle(1) + 8);
+        case (address[r])
+          REG_TICK: held = 32'h85;
+          REG_STATUS: held = 32'h81;
+          REG_DESC_RESULT: held = desc_expected();
+          default: held = 32'(exp_counter[DROP_UNARMED]);
+        endcase
+        apb_read_ok(address[r], data);
+        if (address[r] == REG_STATUS) begin
+          if (data[15:8] == 8'd0)
+            fail("STATUS tick row still zero after the second tick");
+          held[15:8] = data[15:8];
+        end
+        if (data != held)
+          fail($sformatf("%s reads %h before the reset, expected %h", name[r], data, held));
+        // A tick may come between the two reads
+        held_next = held;
+        held_next[15:8] = held[15:8] + 8'd1;
+
+        @(posedge apb_clk);
+        #0.2;
+        setup_ns = $realtime + 9.8;
+        fork
+          apb_access(1'b0, address[r], '0, data, error, cut, 1'b1);
+          begin
+            #(real'(offset) * period_ns);
+            core_reset_pulse(4);
+          end
+        join
+        if (cut)
+          fail($sformatf("%s read cut by a reset that the test did not apply", name[r]));
+        cycle = int'($floor((core_reset_fell_ns - setup_ns) / 10.0)) + 1;
+        if (cycle >= 0 && cycle < 8)
+          falls[cycle]++;
+        if (apb_ready_ns < core_reset_fell_ns) begin
+          ended_before++;
+          if (error)
+            fail($sformatf("%s read that ended before core_rst_n fell ended with PSLVERR", name[r]));
+        end else if (kept_after_fall(error, $sformatf("%s read", name[r]))) begin
+          kept++;
+        end else begin
+          refused++;
+        end
+        if (!error && data != held && !(address[r] == REG_STATUS && data == held_next))
+          fail($sformatf("%s read ending %0.1f ns after core_rst_n fell returned %h without PSLVERR, not %h",
+                         name[r], apb_ready_ns - core_reset_fell_ns, data, held));
+        wait_wheel_ready();
+      end
+      $display("%s reads meeting the fall of core_rst_n: %0d ended before it, %0d without PSLVERR after it, %0d with PSLVERR",
+               name[r], ended_before, kept, refused);
+      // Several falls in every apb_clk cycle from the one before the setup edge to the end of an uncut read
+      for (int i = 0; i <= waits + 1; i++)
+        if (falls[i] < 3)
+          fail($sformatf("%s reads: %0d falls of core_rst_n between apb_clk edges %0d and %0d after the setup edge",
+                         name[r], falls[i], i - 1, i));
+    end
+    check_counters("after reads that met the fall of core_rst_n");
+  endtask
+
   task automatic test_reset_crossing();
     int span;
     int next_message;
@@ -1088,6 +1191,7 @@
     crossing_arms(1'b1, 48, next_message);
     crossing_arms(1'b0, 48, next_message);
     crossing_arm_falls(next_message);
+    crossing_read_falls();
 
     // An invented arm would expire within one revolution and give an unexpected record
     set_interval(16);
