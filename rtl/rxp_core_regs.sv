@@ -2,7 +2,6 @@
 module rxp_core_regs (
   input  logic        clk,
   input  logic        rst_n,            // core reset, synchronized
-  input  logic        link_rst_n,       // core or APB reset, for the crossing ends
 
   // register access crossing
   input  logic        command_pending,
@@ -52,10 +51,10 @@ module rxp_core_regs (
       interval <= (command_data < MinInterval) ? MinInterval : command_data;
   end
 
+  // The result has no reset. The APB block can still take it at its first
+  // edge after core_rst_n falls, so a core reset must leave the value read.
   always_ff @(posedge clk) begin
-    if (!link_rst_n) begin
-      command_result <= 32'd0;
-    end else if (command_take) begin
+    if (command_take) begin
       if (command_index == 4'h1)
         command_result <= {16'd0, interval};
       else if (command_index == 4'h2)

@@ -672,7 +672,6 @@ module rxp_top (
   rxp_core_regs u_core_regs (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
-    .link_rst_n      (core_link_rst_n),
     .command_pending (command_pending),
     .command_take    (command_take),
     .command_write   (command_write),

@@ -94,7 +94,7 @@ reason = "held by the APB block from launch until the acknowledge returns; the c
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_regs.command_result"]
-reason = "written before the core toggles the acknowledge and held until the next command; the APB block reads it once the synchronized acknowledge arrives"
+reason = "written before the core toggles the acknowledge and held until the next command, through a core reset too, since it has no reset; the APB block reads it once the synchronized acknowledge arrives"
 
 [[crossing]]
 scheme = "other"
