@@ -34,8 +34,10 @@ floorplan check of that CI run were made.
        fragment 2 at t + 1 reads the context before the arm's write lands,
        so it is written to the old base.
      - high
-     - The arm's context is forwarded to younger operations on the same
-       index until its SRAM write has landed.
+     - The arm's context was forwarded to younger operations on the same
+       index until its SRAM write had landed. Since arms are decided in the
+       control stage (R20 to R23), a fragment of the index waits until the
+       write has reached the SRAM instead.
      - races (arm then fragment in every cycle offset), lane_pipeline model
      - passed
    * - R2. Late fragment lands in the next use of its ID
@@ -237,3 +239,104 @@ floorplan check of that CI run were made.
        rows), floorplan check of the feedthrough rows
      - open: the whole bus stays in the spine for now. Detailed routing
        of the top, which would show the margin left at cut A, was not run.
+
+Control stage beside the lane pipeline
+--------------------------------------
+
+The change that decides arms, base writes and reserved operations at the
+head of the lane's control buffer, beside a pipeline that carries only
+fragments and expires, was reviewed against the requirements, the lane
+note and the interface, and against its RTL. Each failing case was run as a
+directed test in the lane unit bench, on that RTL and on the RTL before it.
+The rows give the fix as built and the status after it.
+
+Set spacing on ``whl_`` (a control set waits for a set-free cycle and for
+AC and ST to hold no expire, and an expire behind an early expire's set is
+held), the state table rows written by ST and by the control stage, the settled rule and the registered state it decides from,
+the arm's base read, context skips and landing registers against control
+reads, the zero word's claim and the drain rule, the reset of the new
+flags, the pulse order that the outcome queue relies on, and the latency
+figures were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 30 18 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R20. Control stage starved by context reads
+     - Messages 110 and 111 are ARMED, and their fragments arrive in turn,
+       one per cycle, so every fragment reads the context SRAM. The arm of
+       message 112 arrives 20 cycles into the stream and an expire of
+       message 113 one cycle later. The arm finds no cycle without a
+       pipeline read for its base, and the expire waits behind it, so
+       ``ctl_accept`` comes 185 edges after the arm arrived and the
+       expire's record 189 edges after it, when the stream ends. On the
+       RTL before the change they came after 5 and 7 edges. Any two
+       indices in turn do the same,
+       dropped fragments included, and a context write waits the same way.
+       While it lasts the lane's walk is held, and once its four control
+       credits are spent the descriptor release holds the arms of every
+       lane.
+     - high
+     - When any step of the control stage (the base read, the context
+       write, the arm's state write and set, a zero word) has waited four
+       cycles in a row, IS does not fire in the next cycle. That frees the
+       context SRAM in that cycle and ST's ports two cycles later, at the
+       cost of at most one fragment cycle in five while it lasts. The
+       interface states the bound.
+     - lane unit bench, ``test_control_under_stream``
+     - passed after the fix at staging depths 2, 3 and 4: accepted after
+       7 edges, record after 11
+   * - R21. Zero words starved by bank writes
+     - Message 116 is ARMED, and its fragments 4, 8, ..., 252 arrive one per
+       cycle. They skip the context read but hit row 116 of bank 0, so ST
+       writes bank 0 in every cycle. Arms of messages 118 and 119 arrive 8
+       cycles into the stream. 118 is accepted at once, but its zero word
+       for bank 0 waits for a cycle without an ST write to bank 0, and 119
+       waits for the zero-word register, so it is accepted 62 edges after
+       the first arm arrived (8 on the RTL before the change), when the
+       stream ends. Everything behind 119 in the control buffer waits too.
+     - medium
+     - The fix of R20 covers it: a zero word that has waited four cycles
+       makes IS skip a cycle, so ST leaves its bank free two cycles later.
+     - lane unit bench, ``test_zero_word_under_stream``
+     - passed after the fix at staging depths 2, 3 and 4: the second arm
+       accepted after 13 edges
+   * - R22. Accepted base write lost in a core reset
+     - Message 115 has base 0x65_0000. While fragments of messages 110 and
+       111 arrive in turn, a base write of 0x66_0000 for 115 is accepted
+       (``ctl_accept``, counted in DESC_RESULT), and its word waits in the
+       context write register. ``core_rst_n`` is sampled low while the
+       stream still runs and clears the register, and after the reset an
+       arm of 115 and its fragment 0 write to 0x65_0000. The RTL before the
+       change wrote the context in the cycle after the decision.
+     - low
+     - The write register still drains after the first edge of the reset,
+       when neither the pipeline nor the control stage reads, and its flag
+       is cleared at the next edge.
+     - lane unit bench, ``test_base_write_across_reset``
+     - passed after the fix at staging depths 2, 3 and 4
+   * - R23. Fragment and arm not decided in the order they reach the lane
+     - Message 122 is FREE. With ``out_ready`` low, six fragments of
+       message 120 fill staging (two entries), the three stages and one
+       fragment buffer entry. Fragment 0 of 122 is taken at edge t and the arm of 122, with
+       the same generation, at t+1. The arm is decided at t+4 during the
+       hold, and the fragment, still in its buffer, is accepted and written
+       once ``out_ready`` rises. The interface says that operations on one
+       message are decided in the order they reach the lane, and that
+       fragments that reach it before the arm are dropped as unarmed. A
+       stale fragment of the earlier use is counted in DROP_STALE instead
+       of DROP_UNARMED in the same way. The RTL before the change ordered
+       them the same way, but its text did not claim arrival order.
+     - low
+     - The interface states the order as built: an arm or base write at the
+       head of the control buffer is decided ahead of every fragment of its
+       message that has not yet left the fragment buffer. The bench case
+       now checks that the waiting fragment is taken under the arm.
+     - lane unit bench, ``test_fragment_before_arm``
+     - passed at staging depths 2, 3 and 4 with the order as stated

@@ -230,8 +230,8 @@ has reached ``n``, and its outcome is then in bit ``16 + DONE - n`` while
 ``DONE - n`` is below 16. One read therefore confirms a batch of up to 16
 descriptors when no more are queued before the read. A sender may start a
 message's fragments only after its arm is shown accepted. Fragments that
-reach the lane earlier are dropped and counted in DROP_UNARMED, and the
-message then expires with holes. An arm shown rejected found the message
+the lane decides before the arm are dropped and counted in DROP_UNARMED,
+and the message then expires with holes. An arm shown rejected found the message
 still ARMED, and software must not start a sender for it.
 
 At most eight descriptors are released to the lanes and not yet decided.
@@ -259,8 +259,10 @@ generation).
 Fragments and expires are decided in the state stage of the lane pipeline,
 one per cycle. Arms and base writes are decided beside them, at the head of
 the lane's control buffer. Operations on one message are decided one at a
-time, in the order they reach the lane, with a control operation ahead of
-a fragment that reaches the lane in the same cycle or later.
+time. Operations of one buffer are decided in the order they reach the
+lane, and an arm or base write at the head of the control buffer is
+decided ahead of every fragment of its message that is still in the
+fragment buffer.
 
 Base write
   Stores the base of a FREE message. Dropped and counted in CTL_REJECTED

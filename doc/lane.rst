@@ -140,8 +140,9 @@ expire         yes                     every bank without hit  none
 =============  ======================  ======================  ===========================
 
 A fragment skips its context read when the operation in AC, which moves to
-ST as the fragment fires, is on the same message. In AC the fragment then
-takes the context that the operation ahead registered into ST.
+ST as the fragment fires, is on the same message. The flag is registered
+from the next contents of IS and AC. In AC the fragment then takes the
+context that the operation ahead registered into ST.
 
 The claims on bank ``b`` in a cycle are its valid write buffer entries plus
 the operations in IS, AC and ST that hold a claim on ``b``, plus one while
@@ -164,7 +165,8 @@ operation that will be in ST is an expire (see Early expires). While
 IS may still be loaded if it is empty. Write buffer drains, the context
 write and the control stage go on.
 
-The IS operation fires in a cycle when IS is valid and ``hold`` is not set.
+The IS operation fires in a cycle when IS is valid and neither ``hold`` nor
+the control stage's yield (see Control stage) is set.
 Only a firing operation reads SRAM for the pipeline, and it moves to AC at
 the end of that cycle. Every such read lands in a register at the next
 edge: through the AC selection into the ST registers when that edge
@@ -188,11 +190,13 @@ head leaves the buffer at the edge of its decision. Its steps:
    does not read the context SRAM and both the context write register and
    the zero-word register are empty. The base arrives in the next cycle.
 3. A base write or a reserved operation is decided in the first cycle when
-   it is settled and, for a base write that acts, the context write
-   register is empty. An arm is decided in the cycle its base arrives, if
-   it is settled and, when it acts, ST writes no state in that cycle, no
-   set was sent in the cycle before, and AC and ST hold no expire, so that
-   set requests stay two cycles apart. Otherwise it reads its base again.
+   it is settled and the writes of the last arm or base write are done. An
+   arm is decided in the cycle its base arrives, if it is settled, and
+   otherwise reads its base again.
+4. An arm that acts then writes ARMED with arrived 0 through ST's state
+   table port and sends its wheel set, in the first cycle when ST writes no
+   state, no set was sent in the cycle before and AC and ST hold no expire,
+   so that set requests stay two cycles apart.
 
 =============  ========  ===================================================
 Operation      Acts when Result
@@ -201,10 +205,10 @@ base write     FREE      context write ``{base, count_m1 = 0, slot = 0, gen =
                          0, revolution = 0}``, ``ctl_accept`` pulse
 arm            FREE      context write of the read base with the arm's
                          count_m1, slot, generation and revolution
-                         (``ctl_arg`` bits 30:22), ARMED with arrived 0
-                         through ST's state table port, zero words for all
-                         four banks,
-                         wheel set (index, arm slot), ``ctl_accept`` pulse
+                         (``ctl_arg`` bits 30:22), zero words for all four
+                         banks, ARMED with arrived 0 and the wheel set
+                         (index, arm slot) as in step 4, ``ctl_accept``
+                         pulse
 either, ARMED  never     ``ctl_reject`` pulse, nothing else
 reserved (3)   never     nothing
 =============  ========  ===================================================
@@ -212,10 +216,19 @@ reserved (3)   never     nothing
 The context write goes into the context write register and reaches the
 SRAM in the first cycle when neither the pipeline nor the control stage
 reads it. The zero words go into the zero-word register (row and one flag
-per bank). Bank ``b`` takes its word into its write buffer in a cycle when
-ST does not write that bank and the buffer has an entry for the row or an
-unclaimed free entry. Every control operation gives its pulse in the order
-the lane received them, because the control stage decides the head only.
+per bank), and the state write and set wait beside it (step 4). Bank ``b``
+takes its word into its write buffer in a cycle when ST does not write that
+bank and the buffer has an entry for the row or an unclaimed free entry.
+Every control operation gives its pulse in the order the lane received
+them, because the control stage decides the head only.
+
+When any of these steps (the base read, the context write, the state write
+and set, a zero word) has waited four cycles in a row for the pipeline, a
+register makes IS skip firing in the next cycle. That frees the context
+SRAM in that cycle and ST's ports two cycles later. A control step
+therefore waits at most four cycles in a row, and the pipeline gives up at
+most one cycle in five to it, only while the control stage is held this
+way.
 
 Bitmap banks and write buffers
 ------------------------------
@@ -399,8 +412,8 @@ the top's wheel sequencer takes a request in every cycle. Set requests are
 at least two cycles apart: the control stage sends no set in the cycle
 after a set or while an expire is in AC or ST, and an expire waits in AC
 for one cycle after ST has sent a set (see Firing and holds). A set and a
-clear never meet, because an arm is decided only in a cycle when ST writes
-no state, and a closing fragment writes it. Every arm
+clear never meet, because an arm sends its set only in a cycle when ST
+writes no state, and a closing fragment writes it. Every arm
 and base write gives exactly one pulse, on ``ctl_accept`` or
 ``ctl_reject`` and never both, in the order the lane received them.
 Expires and reserved operations give no pulse.
@@ -424,9 +437,10 @@ message waits                  a fragment or expire waits while its message has 
                                operation at the head (fragment only), a context write not yet in
                                the SRAM or a zero word not yet in a write buffer
 control waits                  the control stage waits for its settled cycle, the context port,
-                               the empty write register, the empty zero-word register, a cycle
-                               without a state write by ST and the set spacing, as listed under
-                               Control stage
+                               the writes of the last arm or base write, a cycle without a state
+                               write by ST and the set spacing, as listed under Control stage
+yield                          IS does not fire for one cycle after a control step has waited
+                               four cycles in a row
 =============================  ================================================================
 
 =============================  ================================================================
@@ -446,12 +460,14 @@ Rates
   Consecutive fragments of one message claim one entry in each bank for
   the first fragment on that bank, and hit afterwards. Interleaved
   fragments of up to four messages hit the same way.
-* Arms, base writes and reserved operations cost the pipeline no cycle. An
-  arm waits for a cycle in which the pipeline does not read the context
-  SRAM (any cycle without a fragment, and any fragment that follows an
-  operation on its own message), followed by one in which ST writes no
-  state (no fragment accepted and no expire closing). Its context write
-  waits for another cycle without a context read. A fragment of a message whose control operation is at the head
+* Arms, base writes and reserved operations cost the pipeline no cycle
+  while it leaves them free cycles: an arm's base read and a context write
+  each need a cycle in which the pipeline does not read the context SRAM
+  (any cycle without a fragment, and any fragment that follows an
+  operation on its own message), an arm's state write a cycle in which ST
+  writes no state, and a zero word a cycle in which ST does not write its
+  bank. A step that finds none for four cycles takes one (see Control
+  stage), so an arm can cost up to four cycles and a base write one. A fragment of a message whose control operation is at the head
   waits for it, and so does the fragment behind it in the buffer.
 * An expire takes a pipeline cycle. An early expire takes one more only
   when another expire would decide right after it.
@@ -475,7 +491,7 @@ Path                                  First edge with the output high
                                       or an arm
 fragment to ``out_valid`` (write)     k+5, record of a closing fragment k+6
 expire to ``out_valid`` (record)      k+5
-arm to ``whl_valid`` (set)            k+3
+arm to ``whl_valid`` (set)            k+4
 early expire to ``whl_valid`` (set)   k+5
 closing fragment to ``whl_valid``     k+5
 fragment to ``frag_drop``             k+5
@@ -489,8 +505,11 @@ Reset
 ``core_rst_n`` is synchronous, driven by a register of the top. At the
 first edge at which it is sampled low every message becomes FREE, and both
 buffers, the three stages, the write buffers, staging, the landing flags,
-the context write flag, the control stage's flags, the zero-word flags,
-``hold`` and every output register are cleared.
+the control stage's flags, the zero-word and state-write flags, the yield,
+``hold`` and every output register are cleared. A context write that waits
+in its register still reaches the SRAM in the first cycle of the reset, and
+its flag is cleared at the next edge, because its base write or arm has
+already given its pulse.
 ``out_valid``, ``whl_valid``, ``frag_credit``, ``ctl_credit``,
 ``frag_drop``, ``ctl_accept`` and ``ctl_reject`` are therefore low from
 that edge until the end of reset. In the cycle before it they still show
@@ -515,7 +534,10 @@ issue order itself. The bench covers in-order, reversed and duplicate
 fragments, stale generations, out-of-range and unarmed fragments, an arm
 followed by a fragment of the same index at offsets 0 to 5 cycles, an arm
 of another message at offsets 0 to 10 into a stream with one dropped
-fragment, a last
+fragment, arms and expires under streams that leave the control stage no
+free SRAM or state cycle, a base write accepted just before a reset, a
+fragment that waits behind a held pipeline while the arm of its message is
+decided, a last
 fragment meeting its expire at offsets -4 to 4, address carries,
 back-pressure on ``out_``, a reset of four cycles with staging full followed
 by an arm in the first cycle after it, and random traffic on 8 to 128
@@ -542,7 +564,8 @@ Figure (STAGING_ENTRIES 2)                Measured
 fragment to ``out_valid``                 5 edges
 expire to ``out_valid``                   5 edges
 base write to ``ctl_accept``              3 edges
-arm to ``ctl_accept`` and ``whl_valid``   3 edges
+arm to ``ctl_accept``                     3 edges
+arm to ``whl_valid``                      4 edges
 consecutive fragments of one message      1.00 cycles per fragment
 four messages interleaved                 1.00 cycles per fragment
 every fragment on bank 0, rows missing    1.95 cycles per fragment

@@ -137,20 +137,39 @@ module rxp_lane #(
   logic [511:0] st_data;       // payload, expire argument or expire record
 
   logic         is_fire;
-  logic         is_skip;
+  logic         is_skip;       // the IS fragment follows the AC operation's message
+  logic         yield;         // IS leaves this cycle to the control stage
   logic         is_free;
   logic         decide;
   logic         advance;
   logic         capture;
 
   assign advance = !hold;
-  assign is_fire = is_valid && !hold;
+  assign is_fire = is_valid && !hold && !yield;
   assign is_free = !is_valid || is_fire;
   assign decide  = st_valid && !hold;
   assign capture = advance && ac_valid;
 
-  // A fragment right behind an operation on its own message needs no context read.
-  assign is_skip = is_op.fragment && ac_valid && ac_op.msg == is_op.msg;
+  // A fragment right behind an operation on its own message needs no context read. The flag is
+  // registered from the next IS and AC contents, so the context SRAM's enable stays a few gates
+  // from flops.
+  logic next_ac_valid;
+  logic next_is_fragment;
+  logic [7:0] next_is_msg;
+  logic [7:0] next_ac_msg;
+
+  assign next_ac_valid    = advance ? is_fire : ac_valid;
+  assign next_is_fragment = issue ? candidate.fragment : is_op.fragment;
+  assign next_is_msg      = issue ? candidate_msg : is_op.msg;
+  assign next_ac_msg      = is_fire ? is_op.msg : ac_op.msg;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      is_skip <= 1'b0;
+    end else begin
+      is_skip <= next_is_fragment && next_ac_valid && next_is_msg == next_ac_msg;
+    end
+  end
 
   // CONTROL STAGE REGISTERS
   // Arms, base writes and reserved operations are decided at the head of the control buffer,
@@ -160,7 +179,10 @@ module rxp_lane #(
   logic [7:0]   context_write_row;
   logic [57:0]  control_base;
   logic [3:0]   clear_waiting;           // banks still to take an arm's zero word
-  logic [7:0]   clear_row;
+  logic         armed_waiting;           // an arm's state write and wheel set still to come
+  logic [7:0]   armed_slot;
+  logic         set_blocked;
+  logic [7:0]   clear_row;               // row of both
   logic [3:0]   clear_taken;
   logic         control_op;
   logic         expire_head;
@@ -188,9 +210,9 @@ module rxp_lane #(
 
   assign fragment_blocked = (ctl_head_valid && ctl_head_msg == frag_head_msg)
                             || (context_write_waiting && context_write_row == frag_head_msg)
-                            || (clear_waiting != 4'd0 && clear_row == frag_head_msg);
+                            || ((clear_waiting != 4'd0 || armed_waiting) && clear_row == frag_head_msg);
   assign expire_blocked   = (context_write_waiting && context_write_row == ctl_head_msg)
-                            || (clear_waiting != 4'd0 && clear_row == ctl_head_msg);
+                            || ((clear_waiting != 4'd0 || armed_waiting) && clear_row == ctl_head_msg);
 
   logic [3:0]   frag_bank;                   // one-hot bank of the fragment head
 
@@ -303,6 +325,10 @@ module rxp_lane #(
   logic       control_arms;
 
   // An arm writes the state table through ST's port, in a cycle when ST does not write it.
+  logic       armed_write;
+
+  assign armed_write = armed_waiting && !state_write && !set_blocked;
+
   rxp_lane_state u_state (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -310,8 +336,8 @@ module rxp_lane #(
     .read_row      (table_row),
     .read_armed    (table_armed),
     .read_arrived  (table_arrived),
-    .write_en      (state_write || control_arms),
-    .write_row     (state_write ? st_op.msg : ctl_head_msg),
+    .write_en      (state_write || armed_write),
+    .write_row     (state_write ? st_op.msg : clear_row),
     .write_armed   (state_write ? new_armed : 1'b1),
     .write_arrived (state_write ? new_arrived : 8'd0),
     .control_row   (ctl_head_msg),
@@ -544,8 +570,7 @@ module rxp_lane #(
   // The head's state is read one cycle ahead, in a cycle when the pipeline holds no operation
   // on its message. An arm reads the base of its context in a cycle when the pipeline does not
   // read the context store, and is decided in the cycle its base arrives, or reads it again.
-  // The arm's new context and zero words go to the write register and to the write buffers,
-  // and wait there for free cycles of the SRAMs.
+  // Its writes then wait for cycles that the pipeline leaves free.
   logic        control_reading;
   logic        control_settled;
   logic        control_armed_q;
@@ -553,15 +578,17 @@ module rxp_lane #(
   logic        control_ready;
   logic        control_acts;
   logic        control_set;
-  logic        set_blocked;
   logic        set_last;
 
   assign pipeline_on_control = (is_valid && is_op.msg == ctl_head_msg)
                                || (ac_valid && ac_op.msg == ctl_head_msg)
                                || (st_valid && st_op.msg == ctl_head_msg);
 
+  logic        control_idle;              // no write of the last arm or base write still waits
+
+  assign control_idle = !context_write_waiting && clear_waiting == 4'd0 && !armed_waiting;
   assign control_read = control_op && ctl_head_op == OP_ARM && !control_reading
-                        && !context_port_busy && !context_write_waiting && clear_waiting == 4'd0;
+                        && !context_port_busy && control_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n || control_pops) begin
@@ -582,32 +609,66 @@ module rxp_lane #(
   assign control_ready = control_op && control_settled
                          && (ctl_head_op != OP_ARM || control_reading);
   assign control_acts  = !control_armed_q && (ctl_head_op == OP_ARM || ctl_head_op == OP_BASE);
-  assign control_pops  = control_ready
-                         && (!control_acts || !context_write_waiting)
-                         && (!control_acts || ctl_head_op != OP_ARM || (!set_blocked && !state_write));
+  assign control_pops  = control_ready && control_idle;
   assign control_write = control_pops && control_acts;
   assign control_arms  = control_write && ctl_head_op == OP_ARM;
-  assign control_set   = control_arms;
+  assign control_set   = armed_write;
 
   assign control_context = ctl_head_op == OP_BASE
                            ? {31'd0, ctl_head_arg[57:0]}
                            : {ctl_head_arg[30:22], ctl_head_arg[21:16], ctl_head_arg[15:8], ctl_head_arg[7:0],
                               control_base};
 
-  // ZERO WORDS OF AN ARM
+  // WRITES OF AN ARM
+  // After its decision an arm's zero words wait for their banks, and its state write and wheel
+  // set for a cycle when ST writes no state and sets stay two cycles apart.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      clear_waiting <= 4'd0;
-    end else if (control_arms) begin
-      clear_waiting <= 4'b1111;
-    end else begin
-      clear_waiting <= clear_waiting & ~clear_taken;
+    if (control_arms) begin
+      clear_row  <= ctl_head_msg;
+      armed_slot <= ctl_head_arg[15:8];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (control_arms) begin
-      clear_row <= ctl_head_msg;
+    if (!rst_n) begin
+      clear_waiting <= 4'd0;
+      armed_waiting <= 1'b0;
+    end else if (control_arms) begin
+      clear_waiting <= 4'b1111;
+      armed_waiting <= 1'b1;
+    end else begin
+      clear_waiting <= clear_waiting & ~clear_taken;
+      if (armed_write) begin
+        armed_waiting <= 1'b0;
+      end
+    end
+  end
+
+  // YIELD
+  // The control stage takes only SRAM cycles that the pipeline leaves free. When a base read,
+  // a context write or a zero word has waited four cycles in a row, IS does not fire in the
+  // next cycle, which frees the context SRAM in that cycle and the banks' write ports two
+  // cycles later. An arm's state write is left out: it waits for a cycle without an accepted
+  // fragment, so that one lane's beats back to back lose nothing to it.
+  logic       control_starved;
+  logic [1:0] starved_cycles;
+
+  assign control_starved = (control_op && ctl_head_op == OP_ARM && !control_reading && control_idle
+                            && context_port_busy)
+                           || (context_write_waiting && context_port_busy)
+                           || ((clear_waiting & ~clear_taken) != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      starved_cycles <= 2'd0;
+      yield          <= 1'b0;
+    end else begin
+      yield <= control_starved && starved_cycles == 2'd3;
+      if (!control_starved || starved_cycles == 2'd3) begin
+        starved_cycles <= 2'd0;
+      end else begin
+        starved_cycles <= starved_cycles + 2'd1;
+      end
     end
   end
 
@@ -660,8 +721,8 @@ module rxp_lane #(
       whl_valid      <= set_now || closing;
       if (set_now || closing) begin
         whl_set  <= set_now;
-        whl_msg  <= control_set ? ctl_head_msg : st_op.msg;
-        whl_slot <= control_set ? ctl_head_arg[15:8] : context_slot;
+        whl_msg  <= control_set ? clear_row : st_op.msg;
+        whl_slot <= control_set ? armed_slot : context_slot;
       end
     end
   end

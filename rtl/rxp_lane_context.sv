@@ -51,10 +51,19 @@ module rxp_lane_context (
   assign control_base = read_data[57:0];
 
   // WRITE REGISTER
+  // A write that waits when a reset comes still reaches the SRAM, because its decision has
+  // been reported. The flag is cleared one edge into the reset, and the pipeline and the
+  // control stage, cleared at the first edge, leave the port free in the cycle between.
+  logic resetting;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    resetting <= !rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (resetting) begin
       write_waiting <= 1'b0;
-    end else if (write_en) begin
+    end else if (write_en && rst_n) begin
       write_waiting <= 1'b1;
     end else if (drain) begin
       write_waiting <= 1'b0;

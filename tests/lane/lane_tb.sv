@@ -135,6 +135,7 @@ module lane_tb;
   int         first_out_cycle;
   int         first_accept_cycle;
   int         first_whl_cycle;
+  int         unarmed_drops;
   int         reset_edges;       // edges sampled in reset so far, outputs clear at the first
 
   function automatic bit [511:0] payload(bit [7:0] msg, bit [7:0] num, bit [5:0] gen, int tag);
@@ -287,6 +288,9 @@ module lane_tb;
                    whl_msg, whl_slot);
           errors++;
         end
+      end
+      if (frag_drop && frag_drop_code == 2'd0) begin
+        unarmed_drops++;
       end
       if (frag_drop) begin
         if (drop_expected.size() == 0) begin
@@ -632,18 +636,8 @@ module lane_tb;
     drain($sformatf("random seed %0d", seed));
   endtask
 
-  // Reset of minimum length with staging full and operations in every stage, then an
-  // operation in the first cycle after release.
-  task automatic test_reset_mid_traffic();
-    send_ctl(OP_BASE, 8'd60, 58'h40_0000);
-    arm(8'd60, 8'd31, 8'd9, 6'd3);
-    out_ready = 1'b0;
-    for (int i = 0; i < 6; i++) begin
-      send_frag(8'd60, 8'(i), 6'd3);
-    end
-    idle(3);
-    rst_n = 1'b0;
-    idle(4);
+  // Everything the lane holds is lost in a reset, while the stored bases stay.
+  task automatic model_reset();
     frag_queue.delete();
     ctl_queue.delete();
     out_expected.delete();
@@ -658,6 +652,21 @@ module lane_tb;
       model[m].armed   = 1'b0;
       model[m].arrived = 0;
     end
+  endtask
+
+  // Reset of minimum length with staging full and operations in every stage, then an
+  // operation in the first cycle after release.
+  task automatic test_reset_mid_traffic();
+    send_ctl(OP_BASE, 8'd60, 58'h40_0000);
+    arm(8'd60, 8'd31, 8'd9, 6'd3);
+    out_ready = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      send_frag(8'd60, 8'(i), 6'd3);
+    end
+    idle(3);
+    rst_n = 1'b0;
+    idle(4);
+    model_reset();
     out_ready = 1'b1;
     rst_n     = 1'b1;
     arm(8'd60, 8'd3, 8'd9, 6'd4);
@@ -744,7 +753,7 @@ module lane_tb;
     start = cycle;
     arm(8'd21, 8'd3, 8'd6, 6'd0);
     drain("arm latency");
-    if (first_accept_cycle - start != 3 || first_whl_cycle - start != 3) begin
+    if (first_accept_cycle - start != 3 || first_whl_cycle - start != 4) begin
       $display("ERROR arm latency %0d to ctl_accept, %0d to whl_valid", first_accept_cycle - start,
                first_whl_cycle - start);
       errors++;
@@ -803,8 +812,165 @@ module lane_tb;
              real'(last_out_cycle - start - 5) / real'(out_count - writes - 1));
   endtask
 
+  // CONTROL STAGE CASES
+  // Fragments 0 to count - 1 of two messages in turn, one a cycle.
+  task automatic stream_in_turn(bit [7:0] first, bit [7:0] second, int count, bit [5:0] gen);
+    for (int i = 0; i < count; i++) begin
+      send_frag(first, 8'(i), gen);
+      send_frag(second, 8'(i), gen);
+    end
+  endtask
+
+  // Fragments of two messages in turn read the context store in every cycle. An arm of a third
+  // message and an expire behind it must still be decided within a few cycles of the latency
+  // of an idle lane (4 and 5 edges).
+  task automatic test_control_under_stream();
+    int start;
+    int accept_delay;
+    int record_delay;
+    send_ctl(OP_BASE, 8'd110, 58'h60_0000);
+    arm(8'd110, 8'd255, 8'd40, 6'd1);
+    send_ctl(OP_BASE, 8'd111, 58'h61_0000);
+    arm(8'd111, 8'd255, 8'd40, 6'd1);
+    send_ctl(OP_BASE, 8'd112, 58'h62_0000);
+    send_ctl(OP_BASE, 8'd113, 58'h63_0000);
+    arm(8'd113, 8'd3, 8'd43, 6'd1);
+    drain("control under stream setup");
+    first_accept_cycle = -1;
+    record_delay = -1;
+    fork
+      stream_in_turn(8'd110, 8'd111, 100, 6'd1);
+      begin
+        idle(20);
+        start = cycle;
+        arm(8'd112, 8'd3, 8'd41, 6'd1);
+        expire(8'd113, 8'd43);
+        while (!(out_valid && out_ready && out_record && out_msg == 8'd113)) begin
+          @(negedge clk);
+        end
+        record_delay = cycle - start;
+      end
+    join
+    drain("control under stream");
+    accept_delay = first_accept_cycle - start;
+    $display("FIGURE lane_arm_accept_under_stream_edges %0d", accept_delay);
+    $display("FIGURE lane_expire_record_under_stream_edges %0d", record_delay);
+    if (accept_delay > 16 || record_delay > 16) begin
+      $display("ERROR control under stream: arm accepted after %0d edges, expire record after %0d", accept_delay,
+               record_delay);
+      errors++;
+    end
+    close(8'd110);
+    close(8'd111);
+    close(8'd112);
+    drain("control under stream close");
+  endtask
+
+  // Consecutive fragments of one message on bank 0 skip the context read, so the context store
+  // is free, but ST writes bank 0 in every cycle. The zero word of the first arm for bank 0 must
+  // still find a cycle, so that the second arm is decided within a few cycles.
+  task automatic test_zero_word_under_stream();
+    int start;
+    int accepts;
+    int second_delay;
+    send_ctl(OP_BASE, 8'd116, 58'h6a_0000);
+    arm(8'd116, 8'd255, 8'd40, 6'd1);
+    send_ctl(OP_BASE, 8'd118, 58'h6c_0000);
+    send_ctl(OP_BASE, 8'd119, 58'h6d_0000);
+    send_frag(8'd116, 8'd0, 6'd1);
+    drain("zero word under stream setup");
+    accepts = accept_seen;
+    second_delay = -1;
+    fork
+      begin
+        for (int i = 1; i < 64; i++) begin
+          send_frag(8'd116, 8'(4 * i), 6'd1);
+        end
+      end
+      begin
+        idle(8);
+        start = cycle;
+        arm(8'd118, 8'd3, 8'd41, 6'd1);
+        arm(8'd119, 8'd3, 8'd41, 6'd1);
+        while (accept_seen - accepts < 2) begin
+          @(negedge clk);
+        end
+        second_delay = cycle - start;
+      end
+    join
+    drain("zero word under stream");
+    $display("FIGURE lane_second_arm_under_one_bank_stream_edges %0d", second_delay);
+    if (second_delay > 16) begin
+      $display("ERROR zero word under stream: the second arm was accepted after %0d edges", second_delay);
+      errors++;
+    end
+    close(8'd116);
+    close(8'd118);
+    close(8'd119);
+    drain("zero word under stream close");
+  endtask
+
+  // A fragment that reaches the lane one cycle before the arm of its FREE message but still waits
+  // in its buffer, behind a pipeline held by staging, when the arm is decided, is taken under the
+  // arm.
+  task automatic test_fragment_before_arm();
+    int unarmed;
+    send_ctl(OP_BASE, 8'd120, 58'h70_0000);
+    arm(8'd120, 8'd15, 8'd44, 6'd1);
+    send_ctl(OP_BASE, 8'd122, 58'h72_0000);
+    drain("fragment before arm setup");
+    unarmed = unarmed_drops;
+    // Staging, the three stages and one buffer entry fill ahead of the fragment.
+    out_ready = 1'b0;
+    for (int i = 0; i < STAGING_ENTRIES + 4; i++) begin
+      send_frag(8'd120, 8'(i), 6'd1);
+    end
+    send_frag(8'd122, 8'd0, 6'd2);
+    arm(8'd122, 8'd1, 8'd45, 6'd2);
+    idle(12);
+    out_ready = 1'b1;
+    drain("fragment before arm");
+    if (unarmed_drops - unarmed != 0) begin
+      $display("ERROR fragment before arm: %0d unarmed drops, the fragment waiting behind the arm was dropped",
+               unarmed_drops - unarmed);
+      errors++;
+    end
+    close(8'd120);
+    close(8'd122);
+    drain("fragment before arm close");
+  endtask
+
+  // A base write that was accepted while a stream kept the context store busy, then a core
+  // reset. The next arm of that message must use the accepted base.
+  task automatic test_base_write_across_reset();
+    send_ctl(OP_BASE, 8'd115, 58'h65_0000);
+    arm(8'd110, 8'd255, 8'd40, 6'd2);
+    arm(8'd111, 8'd255, 8'd40, 6'd2);
+    drain("base write across reset setup");
+    fork
+      stream_in_turn(8'd110, 8'd111, 30, 6'd2);
+      begin
+        idle(10);
+        send_ctl(OP_BASE, 8'd115, 58'h66_0000);
+      end
+    join
+    if (model[115].base != 58'h66_0000) begin
+      $display("ERROR base write across reset: the base write was not accepted before the reset");
+      errors++;
+    end
+    rst_n = 1'b0;
+    idle(4);
+    model_reset();
+    rst_n = 1'b1;
+    arm(8'd115, 8'd0, 8'd46, 6'd3);
+    drain("base write across reset arm");
+    send_frag(8'd115, 8'd0, 6'd3);
+    drain("base write across reset");
+  endtask
+
   initial begin
     errors          = 0;
+    unarmed_drops   = 0;
     cover_hold          = 0;
     cover_bank_park     = 0;
     cover_context_park  = 0;
@@ -849,6 +1015,10 @@ module lane_tb;
     test_random(3000, 7, 8, 80);
     test_random(4000, 3, 64, 35);
     test_random(4000, 5, 128, 60);
+    test_control_under_stream();
+    test_zero_word_under_stream();
+    test_fragment_before_arm();
+    test_base_write_across_reset();
 
     $display("COVER hold %0d, bank park %0d, context park %0d, context skip %0d, control beside %0d, zero word wait %0d, bitmap forward %0d, claim stall %0d, context write %0d",
              cover_hold, cover_bank_park, cover_context_park, cover_context_skip, cover_control_beside,
