@@ -19,6 +19,7 @@ module rxp_completion (
   input  logic [7:0]   issue_msg,
   input  logic [5:0]   outstanding [4],
   input  logic [3:0]   record_push,
+  input  logic [3:0]   record_closing,    // pushed with its closing write, issued in this cycle
   input  logic [7:0]   record_msg [4],
   input  logic [270:0] record_body [4],
   output logic [3:0]   record_room,
@@ -154,7 +155,9 @@ module rxp_completion (
   // Each entry counts the writes of its lane still owed a response. It is
   // taken from the merge unit's outstanding count at the push and falls with
   // every response of that lane, so the record leaves only after every write
-  // issued before it has been answered.
+  // issued before it has been answered. The outstanding count takes a write
+  // only at the edge after its issue, so a record pushed with its closing
+  // write adds that write itself.
   logic [3:0]   eligible;
   logic [7:0]   queue_msg [4];
   logic [270:0] queue_body [4];
@@ -187,7 +190,7 @@ module rxp_completion (
         if (!rst_n)
           entry_owed[i] <= 6'd0;
         else if (record_push[k] && write_pointer == 1'(i))
-          entry_owed[i] <= outstanding[k] - {5'd0, b_done[k]};
+          entry_owed[i] <= outstanding[k] + {5'd0, record_closing[k]} - {5'd0, b_done[k]};
         else if (b_done[k] && entry_owed[i] != 6'd0)
           entry_owed[i] <= entry_owed[i] - 6'd1;
       end

@@ -30,6 +30,8 @@ module rxp_lane #(
   output logic         out_valid,
   input  logic         out_ready,
   output logic         out_record,
+  output logic         out_closing,
+  output logic [13:0]  out_result,
   output logic [7:0]   out_msg,
   output logic [57:0]  out_addr,
   output logic [511:0] out_data,
@@ -689,6 +691,8 @@ module rxp_lane #(
     .out_valid     (out_valid),
     .out_ready     (out_ready),
     .out_record    (out_record),
+    .out_closing   (out_closing),
+    .out_result    (out_result),
     .out_msg       (out_msg),
     .out_addr      (out_addr),
     .out_data      (out_data)

@@ -7,7 +7,7 @@ module rxp_lane_staging #(
   input  logic         scan_en,
   input  logic         push,
   input  logic         push_record,       // expire record
-  input  logic         push_closing,      // write followed by its record
+  input  logic         push_closing,      // write that closes its message
   input  logic [7:0]   push_msg,
   input  logic [57:0]  push_addr,
   input  logic [511:0] push_data,
@@ -17,6 +17,8 @@ module rxp_lane_staging #(
   output logic         out_valid,
   input  logic         out_ready,
   output logic         out_record,
+  output logic         out_closing,
+  output logic [13:0]  out_result,
   output logic [7:0]   out_msg,
   output logic [57:0]  out_addr,
   output logic [511:0] out_data
@@ -44,24 +46,13 @@ module rxp_lane_staging #(
   logic [7:0]            msg [ENTRIES];
   logic [57:0]           addr [ENTRIES];
   logic [511:0]          data [ENTRIES];
-  logic [13:0]           result [ENTRIES];  // count_m1 and gen of a completion record
-  logic [ENTRIES-1:0]    sent;            // closing write taken, the entry now offers its record
-  logic [ENTRIES-1:0]    write_shown;     // head entry that offers its write
-  logic [ENTRIES-1:0]    record_shown;    // head entry that offers its completion record
+  logic [13:0]           result [ENTRIES];  // count_m1 and gen of the message's use
   logic [ENTRIES-1:0]    payload_shown;   // head entry that offers a write
   entry_t                entry [ENTRIES];
-  logic                  head_closing;
-  logic                  head_sent;
-  logic                  taken;
-  logic                  convert;
   logic                  pop;
 
   // TRANSFER
-  assign head_closing = |(read_select & closing);
-  assign head_sent    = |(read_select & sent);
-  assign taken        = out_valid && out_ready;
-  assign convert      = taken && head_closing && !head_sent;
-  assign pop          = taken && !(head_closing && !head_sent);
+  assign pop = out_valid && out_ready;
 
   assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
   assign full_next  = (count_next == COUNT_BITS'(ENTRIES));
@@ -85,8 +76,6 @@ module rxp_lane_staging #(
   end
 
   // ENTRIES
-  // A closing write is not rewritten into its record. The entry only marks that its write
-  // has gone, and the port shows the record fields from then on.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic from_input;
 
@@ -101,16 +90,6 @@ module rxp_lane_staging #(
     assign data[i]    = stored.data;
     assign result[i]  = {stored.count_m1, stored.gen};
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        sent[i] <= 1'b0;
-      end else if (from_input) begin
-        sent[i] <= 1'b0;
-      end else if (convert && read_select[i]) begin
-        sent[i] <= 1'b1;
-      end
-    end
-
     rxp_lane_gated_reg #(.WIDTH(FIELD_BITS)) u_entry (
       .clk     (clk),
       .rst_n   (rst_n),
@@ -123,24 +102,26 @@ module rxp_lane_staging #(
   end
 
   // PORT
-  assign write_shown  = read_select & ~sent;
-  assign record_shown = read_select & sent;
-
-  // A record shows zero above bit 270 and in its address, whatever the entry holds there.
-  assign payload_shown = write_shown & ~record;
+  // A closing write leaves with its record's fields on out_closing and out_result in one
+  // transfer. An expire record shows zero above bit 270 and in its address, whatever the
+  // entry holds there.
+  assign payload_shown = read_select & ~record;
 
   always_comb begin
-    out_record = 1'b0;
-    out_msg    = '0;
-    out_addr   = '0;
-    out_data   = '0;
+    out_record  = 1'b0;
+    out_closing = 1'b0;
+    out_result  = '0;
+    out_msg     = '0;
+    out_addr    = '0;
+    out_data    = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      out_record = out_record | (read_select[i] & (record[i] | sent[i]));
-      out_msg    = out_msg | (msg[i] & {8{read_select[i]}});
-      out_addr   = out_addr | (addr[i] & {58{payload_shown[i]}});
+      out_record  = out_record | (read_select[i] & record[i]);
+      out_closing = out_closing | (read_select[i] & closing[i]);
+      out_result  = out_result | (result[i] & {14{read_select[i]}});
+      out_msg     = out_msg | (msg[i] & {8{read_select[i]}});
+      out_addr    = out_addr | (addr[i] & {58{payload_shown[i]}});
       out_data[511:271] = out_data[511:271] | (data[i][511:271] & {241{payload_shown[i]}});
-      out_data[270:0]   = out_data[270:0] | (data[i][270:0] & {271{write_shown[i]}});
-      out_data[269:256] = out_data[269:256] | (result[i] & {14{record_shown[i]}});
+      out_data[270:0]   = out_data[270:0] | (data[i][270:0] & {271{read_select[i]}});
     end
   end
 
@@ -156,8 +137,6 @@ module rxp_lane_staging #(
     if (rst_n && checks_on) begin
       assert (!(push && !pop && count == COUNT_BITS'(ENTRIES)))
         else $error("staging overflow");
-      assert (!(push && convert && (write_select & read_select) != '0))
-        else $error("staging push onto the converting entry");
     end
   end
 

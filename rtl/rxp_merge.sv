@@ -7,6 +7,8 @@ module rxp_merge (
   // heads of the out_ skid buffers
   input  logic [3:0]   head_valid,
   input  logic [3:0]   head_record,
+  input  logic [3:0]   head_closing,
+  input  logic [13:0]  head_result [4],
   input  logic [7:0]   head_msg [4],
   input  logic [57:0]  head_addr [4],
   input  logic [511:0] head_data [4],
@@ -28,6 +30,7 @@ module rxp_merge (
   input  logic [3:0]   b_done,
   output logic [5:0]   outstanding [4],
   output logic [3:0]   record_push,
+  output logic [3:0]   record_closing,    // the record goes with its write, issued in this cycle
   output logic [7:0]   record_msg [4],
   output logic [270:0] record_body [4],
   input  logic [3:0]   record_room
@@ -36,17 +39,36 @@ module rxp_merge (
   localparam int MaxOutstanding = 32;
 
   // LANE HEADS
+  // A closing write pushes its record (expired 0, no holes) into the lane's
+  // queue in the cycle it is issued. When the queue is full the write still
+  // goes, and the head stays behind as its record until there is room.
+  // Holding the write for room would also delay the response that frees it.
   logic [3:0] write_wanted;
   logic [3:0] write_grant;
   logic [3:0] outstanding_full;
+  logic [3:0] head_sent;          // closing write issued, its record still at the head
+  logic [3:0] closing_issued;
+  logic [3:0] write_alone;        // closing write issued while the queue is full
+  logic [3:0] head_record_push;
   logic       load;
 
   for (genvar k = 0; k < 4; k++) begin : g_head
-    assign write_wanted[k] = head_valid[k] & !head_record[k] & !outstanding_full[k];
-    assign record_push[k] = head_valid[k] & head_record[k] & record_room[k];
-    assign pop[k] = record_push[k] | (write_grant[k] & load);
+    assign write_wanted[k] = head_valid[k] & !head_record[k] & !head_sent[k] & !outstanding_full[k];
+    assign closing_issued[k] = write_grant[k] & load & head_closing[k];
+    assign record_closing[k] = closing_issued[k] & record_room[k];
+    assign write_alone[k] = closing_issued[k] & !record_room[k];
+    assign head_record_push[k] = head_valid[k] & (head_record[k] | head_sent[k]) & record_room[k];
+    assign record_push[k] = head_record_push[k] | record_closing[k];
+    assign pop[k] = head_record_push[k] | (write_grant[k] & load & !write_alone[k]);
     assign record_msg[k] = head_msg[k];
-    assign record_body[k] = head_data[k][270:0];
+    assign record_body[k] = head_record[k] ? head_data[k][270:0] : {1'b0, head_result[k], 256'd0};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        head_sent[k] <= 1'b0;
+      else
+        head_sent[k] <= (head_sent[k] | write_alone[k]) & !pop[k];
+    end
   end
 
   // ROUND ROBIN

@@ -184,6 +184,8 @@ module rxp_top (
   logic         out_valid [4];
   logic [3:0]   out_ready;
   logic         out_record [4];
+  logic         out_closing [4];
+  logic [13:0]  out_result [4];
   logic [7:0]   out_msg [4];
   logic [57:0]  out_addr [4];
   logic [511:0] out_data [4];
@@ -249,6 +251,8 @@ module rxp_top (
   // PER-LANE UNITS
   logic [3:0]   head_valid;
   logic [3:0]   head_record;
+  logic [3:0]   head_closing;
+  logic [13:0]  head_result [4];
   logic [7:0]   head_msg [4];
   logic [57:0]  head_addr [4];
   logic [511:0] head_data [4];
@@ -369,21 +373,25 @@ module rxp_top (
     );
 
     rxp_out_skid u_out_station (
-      .clk         (core_clk),
-      .rst_n       (core_rst_sync_n),
-      .scan_en     (scan_en),
-      .out_valid   (out_valid[k]),
-      .out_ready_q (out_ready[k]),
-      .out_record  (out_record[k]),
-      .out_msg     (out_msg[k]),
-      .out_addr    (out_addr[k]),
-      .out_data    (out_data[k]),
-      .head_valid  (head_valid[k]),
-      .head_record (head_record[k]),
-      .head_msg    (head_msg[k]),
-      .head_addr   (head_addr[k]),
-      .head_data   (head_data[k]),
-      .pop         (pop[k])
+      .clk          (core_clk),
+      .rst_n        (core_rst_sync_n),
+      .scan_en      (scan_en),
+      .out_valid    (out_valid[k]),
+      .out_ready_q  (out_ready[k]),
+      .out_record   (out_record[k]),
+      .out_closing  (out_closing[k]),
+      .out_result   (out_result[k]),
+      .out_msg      (out_msg[k]),
+      .out_addr     (out_addr[k]),
+      .out_data     (out_data[k]),
+      .head_valid   (head_valid[k]),
+      .head_record  (head_record[k]),
+      .head_closing (head_closing[k]),
+      .head_result  (head_result[k]),
+      .head_msg     (head_msg[k]),
+      .head_addr    (head_addr[k]),
+      .head_data    (head_data[k]),
+      .pop          (pop[k])
     );
   end
 
@@ -413,6 +421,8 @@ module rxp_top (
     .out_valid      (out_valid[0]),
     .out_ready      (out_ready[0]),
     .out_record     (out_record[0]),
+    .out_closing    (out_closing[0]),
+    .out_result     (out_result[0]),
     .out_msg        (out_msg[0]),
     .out_addr       (out_addr[0]),
     .out_data       (out_data[0]),
@@ -446,6 +456,8 @@ module rxp_top (
     .out_valid      (out_valid[1]),
     .out_ready      (out_ready[1]),
     .out_record     (out_record[1]),
+    .out_closing    (out_closing[1]),
+    .out_result     (out_result[1]),
     .out_msg        (out_msg[1]),
     .out_addr       (out_addr[1]),
     .out_data       (out_data[1]),
@@ -479,6 +491,8 @@ module rxp_top (
     .out_valid      (out_valid[2]),
     .out_ready      (out_ready[2]),
     .out_record     (out_record[2]),
+    .out_closing    (out_closing[2]),
+    .out_result     (out_result[2]),
     .out_msg        (out_msg[2]),
     .out_addr       (out_addr[2]),
     .out_data       (out_data[2]),
@@ -512,6 +526,8 @@ module rxp_top (
     .out_valid      (out_valid[3]),
     .out_ready      (out_ready[3]),
     .out_record     (out_record[3]),
+    .out_closing    (out_closing[3]),
+    .out_result     (out_result[3]),
     .out_msg        (out_msg[3]),
     .out_addr       (out_addr[3]),
     .out_data       (out_data[3]),
@@ -532,6 +548,7 @@ module rxp_top (
   logic [3:0]   b_done;
   logic [5:0]   outstanding [4];
   logic [3:0]   record_push;
+  logic [3:0]   record_closing;
   logic [7:0]   record_msg [4];
   logic [270:0] record_body [4];
   logic [3:0]   record_room;
@@ -542,6 +559,8 @@ module rxp_top (
     .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_record    (head_record),
+    .head_closing   (head_closing),
+    .head_result    (head_result),
     .head_msg       (head_msg),
     .head_addr      (head_addr),
     .head_data      (head_data),
@@ -559,6 +578,7 @@ module rxp_top (
     .b_done         (b_done),
     .outstanding    (outstanding),
     .record_push    (record_push),
+    .record_closing (record_closing),
     .record_msg     (record_msg),
     .record_body    (record_body),
     .record_room    (record_room)
@@ -593,6 +613,7 @@ module rxp_top (
     .issue_msg      (issue_msg),
     .outstanding    (outstanding),
     .record_push    (record_push),
+    .record_closing (record_closing),
     .record_msg     (record_msg),
     .record_body    (record_body),
     .record_room    (record_room),

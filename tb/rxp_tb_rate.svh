@@ -1,15 +1,14 @@
   // ONE LANE AT LINE RATE
   // A lane decides one operation a cycle. While its beats come back to back, each cycle that it
-  // spends on anything but a fragment refuses a beat at ingress: one for a record, two for an
-  // arm, base write or early expire that acts. The credit loop is four cycles long, so two of the
-  // parser's six credits are spare and absorb the first two such cycles after the lane was idle.
-  // In mixed traffic the merge can also write for another lane while this one waits, and each
-  // such cycle may cost the lane one more.
+  // spends on anything but a fragment refuses a beat at ingress, and an arm, base write or early
+  // expire that acts takes two such cycles. A completed message takes none, because its record
+  // leaves the lane with the closing write. The credit loop is four cycles long, so two of the parser's six
+  // credits are spare and absorb the first two such cycles after the lane was idle. In mixed
+  // traffic the merge can also write for another lane while this one waits, and each such cycle
+  // may cost the lane one more.
   localparam int RATE_SPARE = 2;
-  localparam int RATE_RECORD_COST = 1;
   localparam int RATE_CONTROL_COST = 2;
-  localparam int RATE_RECORD_REACH = 9;    // cycles from a closing beat's transfer to the first beat it can refuse
-  localparam int RATE_LOOKBACK = 64;       // records and arms this long before a stretch count against it
+  localparam int RATE_LOOKBACK = 64;       // arms this long before a stretch count against it
   localparam int RATE_GAP = 2;             // cycles of other beats that a stretch may span
   localparam real RATE_REQUIRED_GBPS = 543.0;
   localparam real RATE_GOAL_GBPS = 542.7;
@@ -17,7 +16,6 @@
   // Beats of a case in ingress order
   int rate_beat [$];
   longint rate_queued [$];                 // cycle at which the beat was queued
-  bit rate_closing [$];
   int rate_lane [$];
   longint rate_first [$];                  // first edge at which it could be taken
   longint rate_arm_cyc [$];
@@ -32,7 +30,6 @@
   function automatic void rate_begin();
     rate_beat.delete();
     rate_queued.delete();
-    rate_closing.delete();
     rate_arm_cyc.delete();
     rate_arm_lane.delete();
     rate_stall0 = ing_stall_cycles;
@@ -44,7 +41,6 @@
     s = push_beat(m, f, use_gen[u], CLS_ACCEPT, DROP_UNARMED, u);
     rate_beat.push_back(s);
     rate_queued.push_back(cyc);
-    rate_closing.push_back(msg_closed[m]);
   endfunction
 
   task automatic rate_arm(input int m, input int count, output int u);
@@ -102,36 +98,26 @@
   // STRETCH CHECK
   // A stretch of a lane runs from the first offer of one of its beats to the transfer of the
   // last, with at most RATE_GAP cycles between them. Its refused beats are held against the
-  // records, arms and merge contention of that lane.
+  // arms and merge contention of that lane.
   task automatic rate_stretch(input string name, input int lane, input longint start, input longint stop,
                               input int refused, input bit idle, inout int allowed_sum);
-    int records;
     int controls;
     int contention;
     int allowed;
-    longint take;
-    records = 0;
     controls = 0;
-    foreach (rate_beat[i]) begin
-      take = beat_take[rate_beat[i]];
-      if (rate_lane[i] != lane || take < start - RATE_LOOKBACK || take > stop)
-        continue;
-      if (rate_closing[i] && take <= stop - RATE_RECORD_REACH)
-        records++;
-    end
     foreach (rate_arm_cyc[i])
       if (rate_arm_lane[i] == lane && rate_arm_cyc[i] >= start - RATE_LOOKBACK && rate_arm_cyc[i] <= stop)
         controls++;
     contention = rate_contention(lane, start, stop);
-    allowed = RATE_RECORD_COST * records + RATE_CONTROL_COST * controls + contention;
+    allowed = RATE_CONTROL_COST * controls + contention;
     if (idle)
       allowed = allowed > RATE_SPARE ? allowed - RATE_SPARE : 0;
     allowed_sum += allowed;
-    $display("lane rate %s: lane %0d, edges %0d to %0d, %0d refused, %0d records, %0d arms, %0d contention, %0d allowed",
-             name, lane, start - edge0, stop - edge0, refused, records, controls, contention, allowed);
+    $display("lane rate %s: lane %0d, edges %0d to %0d, %0d refused, %0d arms, %0d contention, %0d allowed",
+             name, lane, start - edge0, stop - edge0, refused, controls, contention, allowed);
     if (refused > allowed)
-      fail($sformatf("%s: lane %0d refused %0d beats from edge %0d to %0d, the rate rule allows %0d (%0d records, %0d arms, %0d contention%s)",
-                     name, lane, refused, start - edge0, stop - edge0, allowed, records, controls, contention,
+      fail($sformatf("%s: lane %0d refused %0d beats from edge %0d to %0d, the rate rule allows %0d (%0d arms, %0d contention%s)",
+                     name, lane, refused, start - edge0, stop - edge0, allowed, controls, contention,
                      idle ? ", lane idle before" : ""));
   endtask
 
@@ -228,6 +214,7 @@
 
   // ONE LANE CASES
   // Messages of one lane, armed and shown accepted beforehand, sent in order and back to back.
+  // With no control operation among them ingress must never refuse a beat.
   task automatic rate_one_lane(input string name, input int lane, input int messages, input int low,
                                input int high);
     int m [8];
@@ -247,6 +234,9 @@
       for (int f = 0; f < count[k]; f++)
         rate_send(m[k], f, u[k]);
     rate_end(name);
+    if (rate_case_refused[$] != 0)
+      fail($sformatf("%s: ing_ready low for %0d of %0d offered cycles", name, rate_case_refused[$],
+                     rate_case_offered[$]));
     wait_records(4000);
   endtask
 

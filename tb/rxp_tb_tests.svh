@@ -606,13 +606,14 @@
                      expire_message, use_cpl_first[expire_use], use_deadline[expire_use]));
   endtask
 
-  // REJECTED ARM BESIDE A HELD LANE
-  // With AW held, six writes fill the merge's write pair, the out_ skid and staging, and the lane
-  // holds fragments of two messages in its pipeline and its fragment buffer. An arm of a fifth
-  // message of the lane, still ARMED and with no fragment in the lane, queues meanwhile. It is
-  // decided at the control buffer head beside the held pipeline, so every write must leave at
-  // the same edge as without the arm.
-  task automatic axi_reject_behind_record();
+  // REJECTED ARM WITH STAGING FULL
+  // With AW held, six fragments of an eight-fragment message fill the merge's write pair, the
+  // out_ skid and staging. An arm of a fifth message of the lane, still ARMED and with no fragment
+  // in the lane, is decided at the control buffer head and must be shown rejected while AW is
+  // still held. The other 26 fragments follow, the last two of the first message closing it, and
+  // after the release every write must leave at the same edge as in the same round without the
+  // arm.
+  task automatic axi_reject_staging_full();
     int u [4][5];
     int m [4][5];
     int first;
@@ -642,18 +643,22 @@
         w_hold = 1'b1;
         core_wait(2);
         first = beat_count;
-        for (int f = 0; f < 8; f++)
+        for (int f = 0; f < 6; f++)
           void'(send_fragment(m[lane][2 * round], f, msg_gen[m[lane][2 * round]]));
-        for (int f = 0; f < 24; f++)
-          void'(send_fragment(m[lane][2 * round + 1], f, msg_gen[m[lane][2 * round + 1]]));
         core_wait(40);
 
         if (round == 1) begin
           apb_write_ok(REG_ARM, {6'd9, 8'(slot_ahead(200)), 8'd7, 10'(m[lane][4])});
           desc_queued(1'b1);
           exp_counter[CTL_REJECTED]++;
-          core_wait(64);
+          wait_desc_result(8, $sformatf("lane %0d: rejected arm with staging full and AW held", lane));
         end
+
+        for (int f = 6; f < 8; f++)
+          void'(send_fragment(m[lane][2 * round], f, msg_gen[m[lane][2 * round]]));
+        for (int f = 0; f < 24; f++)
+          void'(send_fragment(m[lane][2 * round + 1], f, msg_gen[m[lane][2 * round + 1]]));
+        core_wait(40);
 
         release_cyc = cyc;
         aw_hold = 1'b0;
@@ -669,7 +674,7 @@
       // The first write waits on AW from before the release in both rounds
       for (int i = 1; i < 32; i++)
         if (edges[1][i] != edges[0][i]) begin
-          fail($sformatf("lane %0d: write %0d left %0d edges after the AW release beside a rejected arm, %0d without it",
+          fail($sformatf("lane %0d: write %0d left %0d edges after the AW release behind a rejected arm, %0d without it",
                          lane, i, edges[1][i], edges[0][i]));
           break;
         end
@@ -722,8 +727,8 @@
     engine_drain(8000);
     step = "error responses on every AWID";
     sweep_write_errors();
-    step = "rejected arm beside a held lane";
-    axi_reject_behind_record();
+    step = "rejected arm with staging full";
+    axi_reject_staging_full();
     check_counters("after the AXI run");
   endtask
 

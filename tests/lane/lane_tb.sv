@@ -34,6 +34,8 @@ module lane_tb;
   logic         out_valid;
   logic         out_ready = 1'b1;
   logic         out_record;
+  logic         out_closing;
+  logic [13:0]  out_result;
   logic [7:0]   out_msg;
   logic [57:0]  out_addr;
   logic [511:0] out_data;
@@ -75,6 +77,8 @@ module lane_tb;
     .out_valid      (out_valid),
     .out_ready      (out_ready),
     .out_record     (out_record),
+    .out_closing    (out_closing),
+    .out_result     (out_result),
     .out_msg        (out_msg),
     .out_addr       (out_addr),
     .out_data       (out_data),
@@ -97,6 +101,8 @@ module lane_tb;
 
   typedef struct {
     bit         record;
+    bit         closing;
+    bit [13:0]  result;
     bit [7:0]   msg;
     bit [57:0]  addr;
     bit [511:0] data;
@@ -131,7 +137,9 @@ module lane_tb;
   int         frag_credits;
   int         ctl_credits;
   int         out_count;
+  int         write_count;
   int         last_out_cycle;
+  int         last_write_cycle;
   int         first_out_cycle;
   int         first_accept_cycle;
   int         first_whl_cycle;
@@ -155,19 +163,15 @@ module lane_tb;
       drop_expected.push_back(2'd3);
     end else begin
       out_item_t w;
-      w.record = 1'b0;
-      w.msg    = f.msg;
-      w.addr   = m.base + 58'(f.num);
-      w.data   = f.data;
+      w.record  = 1'b0;
+      w.closing = (m.arrived == int'(m.count_m1));
+      w.result  = {m.count_m1, m.gen};
+      w.msg     = f.msg;
+      w.addr    = m.base + 58'(f.num);
+      w.data    = f.data;
       out_expected.push_back(w);
       m.bitmap[f.num] = 1'b1;
-      if (m.arrived == int'(m.count_m1)) begin
-        out_item_t r;
-        r.record = 1'b1;
-        r.msg    = f.msg;
-        r.addr   = '0;
-        r.data   = {241'd0, 1'b0, m.count_m1, m.gen, 256'd0};
-        out_expected.push_back(r);
+      if (w.closing) begin
         clear_expected.push_back({f.msg, m.slot});
         m.armed   = 1'b0;
         m.arrived = 0;
@@ -211,10 +215,12 @@ module lane_tb;
         for (int i = 0; i < 256; i++) begin
           holes[i] = !m.bitmap[i] && (i <= int'(m.count_m1));
         end
-        r.record = 1'b1;
-        r.msg    = c.msg;
-        r.addr   = '0;
-        r.data   = {241'd0, 1'b1, m.count_m1, m.gen, holes};
+        r.record  = 1'b1;
+        r.closing = 1'b0;
+        r.result  = {m.count_m1, m.gen};
+        r.msg     = c.msg;
+        r.addr    = '0;
+        r.data    = {241'd0, 1'b1, m.count_m1, m.gen, holes};
         out_expected.push_back(r);
         m.armed   = 1'b0;
         m.arrived = 0;
@@ -249,17 +255,21 @@ module lane_tb;
           errors++;
         end else begin
           e = out_expected.pop_front();
-          if (e.record !== out_record || e.msg !== out_msg || e.addr !== out_addr
-              || e.data !== out_data) begin
-            $display("ERROR cycle %0d: out_ got record=%0d msg=%0d addr=%h data[279:0]=%h",
-                     cycle, out_record, out_msg, out_addr, out_data[279:0]);
-            $display("                 expected record=%0d msg=%0d addr=%h data[279:0]=%h",
-                     e.record, e.msg, e.addr, e.data[279:0]);
+          if (e.record !== out_record || e.closing !== out_closing || e.result !== out_result
+              || e.msg !== out_msg || e.addr !== out_addr || e.data !== out_data) begin
+            $display("ERROR cycle %0d: out_ got record=%0d closing=%0d result=%h msg=%0d addr=%h data[279:0]=%h",
+                     cycle, out_record, out_closing, out_result, out_msg, out_addr, out_data[279:0]);
+            $display("                 expected record=%0d closing=%0d result=%h msg=%0d addr=%h data[279:0]=%h",
+                     e.record, e.closing, e.result, e.msg, e.addr, e.data[279:0]);
             errors++;
           end
         end
         out_count++;
         last_out_cycle = cycle;
+        if (!out_record) begin
+          write_count++;
+          last_write_cycle = cycle;
+        end
       end
       if (out_valid && first_out_cycle < 0) begin
         first_out_cycle = cycle;
@@ -810,6 +820,27 @@ module lane_tb;
     drain("rate interleaved");
     $display("FIGURE lane_cycles_per_fragment_four_interleaved %0.2f",
              real'(last_out_cycle - start - 5) / real'(out_count - writes - 1));
+    // Messages of four fragments back to back, so that every fourth write closes its message.
+    for (int m = 0; m < 16; m++) begin
+      send_ctl(OP_BASE, 8'(m + 224), 58'hb_0000 + 58'(m * 4));
+      arm(8'(m + 224), 8'd3, 8'd1, 6'd0);
+    end
+    drain("rate closing setup");
+    writes = write_count;
+    start = cycle;
+    for (int m = 0; m < 16; m++) begin
+      for (int i = 0; i < 4; i++) begin
+        send_frag(8'(m + 224), 8'(i), 6'd0);
+      end
+    end
+    drain("rate closing");
+    $display("FIGURE lane_cycles_per_fragment_closing %0.2f",
+             real'(last_write_cycle - start - 5) / real'(write_count - writes - 1));
+    if (last_write_cycle - start - 5 != write_count - writes - 1) begin
+      $display("ERROR closing messages back to back took %0d cycles for %0d writes",
+               last_write_cycle - start - 4, write_count - writes);
+      errors++;
+    end
   endtask
 
   // CONTROL STAGE CASES
@@ -988,6 +1019,7 @@ module lane_tb;
     accept_expected = 0;
     accept_seen     = 0;
     out_count       = 0;
+    write_count     = 0;
     first_out_cycle = 0;
     reset_edges     = 0;
     for (int m = 0; m < 256; m++) begin
