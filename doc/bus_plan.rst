@@ -29,7 +29,7 @@ ingress broadcast        534 shared and    one at each lane's end        north u
                                            lane's end                    pulses north to the counters
 ``ctl_``                 69 a lane, and    control register at the       south down the spine from the north
                          3 returns         wheel, one at the lane's end  end, returns north
-``out_``                 581 a lane        the two-entry skid buffer at  L0, L1 and L3 along the spine to the
+``out_``                 596 a lane        the two-entry skid buffer at  L0, L1 and L3 along the spine to the
                                            the lane's end                merge, L2 around L3 in the spine
 ``whl_``                 18 a lane         one at the lane's end         north up the spine to the lane's
                                                                          wheel sequencer
@@ -74,9 +74,10 @@ Station, per lane           Flops        Where
 ``u_ctl_station``           69           lane end, beside the ``ctl_`` pins
 ``u_ctl_mux`` control       69           at the wheel, in the north band
 register (``ctl_*``)
-``u_out_station``           1,164        lane end, beside the ``out_`` pins: two
-                                         entries of 579 bits, pointers, count and
-                                         ``out_ready_q``
+``u_out_station``           1,195        lane end, beside the ``out_`` pins: two
+                                         entries of 594 bits, pointers, count,
+                                         ``out_ready_q`` and the head's record and
+                                         closing flags
 ``u_whl_station``           18           lane end, beside the ``whl_`` pins
 return registers            7            lane end: the credit return registers of
                                          the parser and of the control mux, the
@@ -120,7 +121,7 @@ The ``out_`` station takes a request whenever ``out_valid`` and
 register, so with the skid at the lane end every lane input is launched
 beside the lane. The long run of ``out_`` is from the skid's head mux to
 the merge's write entries and completion queues, with ``pop`` returning
-from the merge in the same cycle. L2's ``out_`` pins stand at y 326 to 385
+from the merge in the same cycle. L2's ``out_`` pins stand at y 325 to 386
 and the merge's write entries in the inner corner at y 105 to 185, so for
 L2 that run is about 140 to 280 um each way.
 
@@ -153,7 +154,7 @@ would move the release edges given in the Mallorca-RXP interface, section
 Lane pin groups
 ---------------
 
-All 1,221 lane ports stand on the lane's spine-facing edge (east in the
+All 1,236 lane ports stand on the lane's spine-facing edge (east in the
 lane's own frame), on M4 and M6 alternately at every second track. The
 technology LEF gives M4 a pitch of 48 nm and M6 a pitch of 64 nm, both
 horizontal, so a pin takes 96 nm of edge on M4 and 128 nm on M6.
@@ -168,8 +169,8 @@ both                            2,278, or 18.2 per um
 
 The groups follow one another from the lane's south end in the order
 below, and the pins are spread evenly over the whole edge, so a group's
-span is in proportion to its port count. The 1,221 pins then take every
-1.9th place, about one pin every 0.1 um. The broadcast arrives from the
+span is in proportion to its port count. The 1,236 pins then take every
+1.8th place, about one pin every 0.1 um. The broadcast arrives from the
 south, ``ctl_`` and ``whl_`` run to the north end, and ``out_`` lies
 between, because the merge is north of L0 and L1 but south of L3 and L2.
 Within a group, ports are in name order and bus bits in index order.
@@ -177,15 +178,15 @@ Within a group, ports are in name order and bus bits in index order.
 ==========================  =====  ============================
 Group                       Ports  Span from the south end (um)
 ==========================  =====  ============================
-``frag_``                   539    0 to 55.2
-``out_``                    581    55.2 to 114.7
-clock, reset and scan       11     114.7 to 115.8
-``ctl_``                    72     115.8 to 123.2
+``frag_``                   539    0 to 54.5
+``out_``                    596    54.5 to 114.8
+clock, reset and scan       11     114.8 to 115.9
+``ctl_``                    72     115.9 to 123.2
 ``whl_``                    18     123.2 to 125
-total                       1,221
+total                       1,236
 ==========================  =====  ============================
 
-Packed at every second track the groups would need 67 um of edge. The
+Packed at every second track the groups would need 68 um of edge. The
 spread leaves the other 46% of the places free, which eases the top's
 access to the pins and leaves room for a change of the port list or of the
 lane's aspect.
@@ -239,15 +240,15 @@ Signals                                            A      B      C
 ingress broadcast to the lanes north of the cut    536    535    0
 ``frag_credit`` of those lanes                     2      1      0
 ``frag_drop`` and code to the counters (3 a lane)  6      9      12
-``out_`` of L3                                     581    0      0
-``out_`` of L2                                     581    581    0
+``out_`` of L3                                     596    0      0
+``out_`` of L2                                     596    596    0
 ``ctl_`` and its returns (72 a lane)               144    216    288
 ``whl_`` (18 a lane)                               36     54     72
 record and write-error pulses to the counters      3      3      3
 lane scan (8 a lane), ``scan_en``, ``test_mode``   18     10     2
 top chains 16 to 18, in and out                    6      6      6
 ``core_clk``, core reset, core reset to APB        3      3      3
-total                                              1,916  1,418  386
+total                                              1,946  1,433  386
 =================================================  =====  =====  =====
 
 The open tracks are those of the top's track grid across the cut, less
@@ -282,21 +283,22 @@ L3-L2  M6     159 (147)        21 (14.3%)        126                   0
 Cut    Planned  Of open M5 and M7       Of open M3, M5 and M7   M5 and M7 used, run 031
        signals                                                  global route
 =====  =======  ======================  ======================  ============================
-A      1,916    81.8% of 2,341          44.7% of 4,286          1,348, 57.6%
-B      1,418    60.5% of 2,344          33.1% of 4,288          926, 39.5%
+A      1,946    83.1% of 2,341          45.4% of 4,286          1,348, 57.6%
+B      1,433    61.1% of 2,344          33.4% of 4,288          926, 39.5%
 C      386      16.5% of 2,344          9.0% of 4,288           137, 5.8%
 =====  =======  ======================  ======================  ============================
 
 We aim to hold every cut below 70% of the open M5 and M7 tracks, so that
 the long buses need no M3, which stays for the stations and the spine's
-own logic. The spine width of 70 um was set on that aim with half of L2's
-``out_`` over L3 (1,660 signals at cut A, 69.5 um at 34.1 tracks per um).
-With the whole bus in the spine cut A plans 1,916 signals, 81.8% of the
-2,341 open tracks of the built grid, so the plan misses its own aim at
-cut A by count. Holding 70% would take a spine of 1,916 / (0.7 x 33.4) =
-82 um. The global router of run 031 kept M5 and M7 at 57.6% there by
-routing 1,332 wires on M3, and 535 of the 1,211 bus wires that the check
-finds at cut A are on M3. These use figures are estimates from global
+own logic. The spine width of 70 um was set at RTL freeze on that aim with
+half of L2's ``out_`` over L3, when cut A held 1,660 signals (69.5 um at
+34.1 tracks per um). With the 596-bit ``out_`` bus that layout holds 1,690
+signals at cut A and would need 70.8 um. With the whole bus in the spine
+cut A plans 1,946 signals, 83.1% of the 2,341 open tracks of the built
+grid, so the plan misses its own aim at cut A by count. Holding 70% would
+take a spine of 1,946 / (0.7 x 33.4) = 83 um. The global router of run 031
+kept M5 and M7 at 57.6% there by routing 1,332 wires on M3, and 535 of the
+1,211 bus wires that the check finds at cut A are on M3. These use figures are estimates from global
 route.
 
 The "bus wires" column counts the router's wires at the cut that the check
@@ -310,8 +312,8 @@ L2 feedthrough
 --------------
 
 The feedthrough is the option that takes ``out_data[511:256]`` of L2 (256
-bits, southbound) over L3 on M7 and leaves the other 325 bits of L2's
-``out_`` in the spine. It is not built, so the plan above keeps all 581
+bits, southbound) over L3 on M7 and leaves the other 340 bits of L2's
+``out_`` in the spine. It is not built, so the plan above keeps all 596
 bits in the spine. Its path would be as follows.
 
 #. From L2's pins the 256 bits run south in the spine to the channel
@@ -349,7 +351,7 @@ M2, M4 and M6 across the channel                    592, of which 256 used (43%)
 
 The channels are where the feedthrough is tightest. A channel of the
 built floorplan (``LANE_CHANNEL`` of 10 um, 10.17 um on the lane grid)
-offers 359 free M4 and M6 tracks and 592 with M2, so a turn of all 581
+offers 359 free M4 and M6 tracks and 592 with M2, so a turn of all 596
 bits of L2's ``out_`` could not pass it on M4 and M6 and would fill it
 with M2, and the rest of the bus stays in the spine. The top's M7 straps
 over each lane feed the lane's M6 supply pins. Three pairs of them stand
@@ -454,9 +456,9 @@ stops at the die's south edge.
 ======  ==================  ==================  ==================  ==================
 Lane    ``frag_`` y         ``out_`` y          ``ctl_`` y          ``whl_`` y
 ======  ==================  ==================  ==================  ==================
-L0, L1  0 to 95.776         15.776 to 155.276   76.376 to 163.776   83.776 to 165.576
-L3      95.744 to 230.944   150.944 to 290.444  211.544 to 298.944  218.944 to 300.744
-L2      230.912 to 366.112  286.112 to 425.612  346.712 to 434.112  354.112 to 435.912
+L0, L1  0 to 95.076         15.076 to 155.376   76.476 to 163.776   83.776 to 165.576
+L3      95.744 to 230.244   150.244 to 290.544  211.644 to 298.944  218.944 to 300.744
+L2      230.912 to 365.412  285.412 to 425.712  346.812 to 434.112  354.112 to 435.912
 ======  ==================  ==================  ==================  ==================
 
 The regions of L0, L3 and L2 span x 126.36 to 166.36, and those of L1 x
@@ -633,7 +635,10 @@ Results on lane run 030
 Run 030 is the current lane placement on the 126.36-um outline with
 8.64-um macro channels (``build/flow_ch8.64/rxp_lane/7_place.odb``). The
 lane role passes with no miss, and reading and checking the lane takes
-under 1 s.
+under 1 s. Run 030 has the lane's earlier 1,221 ports, without
+``out_closing`` and ``out_result``, and was checked against the spans of
+that port list, shown below. No lane with the 1,236 ports has been placed
+yet.
 
 =======================  =====  ==================  ==================  ======
 Pin group                Ports  Placed span (um)    Planned span (um)   Result
@@ -682,7 +687,9 @@ Results on run 031
 
 Run 031 is the current top, on the 126.36-um lanes, taken to global
 route. The station figures are the same on its placed, tree and
-global-routed databases. The check reports 29 misses.
+global-routed databases. The check reports 29 misses. They were taken with
+the station regions of the lane's earlier 1,221-port pin edge, which lie
+up to 0.7 um from those above.
 
 ====================================  ==========  ==========  ==========  ==========
 Registers outside their region        L0          L1          L3          L2

@@ -17,7 +17,8 @@ LANE_PORTS = [("core_clk", "INPUT", 1), ("core_rst_n", "INPUT", 1), ("scan_en", 
               ("ctl_valid", "INPUT", 1), ("ctl_op", "INPUT", 2), ("ctl_msg", "INPUT", 8), ("ctl_arg", "INPUT", 58),
               ("ctl_credit", "OUTPUT", 1), ("ctl_accept", "OUTPUT", 1), ("ctl_reject", "OUTPUT", 1),
               ("out_valid", "OUTPUT", 1), ("out_ready", "INPUT", 1), ("out_record", "OUTPUT", 1),
-              ("out_msg", "OUTPUT", 8), ("out_addr", "OUTPUT", 58), ("out_data", "OUTPUT", 512),
+              ("out_closing", "OUTPUT", 1), ("out_result", "OUTPUT", 14), ("out_msg", "OUTPUT", 8),
+              ("out_addr", "OUTPUT", 58), ("out_data", "OUTPUT", 512),
               ("whl_valid", "OUTPUT", 1), ("whl_set", "OUTPUT", 1), ("whl_msg", "OUTPUT", 8), ("whl_slot", "OUTPUT", 8)]
 
 
