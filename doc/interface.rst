@@ -130,10 +130,11 @@ Record bits    Name        Meaning
 
 A record of a completed message has ``holes`` all zero. A record leaves
 ``cpl_`` only after the B responses of every write of its lane that the
-merge unit issued before it have arrived (the write fence). Records of one
-lane leave in the order their lane closed the messages. Records of
-different lanes are taken round robin among the lanes whose oldest record
-has its fence met, starting after the lane taken last.
+merge unit issued before it have arrived (the write fence). The write of a
+message's closing fragment counts as issued before the message's record.
+Records of one lane leave in the order their lane closed the messages.
+Records of different lanes are taken round robin among the lanes whose
+oldest record has its fence met, starting after the lane taken last.
 
 APB (``apb_``)
 ~~~~~~~~~~~~~~
@@ -283,7 +284,7 @@ Fragment (index, frag, generation)
   sets its bitmap bit, raises the arrived count and gives one write of its
   payload to ``base + 64 * frag``. The fragment that brings the arrived
   count to the count closes the message: it becomes FREE, a record with
-  ``expired`` 0 and empty ``holes`` follows that write, and the lane asks
+  ``expired`` 0 and empty ``holes`` goes with that write, and the lane asks
   the wheel to clear its bit.
 
 Expire (index, slot, revolution)
@@ -389,17 +390,21 @@ Flow control and rates
 * Each lane stages ``STAGING_ENTRIES`` writes. When staging is full the
   pipeline holds and the input buffer fills.
 * A lane decides one operation per cycle. While one lane's beats come back
-  to back, ingress refuses at most a beat for each message that the lane
-  completes, two for each arm, base write or early expire that acts, and
-  one for any other control operation, less two after the lane was idle.
-  A control operation that does not act and reaches the decision while
-  full staging holds the lane for a record costs no beat of its own.
-  When lanes share the traffic, a lane also loses a cycle when the merge
-  writes for another lane while its staging is full.
+  to back, ingress refuses at most two beats for each arm, base write or
+  early expire that acts and one for any other control operation, less two
+  after the lane was idle. A message that the lane completes costs no beat,
+  because its record leaves the lane in the same ``out_`` transfer as its
+  closing write. When lanes share the traffic, a lane also loses a cycle
+  when the merge writes for another lane while its staging is full.
+* The completion unit holds up to two records of each lane while they wait
+  for their write fence. When both are waiting, the lane's next record and
+  every later write of the lane wait at the merge unit until one of the two
+  is released to ``cpl_``. A closing write leaves even then, and only its
+  record waits.
 * The block runs at one beat per cycle (543 Gb/s of payload) only while
   each lane's beats leave it a free cycle for each of these, the AXI host
-  takes one write per cycle, and B responses keep fewer than 32 writes per
-  AWID outstanding. Messages of at least 22 fragments on average keep up
+  takes one write per cycle, B responses keep fewer than 32 writes per
+  AWID outstanding, and each lane's records find room in its queue. Messages of at least 22 fragments on average keep up
   with the arm rate but are not enough on their own.
 
 Latency
@@ -503,13 +508,18 @@ ctl_arg           in     58      base write: base[63:6]; arm: count_m1 in 7:0, s
 ctl_credit        out    1       one pulse per freed control buffer entry
 ctl_accept        out    1       pulse: an arm or base write found the message FREE and took effect
 ctl_reject        out    1       pulse: an arm or base write found the message ARMED
-out_valid         out    1       a write request or a record
+out_valid         out    1       a write request or an expire record
 out_ready         in     1
-out_record        out    1       0 write request, 1 record
+out_record        out    1       0 write request, 1 expire record
+out_closing       out    1       1 when the write closes its message, whose record
+                                 goes with it
+out_result        out    14      count_m1 in 13:6 and gen in 5:0 of the message's
+                                 context, the fields of a closing write's record
 out_msg           out    8       message index
-out_addr          out    58      write address bits 63:6 (zero for a record)
-out_data          out    512     write: payload; record: holes in 255:0, gen in 261:256,
-                                 count_m1 in 269:262, expired in 270, zero above
+out_addr          out    58      write address bits 63:6 (zero for an expire record)
+out_data          out    512     write: payload; expire record: holes in 255:0, gen in
+                                 261:256, count_m1 in 269:262, expired (1) in 270, zero
+                                 above
 whl_valid         out    1       a wheel request
 whl_set           out    1       1 set, 0 clear
 whl_msg           out    8       message index (the bit in the row)

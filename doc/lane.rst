@@ -317,7 +317,7 @@ expire, early  ARMED, context slot equals the       stays ARMED with its count a
                                                     expire changes nothing
 fragment       ARMED, gen equals context gen,       bit into the write buffer, arrived + 1, write
                ``frag <= count_m1``, bit clear      entry into staging. If arrived equalled count_m1:
-                                                    FREE, arrived 0, record follows the write, wheel
+                                                    FREE, arrived 0, record goes with the write, wheel
                                                     clear (index, context slot)
 =============  ===================================  ===================================================
 
@@ -366,24 +366,21 @@ register of its own, set when staging is not empty after the edge. ST adds
 at most one entry per cycle, and ``out_`` removes at most one. An entry is
 one of:
 
-* a write (address, payload) of an accepted fragment that did not close its
-  message,
-* a write of the closing fragment with its record attached (generation and
-  count_m1). When ``out_`` takes the write, the entry sets its sent flag
-  and is not rewritten. From the next cycle the port shows the entry as the
-  record (``expired`` 0, holes zero, address zero), and the entry is freed
-  when the record is taken,
+* a write (address, payload) of an accepted fragment,
 * an expire record.
 
-The port shows every record with zero address and zero data above bit
-270, whatever the entry holds there, so an expire stores only bits 270:0
-of its record.
+Every entry also holds the closing flag and the message's count_m1 and
+generation from the registered context. The port shows them on
+``out_closing`` and ``out_result``, so the write of a closing fragment
+carries its completion record (``expired`` 0, holes zero) and leaves in
+one transfer. The port shows an expire record with zero address and zero
+data above bit 270, whatever the entry holds there, so an expire stores
+only bits 270:0 of its record.
 
 So ``out_`` carries writes and records in exactly the order that ST decided
-them, and a completion record always follows the write of its closing
-fragment, with no arbitration between the two kinds. A record's
-``out_addr`` is zero. The staging count after edge c, on which ``hold``
-depends, counts the entries that remain after that edge's transfer.
+them, one entry per transfer, with no arbitration between the two kinds.
+The staging count after edge c, on which ``hold`` depends, counts the
+entries that remain after that edge's transfer.
 
 Wheel requests and pulses
 -------------------------
@@ -459,16 +456,19 @@ Rates
 * One fragment per cycle while every claim is granted and staging drains.
   Consecutive fragments of one message claim one entry in each bank for
   the first fragment on that bank, and hit afterwards. Interleaved
-  fragments of up to four messages hit the same way.
+  fragments of up to four messages hit the same way. A closing fragment
+  costs nothing more, because its record leaves with its write.
 * Arms, base writes and reserved operations cost the pipeline no cycle
   while it leaves them free cycles: an arm's base read and a context write
   each need a cycle in which the pipeline does not read the context SRAM
   (any cycle without a fragment, and any fragment that follows an
   operation on its own message), an arm's state write a cycle in which ST
   writes no state, and a zero word a cycle in which ST does not write its
-  bank. A step that finds none for four cycles takes one (see Control
-  stage), so an arm can cost up to four cycles and a base write one. A fragment of a message whose control operation is at the head
-  waits for it, and so does the fragment behind it in the buffer.
+  bank. A base read, context write or zero word that finds none for four
+  cycles takes one (see Control stage), so an arm can cost up to two
+  cycles and a base write one. A fragment of a message whose control
+  operation is at the head waits for it, and so does the fragment behind
+  it in the buffer.
 * An expire takes a pipeline cycle. An early expire takes one more only
   when another expire would decide right after it.
 * Worst case, every fragment on one bank in rows that miss its write
@@ -489,7 +489,7 @@ Path                                  First edge with the output high
 ``frag_valid`` to ``frag_credit``     k+2
 ``ctl_valid`` to ``ctl_credit``       k+2 for an expire, k+3 for a base write
                                       or an arm
-fragment to ``out_valid`` (write)     k+5, record of a closing fragment k+6
+fragment to ``out_valid`` (write)     k+5, a closing fragment's record with it
 expire to ``out_valid`` (record)      k+5
 arm to ``whl_valid`` (set)            k+4
 early expire to ``whl_valid`` (set)   k+5
@@ -539,18 +539,20 @@ free SRAM or state cycle, a base write accepted just before a reset, a
 fragment that waits behind a held pipeline while the arm of its message is
 decided, a last
 fragment meeting its expire at offsets -4 to 4, address carries,
-back-pressure on ``out_``, a reset of four cycles with staging full followed
-by an arm in the first cycle after it, and random traffic on 8 to 128
-messages. Every output must be low at each edge in reset after the first.
-The bench fails unless holds, landings in both SRAM paths, context skips,
-control decisions in a cycle that also issues a fragment, zero words that
-wait for a bank, bitmap forwarding from ST's write, claim stalls and
-context writes have all occurred. Since both buffers pop in one cycle only
-for operations on different messages, the model takes the control
-operation first. It checks sets in order and clears in order, each kind on
-its own, because the control stage and ST send them. It
+back-pressure on ``out_``, messages of four fragments back to back, a reset
+of four cycles with staging full followed by an arm in the first cycle
+after it, and random traffic on 8 to 128 messages. Every output must be
+low at each edge in reset after the first. The bench fails unless holds,
+landings in both SRAM paths, context skips, control decisions in a cycle
+that also issues a fragment, zero words that wait for a bank, bitmap
+forwarding from ST's write, claim stalls and context writes have all
+occurred. Since both buffers pop in one cycle only for operations on
+different messages, the model takes the control operation first. It
+checks sets in order and clears in order, each kind on its own, because
+the control stage and ST send them. It
 counts the ``ctl_accept`` pulses against its model and fails when
-``ctl_accept`` and ``ctl_reject`` are high together.
+``ctl_accept`` and ``ctl_reject`` are high together, and when messages of
+four fragments back to back take more than one cycle per fragment.
 
 Its arms and expires all carry revolution 0, so the unit bench never sees
 an early expire or the hold that follows it. Those are covered by the
@@ -568,5 +570,6 @@ arm to ``ctl_accept``                     3 edges
 arm to ``whl_valid``                      4 edges
 consecutive fragments of one message      1.00 cycles per fragment
 four messages interleaved                 1.00 cycles per fragment
+messages of four fragments back to back   1.00 cycles per fragment
 every fragment on bank 0, rows missing    1.95 cycles per fragment
 ========================================  ========

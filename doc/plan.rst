@@ -54,9 +54,10 @@ lane reports whether it accepted or rejected each arm, the top shows these
 outcomes in queue order in DESC_RESULT, and software starts a message's
 sender only once its arm is shown accepted. At each tick the walker reads
 and clears one row and sends an expire for each set bit on the same
-``ctl_`` bus. A record leaves the lane on ``out_`` behind the writes of its
-own message, and the completion unit holds it until the B responses of
-those writes have arrived.
+``ctl_`` bus. A record leaves the lane on ``out_``, a completed message's
+record with the write of its last fragment and an expired message's record
+behind its writes, and the completion unit holds it until the B responses
+of those writes have arrived.
 
 Every decision about a message is taken at the state stage of its lane, so
 the races between arms, fragments and expires are settled in one pipeline.
@@ -583,32 +584,34 @@ first placement); at 8.64 um every bank's connections lie east of it.
 Lane pin edge
 ~~~~~~~~~~~~~
 
-The interface's lane port table gives 1,221 ports.
+The interface's lane port table gives 1,236 ports.
 
 ============================================  =====
 Group                                         Ports
 ============================================  =====
 ``frag_`` (535 in, 4 out)                     539
 ``ctl_`` (69 in, 3 out)                       72
-``out_`` (580 out, ``out_ready`` in)          581
+``out_`` (595 out, ``out_ready`` in)          596
 ``whl_``                                      18
 clock, reset, ``scan_en``, ``scan_in``,       11
 ``scan_out``
-total                                         1,221
+total                                         1,236
 ============================================  =====
 
 Pins stand on M4 (pitch 48 nm) and M6 (pitch 64 nm) at every second track.
 That gives 10.4 pins per um on M4 and 7.8 on M6, or 18.2 per um together.
 The 125-um edge has 1,302 places on M4 and 976 on M6, 2,278 in all, so the
-ports fill 54% of it and need 67 um of edge. The Mallorca-RXP bus plan
+ports fill 54% of it and need 68 um of edge. The Mallorca-RXP bus plan
 gives the order of the groups along the edge.
 
 Top outline
 ~~~~~~~~~~~
 
 The long leg is one lane and the spine, 126.36 + 70 = 196.36 um wide. The
-spine width follows from the busiest cut in the bus plan, where 1,660
-signals at 70% of the free M5 and M7 tracks (34.1 a um) need 69.5 um. The
+spine width was set at RTL freeze from the busiest cut of the bus plan with
+half of L2's ``out_`` bus over L3, where 1,660 signals at 70% of the free
+M5 and M7 tracks (34.1 a um) needed 69.5 um. With the lane's 596-bit
+``out_`` bus that cut holds 1,690 signals and would need 70.8 um. The
 short leg adds L1 against the spine and a margin of two core insets
 (2 x 0.54 um), so the top is 196.36 + 126.36 + 1.08 = 323.80 um wide. The
 height is three lanes and two 10-um channels (3 x 125 + 2 x 10 = 395 um)
@@ -768,17 +771,20 @@ The arm rate is not the only limit. A lane decides one operation per
 cycle, and its fragment buffer covers the four-cycle credit loop with two
 entries to spare. Once those are used, every lane cycle spent on anything
 but a fragment refuses a beat while that lane's beats come back to back.
-A completed message costs one cycle, because its record leaves ``out_`` in
-the cycle after its write from the same staging entry, and with two
-entries the pipeline holds for it. An arm or base write that acts costs
-two (its issue and the context write), and so does an early expire (its
-issue and the wheel-set hold). Over four lanes the merge's round robin
-adds a cycle whenever it writes for another lane while a lane's staging is
-full. The bench's ``lane_rate`` run measures 534.0 and 536.2 Gb/s for one
-lane's in-order messages, 514.8 Gb/s for a 256-fragment message under
-eight arms, and 542.6 Gb/s (in order) and 541.5 Gb/s (sprayed) for
-sustained batches of 16 messages, so the block does not reach 543 Gb/s
-or the specification's 542.7 Gb/s on such traffic. The balanced workload
+A completed message costs nothing, because its record leaves ``out_`` with
+the write of its closing fragment in one transfer. An arm or base write
+that acts costs two (its issue and the context write), and so does an
+early expire (its issue and the wheel-set hold). Over four lanes the
+merge's round robin adds a cycle whenever it writes for another lane while
+a lane's staging is full. A lane also waits while both entries of its
+record queue in the completion unit hold records whose write fence is not
+yet met, and the merge then loses every cycle in which no other lane has a
+write. The bench's ``lane_rate`` run (seed 1) measures 542.9 Gb/s with no
+beat refused for one lane's in-order messages, 514.8 Gb/s for a
+256-fragment message under eight arms, and 542.69 Gb/s (in order, 20 of
+41,966 offered cycles refused) and 541.4 Gb/s (sprayed, 120 of 42,602) for
+sustained batches of 16 messages, so the block does not reach 543 Gb/s or
+the specification's 542.7 Gb/s on the last three. The balanced workload
 reaches 542.9 Gb/s.
 
 Staging absorption
