@@ -102,7 +102,8 @@ then completes on its own, and the next write is loaded in the cycle after
 both have completed, so with ``axi_awready`` and ``axi_wready`` held high
 one write leaves per cycle. Writes of one lane leave in the order the lane
 accepted the fragments. Writes of different lanes are interleaved round
-robin. At most 32 writes per AWID are outstanding (AW taken, B not yet
+robin, except that lanes whose two-entry ``out_`` station at the merge is
+full go first, round robin among them. At most 32 writes per AWID are outstanding (AW taken, B not yet
 received). A lane at that limit holds only its own writes. B responses of one AWID return in order, as AXI4 requires.
 
 Completion (``cpl_``)
@@ -396,11 +397,11 @@ Flow control and rates
   because its record leaves the lane in the same ``out_`` transfer as its
   closing write. When lanes share the traffic, a lane also loses a cycle
   when the merge writes for another lane while its staging is full.
-* The completion unit holds up to two records of each lane while they wait
-  for their write fence. When both are waiting, the lane's next record and
-  every later write of the lane wait at the merge unit until one of the two
-  is released to ``cpl_``. A closing write leaves even then, and only its
-  record waits.
+* The completion unit holds up to four records of each lane while they wait
+  for their write fence. When all four are waiting, the lane's next record
+  and every later write of the lane wait at the merge unit until one of
+  them is released to ``cpl_``. A closing write leaves even then, and only
+  its record waits.
 * The block runs at one beat per cycle (543 Gb/s of payload) only while
   each lane's beats leave it a free cycle for each of these, the AXI host
   takes one write per cycle, B responses keep fewer than 32 writes per

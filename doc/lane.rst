@@ -70,9 +70,10 @@ issue       buffer heads, write buffer rows, claims       IS register (operation
 IS          IS register, drives the SRAM addresses        context read unless skipped, bank ``b``
                                                           read when the bank flag ``rd[b]`` is set
 AC          state table at ``msg`` (256:1 mux) with the   ST registers: state, arrived count, context
-            state bypass, SRAM read data, landing         bits 79:0, the check flags, the fragment's
-            registers or ST's context, bitmap             new bitmap word, and the payload or expire
-            forwarding                                    record (landing registers during a hold)
+            state bypass, SRAM read data, the context     bits 79:0, the check flags, the fragment's
+            landing register or ST's context, bitmap      new bitmap word, and the payload or expire
+            forwarding                                    record (context landing register during a
+                                                          hold)
 ST          ST registers only                             state table, write buffers, staging,
                                                           ``whl_``, ``frag_drop``
 control     control buffer head, state table at the       context write register, state table,
@@ -168,11 +169,14 @@ write and the control stage go on.
 The IS operation fires in a cycle when IS is valid and neither ``hold`` nor
 the control stage's yield (see Control stage) is set.
 Only a firing operation reads SRAM for the pipeline, and it moves to AC at
-the end of that cycle. Every such read lands in a register at the next
+the end of that cycle. Its context read lands in a register at the next
 edge: through the AC selection into the ST registers when that edge
-advances the pipeline, and into the landing registers when ``hold`` is set.
-An operation that waited in AC takes its data from the landing registers
-when it moves on.
+advances the pipeline, and into the context landing register when ``hold``
+is set. A bitmap bank instead reads the AC operation's row again in every
+held cycle, because the SRAM output is not kept in a cycle without a read,
+and the row cannot change while the operation is in flight. An operation
+that waited in AC takes its context from the landing register and its
+words from the last read when it moves on.
 
 Control stage
 -------------
@@ -236,8 +240,9 @@ Bitmap banks and write buffers
 Each bank has a write buffer of four entries (valid, row, 64-bit word).
 Rows in one write buffer are distinct, so an entry holds the newest word of
 its row. A bank does at most one access per cycle: a read for the IS
-operation that fires, or else a drain. An entry drains in a cycle when it
-was chosen for that cycle and the bank is not read in it.
+operation that fires, a repeated read for the AC operation during a hold,
+or else a drain. An entry drains in a cycle when it was chosen for that
+cycle and the bank is not read in it.
 
 Drain rule
   In cycle c-1 the lane chooses the entry to drain in cycle c. It is the
@@ -256,7 +261,7 @@ Hit rule
   operation moves to ST, the word of bank ``b`` for message ``msg`` is, in
   this order: the word that ST writes into row ``msg`` of bank ``b`` in that
   same cycle, the write buffer entry of row ``msg``, and otherwise the word
-  read when the operation fired (from the landing register after a hold).
+  read when the operation fired (or read again during a hold).
   Because a row is never drained while an operation on it is in flight, an
   operation that skipped its read still finds the entry, and an operation
   that read a stale word finds the newer entry. No write to row ``msg`` can
@@ -447,7 +452,8 @@ state bypass                   decision in ST to the state read of AC, same inde
 context skip                   ST's registered context to a fragment in AC, same index
 bitmap                         ST's bitmap write and the write buffer entry to AC, same bank
                                and row (hit rule)
-landing registers              SRAM read data held while ``hold`` is set
+landing register               context read data held while ``hold`` is set, and the banks'
+                               reads repeated in each held cycle
 =============================  ================================================================
 
 Rates
@@ -465,7 +471,7 @@ Rates
   operation on its own message), an arm's state write a cycle in which ST
   writes no state, and a zero word a cycle in which ST does not write its
   bank. A base read, context write or zero word that finds none for four
-  cycles takes one (see Control stage), so an arm can cost up to two
+  cycles takes one (see Control stage), so an arm can cost up to three
   cycles and a base write one. A fragment of a message whose control
   operation is at the head waits for it, and so does the fragment behind
   it in the buffer.
@@ -504,7 +510,8 @@ Reset
 
 ``core_rst_n`` is synchronous, driven by a register of the top. At the
 first edge at which it is sampled low every message becomes FREE, and both
-buffers, the three stages, the write buffers, staging, the landing flags,
+buffers, the three stages, the write buffers, staging, the read and landing
+flags,
 the control stage's flags, the zero-word and state-write flags, the yield,
 ``hold`` and every output register are cleared. A context write that waits
 in its register still reaches the SRAM in the first cycle of the reset, and

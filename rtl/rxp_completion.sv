@@ -35,7 +35,8 @@ module rxp_completion (
   output logic         record_expired
 );
 
-  localparam int QueueDepth = 2;
+  localparam int QueueDepth = 4;
+  localparam int PointerBits = $clog2(QueueDepth);
 
   // RESPONSE REGISTER
   logic       b_valid;
@@ -165,9 +166,11 @@ module rxp_completion (
 
   for (genvar k = 0; k < 4; k++) begin : g_queue
     logic [5:0]   entry_owed [QueueDepth];
-    logic         write_pointer;
-    logic         read_pointer;
-    logic [1:0]   count;
+    logic [7:0]   entry_msg [QueueDepth];
+    logic [270:0] entry_body [QueueDepth];
+    logic [PointerBits-1:0] write_pointer;
+    logic [PointerBits-1:0] read_pointer;
+    logic [PointerBits:0]   count;
 
     for (genvar i = 0; i < QueueDepth; i++) begin : g_entry
       logic         entry_clk;
@@ -176,7 +179,7 @@ module rxp_completion (
 
       rxp_clock_gate u_entry_gate (
         .clk_in  (clk),
-        .enable  ((record_push[k] & (write_pointer == 1'(i))) | !rst_n),
+        .enable  ((record_push[k] & (write_pointer == PointerBits'(i))) | !rst_n),
         .scan_en (scan_en),
         .clk_out (entry_clk)
       );
@@ -186,10 +189,13 @@ module rxp_completion (
         body <= record_body[k];
       end
 
+      assign entry_msg[i] = msg;
+      assign entry_body[i] = body;
+
       always_ff @(posedge clk) begin
         if (!rst_n)
           entry_owed[i] <= 6'd0;
-        else if (record_push[k] && write_pointer == 1'(i))
+        else if (record_push[k] && write_pointer == PointerBits'(i))
           entry_owed[i] <= outstanding[k] + {5'd0, record_closing[k]} - {5'd0, b_done[k]};
         else if (b_done[k] && entry_owed[i] != 6'd0)
           entry_owed[i] <= entry_owed[i] - 6'd1;
@@ -198,20 +204,20 @@ module rxp_completion (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_pointer <= 1'b0;
-        read_pointer <= 1'b0;
-        count <= 2'd0;
+        write_pointer <= '0;
+        read_pointer <= '0;
+        count <= '0;
       end else begin
-        write_pointer <= write_pointer ^ record_push[k];
-        read_pointer <= read_pointer ^ queue_pop[k];
-        count <= count + {1'b0, record_push[k]} - {1'b0, queue_pop[k]};
+        write_pointer <= write_pointer + PointerBits'(record_push[k]);
+        read_pointer <= read_pointer + PointerBits'(queue_pop[k]);
+        count <= count + (PointerBits + 1)'(record_push[k]) - (PointerBits + 1)'(queue_pop[k]);
       end
     end
 
-    assign record_room[k] = count != 2'(QueueDepth);
-    assign eligible[k] = (count != 2'd0) & (entry_owed[read_pointer] == 6'd0);
-    assign queue_msg[k] = read_pointer ? g_entry[1].msg : g_entry[0].msg;
-    assign queue_body[k] = read_pointer ? g_entry[1].body : g_entry[0].body;
+    assign record_room[k] = count != (PointerBits + 1)'(QueueDepth);
+    assign eligible[k] = (count != '0) & (entry_owed[read_pointer] == 6'd0);
+    assign queue_msg[k] = entry_msg[read_pointer];
+    assign queue_body[k] = entry_body[read_pointer];
   end
 
   // ROUND ROBIN

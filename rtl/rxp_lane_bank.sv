@@ -40,21 +40,24 @@ module rxp_lane_bank #(
 
   logic [63:0]           read_data;
   logic                  read_pending;
-  logic                  land_valid;
-  logic [63:0]           land_word;
+  logic                  reread;
 
   // SRAM PORT
   // The drain takes its row and word straight from the chosen entry. That entry cannot change
   // between the choice and the drain, because ST writes only its own row or a free entry.
-  assign drained    = drain_go && !read_en;
+  // While a hold keeps the AC operation from taking its word, the bank reads that row again in
+  // every held cycle, since the SRAM output is not kept in a cycle without a read. The row
+  // cannot change meanwhile, because it is never drained while the operation is in flight.
+  assign reread     = read_pending && hold;
+  assign drained    = drain_go && !read_en && !reread;
   assign drain_row  = row[drain_index];
   assign drain_word = word[drain_index];
 
   rxp_sram_256x64 u_sram (
     .clk   (clk),
-    .ce    (read_en | drain_go),
+    .ce    (read_en | reread | drain_go),
     .we    (drained),
-    .addr  (read_en ? read_row : drain_row),
+    .addr  (read_en ? read_row : reread ? access_row : drain_row),
     .wdata (drain_word),
     .rdata (read_data)
   );
@@ -146,7 +149,7 @@ module rxp_lane_bank #(
   assign access_current = write_en && (state_row == access_row);
 
   always_comb begin
-    access_word = land_valid ? land_word : read_data;
+    access_word = read_data;
     for (int e = 0; e < ENTRIES; e++) begin
       if (access_match[e]) begin
         access_word = word[e];
@@ -158,11 +161,16 @@ module rxp_lane_bank #(
   end
 
   // STATE STAGE WRITE
+  // A zero word goes in only in a cycle without a write from ST, and never into an entry that
+  // drains in that cycle.
   logic [ENTRIES-1:0]    state_match;
   logic [ENTRIES-1:0]    free_first;
   logic [ENTRIES-1:0]    entry_load;
   logic [7:0]            load_row;
   logic [63:0]           load_word;
+
+  assign load_row  = write_en ? state_row : clear_row;
+  assign load_word = write_en ? write_word : 64'd0;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_state
     assign state_match[e] = valid[e] && (row[e] == state_row);
@@ -178,7 +186,6 @@ module rxp_lane_bank #(
     end
   end
 
-  // The zero word of an arm goes in only in a cycle without a write from ST.
   assign clear_taken = clear_valid && !write_en
                        && (clear_hit || taken_entries < COUNT_BITS'(ENTRIES));
 
@@ -186,9 +193,6 @@ module rxp_lane_bank #(
                       !clear_taken        ? '0 :
                       clear_hit           ? clear_match :
                                             free_first;
-
-  assign load_row  = write_en ? state_row : clear_row;
-  assign load_word = write_en ? write_word : 64'd0;
 
   // WRITE BUFFER ENTRIES
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -212,29 +216,14 @@ module rxp_lane_bank #(
     );
   end
 
-  // READ LANDING
+  // READ DATA
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
-      land_valid   <= 1'b0;
     end else begin
-      read_pending <= read_en;
-      if (read_pending && hold) begin
-        land_valid <= 1'b1;
-      end else if (capture) begin
-        land_valid <= 1'b0;
-      end
+      read_pending <= read_en || reread;
     end
   end
-
-  rxp_lane_gated_reg #(.WIDTH(64)) u_land (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .load    (read_pending && hold),
-    .d       (read_data),
-    .q       (land_word)
-  );
 
   // CHECKS
   // Checks start after the first edge that samples rst_n low, since the registers keep their
@@ -254,9 +243,9 @@ module rxp_lane_bank #(
         else $error("bitmap write to a draining entry");
       assert (!(clear_taken && drained && clear_match[drain_index]))
         else $error("zero word into a draining entry");
-      assert (!(read_pending && hold && land_valid))
-        else $error("bitmap landing register overrun");
-      assert (!(capture && !land_valid && !read_pending))
+      assert (!(read_en && reread))
+        else $error("bitmap read and reread in one cycle");
+      assert (!(capture && !read_pending))
         else $error("bitmap capture without a read");
     end
   end

@@ -6,6 +6,7 @@ module rxp_merge (
 
   // heads of the out_ skid buffers
   input  logic [3:0]   head_valid,
+  input  logic [3:0]   head_full,        // the skid holds two entries
   input  logic [3:0]   head_record,
   input  logic [3:0]   head_closing,
   input  logic [13:0]  head_result [4],
@@ -72,13 +73,23 @@ module rxp_merge (
   end
 
   // ROUND ROBIN
-  // Each possible last grant has its own fixed priority chain, and
-  // last_grant, a register, only picks one of the four results. The grant
-  // selects the whole write bus, so it is kept a few gates from the flops.
+  // Lanes whose skid is full go first, round robin among them, and the
+  // others round robin after them. A lane that gets one beat after another
+  // fills its skid, and without the priority the round robin would give it
+  // a quarter of the writes while its beats keep coming, until its buffers
+  // fill and ingress stops. Each possible last grant has its own fixed
+  // priority chain, and last_grant, a register, only picks one of the
+  // results. The grant selects the whole write bus, so it is kept a few
+  // gates from the flops, and head_full comes from the skids' registers.
   logic [1:0] last_grant;
+  logic [3:0] urgent_wanted;
   logic [3:0] grant_after [4];
+  logic [3:0] urgent_after [4];
   logic [1:0] grant_index;
   logic       any_grant;
+  logic       any_urgent;
+
+  assign urgent_wanted = write_wanted & head_full;
 
   for (genvar l = 0; l < 4; l++) begin : g_priority
     localparam int First = (l + 1) % 4;
@@ -89,9 +100,15 @@ module rxp_merge (
     assign grant_after[l][Second] = write_wanted[Second] & !write_wanted[First];
     assign grant_after[l][Third] = write_wanted[Third] & !write_wanted[First] & !write_wanted[Second];
     assign grant_after[l][l] = write_wanted[l] & !write_wanted[First] & !write_wanted[Second] & !write_wanted[Third];
+
+    assign urgent_after[l][First] = urgent_wanted[First];
+    assign urgent_after[l][Second] = urgent_wanted[Second] & !urgent_wanted[First];
+    assign urgent_after[l][Third] = urgent_wanted[Third] & !urgent_wanted[First] & !urgent_wanted[Second];
+    assign urgent_after[l][l] = urgent_wanted[l] & !urgent_wanted[First] & !urgent_wanted[Second] & !urgent_wanted[Third];
   end
 
-  assign write_grant = grant_after[last_grant];
+  assign any_urgent = urgent_wanted != 4'd0;
+  assign write_grant = any_urgent ? urgent_after[last_grant] : grant_after[last_grant];
   assign grant_index = {write_grant[3] | write_grant[2], write_grant[3] | write_grant[1]};
   assign any_grant = write_wanted != 4'd0;
 

@@ -558,6 +558,7 @@ module rxp_top (
     .rst_n          (core_rst_sync_n),
     .scan_en        (scan_en),
     .head_valid     (head_valid),
+    .head_full      (~out_ready),
     .head_record    (head_record),
     .head_closing   (head_closing),
     .head_result    (head_result),

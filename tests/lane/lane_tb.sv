@@ -533,6 +533,16 @@ module lane_tb;
     end
   endtask
 
+  // Fragments 0 to count - 1 of one message, with fragment duplicate sent twice.
+  task automatic stream_with_duplicate(bit [7:0] msg, int count, int duplicate, bit [5:0] gen);
+    for (int f = 0; f < count; f++) begin
+      send_frag(msg, 8'(f), gen);
+      if (f == duplicate) begin
+        send_frag(msg, 8'(f), gen);
+      end
+    end
+  endtask
+
   // An arm of another message is decided in the one cycle of a stream whose fragment is
   // dropped, so the next accepted fragment's bitmap write holds back one of its zero words.
   task automatic test_arm_in_stream();
@@ -546,12 +556,7 @@ module lane_tb;
       arm(msg, 8'd23, 8'd12, 6'd7);
       drain("arm in stream setup");
       fork
-        for (int f = 0; f < 24; f++) begin
-          send_frag(msg, 8'(f), 6'd7);
-          if (f == 7) begin
-            send_frag(msg, 8'd7, 6'd7);
-          end
-        end
+        stream_with_duplicate(msg, 24, 7, 6'd7);
         begin
           idle(offset);
           arm(other, 8'd0, 8'd13, 6'd8);

@@ -15,7 +15,9 @@ for size in 256x64 256x128; do
   grep -q 'mem\[addr_in\] <= wd_in;' "$standin/fakeram_$size.v"
 done
 
-verilator --binary --timing --assert --x-assign unique --x-initial unique -j 2 -Wno-fatal -Wno-lint -Wno-style \
+# The bench's initial block is large enough that Verilator 5.046 splits it into several C++
+# functions and then loses a fork's join variable between them, so it is kept in one.
+verilator --binary --timing --assert --x-assign unique --x-initial unique --output-split-cfuncs 0 -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module lane_tb -GSTAGING_ENTRIES="$staging" -Mdir "$work/obj" -o lane_tb \
   "$rtl/rxp_clock_gate.sv" "$rtl/rxp_sram_256x64.sv" "$rtl/rxp_sram_256x128.sv" \
   "$rtl"/rxp_lane_*.sv "$rtl/rxp_lane.sv" \
