@@ -247,8 +247,12 @@ cycle and the bank is not read in it.
 Drain rule
   In cycle c-1 the lane chooses the entry to drain in cycle c. It is the
   lowest-numbered valid entry that is not draining in cycle c-1 and whose
-  row differs from the message index of every valid operation in IS, AC
-  and ST and of both buffer heads, all as seen in cycle c-1. The entry
+  row differs from the message index of both buffer heads and of every
+  valid operation in IS, AC and ST that touches the bank, all as seen in
+  cycle c-1. A fragment touches only bank ``frag[1:0]`` (the fragment
+  buffer head too), and an expire touches all four, so the zero words of
+  an arm in the banks that its message's fragments in flight do not use
+  can drain. The entry
   number is registered and the choice is made again in every cycle. In
   cycle c the chosen entry's row and word are written to the SRAM straight
   from the entry, and the entry is freed at edge c, unless the bank is read
@@ -262,9 +266,10 @@ Hit rule
   this order: the word that ST writes into row ``msg`` of bank ``b`` in that
   same cycle, the write buffer entry of row ``msg``, and otherwise the word
   read when the operation fired (or read again during a hold).
-  Because a row is never drained while an operation on it is in flight, an
-  operation that skipped its read still finds the entry, and an operation
-  that read a stale word finds the newer entry. No write to row ``msg`` can
+  Because a row is never drained from a bank while an operation on it that
+  touches the bank is in flight, an operation that skipped its read still
+  finds the entry, and an operation that read a stale word finds the newer
+  entry. No write to row ``msg`` can
   follow that cycle before the operation decides in ST, because only the
   operation in ST writes the buffers for a row that the pipeline holds.
 

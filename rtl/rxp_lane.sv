@@ -398,14 +398,21 @@ module rxp_lane #(
   logic [3:0]        bank_write;
   logic [63:0]       bank_new;
   logic [63:0]       access_word [4];
-  logic [4:0]        block_valid;
   logic [4:0][7:0]   block_row;
 
-  assign block_valid = {ctl_head_valid, frag_head_valid, st_valid, ac_valid, is_valid};
-  assign block_row   = {ctl_head_msg, frag_head_msg, st_op.msg, ac_op.msg, is_op.msg};
+  assign block_row = {ctl_head_msg, frag_head_msg, st_op.msg, ac_op.msg, is_op.msg};
 
+  // A fragment blocks the drains of its row only in its own bank, so that the zero words of
+  // the banks it does not use can leave.
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [1:0] inflight_claims;
+    logic [4:0] block_valid;
+
+    assign block_valid = {ctl_head_valid,
+                          frag_head_valid && frag_head_num[1:0] == 2'(b),
+                          st_valid && (!st_op.fragment || st_op.num[1:0] == 2'(b)),
+                          ac_valid && (!ac_op.fragment || ac_op.num[1:0] == 2'(b)),
+                          is_valid && (!is_op.fragment || is_op.num[1:0] == 2'(b))};
 
     assign inflight_claims = 2'(is_valid && is_op.claim[b])
                            + 2'(ac_valid && ac_op.claim[b])
