@@ -7,7 +7,7 @@
   // traffic the merge can also write for another lane while this one waits, and each such cycle
   // may cost the lane one more.
   localparam int RATE_SPARE = 2;
-  localparam int RATE_CONTROL_COST = 2;
+  localparam int RATE_CONTROL_COST = 3;    // waits of an arm's read, write and zero words
   localparam int RATE_LOOKBACK = 64;       // arms this long before a stretch count against it
   localparam int RATE_GAP = 2;             // cycles of other beats that a stretch may span
   localparam real RATE_REQUIRED_GBPS = 543.0;
@@ -240,7 +240,9 @@
     wait_records(4000);
   endtask
 
-  // One message of 256 fragments while software arms eight other messages of its lane.
+  // One message of 256 fragments while software arms eight other messages of its lane. The
+  // fragments follow one another on one message, so the arms find free context cycles and
+  // ingress must never refuse a beat.
   task automatic rate_arms_under(input string name, input int lane, input int arms);
     int m;
     int u;
@@ -260,6 +262,9 @@
       rate_arm(other[k], 4, other_use[k]);
     end
     rate_end(name);
+    if (rate_case_refused[$] != 0)
+      fail($sformatf("%s: ing_ready low for %0d of %0d offered cycles", name, rate_case_refused[$],
+                     rate_case_offered[$]));
     wait_desc_result(20, {"after ", name});
     for (int k = 0; k < arms; k++)
       for (int f = 0; f < 4; f++)
@@ -269,7 +274,10 @@
 
   // SUSTAINED BATCHES
   // Sixteen messages a batch. In order: four a lane, each message in order. Sprayed: each on a
-  // random lane, its fragments in random order. The beats of a batch come in random order.
+  // random lane, its fragments in random order. The beats of a batch come in random order. In
+  // order, ingress must never refuse a beat. Sprayed, one lane can carry most of a batch while
+  // other lanes' stations are full, so the merge's contention is allowed for, and the rate must
+  // reach the specification's goal.
   task automatic rate_batch_arm(input bit sprayed, output int m [16], output int count [16], output int u [16]);
     for (int k = 0; k < 16; k++) begin
       m[k] = rate_message(sprayed ? int'($urandom % 4) : k % 4);
@@ -332,6 +340,11 @@
       last = next_last;
     end
     rate_end(name);
+    if (!sprayed && rate_case_refused[$] != 0)
+      fail($sformatf("%s: ing_ready low for %0d of %0d offered cycles", name, rate_case_refused[$],
+                     rate_case_offered[$]));
+    if (rate_case_gbps[$] < RATE_GOAL_GBPS)
+      fail($sformatf("%s: %0.1f Gb/s, below %0.1f", name, rate_case_gbps[$], RATE_GOAL_GBPS));
     wait_records(4000);
   endtask
 
