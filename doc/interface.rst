@@ -390,13 +390,21 @@ Flow control and rates
   per two cycles.
 * Each lane stages ``STAGING_ENTRIES`` writes. When staging is full the
   pipeline holds and the input buffer fills.
-* A lane decides one operation per cycle. While one lane's beats come back
-  to back, ingress refuses at most two beats for each arm, base write or
-  early expire that acts and one for any other control operation, less two
-  after the lane was idle. A message that the lane completes costs no beat,
-  because its record leaves the lane in the same ``out_`` transfer as its
-  closing write. When lanes share the traffic, a lane also loses a cycle
-  when the merge writes for another lane while its staging is full.
+* A lane decides one fragment or expire per cycle, and its arms and base
+  writes beside them. While one lane's beats come back to back, ingress
+  refuses no beat for a message that the lane completes (its record leaves
+  the lane in the same ``out_`` transfer as its closing write) or for an
+  arm or base write, as long as the lane's fragments leave its context
+  store a free cycle within every four while a control operation waits for
+  it. Fragments that follow one another on one message do, and fragments
+  of different messages in turn do not. Each such wait of four cycles
+  costs one beat, so an arm costs at most three and a base write one. An
+  expire costs one beat. The lane absorbs two such beats after it was
+  idle.
+* When lanes share the traffic, a lane also loses a cycle when the merge
+  writes for another lane while its staging is full. A lane whose
+  ``out_`` station at the merge is full is served first, so this happens
+  only while the stations of several lanes are full at once.
 * The completion unit holds up to four records of each lane while they wait
   for their write fence. When all four are waiting, the lane's next record
   and every later write of the lane wait at the merge unit until one of
@@ -405,8 +413,9 @@ Flow control and rates
 * The block runs at one beat per cycle (543 Gb/s of payload) only while
   each lane's beats leave it a free cycle for each of these, the AXI host
   takes one write per cycle, B responses keep fewer than 32 writes per
-  AWID outstanding, and each lane's records find room in its queue. Messages of at least 22 fragments on average keep up
-  with the arm rate but are not enough on their own.
+  AWID outstanding, and each lane's records find room in its queue.
+  Messages of at least 22 fragments on average keep up with the arm rate
+  but are not enough on their own.
 
 Latency
 -------

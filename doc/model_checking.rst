@@ -94,7 +94,14 @@ is 0). The messages model therefore leaves out:
 Lane pipeline model
 -------------------
 
-``lane_pipeline.m`` holds, cycle by cycle:
+``lane_pipeline.m`` describes the lane pipeline as it was before arms,
+base writes and reserved operations moved to the control stage (see the
+Lane pipeline note, Control stage), and before a closing write carried
+its record. The control stage, its wait rules and yield, the zero-word
+register, the skip of the context read and the banks' repeated reads are
+not in it. The lane unit bench and the control stage's review cases
+(Design review, R20 to R23) stand for them. The model holds, cycle by
+cycle:
 
 * the fragment and control buffers with their credits, the credit pulses
   and the top's credit return register,

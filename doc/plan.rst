@@ -34,8 +34,9 @@ control mux        top    one per lane, merges descriptors from APB and expires 
 timing wheel       top    four 256x256 SRAMs, memory k for lane k, with a sequencer, a count
                           of owed ticks and a walker for each
 merge unit         top    round robin over the four ``out_`` buses into the AXI write channel,
-                          records passed to the completion unit
-completion unit    top    write fence per AWID, error flags, round robin, ``cpl_`` register
+                          full stations first, records passed to the completion unit
+completion unit    top    four records a lane behind the write fence per AWID, error flags,
+                          round robin, ``cpl_`` register
 APB block          top    registers, descriptor queue, counters and the handshake crossings
 =================  =====  ==================================================================
 
@@ -767,25 +768,21 @@ descriptor from the end of the clear. With a single descriptor per handshake the
 crossing would take 30 ns an arm, fill the queue within 24 writes and hold
 line rate only for messages of 32 fragments or more.
 
-The arm rate is not the only limit. A lane decides one operation per
-cycle, and its fragment buffer covers the four-cycle credit loop with two
-entries to spare. Once those are used, every lane cycle spent on anything
-but a fragment refuses a beat while that lane's beats come back to back.
-A completed message costs nothing, because its record leaves ``out_`` with
-the write of its closing fragment in one transfer. An arm or base write
-that acts costs two (its issue and the context write), and so does an
-early expire (its issue and the wheel-set hold). Over four lanes the
-merge's round robin adds a cycle whenever it writes for another lane while
-a lane's staging is full. A lane also waits while both entries of its
-record queue in the completion unit hold records whose write fence is not
-yet met, and the merge then loses every cycle in which no other lane has a
-write. The bench's ``lane_rate`` run (seed 1) measures 542.9 Gb/s with no
-beat refused for one lane's in-order messages, 514.8 Gb/s for a
-256-fragment message under eight arms, and 542.69 Gb/s (in order, 20 of
-41,966 offered cycles refused) and 541.4 Gb/s (sprayed, 120 of 42,602) for
-sustained batches of 16 messages, so the block does not reach 543 Gb/s or
-the specification's 542.7 Gb/s on the last three. The balanced workload
-reaches 542.9 Gb/s.
+The arm rate is not the only limit. A lane's fragment buffer covers the
+four-cycle credit loop with two entries to spare, so every lane cycle that
+its pipeline spends on anything but a fragment refuses a beat while that
+lane's beats come back to back. The pipeline therefore carries only
+fragments and expires. Arms and base writes are decided beside it, at the
+head of the control buffer, in SRAM cycles that the fragments leave free,
+and a completed message's record leaves ``out_`` with the write of its
+closing fragment. Over four lanes the merge serves a lane whose ``out_``
+station is full ahead of the others, and the completion unit keeps four
+records a lane for their write fence. The bench's ``lane_rate`` run
+(seed 1, run 058) refuses no beat for one lane's in-order messages, for a
+256-fragment message under eight arms or for sustained in-order batches of
+16 messages, and 6 of 41,940 offered cycles for sprayed batches (542.9
+Gb/s), where several lanes' stations are full at once. The balanced
+workload reaches 542.9 Gb/s.
 
 Staging absorption
 ~~~~~~~~~~~~~~~~~~

@@ -33,28 +33,31 @@ abstract views are estimates. The limits changed at RTL freeze: the lane
 outline is now 126.36 x 125 um (15,795 um2 against the 15,800-um2 goal),
 and the top's cell limit is 140,000.
 
-The top's RTL changed after run 051: each clock domain now takes the
-other domain's reset only at its own clock edges, an APB access that ends
-without PSLVERR after `core_rst_n` falls takes effect (913f172), and a
-wheel scanner more than a revolution behind drops a revolution of owed
-ticks instead of losing ticks (cfc688c). The lane's RTL changed after
-run 055 only in its revolution check, and no lane has been built from it.
-On a new machine the lane was rebuilt by `make` from 108fb79 and signed
-off again with run 044's figures (run 055). The top on the new RTL was
-built by `make` through detailed route (run 056: no overflow, no router
-marker) and judged as routed, without its ECO stages, in run 057. Its
-ECO stages and final files by `make` have not run yet, so the top is not
-signed off. Top figures of runs 049 to 053 are of the RTL before
-913f172.
+The RTL changed after the layouts below. The lane decides arms, base
+writes and reserved operations at the head of its control buffer, beside
+a pipeline that carries only fragments and expires, and a closing write
+carries its record out of the lane in the same `out_` transfer (two new
+ports, `out_closing` and `out_result`). The merge serves a lane whose
+`out_` station is full first, the completion unit keeps four records a
+lane, a core-domain register read that ends without PSLVERR after
+`core_rst_n` falls returns the value from before the reset, and the
+lane's revolution check takes a scan as early only when the deadline is
+one or two revolutions ahead. The lane of this RTL is placed (run 058) and was
+not routed before this landing. The lane's sign-off figures below are of
+run 055 (RTL of 108fb79), and the top's of runs 056 and 057 (RTL of
+913f172 and cfc688c), which were built by `make` through detailed route
+and judged as routed, without the top's ECO stages. Neither level of the
+current RTL is signed off. Top figures of runs 049 to 053 are of the RTL
+before 913f172.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Ingress throughput (`bench_ingress_gbps`) | at least 542.7 Gb/s (543 Gb/s in the requirements) | 542.9 Gb/s on the balanced workload; missed where one lane's beats come back to back: 534.0 and 536.2 Gb/s for one lane's messages in order, 514.8 Gb/s for a 256-fragment message under eight arms of its lane, 542.6 Gb/s for sustained in-order batches of 16 messages and 541.5 Gb/s sprayed (a lane decides one operation a cycle; see Interface, Flow control and rates) | bench `test=workload`, ccf9cfa; `tests/bench/run.sh lane_rate`, ccf9cfa |
+| Ingress throughput (`bench_ingress_gbps`) | at least 542.7 Gb/s (543 Gb/s in the requirements) | 542.9 Gb/s on the balanced workload; no beat refused for one lane's messages in order, for a 256-fragment message under eight arms of its lane or for sustained in-order batches of 16 messages (542.9 Gb/s); sprayed batches refuse 6 of 41,940 offered cycles (542.9 Gb/s), where several lanes' `out_` stations are full at once | bench `test=workload`, 068e46c; `tests/bench/run.sh lane_rate`, 068e46c (run 058) |
 | Fragment header to AXI write request | at most 18 cycles | 9 cycles in RTL; 9 on the routed netlists of top 056 (current RTL, no ECO stage) with lane 055 | bench `test=latency`, b0c066a; `scripts/netlist_latency`, run 057 |
 | Wheel tick to completion record | at most 14 cycles | 12 cycles in RTL; 12 on the routed netlists of top 056 with lane 055 | as above |
 | Arm rate | one arm per 20.75 ns (22 fragments at line rate) | one per 20.0 ns | bench `test=registers`, ac4d57c |
 | Lane outline | at most 15,800 um2 | 126.36 x 125 um = 15,795 um2 | 6be9a4e |
-| Lane placed utilization | 54% within about a point | 53.8% placed (cells over core less macros), 62.2% final | runs 030, 034 |
+| Lane placed utilization | 54% within about a point | 53.4% placed on the current RTL (0.538 of the free core by the floorplan check; run 058); 53.8% placed and 62.2% final on the RTL of run 055 | run 058, 068e46c; runs 030, 034 |
 | Lane setup, slow corner | meets 0.943 ns | +7.1 ps in the whole sign-off run of the routed lane (routed -16.0 ps, +6.3 ps after 6 threshold swaps in its ECO stage, as in run 034; runs 037 and 041, whose global route differed: +6.8 ps) (estimate) | run 044, b87f648 |
 | Lane hold | met at every corner | +4.3 ps at the fast corner in the sign-off run (runs 037 and 041: +5.7 ps) (estimate) | run 044, b87f648 |
 | Lane clock slew at TT | at most 60 ps | 33.1 ps, no pin over; port registers 36.3 ps from the mean at SS against 47 ps | run 044, b87f648 |
@@ -63,7 +66,7 @@ signed off. Top figures of runs 049 to 053 are of the RTL before
 | Top tree, port registers from the mean | within 47 ps at every corner | sign-off port skew 46.4 ps at SS, 39.1 ps at TT, 36.8 ps at FF, no register over, on the routed top with no ECO stage; clock slew at TT 64.7 ps at one pin (`u_core_regs.rejected[3]`) of 18,975, over the 60-ps limit (run 057); on the RTL before, after the top's ECO stage: 27.9 ps and 53.9 ps (run 051) | run 057 on run 056, 821125d; run 051, e62d2d3 |
 | Top timing at global route | meets 0.943 ns, hold met | -15.1 ps setup (TNS -15.1 ps, `ing_data[67]` into the parser's bus register through its input delay cell) and -11.2 ps hold at the fast corner (`ing_header[0]` into `u_parser.ing_ready_q`), no overflow, 241 delay cells at data pins and 141 resized, on lane 055's views (estimate; run 056); on the RTL before, -17.1 ps and -6.6 ps (run 053) | run 056, 821125d; run 053, 7035354 |
 | Top routed timing | meets 0.943 ns, hold met | routed by `make` to no router marker, judged without the ECO stages: -51.7 ps setup at SS on 181 endpoints (`ing_data[67]` into the parser's bus register), -8.7 ps output setup on 7 (merge read slot to `axi_wdata`), -6.4 ps hold at FF on 5 (lane 3's output station into a scan input of its control mux); the project's extraction reads -42.4 ps (lane 3's `out_data[61]` through a hold cell driving 280 ps of slew) and -11.9 ps hold; on the RTL before, after the top's ECO stage: -242.1 ps (run 051) (estimate) | run 057 on run 056, 821125d; run 051, e62d2d3 |
-| Cells per lane | about 32,500 (limit 42,000) | 32,532 at synthesis, 38,877 final (10,449 flops) | runs 019, 037 |
+| Cells per lane | about 32,500 (limit 42,000) | 33,011 placed on the current RTL (run 058); 32,532 at synthesis and 38,877 final (10,449 flops) on the RTL of run 055 | run 058; runs 019, 037 |
 | Cells at the top | about 70,000 (limit 140,000) | 75,256 by the sign-off count at synthesis and 97,987 kit cells in the routed netlist, lanes not counted (run 057, RTL of 913f172); 70,306 at synthesis in run 020 | run 057; run 020 |
 | SLVT share of cells | at most 32% | lane 8.0% final (run 037); top 6.9% placed, 6.6% final (run 020) | `scripts/targets`, runs 037 and 020 |
 | Plain channels between lanes | at most 12 um | 10.17 um gaps, which hold rows | run 017 |
@@ -73,7 +76,7 @@ signed off. Top figures of runs 049 to 053 are of the RTL before
 | Top sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF FAIL on the routed top with no ECO stage: grid and ir (848 held delay cells' supply pins on no net), drc (40 V7.AUX.1 markers where the lane grids' M7 straps end), slack, clocks (one clock pin's slew at TT), electrical (one pin at 0.354 ns of slew) and record; crossings, equiv, rtl, gatesim, lvs, routing, levels and 16 more pass. The top's ECO stage ties the supplies and takes out those vias (run 051 on the RTL before: grid, ir, drc and clocks passed) | run 057 on run 056, 821125d |
 | Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | pass: at the top 29 of 30 and 20 of 20 in control, survivor 20 (the inverted clock of one clock gate in lane 2's state table, which loads a value half a cycle early that no port or register reads before the next rising edge); at the lane 30 of 30 and 20 of 20 | b0c066a |
 | Coverage (sign-off) | 90% of lines and branches | pass | b0c066a |
-| Protocol models (`make model`) | no error | messages 8.7 M states, lane pipeline 1.2 M states, no error | 8740e56 |
+| Protocol models (`make model`) | no error | messages 8.7 M states, lane pipeline 1.2 M states, no error; the lane pipeline model is of the pipeline before the control stage (5c360e1) | 8740e56 |
 
 ## Sign-off runs
 
@@ -208,7 +211,10 @@ Closed:
   domain's reset only at its own clock edges, and an APB access that ends
   without PSLVERR after `core_rst_n` falls takes effect (913f172); a wheel
   scanner more than a revolution behind drops a revolution of owed ticks
-  (cfc688c). The Murphi models, the Python reference model and the
+  (cfc688c); the lane decides arms, base writes and reserved operations
+  beside its pipeline, a closing write carries its record, the merge
+  serves full stations first and the completion unit keeps four records a
+  lane (5c360e1 to 068e46c). The Murphi models, the Python reference model and the
   self-checking testbench meet the sign-off bars for mutants and coverage,
   in CI, which also runs the bench's long runs (a 66,000-tick completion
   stall and one lane at line rate). At the lane every drawn mutant is
@@ -254,8 +260,19 @@ Closed:
 
 Open:
 
-- The top on the current RTL has no ECO stage, final files by `make` or
-  whole sign-off run of them yet. `make` was stopped at the top's ECO
+- Neither level of the current RTL (068e46c and later) has been laid out
+  beyond the lane's placement (run 058: 53.4%, -2.6 ps setup on the reset
+  input's buffers before the tree stage). Every layout and sign-off
+  figure in the table is of the RTL before it.
+- Sprayed batches refuse 6 of 41,940 offered cycles (`lane_rate` run):
+  where one lane carries most of a batch and the `out_` stations of other
+  lanes are full too, the merge still serves them in turn. The rate there
+  is 542.9 Gb/s, above the specification's 542.7 Gb/s and below the
+  requirements' one beat per cycle.
+- The Murphi lane pipeline model checks the pipeline as it was before the
+  control stage (see Model checking of the message protocol).
+- The top of the RTL of 913f172 and cfc688c has no ECO stage, final files
+  by `make` or whole sign-off run of them yet. `make` was stopped at the top's ECO
   stage (run 056), whose full reroute takes about two hours. Judged as
   routed (run 057), it fails:
   - slack: -51.7 ps setup at SS on 181 endpoints (`ing_data[67]` into the
@@ -283,23 +300,19 @@ Open:
   flush (60,736 flops in 20 chains) and the latency run (9 and 12 cycles)
   pass on run 057's netlists with lane 055's, which are not a complete
   `make` build of the top.
-- Ingress misses 543 Gb/s where one lane's beats come back to back, and
-  the specification's 542.7 Gb/s on sustained batches with arms written
-  meanwhile (542.6 Gb/s in order, 541.5 Gb/s sprayed; `lane_rate` run).
-  A lane decides one operation a cycle, so each completed message costs
-  it up to a cycle and each arm, base write or early expire that acts two.
-  The interface states that rule; meeting the rate needs a lane that
-  decides a record or an arm beside a fragment.
-- A core-domain register read that ends within 20 ns after `core_rst_n`
-  falls ends without PSLVERR and returns its value from before the reset
-  (the interface says so).
+- A control operation can still cost ingress beats where one lane's
+  fragments of different messages come back to back: a base read, context
+  write or zero word that finds no free cycle for four cycles takes one
+  (at most three beats an arm, one a base write), and an expire takes a
+  pipeline cycle. An arm's state write waits for a cycle without an
+  accepted fragment, so the control operations behind it wait while one
+  lane accepts a fragment in every cycle.
 - Bench steps that are tied to the built configuration: the step
-  "rejected arm behind a record" (axi run) depends on a write pair of 2,
-  an `out_` skid of 2 and two staging entries, and "last entry of a write
-  buffer" (latency run) on fragments that go out back to back with no
-  hold; either could stop reaching its case after a pipeline change and
-  still pass. Mutant 17 fails that step through a word that the SRAM
-  model gives in a cycle without a read.
+  "rejected arm with staging full" (axi run) depends on a write pair of 2,
+  an `out_` station of 2 and two staging entries, and "last entry of a
+  write buffer" (latency run) on fragments that go out back to back with
+  no hold; either could stop reaching its case after a pipeline change and
+  still pass.
 - Every ingress bit keeps needing some hold delay: the timer gives an
   input delay's reference register no common-path credit, so the 5%
   derates act on the whole insertion (about 48 ps at the fast corner; run
