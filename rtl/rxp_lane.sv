@@ -152,27 +152,6 @@ module rxp_lane #(
   assign decide  = st_valid && !hold;
   assign capture = advance && ac_valid;
 
-  // A fragment right behind an operation on its own message needs no context read. The flag is
-  // registered from the next IS and AC contents, so the context SRAM's enable stays a few gates
-  // from flops.
-  logic next_ac_valid;
-  logic next_is_fragment;
-  logic [7:0] next_is_msg;
-  logic [7:0] next_ac_msg;
-
-  assign next_ac_valid    = advance ? is_fire : ac_valid;
-  assign next_is_fragment = issue ? candidate.fragment : is_op.fragment;
-  assign next_is_msg      = issue ? candidate_msg : is_op.msg;
-  assign next_ac_msg      = is_fire ? is_op.msg : ac_op.msg;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      is_skip <= 1'b0;
-    end else begin
-      is_skip <= next_is_fragment && next_ac_valid && next_is_msg == next_ac_msg;
-    end
-  end
-
   // CONTROL STAGE REGISTERS
   // Arms, base writes and reserved operations are decided at the head of the control buffer,
   // beside the pipeline. Expires go through the pipeline.
@@ -241,6 +220,27 @@ module rxp_lane #(
   assign issue           = is_free && candidate_valid && claims_granted;
   assign ctl_pop         = (issue && expire_head) || control_pops;
   assign frag_pop        = issue && !expire_head;
+
+  // A fragment right behind an operation on its own message needs no context read. The flag is
+  // registered from the next IS and AC contents, so the context SRAM's enable stays a few gates
+  // from flops.
+  logic next_ac_valid;
+  logic next_is_fragment;
+  logic [7:0] next_is_msg;
+  logic [7:0] next_ac_msg;
+
+  assign next_ac_valid    = advance ? is_fire : ac_valid;
+  assign next_is_fragment = issue ? candidate.fragment : is_op.fragment;
+  assign next_is_msg      = issue ? candidate_msg : is_op.msg;
+  assign next_ac_msg      = is_fire ? is_op.msg : ac_op.msg;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      is_skip <= 1'b0;
+    end else begin
+      is_skip <= next_is_fragment && next_ac_valid && next_is_msg == next_ac_msg;
+    end
+  end
 
   // STAGE MOVES
   always_ff @(posedge clk) begin
