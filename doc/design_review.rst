@@ -157,8 +157,10 @@ floorplan check of that CI run were made.
      - About 1,580 ports on one 130-um edge on M5 need 152 um at every
        second track.
      - medium
-     - Records share ``out_``, so a lane has 1,221 ports, on a vertical
-       edge on M4 and M6 with 2,278 places at every second track on 125 um.
+     - Records share ``out_``, so a lane has 1,236 ports (1,221 before a
+       closing write carried its record on ``out_closing`` and
+       ``out_result``), on a vertical edge on M4 and M6 with 2,278 places
+       at every second track on 125 um.
      - pin placement script, CI floorplan check of pin sides
      - passed
    * - R15. IR budget and supply voltage

@@ -227,6 +227,51 @@
     wait_records(12000);
   endtask
 
+  // ARM UNDER A STREAM
+  // Lane 2 takes fragments of two messages in turn, one a cycle, so each fragment reads its
+  // context and the lane's context store has no free cycle. An arm of a third message of the
+  // lane, written early in the stream, must still be shown accepted before the stream ends,
+  // because the lane gives its control stage a cycle once a base read has waited four.
+  task automatic arm_under_stream();
+    int a;
+    int b;
+    int c;
+    int ua;
+    int ub;
+    int uc;
+    int last;
+    watchdog_cycles = cyc + 30000;
+    a = 4 * 180 + 2;
+    b = 4 * 181 + 2;
+    c = 4 * 182 + 2;
+    set_base_ok(a, base_for(a, 9));
+    set_base_ok(b, base_for(b, 9));
+    set_base_ok(c, base_for(c, 9));
+    arm_ok(a, 200, slot_ahead(200), 60, ua);
+    arm_ok(b, 200, slot_ahead(200), 60, ub);
+    use_expect[ua] = EXPECT_COMPLETE;
+    use_expect[ub] = EXPECT_COMPLETE;
+    core_wait_until(use_arm_cyc[ub] + ARM_LEAD);
+
+    for (int f = 0; f < 200; f++) begin
+      void'(send_fragment(a, f, 60));
+      last = send_fragment(b, f, 60);
+    end
+    core_wait(16);
+    arm_ok(c, 4, slot_ahead(200), 61, uc);
+    use_expect[uc] = EXPECT_COMPLETE;
+    wait_desc_result(16, "for an arm under a stream of two messages");
+    if (beat_take[last] >= 0)
+      fail($sformatf("the arm of message %0d under a stream was shown accepted only after the stream ended (cycle %0d)",
+                     c, beat_take[last]));
+    else
+      $display("arm under a stream: shown accepted at edge %0d, before the last beat of the stream", cyc - edge0);
+    core_wait_until(use_arm_cyc[uc] + ARM_LEAD);
+    for (int f = 0; f < 4; f++)
+      void'(send_fragment(c, f, 61));
+    wait_records(12000);
+  endtask
+
   // OUTCOMES ACROSS A CORE RESET
   // A rejected re-arm of lane 1 is decided while an older base write of the held message waits
   // in the held lane 0, so its outcome is still kept when the core reset comes. The reset must

@@ -1372,6 +1372,8 @@
     arm_and_sender();
     step = "arm release limit";
     arm_release_limit();
+    step = "arm under a stream";
+    arm_under_stream();
     step = "arm outcomes across a core reset";
     arm_outcome_reset();
     check_counters("after the arm rate and the arm and sender");
