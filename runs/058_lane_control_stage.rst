@@ -74,10 +74,25 @@ five entries a bank the workload gave one stall and 542.9 Gb/s, at about
 90 um2 more. Blocking a row only in the banks that the operations in
 flight touch did the same with four entries.
 
+Tree and global route
+---------------------
+
+``make -f flow/Makefile NUM_CORES=8 rxp_lane-final rxp_lane-views`` went
+on from the placed lane of 068e46c, beside the function runs::
+
+   Clock tree: worst setup 11.3 ps, TNS 0.0 ps, worst hold 7.8 ps
+   Global route: worst setup 10.4 ps, TNS 0.0 ps, worst hold 10.0 ps, 0 overflowing edges
+
+against +18.2 / +8.4 ps and +10.0 / +10.1 ps on the RTL of run 055. The
+first detailed-route pass ended with 15,953 markers after 25 minutes
+(run 055: 17,953).
+
 Not run
 -------
 
-The lane of 068e46c was started through the tree, global-route and
-detailed-route stages at 8 threads, beside the function runs. No routed
-figure of it is recorded here. The top has not been built on this RTL.
+The detailed route had not ended when this record was written, so no
+routed figure is recorded. e911dbe moves three lines of ``rxp_lane.sv``
+for Icarus without a change of logic, so the lane's synthesis stamp moves
+and ``make`` synthesizes it again; the later stages are kept only if the
+netlist comes out the same. The top has not been built on this RTL.
 Setup and hold rest on typical-only SRAM models and are estimates.

@@ -42,8 +42,9 @@ ports, `out_closing` and `out_result`). The merge serves a lane whose
 lane, a core-domain register read that ends without PSLVERR after
 `core_rst_n` falls returns the value from before the reset, and the
 lane's revolution check takes a scan as early only when the deadline is
-one or two revolutions ahead. The lane of this RTL is placed (run 058) and was
-not routed before this landing. The lane's sign-off figures below are of
+one or two revolutions ahead. The lane of this RTL went through global route
+(run 058: +10.4 ps setup, +10.0 ps hold, no overflow), and its detailed
+route had not ended at this landing. The lane's sign-off figures below are of
 run 055 (RTL of 108fb79), and the top's of runs 056 and 057 (RTL of
 913f172 and cfc688c), which were built by `make` through detailed route
 and judged as routed, without the top's ECO stages. Neither level of the
@@ -53,9 +54,9 @@ before 913f172.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Ingress throughput (`bench_ingress_gbps`) | at least 542.7 Gb/s (543 Gb/s in the requirements) | 542.9 Gb/s on the balanced workload; no beat refused for one lane's messages in order, for a 256-fragment message under eight arms of its lane or for sustained in-order batches of 16 messages (542.9 Gb/s); sprayed batches refuse 6 of 41,940 offered cycles (542.9 Gb/s), where several lanes' `out_` stations are full at once | bench `test=workload`, 068e46c; `tests/bench/run.sh lane_rate`, 068e46c (run 058) |
-| Fragment header to AXI write request | at most 18 cycles | 9 cycles in RTL; 9 on the routed netlists of top 056 (current RTL, no ECO stage) with lane 055 | bench `test=latency`, b0c066a; `scripts/netlist_latency`, run 057 |
+| Fragment header to AXI write request | at most 18 cycles | 9 cycles in RTL; 9 on the routed netlists of top 056 (RTL of 913f172, no ECO stage) with lane 055 | bench `test=latency`, 068e46c; `scripts/netlist_latency`, run 057 |
 | Wheel tick to completion record | at most 14 cycles | 12 cycles in RTL; 12 on the routed netlists of top 056 with lane 055 | as above |
-| Arm rate | one arm per 20.75 ns (22 fragments at line rate) | one per 20.0 ns | bench `test=registers`, ac4d57c |
+| Arm rate | one arm per 20.75 ns (22 fragments at line rate) | one per 20.0 ns | bench `test=registers`, 21a937b |
 | Lane outline | at most 15,800 um2 | 126.36 x 125 um = 15,795 um2 | 6be9a4e |
 | Lane placed utilization | 54% within about a point | 53.4% placed on the current RTL (0.538 of the free core by the floorplan check; run 058); 53.8% placed and 62.2% final on the RTL of run 055 | run 058, 068e46c; runs 030, 034 |
 | Lane setup, slow corner | meets 0.943 ns | +7.1 ps in the whole sign-off run of the routed lane (routed -16.0 ps, +6.3 ps after 6 threshold swaps in its ECO stage, as in run 034; runs 037 and 041, whose global route differed: +6.8 ps) (estimate) | run 044, b87f648 |
@@ -74,8 +75,8 @@ before 913f172.
 | Static IR drop, top | 2% of 0.7 V | 1.13% VDD, 1.45% VSS in sign-off's ir on the ECO stage's top of the RTL before (each lane at its run's 41.07 mW); on run 057's top ir cannot count 848 delay cells whose supply pins the route left on no net (the top's ECO stage ties them); the project's script read 1.47% and 1.60% on run 038's global route (estimate) | run 051 on run 050, e62d2d3; run 057 |
 | Flat timing with extracted parasitics | closes at both corners | top 056 routed, no ECO stage, with lane 055: -49.4 ps setup slow (lane 3's staging into its output station through the top's hold cell), -17.3 ps hold slow, -8.5 ps hold fast (`ing_header[0]` into `u_parser.ing_ready_q`), shift -3.9 ps hold slow; on the RTL before, -299.4 ps setup (run 051) (estimate) | `scripts/flat_timing`, run 057 |
 | Top sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF FAIL on the routed top with no ECO stage: grid and ir (848 held delay cells' supply pins on no net), drc (40 V7.AUX.1 markers where the lane grids' M7 straps end), slack, clocks (one clock pin's slew at TT), electrical (one pin at 0.354 ns of slew) and record; crossings, equiv, rtl, gatesim, lvs, routing, levels and 16 more pass. The top's ECO stage ties the supplies and takes out those vias (run 051 on the RTL before: grid, ir, drc and clocks passed) | run 057 on run 056, 821125d |
-| Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | pass: at the top 29 of 30 and 20 of 20 in control, survivor 20 (the inverted clock of one clock gate in lane 2's state table, which loads a value half a cycle early that no port or register reads before the next rising edge); at the lane 30 of 30 and 20 of 20 | b0c066a |
-| Coverage (sign-off) | 90% of lines and branches | pass | b0c066a |
+| Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | pass at the top on 068e46c: 28 of 30 and 16 of 20 in control. Survivors: 20 (the inverted clock of one clock gate in lane 2's state table, which loads a value half a cycle early that no port or register reads before the next rising edge); 24 (bit 53 of one bitmap write buffer entry of lane 3 stuck at 0, which only a duplicate of fragment 215 of a message held in that entry shows); control 91 (a bank's drain choice that can choose the entry draining in the same cycle); 93 (the control stage's yield for a waiting base read: the step "arm under a stream" of 21a937b kills it); 101 (a fragment's wait for its message's context write, which the testbench cannot reach through DESC_RESULT, since the write drains within a few cycles of the arm's decision); 105 (an early expire two revolutions ahead, which the wheel's owed-tick bound leaves no scan to reach) | function run of 068e46c; mutant 93 in a build by hand |
+| Coverage (sign-off) | 90% of lines and branches | pass | function run of 068e46c |
 | Protocol models (`make model`) | no error | messages 8.7 M states, lane pipeline 1.2 M states, no error; the lane pipeline model is of the pipeline before the control stage (5c360e1) | 8740e56 |
 
 ## Sign-off runs
@@ -260,10 +261,12 @@ Closed:
 
 Open:
 
-- Neither level of the current RTL (068e46c and later) has been laid out
-  beyond the lane's placement (run 058: 53.4%, -2.6 ps setup on the reset
-  input's buffers before the tree stage). Every layout and sign-off
-  figure in the table is of the RTL before it.
+- Neither level of the current RTL (068e46c and later) is laid out. The
+  lane went through placement (run 058: 53.4%, -2.6 ps setup on the reset
+  input's placement buffers), the tree stage (+11.3 / +7.8 ps) and global
+  route (+10.4 / +10.0 ps, no overflow); its detailed route had not ended
+  at this landing, and the top has not been built on it. Every other
+  layout and sign-off figure in the table is of the RTL before it.
 - Sprayed batches refuse 6 of 41,940 offered cycles (`lane_rate` run):
   where one lane carries most of a batch and the `out_` stations of other
   lanes are full too, the merge still serves them in turn. The rate there
