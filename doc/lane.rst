@@ -226,13 +226,15 @@ bank and the buffer has an entry for the row or an unclaimed free entry.
 Every control operation gives its pulse in the order the lane received
 them, because the control stage decides the head only.
 
-When any of these steps (the base read, the context write, the state write
-and set, a zero word) has waited four cycles in a row for the pipeline, a
-register makes IS skip firing in the next cycle. That frees the context
-SRAM in that cycle and ST's ports two cycles later. A control step
-therefore waits at most four cycles in a row, and the pipeline gives up at
-most one cycle in five to it, only while the control stage is held this
-way.
+When the base read, the context write or a zero word has waited four
+cycles in a row for the pipeline, a register makes IS skip firing in the
+next cycle. That frees the context SRAM in that cycle and the banks' write
+ports two cycles later. These steps therefore wait at most four cycles in
+a row, and the pipeline gives up at most one cycle in five to them, only
+while the control stage is held this way. The state write and set of step
+4 make no cycle free: they wait for a cycle in which ST accepts no
+fragment, so that one lane's beats back to back lose nothing to them, and
+the control operations behind the arm wait with them.
 
 Bitmap banks and write buffers
 ------------------------------
