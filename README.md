@@ -17,7 +17,7 @@ traffic over four lanes.
 
 <img src="doc/images/rxp_top_routed.png" width="300" alt="rxp_top routed">
 
-The picture is the routed top of run 056 (the current RTL, by `make`
+The picture is the routed top of run 056 (the RTL of 913f172, by `make`
 through detailed route), drawn by `flow/scripts/image.py` from run 057's
 final DEF: the lane column (three lanes) and the fourth lane in the short
 leg as abstracts (hatched), the four wheel SRAMs along the north edge, and
@@ -224,13 +224,14 @@ Closed:
 - The limits of RTL freeze: the lane outline (15,795 um2) placed at 53.8%,
   the top's cell count under its limit, and the lane's port budgets given
   their modes.
-- The lane partition: SIGNOFF PASS on the 126.36-um outline (run 055,
-  built by `make` from 108fb79 on a new machine; before it runs 034, 037,
-  041, 044 and 054, with the same figures since run 044), its
-  views written one corner a session from that build, and its scan flush
-  on the final netlist.
-- At the top on the current RTL, routed by `make` to no router marker
-  (run 056) and judged as routed (run 057): crossings with the new reset
+- The lane partition of the RTL of 108fb79: SIGNOFF PASS on the
+  126.36-um outline (run 055, built by `make` from 108fb79 on a new
+  machine; before it runs 034, 037, 041, 044 and 054, with the same
+  figures since run 044), its views written one corner a session from
+  that build, and its scan flush on the final netlist.
+- At the top on the RTL of 913f172 and cfc688c, routed by `make` to no
+  router marker (run 056) and judged as routed (run 057): crossings with
+  the new reset
   views, equiv, rtl, gatesim on the final netlist, lvs, the lane's LEF
   against its layout, a buffer at every switching port, levels, routing,
   structure and the port skew (46.4 ps at SS against 47.15 ps). On the
