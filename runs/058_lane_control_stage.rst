@@ -74,25 +74,41 @@ five entries a bank the workload gave one stall and 542.9 Gb/s, at about
 90 um2 more. Blocking a row only in the banks that the operations in
 flight touch did the same with four entries.
 
-Tree and global route
----------------------
+Tree, route and ECO stage
+-------------------------
 
 ``make -f flow/Makefile NUM_CORES=8 rxp_lane-final rxp_lane-views`` went
-on from the placed lane of 068e46c, beside the function runs::
+on from the placed lane of 068e46c, beside the function runs and two CI
+rehearsals::
 
    Clock tree: worst setup 11.3 ps, TNS 0.0 ps, worst hold 7.8 ps
    Global route: worst setup 10.4 ps, TNS 0.0 ps, worst hold 10.0 ps, 0 overflowing edges
+   [INFO DRT-0267] cpu time = 13:35:00, elapsed time = 01:55:01, memory = 16229.27 (MB), peak = 18070.92 (MB)
+   Detailed route: 0 router markers
+   Routed: worst setup -20.2 ps, worst hold 7.6 ps
+   ECO: setup -20.2 to 5.9 ps, hold 7.6 to 7.6 ps, 19 threshold swaps, 0 nets rerouted, 0 router markers
 
-against +18.2 / +8.4 ps and +10.0 / +10.1 ps on the RTL of run 055. The
-first detailed-route pass ended with 15,953 markers after 25 minutes
-(run 055: 17,953).
+=============================  ====================  ====================
+Figure                         run 055 (108fb79)     run 058 (068e46c)
+=============================  ====================  ====================
+placed cells, utilization      32,568, 53.8%         33,011, 53.4%
+tree stage setup / hold        +18.2 / +8.4 ps       +11.3 / +7.8 ps
+global route setup / hold      +10.0 / +10.1 ps      +10.4 / +10.0 ps
+detailed route                 12 passes, 3 h 28 min 16 passes, 1 h 55 min
+routed setup / hold            -16.0 / +4.3 ps       -20.2 / +7.6 ps
+after the ECO stage            +6.3 ps, 6 swaps      +5.9 ps, 19 swaps
+=============================  ====================  ====================
+
+The router's markers fell as 15,953, 2,754, 2,185, 177, 111 and then
+under 100 to none (run 055: 17,953, 3,668, 3,066, 158).
 
 Not run
 -------
 
-The detailed route had not ended when this record was written, so no
-routed figure is recorded. e911dbe moves three lines of ``rxp_lane.sv``
-for Icarus without a change of logic, so the lane's synthesis stamp moves
-and ``make`` synthesizes it again; the later stages are kept only if the
-netlist comes out the same. The top has not been built on this RTL.
-Setup and hold rest on typical-only SRAM models and are estimates.
+The final files, the views and a sign-off run of this lane had not ended
+when this record was written. e911dbe moves three lines of
+``rxp_lane.sv`` for Icarus without a change of logic, so the lane's
+synthesis stamp moves and ``make`` synthesizes it again; the later stages
+are kept only if the netlist comes out the same. The top has not been
+built on this RTL. Setup and hold rest on typical-only SRAM models and are
+estimates.

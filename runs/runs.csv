@@ -56,4 +56,4 @@ run,level,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 055,rxp_lane,new_machine,final,6.3,0.0,4.3,0,0,7101.7,53.8,"lane by make from 108fb79 on a new machine at 10 threads (lane sources as in run 054): every stage as in runs 044 and 054 (placed +22.2 ps, tree +18.2 ps, global route +10.0 / +10.1 ps, routed -16.0 ps, 6 threshold swaps to +6.3 ps, +4.3 ps hold); detailed route on run 044's pass counts in 3 h 28 min and 30.4 CPU hours beside the function runs and a CI rehearsal (run 054: 1 h 30 min, 15.5 CPU hours); whole sign-off run SIGNOFF PASS at 3 threads with run 044's figures (a first run gave no verdict before the stop); scan flush 10,449 flops in 4 chains PASS"
 056,rxp_top,new_rtl,detailed route,-42.4,-1330.6,-11.9,0,0,14939,29.2,"top by make from 821125d (RTL of 913f172 and cfc688c, flow of 108fb79) on lane 055's views at 12 threads: 75,256 cells at synthesis, placed -8.7 ps (TNS -42.1 ps; run 053 on the RTL before: -13.2 ps), tree stage +1.1 / -18.2 ps with 709 balance delay cells and 607 delay cells at data pins, global route in 37 min with no overflow after extra iterations at -15.1 ps (ing_data[67] into the parser's bus register) and -11.2 ps hold (ing_header[0] into u_parser.ing_ready_q), detailed route to 0 markers in 22 passes, 2 h 17 min, 38.7 GB peak, beside function runs at 3 threads; extracted -42.4 ps (lane 3's out_data[61] through a hold cell at 280 ps of slew), -11.9 ps hold; make stopped by hand in the planning session of the top's ECO stage"
 057,rxp_top,routed_new_rtl,sign-off (run 056 as routed),-51.7,-1723.0,-6.4,0,"40 (V7.AUX.1, 337 of 1,683 windows)",14939,,"run 056's routed top to final files by hand, whole sign-off run with lane 055 at 12 threads (53 min): SIGNOFF FAIL on grid and ir (848 held delay cells' supply pins on no net), drc (40 V7.AUX.1), slack (-51.7 ps setup on 181 endpoints at ing_data[67], -8.7 ps output setup, -6.4 ps hold at FF), clocks (slew 64.7 ps at TT on one pin; port skew 46.4 ps passes), electrical (1 slew pin) and record; crossings, equiv, rtl, gatesim, lvs, routing and 17 more pass; flat -49.4 ps setup slow, -17.3 / -8.5 ps hold, shift -3.9 ps hold; bus plan 89 station misses; scan flush 60,736 flops in 20 chains PASS; latency 9 and 12 cycles"
-058,rxp_lane,control_stage,place,-2.6,-4.4,-9.5,,not run,,53.4,"lane of 068e46c (control operations decided beside the pipeline, records with their closing writes, bank reread in held cycles, per-bank drain blocking) placed by make at 4 threads: 33,011 cells, 0.538 of the free core by the floorplan check (the first control-stage version with a second state write port: 37,020 cells, 57.5%); worst paths from core_rst_n through the placer's reset buffers; lane_rate: no beat refused in the one-lane cases and in-order batches, sprayed batches 6 of 41,940 (542.9 Gb/s); balanced workload 542.9 Gb/s; tree stage +11.3 / +7.8 ps (the run went on through routing, not recorded before this landing)"
+058,rxp_lane,control_stage,ECO (routed),5.9,0.0,7.6,0,0,,53.4,"lane of 068e46c (control operations decided beside the pipeline, records with their closing writes, bank reread in held cycles, per-bank drain blocking) by make: placed at 4 threads -2.6 ps (TNS -4.4 ps, core_rst_n through the placer's reset buffers), 33,011 cells, 53.4% (0.538 by the floorplan check; the first control-stage version with a second state write port: 37,020 cells, 57.5%); at 8 threads tree +11.3 / +7.8 ps, global route +10.4 / +10.0 ps with no overflow, detailed route to 0 markers in 16 passes (1 h 55 min, 18.1 GB), routed -20.2 / +7.6 ps, 19 threshold swaps to +5.9 ps; lane_rate: no beat refused in the one-lane cases and in-order batches, sprayed batches 6 of 41,940 (542.9 Gb/s); balanced workload 542.9 Gb/s; final files, views and sign-off not ended at this landing"

@@ -42,9 +42,10 @@ ports, `out_closing` and `out_result`). The merge serves a lane whose
 lane, a core-domain register read that ends without PSLVERR after
 `core_rst_n` falls returns the value from before the reset, and the
 lane's revolution check takes a scan as early only when the deadline is
-one or two revolutions ahead. The lane of this RTL went through global route
-(run 058: +10.4 ps setup, +10.0 ps hold, no overflow), and its detailed
-route had not ended at this landing. The lane's sign-off figures below are of
+one or two revolutions ahead. The lane of this RTL (068e46c) was built by `make`
+through detailed route and its ECO stage (run 058: +5.9 ps setup, +7.6 ps
+hold, no router marker), and its final files, views and sign-off run had
+not ended at this landing. The lane's sign-off figures below are of
 run 055 (RTL of 108fb79), and the top's of runs 056 and 057 (RTL of
 913f172 and cfc688c), which were built by `make` through detailed route
 and judged as routed, without the top's ECO stages. Neither level of the
@@ -262,12 +263,15 @@ Closed:
 
 Open:
 
-- Neither level of the current RTL (068e46c and later) is laid out. The
-  lane went through placement (run 058: 53.4%, -2.6 ps setup on the reset
-  input's placement buffers), the tree stage (+11.3 / +7.8 ps) and global
-  route (+10.4 / +10.0 ps, no overflow); its detailed route had not ended
-  at this landing, and the top has not been built on it. Every other
-  layout and sign-off figure in the table is of the RTL before it.
+- Neither level of the current RTL (068e46c and later) is signed off. The
+  lane was built by `make` through detailed route and its ECO stage (run
+  058: placed at 53.4%, tree +11.3 / +7.8 ps, global route +10.4 / +10.0
+  ps with no overflow, no router marker after 16 passes, routed -20.2 /
+  +7.6 ps, +5.9 ps after 19 threshold swaps); its final files, views and
+  sign-off run had not ended at this landing, and the top has not been
+  built on it. e911dbe moves three lines of `rxp_lane.sv` for Icarus, so
+  `make` synthesizes the lane again. Every other layout and sign-off
+  figure in the table is of the RTL before it.
 - Sprayed batches refuse 6 of 41,940 offered cycles (`lane_rate` run):
   where one lane carries most of a batch and the `out_` stations of other
   lanes are full too, the merge still serves them in turn. The rate there
