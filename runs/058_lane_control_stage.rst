@@ -87,6 +87,7 @@ rehearsals::
    Detailed route: 0 router markers
    Routed: worst setup -20.2 ps, worst hold 7.6 ps
    ECO: setup -20.2 to 5.9 ps, hold 7.6 to 7.6 ps, 19 threshold swaps, 0 nets rerouted, 0 router markers
+   Final: worst setup 5.9 ps, TNS 0.0 ps, worst hold 7.6 ps
 
 =============================  ====================  ====================
 Figure                         run 055 (108fb79)     run 058 (068e46c)
@@ -102,11 +103,31 @@ after the ECO stage            +6.3 ps, 6 swaps      +5.9 ps, 19 swaps
 The router's markers fell as 15,953, 2,754, 2,185, 177, 111 and then
 under 100 to none (run 055: 17,953, 3,668, 3,066, 158).
 
+The scan flush (``scripts/scan_shift_sim rxp_lane``) passes on the final
+netlist: 10,208 flops in 4 chains of 2,552 (run 055: 10,449, before the
+banks' 256 landing flops went).
+
 Not run
 -------
 
-The final files, the views and a sign-off run of this lane had not ended
-when this record was written. e911dbe moves three lines of
+A whole sign-off run of the final lane (``signoff run
+signoff/rxp_lane.toml -j 10``, started after the final files) had given
+these groups when this record was written, and the rest (gatesim,
+mutants, coverage, clocks, drc, ir and others) had not ended::
+
+   PASS  slack        36 of 36 items passed
+   PASS  placement, grid, size, macros, structure, design, crossings, parasitics, corners, lvs, bench
+   FAIL  electrical   fail slew/func/FF: 32 pins over; worst _33088_/B 0.3293 ns (at most 0.32)
+   FAIL  equiv        fail registers: 3 of 10208 registers' next states differ from the synthesised netlist: st_duplicate, u_st_data.q[50], u_st_word.q[12]
+   FAIL  rtl          fail registers: 2 of 10208 registers' next states differ from the RTL: u_st_data.q[50], u_st_word.q[12]
+
+The equivalence checker gives a counterexample, so the final netlist's
+next states of those registers differ from the synthesized netlist's and
+the RTL's, with ``scan_en`` at 0. All three take the word of a bitmap
+bank in AC. The driving gates of ``u_st_word.q[12]`` are the same in both
+netlists; where in the cone they part was not traced. Run 055's lane,
+on the RTL before, passed both checks. Until the cause is found, this
+lane's netlist must not be used. e911dbe moves three lines of
 ``rxp_lane.sv`` for Icarus without a change of logic, so the lane's
 synthesis stamp moves and ``make`` synthesizes it again; the later stages
 are kept only if the netlist comes out the same. The top has not been

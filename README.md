@@ -44,8 +44,8 @@ lane, a core-domain register read that ends without PSLVERR after
 lane's revolution check takes a scan as early only when the deadline is
 one or two revolutions ahead. The lane of this RTL (068e46c) was built by `make`
 through detailed route and its ECO stage (run 058: +5.9 ps setup, +7.6 ps
-hold, no router marker), and its final files, views and sign-off run had
-not ended at this landing. The lane's sign-off figures below are of
+hold, no router marker), but its final netlist fails the equivalence
+checks on three registers (see Open), so it is not signed off. The lane's sign-off figures below are of
 run 055 (RTL of 108fb79), and the top's of runs 056 and 057 (RTL of
 913f172 and cfc688c), which were built by `make` through detailed route
 and judged as routed, without the top's ECO stages. Neither level of the
@@ -267,9 +267,14 @@ Open:
   lane was built by `make` through detailed route and its ECO stage (run
   058: placed at 53.4%, tree +11.3 / +7.8 ps, global route +10.4 / +10.0
   ps with no overflow, no router marker after 16 passes, routed -20.2 /
-  +7.6 ps, +5.9 ps after 19 threshold swaps); its final files, views and
-  sign-off run had not ended at this landing, and the top has not been
-  built on it. e911dbe moves three lines of `rxp_lane.sv` for Icarus, so
+  +7.6 ps, +5.9 ps after 19 threshold swaps, final files and views, scan
+  flush of 10,208 flops). Its whole sign-off run had passed slack (36 of
+  36), lvs and the bench when this landing was made, and failed equiv and
+  rtl: the final netlist's next states of three registers that take a
+  bitmap word in AC (`st_duplicate`, `u_st_data.q[50]`, `u_st_word.q[12]`)
+  differ from the synthesized netlist's, with a counterexample, and the
+  cause has not been traced; electrical failed on 32 pins at 0.329 ns of
+  slew at FF. The top has not been built on it. e911dbe moves three lines of `rxp_lane.sv` for Icarus, so
   `make` synthesizes the lane again. Every other layout and sign-off
   figure in the table is of the RTL before it.
 - Sprayed batches refuse 6 of 41,940 offered cycles (`lane_rate` run):
