@@ -34,23 +34,23 @@ outline is now 126.36 x 125 um (15,795 um2 against the 15,800-um2 goal),
 and the top's cell limit is 140,000.
 
 The RTL changed after the layouts below. The lane decides arms, base
-writes and reserved operations at the head of its control buffer, beside
-a pipeline that carries only fragments and expires, and a closing write
+writes and reserved operations at the head of its control buffer, beside a
+pipeline that carries only fragments and expires, and a closing write
 carries its record out of the lane in the same `out_` transfer (two new
 ports, `out_closing` and `out_result`). The merge serves a lane whose
 `out_` station is full first, the completion unit keeps four records a
 lane, a core-domain register read that ends without PSLVERR after
-`core_rst_n` falls returns the value from before the reset, and the
-lane's revolution check takes a scan as early only when the deadline is
-one or two revolutions ahead. The lane of this RTL (068e46c) was built by `make`
+`core_rst_n` falls returns the value from before the reset, and the lane's
+revolution check takes a scan as early only when the deadline is one or
+two revolutions ahead. The lane of this RTL (068e46c) was built by `make`
 through detailed route and its ECO stage (run 058: +5.9 ps setup, +7.6 ps
 hold, no router marker), but its final netlist fails the equivalence
-checks on three registers (see Open), so it is not signed off. The lane's sign-off figures below are of
-run 055 (RTL of 108fb79), and the top's of runs 056 and 057 (RTL of
-913f172 and cfc688c), which were built by `make` through detailed route
-and judged as routed, without the top's ECO stages. Neither level of the
-current RTL is signed off. Top figures of runs 049 to 053 are of the RTL
-before 913f172.
+checks on three registers (see Open), so it is not signed off. The lane's
+sign-off figures below are of run 055 (RTL of 108fb79), and the top's of
+runs 056 and 057 (RTL of 913f172 and cfc688c), which were built by `make`
+through detailed route and judged as routed, without the top's ECO stages.
+Neither level of the current RTL is signed off. Top figures of runs 049 to
+053 are of the RTL before 913f172.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -265,18 +265,18 @@ Open:
 
 - Neither level of the current RTL (068e46c and later) is signed off. The
   lane was built by `make` through detailed route and its ECO stage (run
-  058: placed at 53.4%, tree +11.3 / +7.8 ps, global route +10.4 / +10.0
-  ps with no overflow, no router marker after 16 passes, routed -20.2 /
-  +7.6 ps, +5.9 ps after 19 threshold swaps, final files and views, scan
-  flush of 10,208 flops). Its whole sign-off run had passed slack (36 of
-  36), lvs and the bench when this landing was made, and failed equiv and
-  rtl: the final netlist's next states of three registers that take a
-  bitmap word in AC (`st_duplicate`, `u_st_data.q[50]`, `u_st_word.q[12]`)
-  differ from the synthesized netlist's, with a counterexample, and the
-  cause has not been traced; electrical failed on 32 pins at 0.329 ns of
-  slew at FF. The top has not been built on it. e911dbe moves three lines of `rxp_lane.sv` for Icarus, so
-  `make` synthesizes the lane again. Every other layout and sign-off
-  figure in the table is of the RTL before it.
+  058: placed at 53.4%, tree +11.3 / +7.8 ps, global route +10.4 / +10.0 ps
+  with no overflow, no router marker after 16 passes, routed -20.2 / +7.6
+  ps, +5.9 ps after 19 threshold swaps, final files and views, scan flush of
+  10,208 flops). Its whole sign-off run had passed slack (36 of 36), lvs and
+  the bench when this landing was made, and failed equiv and rtl: the final
+  netlist's next states of three registers that take a bitmap word in AC
+  (`st_duplicate`, `u_st_data.q[50]`, `u_st_word.q[12]`) differ from the
+  synthesized netlist's, with a counterexample, and the cause has not been
+  traced; electrical failed on 32 pins at 0.329 ns of slew at FF. The top
+  has not been built on it. e911dbe moves three lines of `rxp_lane.sv` for
+  Icarus, so `make` synthesizes the lane again. Every other layout and
+  sign-off figure in the table is of the RTL before it.
 - Sprayed batches refuse 6 of 41,940 offered cycles (`lane_rate` run):
   where one lane carries most of a batch and the `out_` stations of other
   lanes are full too, the merge still serves them in turn. The rate there
