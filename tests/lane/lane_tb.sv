@@ -145,6 +145,14 @@ module lane_tb;
   int         first_whl_cycle;
   int         unarmed_drops;
   int         reset_edges;       // edges sampled in reset so far, outputs clear at the first
+  int         closes [256];      // closing writes per message
+  int         records [256];     // expire records per message
+  int         set_cycle [256];   // latest set per message
+  int         accept_cycles [$];
+  int         last_reject_cycle;
+  int         clears_displaced;
+  int         credit_waits;      // cycles a fragment waited for a credit
+  int         credits_left_min;
 
   function automatic bit [511:0] payload(bit [7:0] msg, bit [7:0] num, bit [5:0] gen, int tag);
     return {16{msg, num, 2'b00, gen, tag[7:0]}};
@@ -266,6 +274,11 @@ module lane_tb;
         end
         out_count++;
         last_out_cycle = cycle;
+        if (out_record) begin
+          records[out_msg]++;
+        end else if (out_closing) begin
+          closes[out_msg]++;
+        end
         if (!out_record) begin
           write_count++;
           last_write_cycle = cycle;
@@ -273,6 +286,12 @@ module lane_tb;
       end
       if (out_valid && first_out_cycle < 0) begin
         first_out_cycle = cycle;
+      end
+      if (ctl_accept) begin
+        accept_cycles.push_back(cycle);
+      end
+      if (ctl_reject) begin
+        last_reject_cycle = cycle;
       end
       if (ctl_accept && first_accept_cycle < 0) begin
         first_accept_cycle = cycle;
@@ -289,7 +308,15 @@ module lane_tb;
           errors++;
         end
       end
+      // A set takes the place of a clear due in its cycle, because a clear is best-effort. While
+      // out_ready is high, a closing write is shown in the cycle its clear would be sent.
+      if (whl_valid && whl_set && out_valid && out_ready && out_closing && !out_record
+          && clear_expected.size() != 0 && clear_expected[0][15:8] == out_msg) begin
+        void'(clear_expected.pop_front());
+        clears_displaced++;
+      end
       if (whl_valid && whl_set) begin
+        set_cycle[whl_msg] = cycle;
         if (whl_expected.size() == 0) begin
           $display("ERROR cycle %0d: unexpected whl_ set=%0d msg=%0d", cycle, whl_set, whl_msg);
           errors++;
@@ -365,6 +392,7 @@ module lane_tb;
   task automatic send_frag(bit [7:0] msg, bit [7:0] num, bit [5:0] gen);
     frag_item_t f;
     while (frag_credits == 0) begin
+      credit_waits++;
       @(negedge clk);
     end
     f.msg  = msg;
@@ -372,6 +400,7 @@ module lane_tb;
     f.gen  = gen;
     f.data = payload(msg, num, gen, cycle);
     frag_credits--;
+    credits_left_min = (frag_credits < credits_left_min) ? frag_credits : credits_left_min;
     frag_queue.push_back(f);
     frag_valid = 1'b1;
     frag_msg   = f.msg;
@@ -1004,6 +1033,255 @@ module lane_tb;
     drain("base write across reset");
   endtask
 
+  // A failed case can leave the lane and the model apart, so a core reset returns both to FREE
+  // before the next case.
+  task automatic resync(int start_errors);
+    if (errors != start_errors) begin
+      rst_n = 1'b0;
+      idle(4);
+      model_reset();
+      rst_n = 1'b1;
+      idle(2);
+    end
+  endtask
+
+  // An arm of a FREE message and a base write of it spacing cycles later, the lane idle or taking
+  // another message's fragments one per cycle. The base write must find the message ARMED, and
+  // the message keeps the arm's context.
+  task automatic base_behind_arm(bit [7:0] msg, int spacing, bit streaming);
+    int start_errors;
+    int accepts;
+    int rejects;
+    int closes_before;
+    int records_before;
+    int start;
+    int base_pulse;
+    bit [57:0] old_base;
+    start_errors = errors;
+    old_base     = 58'h80_0000 + (58'(msg) << 8);
+    send_ctl(OP_BASE, msg, old_base);
+    if (streaming) begin
+      send_ctl(OP_BASE, 8'd100, 58'h60_0000);
+      arm(8'd100, 8'd255, 8'd40, 6'd1);
+    end
+    drain("base behind arm setup");
+    accepts = accept_seen;
+    rejects = reject_seen;
+    accept_cycles.delete();
+    last_reject_cycle = -1;
+    fork
+      begin
+        if (streaming) begin
+          for (int i = 0; i < 64; i++) begin
+            send_frag(8'd100, 8'(i), 6'd1);
+          end
+        end
+      end
+      begin
+        if (streaming) begin
+          idle(20);
+        end
+        start = cycle;
+        arm(msg, 8'd3, 8'd9, 6'd5);
+        idle(spacing);
+        send_ctl(OP_BASE, msg, 58'h90_0000);
+      end
+    join
+    drain($sformatf("base behind arm spacing %0d stream %0d", spacing, streaming));
+    base_pulse = (accept_cycles.size() > 1) ? accept_cycles[1] : last_reject_cycle;
+    $display("FIGURE lane_base_behind_arm spacing %0d stream %0d: arm ctl_accept k+%0d, base write %s k+%0d",
+             spacing, streaming, (accept_cycles.size() > 0) ? accept_cycles[0] - start : -1,
+             (accept_cycles.size() > 1) ? "ctl_accept" : "ctl_reject", base_pulse - start);
+    if (accept_seen - accepts != 1 || reject_seen - rejects != 1 || accept_cycles.size() != 1
+        || last_reject_cycle < accept_cycles[0]) begin
+      $display("ERROR base behind arm spacing %0d stream %0d: %0d accepts and %0d rejects, the base write was not rejected after the arm",
+               spacing, streaming, accept_seen - accepts, reject_seen - rejects);
+      errors++;
+    end
+    if (streaming) begin
+      close(8'd100);
+      drain("base behind arm stream close");
+    end
+
+    // Fragments of the armed use, then a late expire
+    closes_before  = closes[msg];
+    records_before = records[msg];
+    for (int i = 0; i < 4; i++) begin
+      send_frag(msg, 8'(i), 6'd5);
+    end
+    expire(msg, 8'd9);
+    drain($sformatf("base behind arm spacing %0d stream %0d close", spacing, streaming));
+    if (closes[msg] - closes_before != 1 || records[msg] - records_before != 0) begin
+      $display("ERROR base behind arm spacing %0d stream %0d: %0d closing writes and %0d expire records, expected one closing write",
+               spacing, streaming, closes[msg] - closes_before, records[msg] - records_before);
+      errors++;
+    end
+    resync(start_errors);
+  endtask
+
+  task automatic test_base_behind_arm();
+    int start_errors;
+    start_errors = errors;
+    for (int spacing = 0; spacing <= 4; spacing++) begin
+      base_behind_arm(8'(1 + spacing), spacing, 1'b0);
+    end
+    for (int spacing = 0; spacing <= 9; spacing++) begin
+      base_behind_arm(8'(11 + spacing), spacing, 1'b1);
+    end
+    $display("base behind arm: errors %0d", errors - start_errors);
+  endtask
+
+  // An arm's set leaves in the cycle after its decision, one edge after its ctl_accept. Only an
+  // early expire's set can hold it longer, and this bench sends no early expire.
+  localparam int SET_AFTER_ACCEPT_EDGES = 1;
+
+  // Four arms decided while another message's fragments arrive one per cycle. Every set must
+  // follow its ctl_accept, and the sender must never wait for a credit.
+  task automatic test_set_under_stream();
+    int start_errors;
+    int waits;
+    int start;
+    int length;
+    int stream_end;
+    int worst;
+    start_errors = errors;
+    send_ctl(OP_BASE, 8'd100, 58'h60_0000);
+    arm(8'd100, 8'd255, 8'd40, 6'd1);
+    for (int m = 0; m < 4; m++) begin
+      send_ctl(OP_BASE, 8'(50 + m), 58'h70_0000 + 58'(m * 256));
+      set_cycle[50 + m] = -1;
+    end
+    drain("set under stream setup");
+    accept_cycles.delete();
+    waits            = credit_waits;
+    credits_left_min = FRAG_CREDITS;
+    fork
+      begin
+        start = cycle;
+        for (int i = 0; i < 200; i++) begin
+          send_frag(8'd100, 8'(i), 6'd1);
+        end
+        length = cycle - start;
+        stream_end = cycle;
+      end
+      begin
+        idle(20);
+        for (int m = 0; m < 4; m++) begin
+          arm(8'(50 + m), 8'd0, 8'(41 + m), 6'd2);
+        end
+      end
+    join
+    drain("set under stream");
+
+    // Set after accept
+    worst = 0;
+    if (accept_cycles.size() != 4) begin
+      $display("ERROR set under stream: %0d arms accepted, expected 4", accept_cycles.size());
+      errors++;
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        int delay;
+        delay = set_cycle[50 + m] - accept_cycles[m];
+        worst = (delay > worst) ? delay : worst;
+        if (set_cycle[50 + m] < 0 || delay != SET_AFTER_ACCEPT_EDGES) begin
+          $display("ERROR set under stream: the set of message %0d came %0d edges after its ctl_accept",
+                   50 + m, delay);
+          errors++;
+        end
+      end
+    end
+    $display("FIGURE lane_set_after_accept_under_stream_edges %0d", worst);
+    if (accept_cycles.size() != 0 && accept_cycles[accept_cycles.size() - 1] >= stream_end) begin
+      $display("ERROR set under stream: the last arm was accepted %0d edges after the stream ended",
+               accept_cycles[accept_cycles.size() - 1] - stream_end);
+      errors++;
+    end
+
+    // Stream rate
+    $display("FIGURE lane_stream_with_arms_cycles_for_200 %0d", length);
+    $display("FIGURE lane_stream_with_arms_credit_waits %0d", credit_waits - waits);
+    $display("FIGURE lane_stream_with_arms_credits_left_min %0d", credits_left_min);
+    if (length != 200 || credit_waits != waits) begin
+      $display("ERROR set under stream: 200 fragments took %0d cycles with %0d credit waits", length,
+               credit_waits - waits);
+      errors++;
+    end
+
+    for (int m = 0; m < 4; m++) begin
+      send_frag(8'(50 + m), 8'd0, 6'd2);
+    end
+    close(8'd100);
+    drain("set under stream close");
+    resync(start_errors);
+    $display("set under stream: errors %0d", errors - start_errors);
+  endtask
+
+  // An arm sent 8 to 15 cycles into a run of four-fragment messages back to back, so that its
+  // set can fall in the cycle of a closing fragment's clear. The set must go out then.
+  task automatic test_set_meets_clear();
+    int start_errors;
+    int offset_errors;
+    int meetings;
+    int worst;
+    start_errors = errors;
+    meetings     = 0;
+    worst        = 0;
+    for (int offset = 0; offset <= 7; offset++) begin
+      bit [7:0] msg;
+      int displaced;
+      int delay;
+      offset_errors = errors;
+      msg = 8'(80 + offset);
+      for (int m = 0; m < 16; m++) begin
+        send_ctl(OP_BASE, 8'(60 + m), 58'hc0_0000 + 58'(m * 4));
+        arm(8'(60 + m), 8'd3, 8'd1, 6'd3);
+      end
+      send_ctl(OP_BASE, msg, 58'hd0_0000 + 58'(offset * 256));
+      set_cycle[msg] = -1;
+      drain("set meets clear setup");
+      accept_cycles.delete();
+      displaced = clears_displaced;
+      fork
+        begin
+          for (int m = 0; m < 16; m++) begin
+            for (int i = 0; i < 4; i++) begin
+              send_frag(8'(60 + m), 8'(i), 6'd3);
+            end
+          end
+        end
+        begin
+          idle(8 + offset);
+          arm(msg, 8'd0, 8'd42, 6'd4);
+        end
+      join
+      drain($sformatf("set meets clear offset %0d", offset));
+      meetings += clears_displaced - displaced;
+      if (accept_cycles.size() != 1 || set_cycle[msg] < 0) begin
+        $display("ERROR set meets clear offset %0d: %0d arms accepted, set seen %0d", offset,
+                 accept_cycles.size(), set_cycle[msg] >= 0);
+        errors++;
+      end else begin
+        delay = set_cycle[msg] - accept_cycles[0];
+        worst = (delay > worst) ? delay : worst;
+        if (delay != SET_AFTER_ACCEPT_EDGES) begin
+          $display("ERROR set meets clear offset %0d: the set came %0d edges after its ctl_accept", offset,
+                   delay);
+          errors++;
+        end
+      end
+      send_frag(msg, 8'd0, 6'd4);
+      drain($sformatf("set meets clear offset %0d close", offset));
+      resync(offset_errors);
+    end
+    $display("FIGURE lane_set_meets_clear_offsets_of_8 %0d", meetings);
+    $display("FIGURE lane_set_after_accept_beside_closing_edges %0d", worst);
+    if (meetings == 0) begin
+      $display("ERROR set meets clear: no set fell in the cycle of a clear");
+      errors++;
+    end
+    $display("set meets clear: errors %0d", errors - start_errors);
+  endtask
+
   initial begin
     errors          = 0;
     unarmed_drops   = 0;
@@ -1027,8 +1305,15 @@ module lane_tb;
     write_count     = 0;
     first_out_cycle = 0;
     reset_edges     = 0;
+    clears_displaced  = 0;
+    credit_waits      = 0;
+    credits_left_min  = FRAG_CREDITS;
+    last_reject_cycle = -1;
     for (int m = 0; m < 256; m++) begin
-      model[m] = '{default: '0};
+      model[m]     = '{default: '0};
+      closes[m]    = 0;
+      records[m]   = 0;
+      set_cycle[m] = -1;
     end
     idle(4);
     @(negedge clk);
@@ -1056,6 +1341,9 @@ module lane_tb;
     test_zero_word_under_stream();
     test_fragment_before_arm();
     test_base_write_across_reset();
+    test_base_behind_arm();
+    test_set_under_stream();
+    test_set_meets_clear();
 
     $display("COVER hold %0d, bank park %0d, context park %0d, context skip %0d, control beside %0d, zero word wait %0d, bitmap forward %0d, claim stall %0d, context write %0d",
              cover_hold, cover_bank_park, cover_context_park, cover_context_skip, cover_control_beside,
