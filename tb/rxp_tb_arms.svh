@@ -312,3 +312,154 @@
       void'(push_beat(armed, f, 59, CLS_ACCEPT, DROP_UNARMED, u));
     wait_records(2000);
   endtask
+
+  // BASE WRITE BEHIND AN ARM
+  // Ticks of 200 cycles. Lane 1 takes 256 fragments of one message back to back while software
+  // writes a new base, an arm of a second message of the lane and a base write of that message.
+  // The base write is decided right after the arm, finds the message ARMED and must be rejected.
+  // The arm's fragments then go to the old base, and its message gives exactly one record, also
+  // after the scan of its deadline row.
+  task automatic arm_base_behind();
+    int m;
+    int stream;
+    int u;
+    int stream_use;
+    int first;
+    longint deadline_tick;
+    logic [63:0] new_base;
+    logic [31:0] rejected;
+    watchdog_cycles = cyc + 30000;
+    m = 4 * 190 + 1;
+    stream = 4 * 191 + 1;
+    core_wait_until(tick_cycle(next_tick(cyc)) + 2);
+    set_interval(200);
+    core_wait_until(tick_ref_cyc);
+    set_base_ok(m, base_for(m, 10));
+    set_base_ok(stream, base_for(stream, 10));
+    arm_ok(stream, 256, slot_ahead(200), 62, stream_use);
+    use_expect[stream_use] = EXPECT_COMPLETE;
+    core_wait_until(use_arm_cyc[stream_use] + ARM_LEAD);
+
+    first = beat_count;
+    for (int f = 0; f < 256; f++)
+      void'(send_fragment(stream, f, 62));
+    while (beat_take[first + 19] < 0)
+      core_wait(1);
+    new_base = base_for(m, 11);
+    apb_write_ok(REG_BASE_LO, new_base[31:0]);
+    apb_write_ok(REG_BASE_HI, new_base[63:32]);
+    base_lo_reg = new_base[31:0];
+    base_hi_reg = new_base[63:32];
+    arm_ok(m, 4, slot_ahead(150), 63, u);
+    use_expect[u] = EXPECT_COMPLETE;
+    deadline_tick = slot_tick(use_arm_cyc[u], use_slot[u]);
+    apb_write_ok(REG_BASE_SET, 32'(m));
+    desc_queued(1'b1);
+    exp_counter[CTL_REJECTED]++;
+    if (beat_take[first + 191] >= 0)
+      fail("bench: the base write was queued in the last 64 beats of the stream");
+    wait_desc_result(16, "after a base write right behind an arm of its message");
+    apb_read_ok(REG_COUNTERS + 12'(4 * CTL_REJECTED), rejected);
+    if (rejected != 32'(exp_counter[CTL_REJECTED]))
+      fail($sformatf("CTL_REJECTED reads %0d after a base write behind an arm, expected %0d", rejected,
+                     exp_counter[CTL_REJECTED]));
+
+    // Fragments at the old base
+    core_wait_until(use_arm_cyc[u] + ARM_LEAD);
+    for (int f = 0; f < 4; f++)
+      void'(send_fragment(m, f, 63));
+    wait_records(2000);
+    $display("base write behind an arm: rejected, CTL_REJECTED %0d, record of message %0d at edge %0d",
+             rejected, m, use_cpl_first[u] - edge0);
+
+    // Shorter ticks bring the scan of the deadline row near, and an expire that found the
+    // message ARMED there would give a second record. Ticks stay at 18 cycles after this step.
+    core_wait_until(tick_cycle(next_tick(cyc)) + 2);
+    set_interval(18);
+    core_wait_until(tick_cycle(deadline_tick) + 64);
+    check_counters("after a base write behind an arm");
+  endtask
+
+  // ARM SETS UNDER A STREAM
+  // Ticks of 18 cycles. Three messages of lane 3 are armed for 12, 14 and 16 ticks ahead, then the
+  // lane takes 256 fragments of a fourth back to back. Twenty beats into the stream, four
+  // one-fragment messages of the lane are armed for 6 to 9 ticks after the next tick. Each arm's
+  // set must reach the wheel before the scan of its row while the lane stays busy, so that all
+  // seven messages expire at their deadline ticks. The arms cost the stream no beat, and each
+  // expire decided in it costs one, less the two that a lane absorbs after it was idle.
+  //
+  // Under the stream a record also waits for the B response of the write that the merge issued
+  // just ahead of it (the write fence). That adds the longest B delay and three edges to the
+  // latency limit without contention (14).
+  localparam int STREAM_FENCE_EDGES = 3;
+
+  task automatic arm_sets_under_stream();
+    int stream;
+    int stream_use;
+    int m [7];
+    int u [7];
+    int first;
+    int bound;
+    int expires;
+    int allowed;
+    longint n;
+    longint stalls;
+    longint latency;
+    longint worst;
+    watchdog_cycles = cyc + 30000;
+    bound = 14 + b_delay_max + STREAM_FENCE_EDGES;
+    if (tick_interval != 18)
+      fail("bench: arm sets under a stream need ticks of 18 cycles");
+    stream = 4 * 200 + 3;
+    for (int k = 0; k < 7; k++)
+      m[k] = 4 * (201 + k) + 3;
+    bases_shared(stream, 8, 4);
+    arm_ok(stream, 256, slot_ahead(200), 20, stream_use);
+    use_expect[stream_use] = EXPECT_COMPLETE;
+    for (int k = 0; k < 3; k++) begin
+      arm_ok(m[k], 4, slot_ahead(12 + 2 * k), 20, u[k]);
+      use_expect[u[k]] = EXPECT_EXPIRE;
+    end
+    wait_desc_result(8, "before a stream");
+
+    // The stream starts once its arm is shown accepted
+    first = beat_count;
+    stalls = ing_stall_cycles;
+    for (int f = 0; f < 256; f++)
+      void'(push_beat(stream, f, 20, CLS_ACCEPT, DROP_UNARMED, stream_use));
+    while (beat_take[first + 19] < 0)
+      core_wait(1);
+    n = next_tick(cyc);
+    for (int k = 0; k < 4; k++) begin
+      arm_ok(m[3 + k], 1, int'((n + 6 + k) % 256), 20, u[3 + k]);
+      use_expect[u[3 + k]] = EXPECT_EXPIRE;
+    end
+    wait_desc_result(8, "for arms under a stream");
+    while (beat_take[first + 255] < 0)
+      core_wait(1);
+    stalls = ing_stall_cycles - stalls;
+
+    // A set that missed its row gives its record a revolution late
+    wait_records(256 * 18 + 1000);
+    worst = 0;
+    expires = 0;
+    for (int k = 0; k < 7; k++) begin
+      latency = use_cpl_first[u[k]] - use_deadline[u[k]];
+      $display("arm sets under a stream: message %0d armed at edge %0d, record %0d cycles after its deadline tick",
+               m[k], use_arm_cyc[u[k]] - edge0, latency);
+      if (latency > worst)
+        worst = latency;
+      if (use_deadline[u[k]] >= beat_take[first] && use_deadline[u[k]] <= beat_take[first + 255])
+        expires++;
+    end
+    allowed = expires > 2 ? expires - 2 : 0;
+    $display("arm sets under a stream: worst %0d cycles after a deadline tick (bound %0d), %0d beats refused, %0d deadlines in the stream",
+             worst, bound, stalls, expires);
+    for (int k = 0; k < 7; k++)
+      if (use_cpl_first[u[k]] - use_deadline[u[k]] > bound)
+        fail($sformatf("message %0d armed under a stream expired %0d cycles after its deadline tick, more than %0d",
+                       m[k], use_cpl_first[u[k]] - use_deadline[u[k]], bound));
+    if (stalls > allowed)
+      fail($sformatf("ingress refused %0d beats of a stream with %0d expires and four arms on its lane, %0d allowed",
+                     stalls, expires, allowed));
+  endtask

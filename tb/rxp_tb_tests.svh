@@ -1376,7 +1376,11 @@
     arm_under_stream();
     step = "arm outcomes across a core reset";
     arm_outcome_reset();
-    check_counters("after the arm rate and the arm and sender");
+    step = "base write behind an arm";
+    arm_base_behind();
+    step = "arm sets under a stream";
+    arm_sets_under_stream();
+    check_counters("after the arm steps");
   endtask
 
   // RANDOM MIX
