@@ -56,12 +56,12 @@ foreach inst [$block getInsts] {
   dict set successor $source $inst
 }
 
-# The load that takes a chain's last QN towards scan_out: the port itself or
-# the input of the first buffer on the way.
-proc ::scan::tail_load { net port } {
+# The loads from a chain's last QN to scan_out, one on each net: buffer inputs,
+# then the port itself.
+proc ::scan::tail_path { net port } {
   foreach bterm [$net getBTerms] {
     if { [$bterm getName] eq $port } {
-      return $bterm
+      return [list $bterm]
     }
   }
   foreach iterm [$net getITerms] {
@@ -69,12 +69,44 @@ proc ::scan::tail_load { net port } {
     set master [[$inst getMaster] getName]
     if { [$iterm isInputSignal] && ([string match BUF* $master] || [string match HB* $master]) } {
       set output [$inst findITerm Y]
-      if { [$output getNet] ne "NULL" && [::scan::tail_load [$output getNet] $port] ne "" } {
-        return $iterm
+      if { [$output getNet] ne "NULL" } {
+        set rest [::scan::tail_path [$output getNet] $port]
+        if { [llength $rest] > 0 } {
+          return [list $iterm {*}$rest]
+        }
       }
     }
   }
-  return ""
+  return {}
+}
+
+proc ::scan::load_count { net } {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The load to move onto the new last flop. Everything behind it must serve
+# scan_out alone: placement buffers a chain's end for the logic as well, and
+# moving such a buffer hands its other loads to another flop (run 058).
+proc ::scan::tail_load { net port } {
+  set path [::scan::tail_path $net $port]
+  if { [llength $path] == 0 } {
+    return ""
+  }
+  set cut [expr { [llength $path] - 1 }]
+  for { set index [expr { [llength $path] - 2 }] } { $index >= 0 } { incr index -1 } {
+    set output [[[lindex $path $index] getInst] findITerm Y]
+    if { [::scan::load_count [$output getNet]] != 1 } {
+      break
+    }
+    set cut $index
+  }
+  return [lindex $path $cut]
 }
 
 # CLOCK ARRIVALS
