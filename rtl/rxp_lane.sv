@@ -193,7 +193,8 @@ module rxp_lane #(
                             || (context_write_waiting && context_write_row == frag_head_msg)
                             || ((clear_waiting != 4'd0 || armed_waiting) && clear_row == frag_head_msg);
   assign expire_blocked   = (context_write_waiting && context_write_row == ctl_head_msg)
-                            || ((clear_waiting != 4'd0 || armed_waiting) && clear_row == ctl_head_msg);
+                            || (clear_waiting != 4'd0 && clear_row == ctl_head_msg)
+                            || armed_waiting;
 
   logic [3:0]   frag_bank;                   // one-hot bank of the fragment head
 
@@ -298,13 +299,14 @@ module rxp_lane #(
 
   // HOLD
   // The hold is registered so that SRAM enables come from flops, which costs one cycle
-  // after staging frees an entry. After an early expire asks the wheel for a set, an expire
-  // that would decide in the next cycle waits one cycle, so that set requests are at least
-  // two cycles apart and the wheel's set queue keeps up.
+  // after staging frees an entry. After a wheel set request, an expire that would decide in
+  // the next cycle waits one cycle, so that set requests are at least two cycles apart and
+  // the wheel's set queue keeps up.
   logic staging_full_next;
   logic next_valid;
   logic next_expire;
   logic pipeline_set;
+  logic set_now;
 
   assign next_valid  = advance ? ac_valid : st_valid;
   assign next_expire = advance ? !ac_op.fragment : !st_op.fragment;
@@ -313,7 +315,7 @@ module rxp_lane #(
     if (!rst_n) begin
       hold <= 1'b0;
     end else begin
-      hold <= next_valid && (staging_full_next || (pipeline_set && next_expire));
+      hold <= next_valid && (staging_full_next || (set_now && next_expire));
     end
   end
 
@@ -326,10 +328,10 @@ module rxp_lane #(
   logic       control_armed;
   logic       control_arms;
 
-  // An arm writes the state table through ST's port, in a cycle when ST does not write it.
+  // An arm sets its flag through a port of its own, beside ST's writes.
   logic       armed_write;
 
-  assign armed_write = armed_waiting && !state_write && !set_blocked;
+  assign armed_write = armed_waiting && !set_blocked;
 
   rxp_lane_state u_state (
     .clk           (clk),
@@ -338,10 +340,12 @@ module rxp_lane #(
     .read_row      (table_row),
     .read_armed    (table_armed),
     .read_arrived  (table_arrived),
-    .write_en      (state_write || armed_write),
-    .write_row     (state_write ? st_op.msg : clear_row),
-    .write_armed   (state_write ? new_armed : 1'b1),
-    .write_arrived (state_write ? new_arrived : 8'd0),
+    .write_en      (state_write),
+    .write_row     (st_op.msg),
+    .write_armed   (new_armed),
+    .write_arrived (new_arrived),
+    .arm_en        (armed_write),
+    .arm_row       (clear_row),
     .control_row   (ctl_head_msg),
     .control_armed (control_armed)
   );
@@ -609,12 +613,21 @@ module rxp_lane #(
     end
   end
 
+  // The registered state takes this cycle's writes of the head's row, so that it is current
+  // when a write of the last arm lands at the edge of the load.
   always_ff @(posedge clk) begin
-    control_armed_q <= control_armed;
+    if (armed_write && clear_row == ctl_head_msg) begin
+      control_armed_q <= 1'b1;
+    end else if (state_write && st_op.msg == ctl_head_msg) begin
+      control_armed_q <= new_armed;
+    end else begin
+      control_armed_q <= control_armed;
+    end
   end
 
-  // Set requests of the control stage and of early expires are kept two cycles apart.
-  assign set_blocked   = set_last || (ac_valid && !ac_op.fragment) || (st_valid && !st_op.fragment);
+  // Set requests are kept two cycles apart. An early expire's set goes first, and the hold
+  // keeps the next expire out of ST for a cycle after any set.
+  assign set_blocked   = set_last || pipeline_set;
   assign control_ready = control_op && control_settled
                          && (ctl_head_op != OP_ARM || control_reading);
   assign control_acts  = !control_armed_q && (ctl_head_op == OP_ARM || ctl_head_op == OP_BASE);
@@ -630,7 +643,8 @@ module rxp_lane #(
 
   // WRITES OF AN ARM
   // After its decision an arm's zero words wait for their banks, and its state write and wheel
-  // set for a cycle when ST writes no state and sets stay two cycles apart.
+  // set for a cycle that keeps sets two cycles apart. Expires wait at issue meanwhile, so the
+  // wait ends once the expires in flight have decided.
   always_ff @(posedge clk) begin
     if (control_arms) begin
       clear_row  <= ctl_head_msg;
@@ -657,8 +671,7 @@ module rxp_lane #(
   // The control stage takes only SRAM cycles that the pipeline leaves free. When a base read,
   // a context write or a zero word has waited four cycles in a row, IS does not fire in the
   // next cycle, which frees the context SRAM in that cycle and the banks' write ports two
-  // cycles later. An arm's state write is left out: it waits for a cycle without an accepted
-  // fragment, so that one lane's beats back to back lose nothing to it.
+  // cycles later.
   logic       control_starved;
   logic [1:0] starved_cycles;
 
@@ -706,10 +719,8 @@ module rxp_lane #(
   );
 
   // PULSES AND WHEEL REQUESTS
-  // A closing fragment writes the state table, so an arm never decides beside it, and a set
-  // and a clear never meet.
-  logic set_now;
-
+  // An arm's set can meet a closing fragment's clear. The set is sent and the clear dropped,
+  // as the wheel drops a clear when its queue is full.
   assign set_now = control_set || pipeline_set;
 
   always_ff @(posedge clk) begin
@@ -746,8 +757,8 @@ module rxp_lane #(
       checks_on <= 1'b1;
     end
     if (rst_n && checks_on) begin
-      assert (!(control_set && (pipeline_set || closing)))
-        else $error("two wheel requests in one cycle");
+      assert (!(control_set && pipeline_set))
+        else $error("two wheel sets in one cycle");
       assert (!(set_now && set_last))
         else $error("wheel set requests one cycle apart");
     end
