@@ -252,13 +252,13 @@ note and the interface, and against its RTL. Each failing case was run as a
 directed test in the lane unit bench, on that RTL and on the RTL before it.
 The rows give the fix as built and the status after it.
 
-Set spacing on ``whl_`` (a control set waits for a set-free cycle and for
-AC and ST to hold no expire, and an expire behind an early expire's set is
-held), the state table rows written by ST and by the control stage, the settled rule and the registered state it decides from,
-the arm's base read, context skips and landing registers against control
-reads, the zero word's claim and the drain rule, the reset of the new
-flags, the pulse order that the outcome queue relies on, and the latency
-figures were found sound.
+Set spacing on ``whl_``, the settled rule, the arm's base read, context
+skips and landing registers against control reads, the zero word's claim
+and the drain rule, the reset of the new flags, the pulse order that the
+outcome queue relies on, and the latency figures were found sound. The
+registered state that the control stage decides from and the path of an
+arm's state write were not (R24 and R25), and were fixed in a second pass
+with tests in both testbenches.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +342,34 @@ figures were found sound.
        now checks that the waiting fragment is taken under the arm.
      - lane unit bench, ``test_fragment_before_arm``
      - passed at staging depths 2, 3 and 4 with the order as stated
+   * - R24. Base write accepted right behind an arm of its message
+     - Message m is FREE with a base. Its arm reaches the lane at edge k
+       and a base write of m at k+1. The arm is accepted at k+3 and its
+       set leaves at k+4, and the base write is accepted at k+5, because
+       the head's registered state was loaded from the table at the edge
+       where the arm's state write landed. Under another message's
+       stream this happens at every spacing, and the base write replaces
+       the armed use's context, so m is never reported.
+     - high
+     - The registered state takes the same cycle's writes of the head's
+       row from both state table ports.
+     - lane unit bench, ``test_base_behind_arm``; testbench step
+       "base write behind an arm" (``registers`` run)
+     - passed after the fix at staging depths 2, 3 and 4
+   * - R25. Arm's wheel set held by a fragment stream
+     - An arm decided while its lane accepts a fragment in every cycle
+       waited for a cycle in which ST wrote no state, so its set left only
+       when the stream paused (182 edges after ``ctl_accept`` in a stream
+       of 200). A message due within the stream expired one revolution
+       late, and the control operations and expires behind the arm waited
+       with it.
+     - high
+     - The arm's flag has a state table port of its own, and a FREE row
+       holds arrived 0 (a close, an acting expire and the clear after a
+       reset write it). The set leaves in the first cycle that keeps sets
+       two cycles apart, expires wait at issue meanwhile, and a closing
+       fragment's clear in that cycle is dropped.
+     - lane unit bench, ``test_set_under_stream`` and
+       ``test_set_meets_clear``; testbench step "arm sets under a stream"
+       (``registers`` run)
+     - passed after the fix: every set one edge after its ``ctl_accept``

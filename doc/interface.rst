@@ -340,8 +340,9 @@ never earlier.
 * A set or clear request is a read-modify-write of one row. Each lane's
   wheel memory has its own sequencer that orders requests and scans, and
   forwards the row between back-to-back requests on it. A set is never
-  dropped. A clear only saves a needless expire, and is dropped when the
-  sequencer's queue is full.
+  dropped. A clear only saves a needless expire. It is dropped when the
+  sequencer's queue is full, and by the lane when an arm's set leaves in
+  the same cycle.
 * A set and the scan of its own row: a set that the sequencer applies
   before the scan's read expires at this tick; one applied after it expires
   one revolution (256 ticks) later. Software arms with a slot at least two
@@ -399,8 +400,10 @@ Flow control and rates
   it. Fragments that follow one another on one message do, and fragments
   of different messages in turn do not. Each such wait of four cycles
   costs one beat, so an arm costs at most three and a base write one. An
-  expire costs one beat. The lane absorbs two such beats after it was
-  idle.
+  arm's state write and wheel set cost no beat and leave within a few
+  cycles of its decision. An expire costs one beat, and one more when it
+  decides right after a wheel set. The lane absorbs two such beats after
+  it was idle.
 * When lanes share the traffic, a lane also loses a cycle when the merge
   writes for another lane while its staging is full. A lane whose
   ``out_`` station at the merge is full is served first, so this happens

@@ -43,7 +43,10 @@ bitmap bank b (0..3)   one 256x64 SRAM      bit ``k`` of row ``m`` is fragment
 
 The state flags run on the free clock with an enable, so that their reset
 needs no clock gate. The arrived counts of each message sit behind a clock
-gate of their own, which is opened only by a state write to that message.
+gate of their own, which is opened by a state write to that message and,
+for every message, in the cycle after a reset cycle. The table has two
+write ports: ST's, which writes the flag and the count, and the control
+stage's, which only sets an arm's flag.
 
 Fragment ``i`` therefore lives in bank ``i[1:0]``, bit ``i[7:2]``. A bitmap
 word is only meaningful while its message is ARMED, because every arm
@@ -122,7 +125,8 @@ the expire cannot issue. A fragment head waits while:
 * the zero words of an arm of its message have not all reached their write
   buffers.
 
-An expire waits for the last two in the same way. These rules keep every
+An expire waits for the last two in the same way, and also while an arm's
+state write and set wait (Control stage, step 4). These rules keep every
 operation in the pipeline clear of the control stage's writes, so the
 pipeline needs no forwarding from it.
 
@@ -160,8 +164,8 @@ Firing and holds
 cycle, so every SRAM control comes from a register through at most one gate
 and one mux. It is set for cycle c+1 when an operation will be in ST in
 cycle c+1 and either staging will hold ``STAGING_ENTRIES`` entries after
-edge c, or ST decides an early expire's wheel set in cycle c and the
-operation that will be in ST is an expire (see Early expires). While
+edge c, or a wheel set is sent in cycle c and the operation that will be
+in ST is an expire (see Wheel requests and pulses). While
 ``hold`` is set, IS does not fire, ST decides nothing and no stage advances.
 IS may still be loaded if it is empty. Write buffer drains, the context
 write and the control stage go on.
@@ -197,10 +201,12 @@ head leaves the buffer at the edge of its decision. Its steps:
    it is settled and the writes of the last arm or base write are done. An
    arm is decided in the cycle its base arrives, if it is settled, and
    otherwise reads its base again.
-4. An arm that acts then writes ARMED with arrived 0 through ST's state
-   table port and sends its wheel set, in the first cycle when ST writes no
-   state, no set was sent in the cycle before and AC and ST hold no expire,
-   so that set requests stay two cycles apart.
+4. An arm that acts then sets ARMED through the control stage's port of
+   the state table and sends its wheel set, in the first cycle when no set
+   was sent in the cycle before and ST sends no early expire's set, so
+   that set requests stay two cycles apart. Expires wait at issue
+   meanwhile, so this step waits only for a set in the cycle before and
+   for the early expires already in flight, two cycles each.
 
 =============  ========  ===================================================
 Operation      Acts when Result
@@ -210,9 +216,8 @@ base write     FREE      context write ``{base, count_m1 = 0, slot = 0, gen =
 arm            FREE      context write of the read base with the arm's
                          count_m1, slot, generation and revolution
                          (``ctl_arg`` bits 30:22), zero words for all four
-                         banks, ARMED with arrived 0 and the wheel set
-                         (index, arm slot) as in step 4, ``ctl_accept``
-                         pulse
+                         banks, ARMED and the wheel set (index, arm slot)
+                         as in step 4, ``ctl_accept`` pulse
 either, ARMED  never     ``ctl_reject`` pulse, nothing else
 reserved (3)   never     nothing
 =============  ========  ===================================================
@@ -232,9 +237,9 @@ next cycle. That frees the context SRAM in that cycle and the banks' write
 ports two cycles later. These steps therefore wait at most four cycles in
 a row, and the pipeline gives up at most one cycle in five to them, only
 while the control stage is held this way. The state write and set of step
-4 make no cycle free: they wait for a cycle in which ST accepts no
-fragment, so that one lane's beats back to back lose nothing to them, and
-the control operations behind the arm wait with them.
+4 need no cycle of the pipeline, because the flag has a port of its own
+and a FREE message always holds arrived 0. A close and an acting expire
+write 0, and so does the clear after a reset.
 
 Bitmap banks and write buffers
 ------------------------------
@@ -419,10 +424,12 @@ dropped fragment                ST               ``frag_drop`` with its code
 An operation makes at most one wheel request. ``whl_`` has no ready, and
 the top's wheel sequencer takes a request in every cycle. Set requests are
 at least two cycles apart: the control stage sends no set in the cycle
-after a set or while an expire is in AC or ST, and an expire waits in AC
-for one cycle after ST has sent a set (see Firing and holds). A set and a
-clear never meet, because an arm sends its set only in a cycle when ST
-writes no state, and a closing fragment writes it. Every arm
+after a set or beside an early expire's set, and an expire waits in AC for
+one cycle after any set (see Firing and holds). When an arm's set falls in
+the cycle of a closing fragment's clear, the set is sent and the clear is
+dropped. Like a clear that the wheel's full queue drops, it costs at most
+a needless expire, which finds the message FREE or with another slot.
+Every arm
 and base write gives exactly one pulse, on ``ctl_accept`` or
 ``ctl_reject`` and never both, in the order the lane received them.
 Expires and reserved operations give no pulse.
@@ -437,17 +444,18 @@ Stall                          Condition
 =============================  ================================================================
 staging hold                   ``hold`` as above: staging full after the last edge and an
                                operation in ST
-expire after a set             ``hold`` for one cycle after an early expire's set when an
-                               expire would decide next
+expire after a set             ``hold`` for one cycle after a wheel set when an expire would
+                               decide next
 write buffer claim             candidate needs a claim on a bank whose claims equal
                                ``WB_ENTRIES``, so nothing is issued
 expire first                   a waiting expire blocks the fragment head
 message waits                  a fragment or expire waits while its message has a control
                                operation at the head (fragment only), a context write not yet in
-                               the SRAM or a zero word not yet in a write buffer
+                               the SRAM or a zero word not yet in a write buffer, and an expire
+                               while an arm's state write and set wait
 control waits                  the control stage waits for its settled cycle, the context port,
-                               the writes of the last arm or base write, a cycle without a state
-                               write by ST and the set spacing, as listed under Control stage
+                               the writes of the last arm or base write and the set spacing, as
+                               listed under Control stage
 yield                          IS does not fire for one cycle after a control step has waited
                                four cycles in a row
 =============================  ================================================================
@@ -475,15 +483,16 @@ Rates
   while it leaves them free cycles: an arm's base read and a context write
   each need a cycle in which the pipeline does not read the context SRAM
   (any cycle without a fragment, and any fragment that follows an
-  operation on its own message), an arm's state write a cycle in which ST
-  writes no state, and a zero word a cycle in which ST does not write its
-  bank. A base read, context write or zero word that finds none for four
-  cycles takes one (see Control stage), so an arm can cost up to three
-  cycles and a base write one. A fragment of a message whose control
+  operation on its own message), and a zero word a cycle in which ST does
+  not write its bank. An arm's state write and set take no such cycle. A
+  base read, context write or zero word that finds none for four cycles
+  takes one (see Control stage), so an arm can cost up to three cycles and
+  a base write one. A fragment of a message whose control
   operation is at the head waits for it, and so does the fragment behind
   it in the buffer.
-* An expire takes a pipeline cycle. An early expire takes one more only
-  when another expire would decide right after it.
+* An expire takes a pipeline cycle. It takes one more when it would
+  decide right after a wheel set, and it waits at issue while an arm's
+  set waits.
 * Worst case, every fragment on one bank in rows that miss its write
   buffer: one fragment per two cycles.
 * With ``out_ready`` held low, staging fills after ``STAGING_ENTRIES``
@@ -530,10 +539,12 @@ that edge until the end of reset. In the cycle before it they still show
 the values of the last cycle out of reset, and the top holds its own ports
 low in that cycle.
 
-Payload, context, word and arrived count registers are not reset, because
-nothing reads them before they are written. Every arm zeroes the arrived
-count, and the flags above mark the rest. No clock gate of the lane is
-opened by reset, since every flip-flop with a reset runs on the free clock.
+Payload, context and word registers are not reset, because nothing reads
+them before they are written, and the flags above mark the rest. The
+arrived counts are written 0 in the cycle after each reset cycle, through
+their clock gates, which a register of the reset opens because
+``core_rst_n`` itself comes too late in the cycle for a gate. Every
+flip-flop with a reset runs on the free clock.
 SRAM contents are left as they are, since no operation uses them before an
 arm or base write has written them.
 
@@ -551,7 +562,11 @@ of another message at offsets 0 to 10 into a stream with one dropped
 fragment, arms and expires under streams that leave the control stage no
 free SRAM or state cycle, a base write accepted just before a reset, a
 fragment that waits behind a held pipeline while the arm of its message is
-decided, a last
+decided, a base write of a message right behind its arm (idle at spacings
+0 to 4, and 0 to 9 under another message's stream), four arms decided
+during a stream of 200 fragments, each of whose sets must leave one edge
+after its ``ctl_accept``, an arm whose set meets a closing fragment's
+clear, a last
 fragment meeting its expire at offsets -4 to 4, address carries,
 back-pressure on ``out_``, messages of four fragments back to back, a reset
 of four cycles with staging full followed by an arm in the first cycle
@@ -563,7 +578,9 @@ forwarding from ST's write, claim stalls and context writes have all
 occurred. Since both buffers pop in one cycle only for operations on
 different messages, the model takes the control operation first. It
 checks sets in order and clears in order, each kind on its own, because
-the control stage and ST send them. It
+the control stage and ST send them. A missing clear is accepted only when
+a set leaves in its cycle beside the message's closing write, which holds
+while ``out_ready`` is high. It
 counts the ``ctl_accept`` pulses against its model and fails when
 ``ctl_accept`` and ``ctl_reject`` are high together, and when messages of
 four fragments back to back take more than one cycle per fragment.
