@@ -102,7 +102,9 @@ utl::report "Threshold round: $swapped cells swapped, no wire changed"
 # an incremental route of the nets whose pins changed. It stays off unless the
 # first round leaves a miss: its incremental route broke down once on this
 # lane (run 016, listed in the run records).
-if { [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 } {
+set slew_violations [sta::max_slew_violation_count]
+utl::report "Slew: $slew_violations pins over their limit at some corner"
+if { [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $slew_violations > 0 } {
   set masters [master_names $block]
   use_repair_cells
   remove_fillers
@@ -116,6 +118,13 @@ if { [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 } {
   }
   global_route -start_incremental
 
+  # Long routed nets read about 5% more slew at the fast corner than at the
+  # slow one, which repair_design judges, so it repairs 12% under the limit.
+  # Run 058's lane had 32 pins on four nets at up to 0.329 ns at the fast
+  # corner, against 0.32; five buffers took them all under.
+  if { $slew_violations > 0 } {
+    repair_design -slew_margin 12 -cap_margin 5
+  }
   speed_hold_pin_cells 0 2 1
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
   repair_timing -hold -hold_margin 2 -max_buffer_percent 5
