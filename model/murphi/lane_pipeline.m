@@ -1,7 +1,7 @@
--- Lane pipeline and wheel sequencer of Mallorca-RXP, one rule per core_clk cycle
+-- Lane pipeline, control stage and wheel sequencer of Mallorca-RXP, one rule per core_clk cycle
 
 const
-  NUM_MSG      : 1;  -- message indices, two run past five minutes
+  NUM_MSG      : 1;  -- message indices, two with ticks run past five minutes
   NUM_FRAG     : 2;  -- fragment count of index 0, index 1 has one fragment
   NUM_BANK     : 2;  -- bitmap banks, fragment f in bank f mod 2
   NUM_BIT      : 1;  -- bits per bitmap word
@@ -22,6 +22,30 @@ const
   -- holds bit m or a scan is in its data stage. Without this an expire read
   -- before a re-arm can follow the arm and close the new use.
   ARM_WAITS_FOR_WALK : true;
+
+  -- A fragment does not issue while the control buffer head is an operation
+  -- on its message, while the context write register holds an undrained
+  -- write of its message, or while zero words or the flag of an arm of its
+  -- message still wait. The pipeline has no forwarding from the control stage.
+  FRAGMENT_WAITS_FOR_CONTROL : true;
+  FRAGMENT_WAITS_FOR_WRITE : true;
+  FRAGMENT_WAITS_FOR_ZERO : true;
+
+  -- The control stage decides its head only after a cycle in which IS, AC
+  -- and ST held no operation on the head's message.
+  CONTROL_WAITS_FOR_PIPELINE : true;
+
+  -- The head's registered state takes the state table writes of its row made
+  -- in the same cycle, by ST and by the arm's flag port.
+  CONTROL_STATE_TAKES_WRITES : true;
+
+  -- An arm sets its flag through a port of its own. Without it the flag goes
+  -- through ST's port and waits for a cycle in which ST writes no state.
+  ARM_FLAG_PORT : true;
+
+  -- Without ticks nothing is scanned or expired, and two message indices
+  -- finish within the limit.
+  TICKS : true;
 
 type
   MsgIndex  : 0..NUM_MSG-1;
@@ -76,7 +100,8 @@ type
     op      : Op;
     read    : array [BankIndex] of boolean;
     claim   : array [BankIndex] of boolean;
-    context : Context;                      -- read data in AC, forwarded value in ST
+    skipped : boolean;                      -- AC only, no context read at fire
+    context : Context;                      -- read data in AC, registered value in ST
     word    : array [BankIndex] of Word;    -- read data in AC, forwarded value in ST
     entry   : TableEntry;                   -- ST only
   end;
@@ -161,13 +186,13 @@ type
   SoftwarePhase : enum { IDLE, BASE_QUEUED, WAITING };
 
   Software : record
-    phase  : SoftwarePhase;
-    uses   : UseCount;
-    base   : Base;
-    count  : FragCount;
-    slot   : Slot;
-    done   : boolean;  -- far end sends no more fragments of this use
-    landed : Holes;
+    phase   : SoftwarePhase;
+    uses    : UseCount;
+    base    : Base;     -- of the current use
+    count   : FragCount;
+    slot    : Slot;
+    done    : boolean;  -- far end sends no more fragments of this use
+    landed  : Holes;
   end;
 
   System : record
@@ -178,8 +203,7 @@ type
     access_stage  : Stage;
     state_stage   : Stage;
     hold          : boolean;
-    write_pending : boolean;  -- cw_valid
-    write_valid   : boolean;
+    write_waiting : boolean;  -- context write register holds a write not yet in the SRAM
     write_row     : MsgIndex;
     write_context : Context;
     context_sram  : array [MsgIndex] of Context;
@@ -189,6 +213,16 @@ type
     whl           : WheelRequest;
     frag_credit   : boolean;
     ctl_credit    : boolean;
+
+    -- control stage
+    control_settled : boolean;  -- the head's message was out of IS, AC and ST last cycle
+    control_state   : MsgState; -- the head's state, registered
+    control_reading : boolean;  -- base read in the SRAM last cycle
+    control_context : Context;  -- SRAM read data of that read, base only
+    clear_waiting   : array [BankIndex] of boolean;  -- zero words of an arm not yet taken
+    armed_waiting   : boolean;  -- flag and wheel set of an arm not yet made
+    clear_row       : MsgIndex; -- row of both
+    armed_slot      : Slot;
 
     -- top
     frag_credits   : 0..FRAG_CREDITS;
@@ -218,7 +252,7 @@ type
     delivered  : array [MsgIndex] of array [FragIndex] of array [Use] of 0..2;
     duplicates : 0..DUPLICATES;
     accepted   : array [MsgIndex] of Holes;    -- fragments accepted in the current use
-    context    : array [MsgIndex] of Context;  -- newest context decided in ST
+    context    : array [MsgIndex] of Context;  -- newest context decided
     stalled    : 0..STALL_LIMIT;
   end;
 
@@ -281,13 +315,14 @@ begin
     for e : WbIndex do
       if k = WB_ENTRIES & !bank.wb[e].valid then k := e; end;
     end;
-    assert k != WB_ENTRIES "write buffer full at the state stage";
+    assert k != WB_ENTRIES "write buffer full";
   end;
   bank.wb[k].valid := true;
   bank.wb[k].row := row;
   bank.wb[k].word := word;
 end;
 
+-- Entries taken and claimed, without the claim of a waiting zero word
 function ClaimCount(b : BankIndex) : 0..WB_ENTRIES+3;
 var
   count : 0..WB_ENTRIES+3;
@@ -306,6 +341,37 @@ begin
     if s.state_stage.claim[b] then count := count + 1; end;
   end;
   return count;
+end;
+
+function ClearPending() : boolean;
+begin
+  return exists b : BankIndex do s.clear_waiting[b] end;
+end;
+
+function OnMessage(stage : Stage; i : MsgIndex) : boolean;
+begin
+  if !stage.valid then return false; end;
+  return stage.op.msg = i;
+end;
+
+-- A fragment touches the bank of its fragment number, an expire every bank
+function Touches(op : Op; b : BankIndex) : boolean;
+begin
+  if op.kind = FRAGMENT then return BankOf(op.frag) = b; end;
+  return true;
+end;
+
+function StageTouches(stage : Stage; b : BankIndex; i : MsgIndex) : boolean;
+begin
+  if !stage.valid then return false; end;
+  return stage.op.msg = i & Touches(stage.op, b);
+end;
+
+-- The whl_ register holds a set, so a set was sent in the cycle before
+function SetLast() : boolean;
+begin
+  if !s.whl.valid then return false; end;
+  return s.whl.set;
 end;
 
 procedure MarkStale(var op : Op; m : MsgIndex);
@@ -346,13 +412,24 @@ begin
   return s.delivered[i][f][u] = 0 | (s.delivered[i][f][u] = 1 & s.duplicates > 0);
 end;
 
-function SoftwareCanAct(action : 0..4) : boolean;
+-- The control mux sent an arm of index 0 in the cycle before
+function ArmJustSent() : boolean;
+begin
+  if !s.control.valid then return false; end;
+  return s.control.op.kind = ARM & s.control.op.msg = 0;
+end;
+
+function SoftwareCanAct(action : 0..5) : boolean;
 var
   i  : MsgIndex;
   sl : Slot;
 begin
   if action = 0 then return true; end;
-  if s.descriptor.valid | (action - 1) / 2 >= NUM_MSG then return false; end;
+  if s.descriptor.valid then return false; end;
+  if action = 5 then
+    return ArmJustSent();
+  end;
+  if (action - 1) / 2 >= NUM_MSG then return false; end;
   i := (action - 1) / 2;
   sl := (action - 1) % 2;
   if s.software[i].phase = IDLE & s.software[i].uses = 0 then
@@ -413,55 +490,114 @@ begin
 end;
 
 -- ONE CYCLE
-procedure Cycle(fsel : 0..9; action : 0..4; ready : boolean; tick : boolean);
+procedure Cycle(fsel : 0..9; action : 0..5; ready : boolean; tick : boolean);
 var
-  n           : System;
-  fire        : boolean;
-  advance     : boolean;
-  decided     : boolean;
-  entry       : TableEntry;
-  ctx         : Context;
-  words       : array [BankIndex] of Word;
-  draining    : array [BankIndex] of WbChoice;
-  push        : boolean;
-  pushed      : StagingEntry;
-  head        : StagingEntry;
-  candidate   : Op;
-  from_ctl    : boolean;
-  hit         : boolean;
-  granted     : boolean;
-  staged      : 0..STAGING;
-  expire_ok   : boolean;
-  desc_ok     : boolean;
-  pick_expire : boolean;
-  send        : boolean;
-  arm_sent    : boolean;
-  arm_msg     : MsgIndex;
-  scan_issued : boolean;
-  set_issued  : boolean;
-  value       : Row;
-  busy        : Row;
-  bank_written: array [BankIndex] of boolean;
-  op          : Op;
-  i           : MsgIndex;
-  f           : FragIndex;
-  u           : 0..1;
-  b           : BankIndex;
-  k           : WbChoice;
+  n             : System;
+  fire          : boolean;
+  skip          : boolean;
+  main_read     : boolean;
+  advance       : boolean;
+  decided       : boolean;
+  ctl_head      : Op;
+  control_head  : boolean;
+  expire_head   : boolean;
+  control_idle  : boolean;
+  control_read  : boolean;
+  context_drain : boolean;
+  control_pops  : boolean;
+  acts          : boolean;
+  armed_write   : boolean;
+  set_now       : boolean;
+  closing       : boolean;
+  closing_msg   : MsgIndex;
+  closing_slot  : Slot;
+  state_write   : boolean;
+  state_entry   : TableEntry;
+  next_valid    : boolean;
+  next_expire   : boolean;
+  zero          : Word;
+  zero_taken    : boolean;
+  clear_hit     : array [BankIndex] of boolean;
+  entry         : TableEntry;
+  ctx           : Context;
+  words         : array [BankIndex] of Word;
+  draining      : array [BankIndex] of WbChoice;
+  reread        : boolean;
+  push          : boolean;
+  pushed        : StagingEntry;
+  head          : StagingEntry;
+  candidate     : Op;
+  candidate_ok  : boolean;
+  ctl_pop       : boolean;
+  hit           : boolean;
+  granted       : boolean;
+  staged        : 0..STAGING;
+  expire_ok     : boolean;
+  desc_ok       : boolean;
+  pick_expire   : boolean;
+  send          : boolean;
+  arm_sent      : boolean;
+  arm_msg       : MsgIndex;
+  scan_issued   : boolean;
+  set_issued    : boolean;
+  value         : Row;
+  busy          : boolean;
+  bank_written  : array [BankIndex] of boolean;
+  op            : Op;
+  i             : MsgIndex;
+  f             : FragIndex;
+  u             : 0..1;
+  b             : BankIndex;
+  k             : WbChoice;
 begin
   n := s;
   undefine pushed;
 
   -- PIPELINE CONTROL
-  fire := s.issue_stage.valid & !s.hold & !s.write_pending;
+  fire := s.issue_stage.valid & !s.hold;
   advance := !s.hold;
   decided := s.state_stage.valid & !s.hold;
+  skip := false;
+  if fire & s.issue_stage.op.kind = FRAGMENT then
+    skip := OnMessage(s.access_stage, s.issue_stage.op.msg);
+  end;
+  main_read := fire & !skip;
+
+  -- CONTROL BUFFER HEAD
+  undefine ctl_head;
+  control_head := false;
+  expire_head := false;
+  if s.ctl_buffer.size > 0 then
+    ctl_head := s.ctl_buffer.entries[0];
+    expire_head := ctl_head.kind = EXPIRE;
+    control_head := !expire_head;
+  end;
+
+  -- CONTEXT PORT
+  -- The pipeline's read goes first, then the control stage's read, which
+  -- waits until the writes of the last arm or base write are done, then the
+  -- drain of the write register
+  control_idle := !s.write_waiting & !ClearPending() & !s.armed_waiting;
+  control_read := control_head & ctl_head.kind = ARM & !s.control_reading & !main_read & control_idle;
+  context_drain := s.write_waiting & !main_read & !control_read;
+  if context_drain then
+    n.context_sram[s.write_row] := s.write_context;
+    n.write_waiting := false;
+    undefine n.write_row;
+    undefine n.write_context;
+  end;
 
   -- BANK ACCESS
+  -- A bank reads the AC operation's row again in every held cycle, so it
+  -- drains only when neither IS fires into it nor AC waits on it
   for bb : BankIndex do
     draining[bb] := WB_ENTRIES;
+    reread := false;
+    if s.hold & s.access_stage.valid then
+      reread := s.access_stage.read[bb];
+    end;
     if s.banks[bb].drain != WB_ENTRIES then
-      if !(fire & s.issue_stage.read[bb]) then
+      if !(fire & s.issue_stage.read[bb]) & !reread then
         draining[bb] := s.banks[bb].drain;
         n.banks[bb].sram[s.banks[bb].wb[draining[bb]].row] := s.banks[bb].wb[draining[bb]].word;
         n.banks[bb].wb[draining[bb]].valid := false;
@@ -469,23 +605,23 @@ begin
         undefine n.banks[bb].wb[draining[bb]].word;
       end;
     end;
-  end;
-
-  -- CONTEXT WRITE
-  if s.write_pending then
-    n.context_sram[s.write_row] := s.write_context;
-    n.write_pending := false;
+    clear_hit[bb] := false;
+    if s.clear_waiting[bb] then
+      clear_hit[bb] := FindEntry(s.banks[bb], s.clear_row) != WB_ENTRIES;
+      if clear_hit[bb] & draining[bb] != WB_ENTRIES then
+        clear_hit[bb] := s.banks[bb].wb[draining[bb]].row != s.clear_row;
+      end;
+    end;
   end;
 
   -- STATE STAGE
   push := false;
+  closing := false;
+  state_write := false;
+  undefine state_entry;
   for bb : BankIndex do
     bank_written[bb] := false;
   end;
-  n.whl.valid := false;
-  undefine n.whl.set;
-  undefine n.whl.msg;
-  undefine n.whl.slot;
   if decided then
     op := s.state_stage.op;
     i := op.msg;
@@ -493,55 +629,6 @@ begin
     assert entry = s.table[i] "state bypass gave an old state";
 
     switch op.kind
-    case BASE_WRITE:
-      if entry.state = ARMED then
-        error "base write for an ARMED message";
-      end;
-      ctx.base := op.base;
-      ctx.count := 1;
-      ctx.slot := 0;
-      ctx.gen := 0;
-      n.write_pending := true;
-      n.write_valid := true;
-      n.write_row := i;
-      n.write_context := ctx;
-      n.context[i] := ctx;
-
-    case ARM:
-      if entry.state = ARMED then
-        error "arm for an ARMED message";
-      end;
-      ctx := s.state_stage.context;
-      assert !isundefined(ctx.base) "arm ahead of its base write";
-      assert ctx.base = s.context[i].base "arm took an old base";
-      ctx.count := op.count;
-      ctx.slot := op.slot;
-      ctx.gen := op.gen;
-      n.write_pending := true;
-      n.write_valid := true;
-      n.write_row := i;
-      n.write_context := ctx;
-      n.context[i] := ctx;
-      for bb : BankIndex do
-        if draining[bb] != WB_ENTRIES then
-          assert s.banks[bb].wb[draining[bb]].row != i "row of the state stage drains";
-        end;
-        for t : BitIndex do
-          words[bb][t] := false;
-        end;
-        WriteBuffer(n.banks[bb], i, words[bb]);
-        bank_written[bb] := true;
-      end;
-      for ff : FragIndex do
-        n.accepted[i][ff] := false;
-      end;
-      n.table[i].state := ARMED;
-      n.table[i].arrived := 0;
-      n.whl.valid := true;
-      n.whl.set := true;
-      n.whl.msg := i;
-      n.whl.slot := op.slot;
-
     case EXPIRE:
       if entry.state = ARMED then
         ctx := s.state_stage.context;
@@ -563,6 +650,7 @@ begin
           push := true;
           n.table[i].state := FREE;
           n.table[i].arrived := 0;
+          state_write := true;
           ForgetBitmap(n, i);
         end;
       end;
@@ -593,6 +681,7 @@ begin
             pushed.use := op.use;
             push := true;
             n.table[i].arrived := entry.arrived + 1;
+            state_write := true;
             if entry.arrived + 1 = ctx.count then
               pushed.kind := WRITE_THEN_RECORD;
               pushed.count := ctx.count;
@@ -603,40 +692,38 @@ begin
               end;
               n.table[i].state := FREE;
               n.table[i].arrived := 0;
-              n.whl.valid := true;
-              n.whl.set := false;
-              n.whl.msg := i;
-              n.whl.slot := ctx.slot;
+              closing := true;
+              closing_msg := i;
+              closing_slot := ctx.slot;
               ForgetBitmap(n, i);
             end;
           end;
         end;
       end;
+
+    else
+      error "control operation in the pipeline";
     end;
+    state_entry := n.table[i];
   end;
 
   -- STAGING AND OUT
+  -- A closing write leaves with its record in one transfer
   if ready & s.staging.size > 0 then
     head := s.staging.entries[0];
-    if head.kind = RECORD_ONLY then
-      DeliverRecord(n, head);
-    else
+    if head.kind != RECORD_ONLY then
       LandWrite(n, head);
     end;
-    if head.kind = WRITE_THEN_RECORD then
-      n.staging.entries[0].kind := RECORD_ONLY;
-      undefine n.staging.entries[0].frag;
-      undefine n.staging.entries[0].base;
-      undefine n.staging.entries[0].use;
-    else
-      for k : 0..STAGING-1 do
-        if k < STAGING-1 then
-          n.staging.entries[k] := n.staging.entries[k+1];
-        end;
-      end;
-      undefine n.staging.entries[STAGING-1];
-      n.staging.size := n.staging.size - 1;
+    if head.kind != WRITE_ONLY then
+      DeliverRecord(n, head);
     end;
+    for k : 0..STAGING-1 do
+      if k < STAGING-1 then
+        n.staging.entries[k] := n.staging.entries[k+1];
+      end;
+    end;
+    undefine n.staging.entries[STAGING-1];
+    n.staging.size := n.staging.size - 1;
   end;
   if push then
     assert n.staging.size < STAGING "staging overflow";
@@ -645,20 +732,152 @@ begin
   end;
   staged := n.staging.size;
 
+  -- ZERO WORDS
+  -- A bank takes the zero word of an arm only in a cycle without a write
+  -- from ST, into the entry of its row or into a free entry
+  zero_taken := false;
+  for t : BitIndex do
+    zero[t] := false;
+  end;
+  for bb : BankIndex do
+    if s.clear_waiting[bb] & !bank_written[bb] & (clear_hit[bb] | ClaimCount(bb) < WB_ENTRIES) then
+      WriteBuffer(n.banks[bb], s.clear_row, zero);
+      n.clear_waiting[bb] := false;
+      zero_taken := true;
+    end;
+  end;
+
+  -- CONTROL STAGE
+  -- The head is decided only after a cycle in which IS, AC and ST held no
+  -- operation on its message and the writes of the last arm or base write
+  -- are done, and an arm only in the cycle after its base read
+  control_pops := false;
+  acts := false;
+  if control_head & s.control_settled & (ctl_head.kind != ARM | s.control_reading) then
+    control_pops := control_idle;
+  end;
+
+  if control_pops then
+    i := ctl_head.msg;
+    acts := s.control_state = FREE;
+    if ctl_head.kind = BASE_WRITE & acts & s.table[i].state = ARMED then
+      error "base write accepted while its message is ARMED";
+    end;
+    assert s.control_state = s.table[i].state "control stage decided on an old state";
+    if !acts & ctl_head.kind = ARM then
+      error "arm for an ARMED message";
+    end;
+    if acts then
+      if ctl_head.kind = BASE_WRITE then
+        ctx.base := ctl_head.base;
+        ctx.count := 1;
+        ctx.slot := 0;
+        ctx.gen := 0;
+      else
+        ctx := s.control_context;
+        assert !isundefined(ctx.base) "arm ahead of its base write";
+        assert ctx.base = s.context[i].base "arm took an old base";
+        ctx.count := ctl_head.count;
+        ctx.slot := ctl_head.slot;
+        ctx.gen := ctl_head.gen;
+        for bb : BankIndex do
+          n.clear_waiting[bb] := true;
+        end;
+        n.armed_waiting := true;
+        n.clear_row := i;
+        n.armed_slot := ctl_head.slot;
+        for ff : FragIndex do
+          n.accepted[i][ff] := false;
+        end;
+        n.software[i].base := ctx.base;
+      end;
+      n.write_waiting := true;
+      n.write_row := i;
+      n.write_context := ctx;
+      n.context[i] := ctx;
+    end;
+    n.control_settled := false;
+    n.control_reading := false;
+  else
+    n.control_settled := control_head;
+    if CONTROL_WAITS_FOR_PIPELINE & control_head then
+      if OnMessage(s.issue_stage, ctl_head.msg) | OnMessage(s.access_stage, ctl_head.msg) |
+         OnMessage(s.state_stage, ctl_head.msg) then
+        n.control_settled := false;
+      end;
+    end;
+    n.control_reading := control_read;
+  end;
+  undefine n.control_context;
+  if control_read then
+    n.control_context := s.context_sram[ctl_head.msg];
+    undefine n.control_context.count;
+    undefine n.control_context.slot;
+    undefine n.control_context.gen;
+  end;
+
+  -- FLAG AND SET OF AN ARM
+  -- Sets stay two cycles apart. The model has no early expire, and the set
+  -- of the last arm has left before the next arm is decided, so the set
+  -- must leave in the cycle after its decision
+  armed_write := s.armed_waiting & !SetLast();
+  if !ARM_FLAG_PORT & state_write then
+    armed_write := false;
+  end;
+  assert !s.armed_waiting | armed_write "arm's wheel set not sent in the cycle after its decision";
+  if armed_write then
+    if state_write then
+      assert s.state_stage.op.msg != s.clear_row "arm's flag meets a state write of its row";
+    end;
+    assert s.table[s.clear_row].state = FREE & s.table[s.clear_row].arrived = 0 "arm's flag on a row that is not FREE with arrived 0";
+    n.table[s.clear_row].state := ARMED;
+    n.armed_waiting := false;
+    undefine n.armed_slot;
+  end;
+  if !n.armed_waiting & forall bb : BankIndex do !n.clear_waiting[bb] end then
+    undefine n.clear_row;
+  end;
+
+  -- HEAD STATE REGISTER
+  undefine n.control_state;
+  if control_head & !control_pops then
+    if CONTROL_STATE_TAKES_WRITES then
+      n.control_state := n.table[ctl_head.msg].state;
+    else
+      n.control_state := s.table[ctl_head.msg].state;
+    end;
+  end;
+
+  -- WHEEL REQUESTS
+  -- An arm's set that meets a closing clear is sent and the clear dropped
+  set_now := armed_write;
+  n.whl.valid := set_now | closing;
+  undefine n.whl.set;
+  undefine n.whl.msg;
+  undefine n.whl.slot;
+  if armed_write then
+    n.whl.set := true;
+    n.whl.msg := s.clear_row;
+    n.whl.slot := s.armed_slot;
+  elsif closing then
+    n.whl.set := false;
+    n.whl.msg := closing_msg;
+    n.whl.slot := closing_slot;
+  end;
+
   -- STAGE MOVES
   if advance then
     if s.access_stage.valid then
       n.state_stage := s.access_stage;
+      undefine n.state_stage.skipped;
       i := s.access_stage.op.msg;
       if decided & s.state_stage.op.msg = i then
-        n.state_stage.entry := n.table[i];
+        n.state_stage.entry := state_entry;
       else
         n.state_stage.entry := s.table[i];
       end;
-      if decided & n.write_pending & s.state_stage.op.msg = i then
-        n.state_stage.context := n.write_context;
-      elsif s.write_valid & s.write_row = i then
-        n.state_stage.context := s.write_context;
+      if s.access_stage.skipped then
+        n.state_stage.context := s.state_stage.context;
       end;
       for bb : BankIndex do
         k := FindEntry(s.banks[bb], i);
@@ -677,7 +896,12 @@ begin
     if fire then
       n.access_stage := s.issue_stage;
       i := s.issue_stage.op.msg;
-      n.access_stage.context := s.context_sram[i];
+      n.access_stage.skipped := skip;
+      if skip then
+        undefine n.access_stage.context;
+      else
+        n.access_stage.context := s.context_sram[i];
+      end;
       for bb : BankIndex do
         if s.issue_stage.read[bb] then
           n.access_stage.word[bb] := s.banks[bb].sram[i];
@@ -693,32 +917,50 @@ begin
     n.issue_stage.valid := false;
   end;
 
-  n.hold := false;
-  if staged = STAGING then
-    if advance then
-      if s.access_stage.valid then
-        n.hold := s.access_stage.op.kind = FRAGMENT | s.access_stage.op.kind = EXPIRE;
-      end;
-    else
-      n.hold := s.state_stage.op.kind = FRAGMENT | s.state_stage.op.kind = EXPIRE;
-    end;
+  -- HOLD
+  -- Staging full after this edge, or a set in this cycle with an expire
+  -- that would decide next
+  if advance then
+    next_valid := s.access_stage.valid;
+    next_expire := next_valid & s.access_stage.op.kind = EXPIRE;
+  else
+    next_valid := s.state_stage.valid;
+    next_expire := next_valid & s.state_stage.op.kind = EXPIRE;
   end;
-  -- A set request holds the pipeline for one cycle
-  if n.whl.valid & n.whl.set then
-    n.hold := true;
-  end;
+  n.hold := next_valid & (staged = STAGING | (set_now & next_expire));
 
   -- ISSUE
+  -- An expire at the control buffer head goes ahead of the fragment head
   n.frag_credit := false;
   n.ctl_credit := false;
-  from_ctl := s.ctl_buffer.size > 0;
-  if (!s.issue_stage.valid | fire) & (from_ctl | s.frag_buffer.size > 0) then
-    if from_ctl then
-      candidate := s.ctl_buffer.entries[0];
-    else
-      candidate := s.frag_buffer.entries[0];
-    end;
+  ctl_pop := control_pops;
+  undefine candidate;
+  candidate_ok := false;
+  if expire_head then
+    candidate := ctl_head;
     i := candidate.msg;
+    candidate_ok := !s.armed_waiting;
+    if s.write_waiting then
+      if s.write_row = i then candidate_ok := false; end;
+    end;
+    if ClearPending() then
+      if s.clear_row = i then candidate_ok := false; end;
+    end;
+  elsif s.frag_buffer.size > 0 then
+    candidate := s.frag_buffer.entries[0];
+    i := candidate.msg;
+    candidate_ok := true;
+    if FRAGMENT_WAITS_FOR_CONTROL & control_head then
+      if ctl_head.msg = i then candidate_ok := false; end;
+    end;
+    if FRAGMENT_WAITS_FOR_WRITE & s.write_waiting then
+      if s.write_row = i then candidate_ok := false; end;
+    end;
+    if FRAGMENT_WAITS_FOR_ZERO & (ClearPending() | s.armed_waiting) then
+      if s.clear_row = i then candidate_ok := false; end;
+    end;
+  end;
+  if (!s.issue_stage.valid | fire) & candidate_ok then
     granted := true;
     for bb : BankIndex do
       hit := FindEntry(s.banks[bb], i) != WB_ENTRIES;
@@ -727,37 +969,28 @@ begin
       end;
       n.issue_stage.read[bb] := false;
       n.issue_stage.claim[bb] := false;
-      switch candidate.kind
-      case FRAGMENT:
+      if candidate.kind = FRAGMENT then
         if bb = BankOf(candidate.frag) & !hit then
           n.issue_stage.read[bb] := true;
           n.issue_stage.claim[bb] := true;
         end;
-      case EXPIRE:
-        n.issue_stage.read[bb] := !hit;
-      case ARM:
-        n.issue_stage.claim[bb] := !hit;
       else
+        n.issue_stage.read[bb] := !hit;
       end;
-      if n.issue_stage.claim[bb] & ClaimCount(bb) >= WB_ENTRIES then
+      if n.issue_stage.claim[bb] &
+         ClaimCount(bb) + (s.clear_waiting[bb] & !clear_hit[bb] ? 1 : 0) >= WB_ENTRIES then
         granted := false;
       end;
     end;
     if granted then
       n.issue_stage.valid := true;
       n.issue_stage.op := candidate;
+      undefine n.issue_stage.skipped;
       undefine n.issue_stage.context;
       undefine n.issue_stage.word;
       undefine n.issue_stage.entry;
-      if from_ctl then
-        for k : 0..CTL_CREDITS-1 do
-          if k < CTL_CREDITS-1 then
-            n.ctl_buffer.entries[k] := n.ctl_buffer.entries[k+1];
-          end;
-        end;
-        undefine n.ctl_buffer.entries[CTL_CREDITS-1];
-        n.ctl_buffer.size := n.ctl_buffer.size - 1;
-        n.ctl_credit := true;
+      if expire_head then
+        ctl_pop := true;
       else
         for k : 0..FRAG_CREDITS-1 do
           if k < FRAG_CREDITS-1 then
@@ -769,38 +1002,83 @@ begin
         n.frag_credit := true;
       end;
     else
-      if !s.issue_stage.valid | fire then
-        undefine n.issue_stage;
-        n.issue_stage.valid := false;
+      undefine n.issue_stage;
+      n.issue_stage.valid := false;
+    end;
+  end;
+  if ctl_pop then
+    for k : 0..CTL_CREDITS-1 do
+      if k < CTL_CREDITS-1 then
+        n.ctl_buffer.entries[k] := n.ctl_buffer.entries[k+1];
       end;
     end;
+    undefine n.ctl_buffer.entries[CTL_CREDITS-1];
+    n.ctl_buffer.size := n.ctl_buffer.size - 1;
+    n.ctl_credit := true;
   end;
 
   -- PROGRESS
-  if n.frag_credit | n.ctl_credit | decided | (ready & s.staging.size > 0) |
+  if n.frag_credit | n.ctl_credit | decided | (ready & s.staging.size > 0) | context_drain | zero_taken |
+     armed_write |
      (s.frag_buffer.size = 0 & s.ctl_buffer.size = 0 & !s.issue_stage.valid &
-      !s.access_stage.valid & !s.state_stage.valid) then
+      !s.access_stage.valid & !s.state_stage.valid & !s.write_waiting & !ClearPending() &
+      !s.armed_waiting) then
     n.stalled := 0;
   elsif s.staging.size < STAGING then
     assert s.stalled + 1 < STALL_LIMIT "lane pipeline makes no progress";
     n.stalled := s.stalled + 1;
   end;
 
+  -- EVENTS
+  -- Each must be reached or the run fails. One that needs ticks or a second
+  -- message index counts as reached in a run without them.
+  cover "control read waits for a pipeline read"
+    control_head & ctl_head.kind = ARM & !s.control_reading & control_idle & main_read;
+  cover "control read waits for the write register"
+    control_head & ctl_head.kind = ARM & !s.control_reading & s.write_waiting;
+  cover "arm waits for its message to leave the pipeline"
+    control_head & ctl_head.kind = ARM & s.control_reading & !s.control_settled;
+  cover "fragment waits for a control operation of its message"
+    !expire_head & s.frag_buffer.size > 0 & control_head & ctl_head.msg = s.frag_buffer.entries[0].msg;
+  cover "base write rejected behind an arm" control_pops & ctl_head.kind = BASE_WRITE & !acts;
+  cover "base write decided in the cycle after its arm's set"
+    control_pops & ctl_head.kind = BASE_WRITE & SetLast() & s.whl.msg = ctl_head.msg;
+  cover "fragment skips its context read" skip;
+  cover "fragment skips its context read behind an expire"
+    !TICKS | (skip & s.access_stage.op.kind = EXPIRE);
+  cover "expire goes ahead of a fragment" !TICKS | (expire_head & ctl_pop & s.frag_buffer.size > 0);
+  cover "expire waits for an arm's flag" !TICKS | (expire_head & s.armed_waiting);
+  cover "zero word into the entry of its row"
+    !TICKS | (exists bb : BankIndex do s.clear_waiting[bb] & !n.clear_waiting[bb] & clear_hit[bb] end);
+  cover "fragment issues beside a control operation of another message"
+    NUM_MSG = 1 | (n.frag_credit & control_head & ctl_head.msg != candidate.msg);
+  cover "context drain waits for a pipeline read" NUM_MSG = 1 | (s.write_waiting & main_read);
+  cover "zero word waits for a write from ST"
+    NUM_MSG = 1 | (exists bb : BankIndex do s.clear_waiting[bb] & bank_written[bb] end);
+  cover "fragment waits for zero words alone"
+    NUM_MSG = 1 | (s.frag_buffer.size > 0 & !expire_head & candidate.kind = FRAGMENT & !candidate_ok &
+                   !(control_head & ctl_head.msg = candidate.msg) &
+                   !(s.write_waiting & s.write_row = candidate.msg));
+  cover "arm's flag beside a state write of another message" NUM_MSG = 1 | (armed_write & state_write);
+  cover "closing clear dropped beside an arm's set" NUM_MSG = 1 | (armed_write & closing);
+
   -- DRAIN CHOICE FOR THE NEXT CYCLE
-  for m : MsgIndex do
-    busy[m] := false;
-  end;
-  if s.issue_stage.valid then busy[s.issue_stage.op.msg] := true; end;
-  if s.access_stage.valid then busy[s.access_stage.op.msg] := true; end;
-  if s.state_stage.valid then busy[s.state_stage.op.msg] := true; end;
-  if s.frag_buffer.size > 0 then busy[s.frag_buffer.entries[0].msg] := true; end;
-  if s.ctl_buffer.size > 0 then busy[s.ctl_buffer.entries[0].msg] := true; end;
+  -- A fragment keeps only the bank of its fragment number from draining its row
   for bb : BankIndex do
     n.banks[bb].drain := WB_ENTRIES;
-    for k : WbIndex do
-      if n.banks[bb].drain = WB_ENTRIES & s.banks[bb].wb[k].valid & k != draining[bb] then
-        if !busy[s.banks[bb].wb[k].row] then
-          n.banks[bb].drain := k;
+    for kk : WbIndex do
+      if n.banks[bb].drain = WB_ENTRIES & s.banks[bb].wb[kk].valid & kk != draining[bb] then
+        i := s.banks[bb].wb[kk].row;
+        busy := StageTouches(s.issue_stage, bb, i) | StageTouches(s.access_stage, bb, i) |
+                StageTouches(s.state_stage, bb, i);
+        if s.frag_buffer.size > 0 then
+          if s.frag_buffer.entries[0].msg = i & Touches(s.frag_buffer.entries[0], bb) then busy := true; end;
+        end;
+        if s.ctl_buffer.size > 0 then
+          if s.ctl_buffer.entries[0].msg = i then busy := true; end;
+        end;
+        if !busy then
+          n.banks[bb].drain := kk;
         end;
       end;
     end;
@@ -992,14 +1270,22 @@ begin
   end;
 
   -- SOFTWARE
-  if action > 0 then
+  -- Software may write the base of index 0 again right behind each of its
+  -- arms, which the lane must reject
+  if action = 5 then
+    undefine op;
+    op.kind := BASE_WRITE;
+    op.msg := 0;
+    op.base := 1 % NUM_BASE;
+    n.descriptor.valid := true;
+    n.descriptor.op := op;
+  elsif action > 0 then
     i := (action - 1) / 2;
     undefine op;
     op.msg := i;
     if s.software[i].phase = IDLE & s.software[i].uses = 0 then
       op.kind := BASE_WRITE;
       op.base := i % NUM_BASE;
-      n.software[i].base := i % NUM_BASE;
       n.software[i].phase := BASE_QUEUED;
     else
       op.kind := ARM;
@@ -1045,8 +1331,7 @@ begin
   s.access_stage.valid := false;
   s.state_stage.valid := false;
   s.hold := false;
-  s.write_pending := false;
-  s.write_valid := false;
+  s.write_waiting := false;
   for i : MsgIndex do
     s.table[i].state := FREE;
     s.table[i].arrived := 0;
@@ -1056,11 +1341,15 @@ begin
       s.banks[bb].wb[k].valid := false;
     end;
     s.banks[bb].drain := WB_ENTRIES;
+    s.clear_waiting[bb] := false;
   end;
   s.staging.size := 0;
   s.whl.valid := false;
   s.frag_credit := false;
   s.ctl_credit := false;
+  s.control_settled := false;
+  s.control_reading := false;
+  s.armed_waiting := false;
 
   s.frag_credits := FRAG_CREDITS;
   s.frag_return := false;
@@ -1109,13 +1398,13 @@ end;
 
 -- Each firing is one core_clk cycle. At most one of a fragment offer, a
 -- software descriptor and a tick arrives in it, with out_ready free
-ruleset fsel : 0..9; action : 0..4; ready : boolean; tick : boolean do
+ruleset fsel : 0..9; action : 0..5; ready : boolean; tick : boolean do
   rule "cycle"
     (fsel = 0 | FragmentOffer(fsel) |
      ((fsel = 8 | fsel = 9) & fsel - 8 < NUM_MSG & s.software[fsel - 8].phase = WAITING & !s.software[fsel - 8].done)) &
     SoftwareCanAct(action) &
     (!ready | s.staging.size > 0) &
-    (!tick | (s.ticks_owed = 0 & WheelBusy())) &
+    (!tick | (TICKS & s.ticks_owed = 0 & WheelBusy())) &
     (fsel = 0 | action = 0) & (!tick | (fsel = 0 & action = 0))
   ==>
   begin

@@ -91,6 +91,58 @@ if variant messages ARM_WAITS_FOR_WALK messages_without_arm_hold; then
   check messages_without_arm_hold "$out/messages_without_arm_hold.m" pass
 fi
 
+# Without the fragment's wait on a control operation of its message at the
+# buffer head, a fragment that issues beside the arm's base read reads the
+# state table before the arm's flag lands, and the pipeline model must find it
+if variant lane_pipeline FRAGMENT_WAITS_FOR_CONTROL lane_pipeline_fragment_ahead; then
+  check lane_pipeline_fragment_ahead "$out/lane_pipeline_fragment_ahead.m" \
+    "state bypass gave an old state"
+fi
+
+# Without the same cycle's writes in the head's registered state, a base
+# write right behind an arm of its message decides on the state from before
+# the arm's flag, and is accepted
+if variant lane_pipeline CONTROL_STATE_TAKES_WRITES lane_pipeline_old_head_state; then
+  check lane_pipeline_old_head_state "$out/lane_pipeline_old_head_state.m" \
+    "base write accepted while its message is ARMED"
+fi
+
+# Copy of a model with constants set, each given as NAME=VALUE
+derive() {
+  local model=$1 name=$2
+  shift 2
+  cp "$here/$model.m" "$out/$name.m"
+  local setting constant
+  for setting in "$@"; do
+    constant=${setting%%=*}
+    if ! grep -Eq "^  $constant +: " "$out/$name.m"; then
+      echo "FAIL: $model.m has no constant $constant"
+      failures=$((failures + 1))
+      return 1
+    fi
+    sed -Ei "s/^(  $constant +): [^;]*;/\1: ${setting#*=};/" "$out/$name.m"
+  done
+}
+
+# Two message indices fit only without ticks, so with no scans and no
+# expires. Only there does the control stage meet a second message: held
+# drains and zero words, an arm's set beside the other message's state
+# writes, and the settle rule, which the second run shows alive
+if derive lane_pipeline lane_pipeline_two_messages NUM_MSG=2 TICKS=false; then
+  check lane_pipeline_two_messages "$out/lane_pipeline_two_messages.m" pass
+fi
+if derive lane_pipeline lane_pipeline_unsettled NUM_MSG=2 TICKS=false CONTROL_WAITS_FOR_PIPELINE=false; then
+  check lane_pipeline_unsettled "$out/lane_pipeline_unsettled.m" \
+    "state bypass gave an old state"
+fi
+
+# With the arm's flag written through ST's port, an arm's set waits while ST
+# accepts a fragment of the other message
+if derive lane_pipeline lane_pipeline_flag_through_st NUM_MSG=2 TICKS=false ARM_FLAG_PORT=false; then
+  check lane_pipeline_flag_through_st "$out/lane_pipeline_flag_through_st.m" \
+    "arm's wheel set not sent in the cycle after its decision"
+fi
+
 if [ "$failures" -ne 0 ]; then
   echo "model checking: $failures failure(s)"
   exit 1
