@@ -5,25 +5,32 @@ Two Murphi models check the message protocol of Mallorca-RXP and the lane
 pipeline that carries it out. The first works at the level of messages: each
 rule is one step of software, the network, the lane, the wheel or the host.
 The second works at the level of the clock: each rule is one ``core_clk``
-cycle of the whole lane pipeline and of the wheel sequencer that serves it.
-Both follow "Mallorca-RXP interface" (sections "Message protocol" and
-"Wheel"), and the second also follows the notes "Lane pipeline" and "Timing
-wheel".
+cycle of the whole lane pipeline with its control stage, and of the wheel
+sequencer that serves it. Both follow "Mallorca-RXP interface" (sections
+"Message protocol" and "Wheel"). The second also follows the notes "Lane
+pipeline" and "Timing wheel", and the lane RTL for the control stage.
 
 The models are in ``model/murphi``. ``make model`` runs
 ``model/murphi/run_models.sh``, which translates each model with rumur
 (Debian package 2025.02.02), compiles the verifier with ``cc -O2 -mcx16``,
 runs it on two threads and fails when a model finds an error or runs past
-300 s. It then runs three variants, each with one switch of a model turned
-off, and fails unless each ends as listed:
+300 s. It then runs eight copies of a model with some of its constants
+changed, and fails unless each ends as listed:
 
-==============================  ======================  ==============================================
-Run                             Switch turned off       Expected result
-==============================  ======================  ==============================================
-messages_early_expire           ``REVOLUTION_CHECK``    "expire closed a message before its deadline"
-lane_pipeline_stale_expire      ``ARM_WAITS_FOR_WALK``  "expire of an earlier use closed a later use"
-messages_without_arm_hold       ``ARM_WAITS_FOR_WALK``  no error
-==============================  ======================  ==============================================
+===============================  ======================================  ==============================================
+Run                              Change                                  Expected result
+===============================  ======================================  ==============================================
+messages_early_expire            ``REVOLUTION_CHECK`` off                "expire closed a message before its deadline"
+lane_pipeline_stale_expire       ``ARM_WAITS_FOR_WALK`` off              "expire of an earlier use closed a later use"
+messages_without_arm_hold        ``ARM_WAITS_FOR_WALK`` off              no error
+lane_pipeline_fragment_ahead     ``FRAGMENT_WAITS_FOR_CONTROL`` off      "state bypass gave an old state"
+lane_pipeline_old_head_state     ``CONTROL_STATE_TAKES_WRITES`` off      "base write accepted while its message is ARMED"
+lane_pipeline_two_messages       ``NUM_MSG`` 2, ``TICKS`` off            no error
+lane_pipeline_unsettled          as lane_pipeline_two_messages, and      "state bypass gave an old state"
+                                 ``CONTROL_WAITS_FOR_PIPELINE`` off
+lane_pipeline_flag_through_st    as lane_pipeline_two_messages, and      "arm's wheel set not sent in the cycle after its decision"
+                                 ``ARM_FLAG_PORT`` off
+===============================  ======================================  ==============================================
 
 The first two show that the revolution check and the control mux rule of
 Finding 1 are each alive in a model, so a dead check cannot pass
@@ -31,7 +38,17 @@ unnoticed. The third must pass because the messages model has revolutions:
 a stale expire carries the revolution of a scan made before the re-arm, so
 the re-armed use takes it as early and keeps its bit (see Finding 1). The
 pipeline model has no revolutions, which is why it still finds Finding 1.
-Runs are kept in ``build/murphi``. Model checking is not part of CI.
+The fourth shows that a fragment's wait for a control operation of its
+message at the control buffer head is alive. Without it, a fragment that
+issues in the cycle of an arm's base read fires in the cycle of the arm's
+decision and reads the state table in AC in the cycle when the arm's flag
+is written, so it reaches ST with the state from before the arm. The
+fifth and the last show the two rules of the arm path alive (see Arm path
+of the control stage). The sixth is the pipeline model at the second size
+described below, and the seventh shows the settle rule alive at that size:
+a fragment of message 1 that staging holds in ST is passed by the arm of
+message 1, so ST keeps a FREE state that the table no longer has. Runs are
+kept in ``build/murphi``. Model checking is not part of CI.
 
 Messages model
 --------------
@@ -94,40 +111,115 @@ is 0). The messages model therefore leaves out:
 Lane pipeline model
 -------------------
 
-``lane_pipeline.m`` describes the lane pipeline as it was before arms,
-base writes and reserved operations moved to the control stage (see the
-Lane pipeline note, Control stage), and before a closing write carried
-its record. The control stage, its wait rules and yield, the zero-word
-register, the skip of the context read and the banks' repeated reads are
-not in it. The lane unit bench and the control stage's review cases
-(Design review, R20 to R23) stand for them. The model holds, cycle by
-cycle:
+``lane_pipeline.m`` follows the lane RTL, with the control stage and its
+two state table ports (see the Lane pipeline note, Control stage). It
+holds, cycle by cycle:
 
 * the fragment and control buffers with their credits, the credit pulses
   and the top's credit return register,
-* the issue, access and state stages, the ``hold`` and ``cw_valid``
-  registers, and the rule that a waiting control operation blocks the
-  fragment head,
-* the state table with the state bypass, the context SRAM with its write
-  register, and the context forwarding in AC from ST's write and from the
-  write register,
+* the issue, access and state stages (IS, AC and ST), which carry fragments
+  and expires only, and the ``hold`` register. It is set when staging is
+  full after the edge, or when a wheel set is sent and an expire would
+  decide in the next cycle,
+* the issue rules: an expire at the control buffer head goes ahead of the
+  fragment head, and a fragment waits while the head is a control
+  operation on its message, while the context write register holds an
+  undrained write of its message, and while the zero words or the flag of
+  an arm of its message wait. An expire waits for the undrained write and
+  the zero words of its message, and for the flag of any arm,
+* the context skip: a fragment that fires right behind an operation on its
+  own message makes no context read and takes the context that the
+  operation ahead registered into ST,
+* the control stage at the control buffer head: the settle register, set
+  after a cycle in which IS, AC and ST held no operation on the head's
+  message, the head's state, registered in every cycle from the state
+  table together with the writes of its row in that cycle, the arm's base
+  read and the decision. The base read and every decision wait until the
+  write register, the zero words and the flag of the last arm are done,
+  and an arm is decided in the cycle after its base read or reads again,
+* the state table with ST's port, the arm's flag port and the state bypass
+  from ST to AC,
+* the arm's flag and wheel set, which leave together in the first cycle
+  after a cycle without a set. A closing clear in the same cycle is
+  dropped,
+* the context SRAM with its single port, on which the pipeline's read goes
+  first, then the control stage's read, then the drain of the write
+  register,
 * two bitmap banks, each with its SRAM, a write buffer of four entries, the
-  registered drain choice, the claims, and the word selection in AC from
-  ST's write, the write buffer entry or the read data,
-* staging with the write that turns into its record, and a free
-  ``out_ready``,
-* the ``whl_`` register and station, the set queue, the clear queue with
+  registered drain choice, in which a fragment keeps its row from draining
+  in its own bank only, the repeated read of the AC operation's row during
+  a hold, the claims with the one claim of a waiting zero word that needs
+  a new entry, and the word selection in AC from ST's write, the write
+  buffer entry or the read data,
+* the zero-word register (``clear_waiting``, one bit a bank, and
+  ``clear_row``). A bank takes its word in a cycle without a write from ST,
+  into the entry of its row or into a free entry,
+* staging, in which a closing write leaves with its record in one
+  transfer, and a free ``out_ready``,
+* the ``whl_`` register, the station, the set queue, the clear queue with
   its cancel, the three-stage sequencer with its port rule, row forwarding
   and issue priority, the owed ticks, the walk register and the control mux
-  with its credits, its alternation and its two registers,
-* the one-cycle ``hold`` after every set request, which keeps set requests
-  two cycles apart.
+  with its credits, its alternation and its two registers.
 
 SRAM read data is kept with the operation from the cycle it fires, which is
-what the landing registers give. The context and words that AC selects are
-registered into ST, and ST decides from them alone. Unwritten SRAM rows start undefined, and
-the bitmap words of a message are undefined again when it closes, so any
-decision that uses a random or stale word stops the run.
+what the landing registers give, and the control stage takes the base it
+read in the next cycle only. The context and words that AC selects are
+registered into ST, and ST decides from them alone. Unwritten SRAM rows
+start undefined, and the bitmap words of a message are undefined again when
+it closes, so any decision that uses a random or stale word stops the run.
+
+Software writes the base once, arms with either slot and re-arms only
+after the record has left. In the cycle after the control mux has sent an
+arm of index 0, software may write the base of index 0 again, so that the
+base write reaches the lane right behind the arm or a few cycles after it.
+The control stage must act on an arm or base write exactly when the state
+table holds its message FREE, and every decision gives one pulse, in the
+order of the control buffer. A base write accepted while its message is
+ARMED stops the run, and so does an arm that finds its message ARMED,
+because software that keeps the re-arm rule never sends one.
+
+When an arm's flag is written, its row must be FREE with arrived 0, which
+is what lets the flag port leave the count alone, and ST must not write the
+same row. At the model's sizes no set can be sent in the cycle of an arm's
+decision: there is no early expire, and the set of the last arm has left
+before the next arm can be decided. The arm's flag and set must therefore
+leave in the cycle after its decision, and the run stops otherwise.
+
+The switches are ``FRAGMENT_WAITS_FOR_CONTROL``,
+``FRAGMENT_WAITS_FOR_WRITE`` and ``FRAGMENT_WAITS_FOR_ZERO`` for the three
+waits of a fragment, ``CONTROL_WAITS_FOR_PIPELINE`` for the settle rule,
+``CONTROL_STATE_TAKES_WRITES`` and ``ARM_FLAG_PORT`` for the arm path, and
+``TICKS``, which turns the ticks off. A run also fails unless each of
+these events is reached at least once (rumur's ``cover``). An event that
+needs ticks or a second message index counts as reached in a run without
+them, marked -- below. The hits are those of the ``make model`` run under
+Results:
+
+==============================================================  ==========  ============
+Event                                                           One index   Two indices
+==============================================================  ==========  ============
+control read waits for a pipeline read                          5,612       89,384
+control read waits for the write register                       72          73,320
+arm waits for its message to leave the pipeline                 27,238      119,134
+fragment waits for a control operation of its message           68,452      432,420
+base write rejected behind an arm                               7,950       70,840
+base write decided in the cycle after its arm's set             2,910       23,542
+fragment skips its context read                                 221,408     45,608
+fragment skips its context read behind an expire                84,140      --
+expire goes ahead of a fragment                                 42,348      --
+expire waits for an arm's flag                                  600         --
+zero word into the entry of its row                             296         --
+fragment issues beside a control operation of another message   --          103,538
+context drain waits for a pipeline read                         --          36,938
+zero word waits for a write from ST                             --          2,208
+fragment waits for zero words alone                             --          512
+arm's flag beside a state write of another message              --          2,208
+closing clear dropped beside an arm's set                       --          2,208
+==============================================================  ==========  ============
+
+The last three of these are one case: an arm is decided while the only
+fragment of message 1 is in AC, which then closes message 1 in ST beside
+the arm's flag and zero words.
 
 The environment offers at most one of a fragment, a descriptor and a tick
 in a cycle, and ``out_ready`` is free. Ticks come at any cycle while a
@@ -135,22 +227,55 @@ message is ARMED or a wheel bit is set.
 
 The size that finishes within the limit is one message index, armed twice,
 with two fragments (one in each bank), two slots, two credits for each
-buffer, two staging entries, a set queue of two and a clear queue of one.
-With a second message index, armed once with one fragment, the run had
-explored 4.4 million states after 246 s with 840,000 still queued, and it
-did not finish in five minutes. So the pipeline model leaves out:
+buffer, two staging entries, a set queue of two and a clear queue of one,
+and a base write behind each arm. With a second message index, armed once
+with one fragment, a run of this model by hand on two threads had explored
+4.85 million states after 300 s with 1.5 million still queued. Without
+ticks the two indices finish (lane_pipeline_two_messages), because no
+message is scanned or expired.
+So the pipeline model leaves out:
 
-* a second message index, and with it drains and claims that involve two
-  rows, and two bits of one wheel row,
+* a second message index together with scans and expires. With one index,
+  no operation of the decided message can enter IS in the cycle of a
+  control decision, because the control buffer head holds it back, so the
+  pipeline makes no context read in the next cycle. The write register
+  then always drains in the first cycle after the decision, and every bank
+  takes its zero word in that cycle. The run with two indices and no ticks
+  reaches held drains, held zero words and an arm's set beside a closing
+  clear, and shows the settle rule alive, but it has no expires and no
+  stale uses,
+* early expires, and with them the sets of the pipeline, the hold of an
+  expire after a set, and an arm's flag that waits for the set spacing.
+  We tried an abstraction in which the scanner may send any expire early.
+  It more than doubled the one-index run, to 2,169,829 states in 285 s on
+  two threads, and still never held an expire after a set, because with
+  one index no expire can follow a set closely enough. The lane note lets
+  an arm's set wait two cycles for each early expire in flight, which no
+  model checks,
+* the control stage's yield after four cycles of waiting, and reserved
+  control operations, which software in the model never queues,
+* a base write that reaches the lane after its arm has been decided, and
+  so a base write accepted after its message closed,
+* a zero word that waits for a free entry, which neither size reaches,
+* a case that needs the wait for an undrained write or the wait for zero
+  words. Turned off, neither switch makes either finished size fail (see
+  Results). A run by hand with two indices, ticks and
+  ``FRAGMENT_WAITS_FOR_WRITE`` off was stopped at 1,200 s on two threads
+  after 17.4 million states with 4.4 million still queued, without an
+  error. No run shows either wait alive,
 * duplicate fragments and two fragments in one bitmap word, so the
   read-modify-write of one word by two fragments in flight is not checked,
 * the liveness property. Instead the lane must never go six cycles without
   progress while it holds work and staging has room, which catches a
-  pipeline that locks up but not a deadline that the wheel loses. The
-  messages model checks that every arm gets its record,
+  pipeline that locks up but not a deadline that the wheel loses, nor a
+  control operation that waits while the pipeline reads the context in
+  every cycle. The messages model checks that every arm gets its record,
 * revolutions. Arms and expires carry none, so the pipeline model has no
-  early expire and no second set of one bit, and the stale expire of
-  Finding 1 is kept out by ``ARM_WAITS_FOR_WALK`` alone.
+  second set of one bit, and the stale expire of Finding 1 is kept out by
+  ``ARM_WAITS_FOR_WALK`` alone,
+* the clear of the state table after a reset. The model starts from its
+  result and checks at every flag write that the row is FREE with arrived
+  0.
 
 Neither model holds resets, the APB clock crossing, the tick timer (ticks
 are free events), the write fence with its B responses (the ``out_`` order
@@ -175,8 +300,17 @@ data               a record's holes are exactly the fragments below  yes       y
                    the count whose writes did not land
 data               every bitmap word used or written in ST equals    --        yes
                    the OR of the accepted bits of the current use
-data               ST sees the newest context, state and count       --        yes
+data               ST and the control stage see the newest context,  --        yes
+                   state and count
 order              a record leaves after every write of its use      yes       yes
+pulses             every arm and base write is decided once, in the  --        yes
+                   order it was received, and acts exactly when
+                   the state table holds its message FREE, so a
+                   base write right behind an arm of its message is
+                   rejected
+wheel              an arm's flag and set leave in the cycle after    --        yes
+                   its decision, on a FREE row with arrived 0 that
+                   ST does not write in that cycle
 one record         no record without a waiting arm, and no second    yes       yes
                    record for a use
 one record         from every state a state is reachable where no    yes       --
@@ -191,37 +325,52 @@ structures         no buffer, staging, write buffer or set queue     yes       y
 Results
 -------
 
-``make model`` ran all five runs on two threads (two cores), in 8 min 37 s
-in all. Times are the verifier's own, without translation and compilation.
+One run of ``model/murphi/run_models.sh`` on the models of this note,
+which follow the lane RTL of commit 875c046, ended with all ten runs as
+expected in 16 min 57 s on two threads (two cores), while other jobs raised
+the machine's load from four to fourteen. Times are the verifier's own,
+without translation and compilation.
 
 ==============================  ===============  ============  ========  ===========================
 Run                             States           Rules fired   Time (s)  Result
 ==============================  ===============  ============  ========  ===========================
-messages                        8,665,172        29,959,602    152       no error
-lane_pipeline                   1,174,768        4,311,961     107       no error
-messages_early_expire           6,755            17,710        0         Finding 2 found, 11 steps
-lane_pipeline_stale_expire      108,221          275,876       6         Finding 1 found
-messages_without_arm_hold       9,128,152        31,529,482    157       no error
+messages                        8,665,172        29,959,602    180       no error
+lane_pipeline                   1,012,169        3,565,006     83        no error
+messages_early_expire           5,441            14,255        0         Finding 2 found, 11 steps
+lane_pipeline_stale_expire      60,963           159,557       5         Finding 1 found, 27 cycles
+messages_without_arm_hold       9,128,152        31,529,482    199       no error
+lane_pipeline_fragment_ahead    3,542            4,555         0         found, 11 cycles
+lane_pipeline_old_head_state    2,753            3,846         0         found, 13 cycles
+lane_pipeline_two_messages      1,007,091        3,363,861     94        no error
+lane_pipeline_unsettled         249,702          698,860       17        found, 20 cycles
+lane_pipeline_flag_through_st   178,335          437,389       12        found, 18 cycles
 ==============================  ===============  ============  ========  ===========================
 
 Most of the time of the two messages runs goes to the liveness check,
-which the verifier runs on one thread after the search. The lane_pipeline
-run shared one of its cores with a testbench build for part of its time,
-so its figure is high by up to about a third (77 s before the hold after
-a set was added).
+which the verifier runs on one thread after the search. With two threads
+the search order varies, so the states of a run that stops at an error
+and the length of its trace vary from run to run.
 
-By hand we also checked that the pipeline model's data checks are alive,
-each with one change to the model:
+By hand we also checked the pipeline model's data checks and the wait
+rules, each with one change to the model, on one thread unless noted:
 
 ==========================================  ====================================================
-Change                                      Stops with
+Change                                      Result
 ==========================================  ====================================================
-no forwarding from the write register       "arm ahead of its base write" after 10 cycles (an
-                                            arm right behind its base write reads the
-                                            unwritten SRAM row)
-drain choice ignores the rows in flight     "row of the state stage drains" after 12 cycles
+drain choice ignores the rows in flight     "bitmap word differs from the accepted fragments"
+                                            after 14 cycles
 no bitmap forwarding from ST's write        "bitmap word differs from the accepted fragments"
-                                            after 13 cycles
+                                            after 22 cycles
+control read while the write register       no error (1,012,213 states)
+holds a write
+``FRAGMENT_WAITS_FOR_WRITE`` off            no error (1,011,025 states)
+``FRAGMENT_WAITS_FOR_ZERO`` off             no error (1,012,169 states)
+``FRAGMENT_WAITS_FOR_WRITE`` off, two       no error (1,021,023 states)
+message indices, no ticks
+``FRAGMENT_WAITS_FOR_ZERO`` off, two        no error, but the event "fragment waits for zero
+message indices, no ticks                   words alone" is never reached (1,008,251 states)
+``FRAGMENT_WAITS_FOR_WRITE`` off, two       stopped at 1,200 s on two threads, 17.4 million
+message indices                             states and 4.4 million queued, no error
 ==========================================  ====================================================
 
 Finding 1: an expire read before a re-arm closes the new use
@@ -245,11 +394,11 @@ steps:
 #. The lane arms the new use, then takes ``expire(0, 0)`` and closes it
    with every fragment missing.
 
-The pipeline model finds the same thing in 25 cycles with the mux of
-"Timing wheel". There the clear is not dropped but waits, because a scan
-goes before a clear. The scan of row 1 issues in the cycle when software
-queues the re-arm. The arm is sent while that scan is in its data stage,
-and the expire follows it one cycle later.
+The pipeline model finds the same thing with the mux of "Timing wheel"
+(27 cycles in the run under Results). There the clear is not dropped but
+waits, because a scan goes before a clear. The scan of row 1 issues in the
+cycle when software queues the re-arm. The arm is sent while that scan is
+in its data stage, and the expire follows it one cycle later.
 
 "Mallorca-RXP interface", Wheel, is wrong where it says that an expire sent
 before a re-arm is dropped and that an expire finding the new use ARMED
@@ -278,7 +427,8 @@ before tick S + 256, unless all its fragments arrive.
 Finding 2: an arm behind a lagging scanner expires a revolution early
 ---------------------------------------------------------------------
 
-Without ``REVOLUTION_CHECK`` the messages model finds this in 11 steps:
+Without ``REVOLUTION_CHECK`` the messages model finds this (11 steps in
+the run under Results):
 
 #. Software writes the base of message 0 and arms it with slot 0.
 #. A tick is taken, so the scanner, still on row 0, owes one tick.
@@ -296,6 +446,52 @@ message stays ARMED and its bit is set again, and the model runs without
 error. The testbench step "axi scanner behind" holds one lane's walk about
 200 ticks behind and arms 26 messages into a row that the scanner reaches
 while it catches up.
+
+Arm path of the control stage
+-----------------------------
+
+Two rules of the control stage keep an arm's writes in step with the
+operations queued behind it, and the pipeline model checks both. Each has a
+switch, and the copy of the model with the switch off must fail.
+
+The head's registered state takes the state table writes of its row from
+the same cycle (``CONTROL_STATE_TAKES_WRITES``). Loaded from the table
+alone, the register still shows the message FREE in the cycle after the
+arm's flag was written, and that is the first cycle in which a base write
+behind the arm can be decided. lane_pipeline_old_head_state stops after 13
+cycles:
+
+#. Software writes the base of message 0 and arms it. In the cycle after
+   the control mux sends the arm, software writes the base again.
+#. The arm reads its base and is decided, and the base write becomes the
+   control buffer head.
+#. In the next cycle the write register drains, both banks take their zero
+   words, and the arm's flag and set go out. The head's state register
+   loads FREE from the table, which takes ARMED only at the edge.
+#. The base write is settled, finds the arm's writes done, is decided on
+   FREE and accepted while the table holds ARMED.
+
+At the lane's ports this is ``ctl_accept`` for the base write one cycle
+after the arm's wheel set, and the armed use loses its context.
+
+The arm's flag has a port of its own and leaves with its set in the first
+cycle after a cycle without a set (``ARM_FLAG_PORT``). Written through
+ST's port instead, the flag waits for a cycle in which ST writes no state.
+lane_pipeline_flag_through_st stops after 18 cycles: the arm of message 1
+is decided while the first fragment of message 0 is in ST, the second
+fragment follows it into ST in the next cycle, and the arm's flag and set
+wait for it. In the lane, fragments of other messages accepted back to
+back keep ST writing in every cycle, so the set waits until the stream pauses, and the message
+expires a revolution late if its slot has been scanned meanwhile. With its
+own port the flag never meets a write of its row, because the settle rule
+and the fragment's wait keep the message out of the pipeline until the
+flag is set. The port only sets the flag, which is enough because a FREE
+row holds arrived 0.
+
+When the arm's set meets a closing fragment's clear, the set is sent and
+the clear is dropped. The clear only saves a needless expire, as when the
+wheel's full queue drops one ("Mallorca-RXP interface", Wheel). The
+two-index run reaches this 2,208 times without an error.
 
 Decisions the documents left open
 ---------------------------------
@@ -320,9 +516,13 @@ Decisions the documents left open
 * **Drain choice.** "Lane pipeline", Drain rule, excludes an entry that is
   draining in the previous cycle. We read "draining" as written to the
   SRAM, so an entry whose drain was blocked by a read can be chosen again.
-* **Write register.** The context write register is loaded at the edge
-  where ST decides the write and keeps its value after the SRAM has taken
-  it, so it forwards both in the ``cw_valid`` cycle and later.
+* **Write register.** A write of the control stage waits in the context
+  write register until a cycle without a pipeline read, and nothing
+  forwards from it. The model takes the lane RTL as the rule here: a
+  fragment or expire of its message waits until it has drained, and the
+  control stage reads a base only while the register is empty. A read
+  while it holds a write would do no harm, because the arm's decision
+  also waits for the register and the arm then reads again (see Results).
 
 Running the models
 ------------------
