@@ -210,6 +210,134 @@
     wait_records(4000);
   endtask
 
+  // MIDDLE AND LAST WRITE BUFFER ENTRIES
+  // Back-to-back misses of fresh rows on one bank fill its write buffer from entry 0 before any
+  // row can drain. On bank 0, B to D take entries 0 to 2 and A takes entry 3. The second fragment
+  // of A waits for a claim until then, issues as a hit without a read, and must take its word from
+  // entry 3. On bank 2, X and Y take entries 0 and 1, and fragment 62 of P (bit 15 of its word)
+  // lands in entry 2. Once the rows have drained, a repeat of each fragment must be dropped as a
+  // duplicate and a new fragment of the same word accepted.
+  task automatic bank_middle_entries();
+    int rows [7] = '{8'h60, 8'h61, 8'h62, 8'h63, 8'h64, 8'h65, 8'h66};   // B, C, D, A, X, Y, P
+    int counts [7] = '{8, 8, 8, 16, 4, 4, 64};
+    int u [4][7];
+    int m;
+    int a;
+    int p;
+
+    for (int lane = 0; lane < 4; lane++)
+      for (int k = 0; k < 7; k++) begin
+        m = 4 * rows[k] + lane;
+        if (!msg_base_ok[m])
+          set_base_ok(m, base_for(m, 12));
+        arm_ok(m, counts[k], slot_ahead(200), (msg_gen[m] + 1) % 64, u[lane][k]);
+        use_expect[u[lane][k]] = EXPECT_COMPLETE;
+      end
+    core_wait_until(use_arm_cyc[u[3][6]] + ARM_LEAD);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      a = 4 * rows[3] + lane;
+      p = 4 * rows[6] + lane;
+
+      // Entry 3 of bank 0
+      wait_idle(8);
+      for (int k = 0; k < 4; k++)
+        void'(send_fragment(4 * rows[k] + lane, 0, msg_gen[4 * rows[k] + lane]));
+      void'(send_fragment(4 * rows[0] + lane, 4, msg_gen[4 * rows[0] + lane]));
+      void'(send_fragment(a, 4, msg_gen[a]));
+
+      // Entry 2 of bank 2
+      wait_idle(8);
+      void'(send_fragment(4 * rows[4] + lane, 2, msg_gen[4 * rows[4] + lane]));
+      void'(send_fragment(4 * rows[5] + lane, 2, msg_gen[4 * rows[5] + lane]));
+      void'(send_fragment(p, 62, msg_gen[p]));
+
+      // Repeats after the drains
+      wait_idle(16);
+      void'(send_fragment(a, 0, msg_gen[a]));
+      void'(send_fragment(a, 4, msg_gen[a]));
+      void'(send_fragment(a, 8, msg_gen[a]));
+      void'(send_fragment(p, 62, msg_gen[p]));
+      void'(send_fragment(p, 58, msg_gen[p]));
+    end
+
+    for (int lane = 0; lane < 4; lane++)
+      for (int k = 0; k < 7; k++) begin
+        m = 4 * rows[k] + lane;
+        for (int f = 0; f < use_frags[u[lane][k]]; f++)
+          if (!msg_sent[m][f])
+            void'(send_fragment(m, f, msg_gen[m]));
+      end
+    wait_records(4000);
+  endtask
+
+  // ZERO WORD BEHIND A HELD BANK
+  // With AXI held, lane 0 stops in a stream that cycles over four rows on bank 0. Those rows fill
+  // the bank's write buffer and each has a fragment in the pipeline or at the buffer head, so
+  // nothing drains and an arm's zero word for bank 0 must wait. A re-arm of Z, whose bank 0 word
+  // holds bit 0 from its last use, is decided there, and the arm of W behind it must wait for the
+  // zero word of Z. Fragment 0 of Z is then new and must be accepted.
+  task automatic arm_zero_word_held();
+    int rows [4] = '{8'h68, 8'h69, 8'h6A, 8'h6B};
+    int u [4];
+    int z;
+    int w;
+    int uz;
+    int uw;
+    int m;
+    z = 4 * 8'h6C;
+    w = 4 * 8'h6D;
+    for (int k = 0; k < 4; k++)
+      if (!msg_base_ok[4 * rows[k]])
+        set_base_ok(4 * rows[k], base_for(4 * rows[k], 13));
+    if (!msg_base_ok[z])
+      set_base_ok(z, base_for(z, 13));
+    if (!msg_base_ok[w])
+      set_base_ok(w, base_for(w, 13));
+
+    // Bit 0 of Z left in bank 0
+    arm_ok(z, 1, slot_ahead(200), (msg_gen[z] + 1) % 64, uz);
+    use_expect[uz] = EXPECT_COMPLETE;
+    for (int k = 0; k < 4; k++) begin
+      m = 4 * rows[k];
+      arm_ok(m, 64, slot_ahead(200), (msg_gen[m] + 1) % 64, u[k]);
+      use_expect[u[k]] = EXPECT_COMPLETE;
+    end
+    core_wait_until(use_arm_cyc[u[3]] + ARM_LEAD);
+    void'(send_fragment(z, 0, msg_gen[z]));
+    wait_use(uz, 1000);
+
+    // Stream held on bank 0
+    wait_idle(8);
+    aw_hold = 1'b1;
+    w_hold = 1'b1;
+    for (int f = 0; f < 64; f += 4)
+      for (int k = 0; k < 4; k++)
+        void'(send_fragment(4 * rows[k], f, msg_gen[4 * rows[k]]));
+    core_wait(300);
+    arm_ok(z, 4, slot_ahead(200), (msg_gen[z] + 1) % 64, uz);
+    arm_ok(w, 4, slot_ahead(200), (msg_gen[w] + 1) % 64, uw);
+    use_expect[uz] = EXPECT_COMPLETE;
+    use_expect[uw] = EXPECT_COMPLETE;
+    core_wait(200);
+    aw_hold = 1'b0;
+    w_hold = 1'b0;
+    wait_desc_result(16, "for arms behind a held bank");
+
+    core_wait_until(use_arm_cyc[uw] + ARM_LEAD);
+    for (int f = 0; f < 4; f++) begin
+      void'(send_fragment(z, f, msg_gen[z]));
+      void'(send_fragment(w, f, msg_gen[w]));
+    end
+    for (int k = 0; k < 4; k++) begin
+      m = 4 * rows[k];
+      for (int f = 0; f < 64; f++)
+        if (!msg_sent[m][f])
+          void'(send_fragment(m, f, msg_gen[m]));
+    end
+    wait_records(4000);
+  endtask
+
   // EXPIRY AFTER CLEARED BITS
   // Completions spaced apart never fill a clear queue, so each lane's row holds only the
   // message that expires, and its record is a lone expiry within the latency limit.

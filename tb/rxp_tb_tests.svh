@@ -192,6 +192,10 @@
     bank_drain_gaps();
     step = "last entry of a write buffer";
     bank_last_entry();
+    step = "middle and last write buffer entries";
+    bank_middle_entries();
+    step = "zero word behind a held bank";
+    arm_zero_word_held();
     check_counters("after the latency run");
   endtask
 
