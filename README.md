@@ -33,84 +33,76 @@ abstract views are estimates. The limits changed at RTL freeze: the lane
 outline is now 126.36 x 125 um (15,795 um2 against the 15,800-um2 goal),
 and the top's cell limit is 140,000.
 
-The RTL changed after the layouts below. The lane decides arms, base
+The RTL changed after the top's layouts below. The lane decides arms, base
 writes and reserved operations at the head of its control buffer, beside a
-pipeline that carries only fragments and expires, and a closing write
-carries its record out of the lane in the same `out_` transfer (two new
-ports, `out_closing` and `out_result`). The merge serves a lane whose
-`out_` station is full first, the completion unit keeps four records a
-lane, a core-domain register read that ends without PSLVERR after
-`core_rst_n` falls returns the value from before the reset, and the lane's
-revolution check takes a scan as early only when the deadline is one or
-two revolutions ahead. The lane of this RTL (068e46c) was built by `make`
-through detailed route and its ECO stage (run 058: +5.9 ps setup, +7.6 ps
-hold, no router marker), but its final netlist fails the equivalence
-checks on three registers (see Open), so it is not signed off. The lane's
-sign-off figures below are of run 055 (RTL of 108fb79), and the top's of
-runs 056 and 057 (RTL of 913f172 and cfc688c), which were built by `make`
-through detailed route and judged as routed, without the top's ECO stages.
-Neither level of the current RTL is signed off. Top figures of runs 049 to
-053 are of the RTL before 913f172.
+pipeline that carries only fragments and expires, an arm sets its flag
+through a state table port of its own, and a closing write carries its
+record out of the lane in the same `out_` transfer (two new ports,
+`out_closing` and `out_result`). The merge serves a lane whose `out_`
+station is full first, the completion unit keeps four records a lane, a
+core-domain register read that ends without PSLVERR after `core_rst_n`
+falls returns the value from before the reset, and the lane's revolution
+check takes a scan as early only when the deadline is one or two
+revolutions ahead. The lane of this RTL (f32c310) is signed off (run 059,
+built by `make` from f32c310 with the flow of af71ada). The top has not
+yet been built on it: its figures are of runs 056 and 057 (RTL of 913f172
+and cfc688c), which were built by `make` through detailed route and judged
+as routed, without the top's ECO stages. Top figures of runs 049 to 053
+are of the RTL before 913f172.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Ingress throughput (`bench_ingress_gbps`) | at least 542.7 Gb/s (543 Gb/s in the requirements) | 542.9 Gb/s on the balanced workload; no beat refused for one lane's messages in order, for a 256-fragment message under eight arms of its lane or for sustained in-order batches of 16 messages (542.9 Gb/s); sprayed batches refuse 6 of 41,940 offered cycles (542.9 Gb/s), where several lanes' `out_` stations are full at once | bench `test=workload`, 068e46c; `tests/bench/run.sh lane_rate`, 068e46c (run 058) |
-| Fragment header to AXI write request | at most 18 cycles | 9 cycles in RTL; 9 on the routed netlists of top 056 (RTL of 913f172, no ECO stage) with lane 055 | bench `test=latency`, 068e46c; `scripts/netlist_latency`, run 057 |
+| Ingress throughput (`bench_ingress_gbps`) | at least 542.7 Gb/s (543 Gb/s in the requirements) | 542.9 Gb/s on the balanced workload; no beat refused for one lane's messages in order, for a 256-fragment message under eight arms of its lane or for sustained in-order batches of 16 messages (542.9 Gb/s); sprayed batches refuse 6 of 41,940 offered cycles (542.9 Gb/s), where several lanes' `out_` stations are full at once; four arms and seven expires inside one lane's 256-fragment stream refuse 5 beats, one for each expire less the two a lane absorbs, as the interface's rate rule allows | bench `test=workload` and `test=registers` (step "arm sets under a stream"), f32c310; `tests/bench/run.sh lane_rate`, f32c310 |
+| Fragment header to AXI write request | at most 18 cycles | 9 cycles in RTL; 9 on the routed netlists of top 056 (RTL of 913f172, no ECO stage) with lane 055 | bench `test=latency`, f32c310; `scripts/netlist_latency`, run 057 |
 | Wheel tick to completion record | at most 14 cycles | 12 cycles in RTL; 12 on the routed netlists of top 056 with lane 055 | as above |
 | Arm rate | one arm per 20.75 ns (22 fragments at line rate) | one per 20.0 ns | bench `test=registers`, 21a937b |
 | Lane outline | at most 15,800 um2 | 126.36 x 125 um = 15,795 um2 | 6be9a4e |
-| Lane placed utilization | 54% within about a point | 53.4% placed on the current RTL (0.538 of the free core by the floorplan check; run 058); 53.8% placed and 62.2% final on the RTL of run 055 | run 058, 068e46c; runs 030, 034 |
-| Lane setup, slow corner | meets 0.943 ns | +7.1 ps in the whole sign-off run of the routed lane (routed -16.0 ps, +6.3 ps after 6 threshold swaps in its ECO stage, as in run 034; runs 037 and 041, whose global route differed: +6.8 ps) (estimate) | run 044, b87f648 |
-| Lane hold | met at every corner | +4.3 ps at the fast corner in the sign-off run (runs 037 and 041: +5.7 ps) (estimate) | run 044, b87f648 |
-| Lane clock slew at TT | at most 60 ps | 33.1 ps, no pin over; port registers 36.3 ps from the mean at SS against 47 ps | run 044, b87f648 |
-| Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 29 groups passed (also runs 034, 037, 041 and 054, the last routed again by `make` from f61dc72 with the same figures; run 055, rebuilt by `make` from 108fb79 on a new machine, SIGNOFF PASS with the same figures; run 019 on 130 um: FAIL on clocks and electrical) | run 044, b87f648; run 054, f61dc72; run 055, 108fb79 |
+| Lane placed utilization | 54% within about a point | 53.8% placed (0.542 of the free core by the floorplan check) and 33,450 cells on the current RTL | run 059, f32c310 |
+| Lane setup, slow corner | meets 0.943 ns | +7.4 ps in the whole sign-off run (routed -14.5 ps, +7.4 ps after 49 threshold swaps in its ECO stage) (estimate) | run 059, f32c310 |
+| Lane hold | met at every corner | +6.5 ps at the fast corner in the sign-off run (estimate) | run 059, f32c310 |
+| Lane clock slew at TT | at most 60 ps | 37.0 ps, no pin over; port registers 37.6 ps from the mean at SS against 47 ps | run 059, f32c310 |
+| Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 28 groups passed, on the current RTL (runs 034 to 055 on earlier RTL: SIGNOFF PASS) | run 059, f32c310 |
 | Top setup at placement, slow corner | WNS no worse than -47 ps | -8.7 ps (TNS -42.1 ps) on the RTL of 913f172 and cfc688c with lane 055's views (run 056); on the RTL before, -13.2 ps (TNS -68.0 ps) on lane 044's views with input slew limits; 0.0 ps after the tree stage's repairs (run 046 on the views without them: -137.1 ps, TNS -837.4 ps; run 031: -55.4 ps) | run 056, 108fb79; run 053, 8dac493; run 046, 3a17ba2 |
 | Top tree, port registers from the mean | within 47 ps at every corner | sign-off port skew 46.4 ps at SS, 39.1 ps at TT, 36.8 ps at FF, no register over, on the routed top with no ECO stage; clock slew at TT 64.7 ps at one pin (`u_core_regs.rejected[3]`) of 18,975, over the 60-ps limit (run 057); on the RTL before, after the top's ECO stage: 27.9 ps and 53.9 ps (run 051) | run 057 on run 056, 821125d; run 051, e62d2d3 |
 | Top timing at global route | meets 0.943 ns, hold met | -15.1 ps setup (TNS -15.1 ps, `ing_data[67]` into the parser's bus register through its input delay cell) and -11.2 ps hold at the fast corner (`ing_header[0]` into `u_parser.ing_ready_q`), no overflow, 241 delay cells at data pins and 141 resized, on lane 055's views (estimate; run 056); on the RTL before, -17.1 ps and -6.6 ps (run 053) | run 056, 821125d; run 053, 7035354 |
 | Top routed timing | meets 0.943 ns, hold met | routed by `make` to no router marker, judged without the ECO stages: -51.7 ps setup at SS on 181 endpoints (`ing_data[67]` into the parser's bus register), -8.7 ps output setup on 7 (merge read slot to `axi_wdata`), -6.4 ps hold at FF on 5 (lane 3's output station into a scan input of its control mux); the project's extraction reads -42.4 ps (lane 3's `out_data[61]` through a hold cell driving 280 ps of slew) and -11.9 ps hold; on the RTL before, after the top's ECO stage: -242.1 ps (run 051) (estimate) | run 057 on run 056, 821125d; run 051, e62d2d3 |
-| Cells per lane | about 32,500 (limit 42,000) | 33,011 placed on the current RTL (run 058); 32,532 at synthesis and 38,877 final (10,449 flops) on the RTL of run 055 | run 058; runs 019, 037 |
+| Cells per lane | about 32,500 (limit 42,000) | 33,021 at synthesis (10,208 flops) and 33,450 placed on the current RTL | run 059, f32c310 |
 | Cells at the top | about 70,000 (limit 140,000) | 75,256 by the sign-off count at synthesis and 97,987 kit cells in the routed netlist, lanes not counted (run 057, RTL of 913f172); 70,306 at synthesis in run 020 | run 057; run 020 |
 | SLVT share of cells | at most 32% | lane 8.0% final (run 037); top 6.9% placed, 6.6% final (run 020) | `scripts/targets`, runs 037 and 020 |
 | Plain channels between lanes | at most 12 um | 10.17 um gaps, which hold rows | run 017 |
-| Static IR drop, lane | 1% of 0.7 V | 0.31% VDD, 0.32% VSS in the sign-off run (runs 037, 041 and 044); the project's script reads 0.68% and 0.69% (0.84% and 0.85% at 0.63 V) on lane 037 inside run 038's top (estimate) | run 044, b87f648; `scripts/targets/ir_drop.py` |
+| Static IR drop, lane | 1% of 0.7 V | 0.31% VDD, 0.32% VSS in the sign-off run; the project's script read 0.68% and 0.69% (0.84% and 0.85% at 0.63 V) on lane 037 inside run 038's top (estimate) | run 059, f32c310; `scripts/targets/ir_drop.py` |
 | Static IR drop, top | 2% of 0.7 V | 1.13% VDD, 1.45% VSS in sign-off's ir on the ECO stage's top of the RTL before (each lane at its run's 41.07 mW); on run 057's top ir cannot count 848 delay cells whose supply pins the route left on no net (the top's ECO stage ties them); the project's script read 1.47% and 1.60% on run 038's global route (estimate) | run 051 on run 050, e62d2d3; run 057 |
 | Flat timing with extracted parasitics | closes at both corners | top 056 routed, no ECO stage, with lane 055: -49.4 ps setup slow (lane 3's staging into its output station through the top's hold cell), -17.3 ps hold slow, -8.5 ps hold fast (`ing_header[0]` into `u_parser.ing_ready_q`), shift -3.9 ps hold slow; on the RTL before, -299.4 ps setup (run 051) (estimate) | `scripts/flat_timing`, run 057 |
 | Top sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF FAIL on the routed top with no ECO stage: grid and ir (848 held delay cells' supply pins on no net), drc (40 V7.AUX.1 markers where the lane grids' M7 straps end), slack, clocks (one clock pin's slew at TT), electrical (one pin at 0.354 ns of slew) and record; crossings, equiv, rtl, gatesim, lvs, routing, levels and 16 more pass. The top's ECO stage ties the supplies and takes out those vias (run 051 on the RTL before: grid, ir, drc and clocks passed) | run 057 on run 056, 821125d |
 | Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | pass at the top on 068e46c: 28 of 30 and 16 of 20 in control. Survivors: 20 (the inverted clock of one clock gate in lane 2's state table, which loads a value half a cycle early that no port or register reads before the next rising edge); 24 (bit 53 of one bitmap write buffer entry of lane 3 stuck at 0, which only a duplicate of fragment 215 of a message held in that entry shows); control 91 (a bank's drain choice that can choose the entry draining in the same cycle, or skip one whose drain a read put off: the first repeats a write of the same word to the same row, the second delays a drain by a cycle, and no bench run shows either); 93 (the control stage's yield for a waiting base read: the step "arm under a stream" of 21a937b kills it); 101 (a fragment's wait for its message's context write, which the testbench cannot reach through DESC_RESULT, since the write drains within a few cycles of the arm's decision); 105 (an early expire two revolutions ahead: a scanner owes 257 ticks only in the cycle after a tick, and an arm's set takes longer to reach its row, so no scan of this RTL reaches that gap) | function run of 068e46c; mutant 93 in a build by hand |
-| Coverage (sign-off) | 90% of lines and branches | pass | function run of 068e46c |
-| Protocol models (`make model`) | no error | messages 8.7 M states, lane pipeline 1.2 M states, no error; the lane pipeline model is of the pipeline before the control stage (5c360e1) | 8740e56 |
+| Coverage (sign-off) | 90% of lines and branches | pass | function run of f32c310 |
+| Protocol models (`make model`) | no error | messages 8.7 M states, lane pipeline 1.0 M states at one index with ticks and 1.0 M at two indices without ticks, no error; copies with the old head state and with the arm's flag through ST's port find both faults; the pipeline model leaves out early expires, the yield and reserved operations | model run on the RTL of f32c310 |
 
 ## Sign-off runs
 
-Lane, run 044, whole (`signoff run signoff/rxp_lane.toml`), on the
-126.36-um outline, built by `make` from b87f648, SIGNOFF PASS::
+Lane, run 059, whole (`signoff run signoff/rxp_lane.toml --record`), on
+the 126.36-um outline, built by `make` from f32c310 with the flow of
+af71ada, SIGNOFF PASS::
 
     PASS  clocks       10 of 10 items passed
-            port_skew/func/SS/core_clk: 0.03626 ns (at most 0.04715)
-            slew/func/TT: 33.062 ps (at most 60)
+            port_skew/func/SS/core_clk: 0.037561 ns (at most 0.04715)
+            slew/func/TT: 36.996 ps (at most 60)
     PASS  ir           2 of 2 items passed
             drop/VDD: 0.30829 % (at most 1); drop/VSS: 0.31714 %
-    electrical slew/func/SS: 0 pins over; worst 0.3156 ns (at most 0.32)
-    figures: setup_slack_ns=0.007054 hold_slack_ns=0.004309 cell_area_um2=7101.7 power_mw=41.069
-    SIGNOFF PASS rxp_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  electrical   slew/func/FF: 0 pins over; worst 0.2727 ns (at most 0.32)
+    PASS  equiv, rtl, gatesim (24 runs), lvs, drc, crossings, mutants and 17 more
+    figures: setup_slack_ns=0.007434 hold_slack_ns=0.006483 cell_area_um2=7074.1 power_mw=40.932
+    SIGNOFF PASS rxp_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The run took about 12 minutes. Run 055 rebuilt the lane by `make` from
-108fb79 on another new machine and gave SIGNOFF PASS with the same
-figures (51 minutes at 3 threads, beside the top's tree and global-route
-stages). Run 044 rebuilt the lane by `make` on a
-new machine; its global route came out as run 034's, not as runs 037's
-and 041's, and the later stages followed run 034 (see
-`runs/044_lane_rebuild_three.rst`). Run 041 rebuilt the lane from the
-current flow on a new machine and gave every figure of run 037 (see
-`runs/041_lane_head_rebuild.rst`). Run 037 rebuilt run 034's flow on a new
-machine: every stage up to global route gave the same or nearly the same
-figures, and the detailed route differed (see `runs/037_lane_rebuild.rst`).
-Run 019 on the 130-um outline had failed clocks (port skew 54.3 ps, 54
-clock pins over 60 ps at TT) and electrical (35 slew pins behind the input
-delay cells); the port buffers, the leaf split by reach, the port-register
-retap and the chain ends on the mean closed them (runs 019 to 034). The
-scan flush (`scripts/scan_shift_sim rxp_lane`) passes on run 044's final
-netlist: 4 chains of 2,612 and 2,613 flops, 10,449 in all.
+The run took 40 minutes at 6 threads beside the top's build, and wrote the
+lane's figures to `runs/signoff.csv` (a first run without `--record`
+failed only record, on the wire length and timed endpoints of the RTL
+before). The scan flush (`scripts/scan_shift_sim rxp_lane`) passes on its
+final netlist: 4 chains of 2,552 flops. Run 058, on the RTL before, had
+failed equiv, rtl and electrical: the scan restitch had moved a buffer
+that also fed the AC word logic onto another flop, and four long nets
+read 0.329 ns of slew at FF (see `runs/059_lane_arm_port.rst`). Runs 034
+to 055 signed off the lane of earlier RTL on the same outline.
 
 Top, run 057: run 056's routed database (the RTL of 913f172 and cfc688c,
 by `make` through detailed route, lane 055's views), taken to final files
@@ -216,7 +208,7 @@ Closed:
   (cfc688c); the lane decides arms, base writes and reserved operations
   beside its pipeline, a closing write carries its record, the merge
   serves full stations first and the completion unit keeps four records a
-  lane (5c360e1 to 068e46c). The Murphi models, the Python reference model and the
+  lane (5c360e1 to 068e46c), and an arm sets its flag through a state table port of its own (f32c310). The Murphi models, the Python reference model and the
   self-checking testbench meet the sign-off bars for mutants and coverage,
   in CI, which also runs the bench's long runs (a 66,000-tick completion
   stall and one lane at line rate). At the lane every drawn mutant is
@@ -225,11 +217,14 @@ Closed:
 - The limits of RTL freeze: the lane outline (15,795 um2) placed at 53.8%,
   the top's cell count under its limit, and the lane's port budgets given
   their modes.
-- The lane partition of the RTL of 108fb79: SIGNOFF PASS on the
-  126.36-um outline (run 055, built by `make` from 108fb79 on a new
-  machine; before it runs 034, 037, 041, 044 and 054, with the same
-  figures since run 044), its views written one corner a session from
-  that build, and its scan flush on the final netlist.
+- The lane partition of the RTL of f32c310: SIGNOFF PASS on the
+  126.36-um outline (run 059, built by `make` with the flow of af71ada;
+  on earlier RTL runs 034 to 055), its views written one corner a session
+  from that build, and its scan flush on the final netlist (10,208 flops
+  in 4 chains). The scan restitch moves only the part of a chain's
+  `scan_out` path that serves the port alone (run 058's final lane had
+  handed a shared buffer's logic load to another flop), and the ECO stage
+  repairs slew misses at any corner.
 - At the top on the RTL of 913f172 and cfc688c, routed by `make` to no
   router marker (run 056) and judged as routed (run 057): crossings with
   the new reset
@@ -263,27 +258,21 @@ Closed:
 
 Open:
 
-- Neither level of the current RTL (068e46c and later) is signed off. The
-  lane was built by `make` through detailed route and its ECO stage (run
-  058: placed at 53.4%, tree +11.3 / +7.8 ps, global route +10.4 / +10.0 ps
-  with no overflow, no router marker after 16 passes, routed -20.2 / +7.6
-  ps, +5.9 ps after 19 threshold swaps, final files and views, scan flush of
-  10,208 flops). Its whole sign-off run had passed slack (36 of 36), lvs and
-  the bench when this landing was made, and failed equiv and rtl: the final
-  netlist's next states of three registers that take a bitmap word in AC
-  (`st_duplicate`, `u_st_data.q[50]`, `u_st_word.q[12]`) differ from the
-  synthesized netlist's, with a counterexample, and the cause has not been
-  traced; electrical failed on 32 pins at 0.329 ns of slew at FF. The top
-  has not been built on it. e911dbe moves three lines of `rxp_lane.sv` for
-  Icarus, so `make` synthesizes the lane again. Every other layout and
-  sign-off figure in the table is of the RTL before it.
+- The top has not been built on the current RTL. Its build by `make` on
+  run 059's lane views started in run 060 (placed at -4.6 ps, TNS -29.3
+  ps, 87,104 cells); the tree, route, ECO stages, final files and a
+  whole sign-off run of the top are still to come, and with them flat
+  timing, the scan flush, the latency run and the bus-plan check on it.
+  Every top figure in the table is of the RTL before.
 - Sprayed batches refuse 6 of 41,940 offered cycles (`lane_rate` run):
   where one lane carries most of a batch and the `out_` stations of other
   lanes are full too, the merge still serves them in turn. The rate there
   is 542.9 Gb/s, above the specification's 542.7 Gb/s and below the
   requirements' one beat per cycle.
-- The Murphi lane pipeline model checks the pipeline as it was before the
-  control stage (see Model checking of the message protocol).
+- The Murphi lane pipeline model leaves out early expires (and so the
+  arm's set behind early expires in flight and the hold after a set), the
+  yield, reserved operations and two indices with ticks, which did not
+  finish in 300 s (see Model checking of the message protocol).
 - The top of the RTL of 913f172 and cfc688c has no ECO stage, final files
   by `make` or whole sign-off run of them yet. `make` was stopped at the top's ECO
   stage (run 056), whose full reroute takes about two hours. Judged as
@@ -316,10 +305,23 @@ Open:
 - A control operation can still cost ingress beats where one lane's
   fragments of different messages come back to back: a base read, context
   write or zero word that finds no free cycle for four cycles takes one
-  (at most three beats an arm, one a base write), and an expire takes a
-  pipeline cycle. An arm's state write waits for a cycle without an
-  accepted fragment, so the control operations behind it wait while one
-  lane accepts a fragment in every cycle.
+  (at most three beats an arm, one a base write). An expire takes a
+  pipeline cycle, and one more when it decides right after a wheel set,
+  so expires inside a stream of one lane's beats back to back refuse a
+  beat each once the lane's two spare credits are spent (5 beats for
+  seven expires in the step "arm sets under a stream"). An expire record
+  needs an `out_` transfer of its own, so no change inside the lane
+  removes this.
+- The lane unit bench accepts a missing wheel clear only when a set
+  leaves in its cycle beside the message's closing write, which holds
+  while `out_ready` is high; a set meeting a clear with `out_ready` low
+  would be reported as a false error. No current run reaches that case.
+- The latency run's step "last entry of a write buffer" no longer reaches
+  entry 3: a row now blocks drains only in its fragment's bank, so the
+  rows that were meant to hold the first entries drain early. Its rate
+  checks pass, but its duplicate check does not test what its comment
+  says; the step "middle and last write buffer entries" reaches entries 2
+  and 3.
 - Bench steps that are tied to the built configuration: the step
   "rejected arm with staging full" (axi run) depends on a write pair of 2,
   an `out_` station of 2 and two staging entries, and "last entry of a
@@ -364,7 +366,7 @@ Every known miss stands in `signoff/pending` with its figure.
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage at the top and of the bench at the lane, model tests, the lane unit bench, the bench's long runs (`tests/bench/run.sh`: a completion stall of over 65,535 ticks and one lane at line rate), the four-state check, the bad-input tests of the project's scripts, the lane flow through placement with its checks, early sign-off of both levels and the floorplan check |
 | `make function` | the sign-off function checks of the top (lock, design, bench) |
-| `make model` | the five Murphi runs (outside CI, about nine minutes) |
+| `make model` | the ten Murphi runs (outside CI, about ten minutes on an idle machine) |
 | `make lane`, `make views`, `make top` | the flow of each level through placement, and the lane's views for the top |
 | `make lane-final`, `make top-final` | each level to its routed database and GDS |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, flat timing, the target scripts, the scan flush and the latency run on the netlists (hours, outside CI) |
