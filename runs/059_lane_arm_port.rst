@@ -107,4 +107,6 @@ again, because the worktree's settings name another checkout path. The
 top placed at -4.6 ps and left its tree stage at -86.6 ps (TNS -940.7
 ps), on paths from lane 1's ``out_`` station count into the completion
 queue's entry clock gates, whose enable needs 72 ps of setup at the
-ICGx2. The run was still in global route at this landing.
+ICGx2. Global route followed with no overflow at -76.6 ps (TNS -660.1
+ps) and -68.2 ps of hold, and ``make`` was stopped before detailed
+route, which starts only with timing nearly met.

@@ -58,4 +58,4 @@ run,level,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 057,rxp_top,routed_new_rtl,sign-off (run 056 as routed),-51.7,-1723.0,-6.4,0,"40 (V7.AUX.1, 337 of 1,683 windows)",14939,,"run 056's routed top to final files by hand, whole sign-off run with lane 055 at 12 threads (53 min): SIGNOFF FAIL on grid and ir (848 held delay cells' supply pins on no net), drc (40 V7.AUX.1), slack (-51.7 ps setup on 181 endpoints at ing_data[67], -8.7 ps output setup, -6.4 ps hold at FF), clocks (slew 64.7 ps at TT on one pin; port skew 46.4 ps passes), electrical (1 slew pin) and record; crossings, equiv, rtl, gatesim, lvs, routing and 17 more pass; flat -49.4 ps setup slow, -17.3 / -8.5 ps hold, shift -3.9 ps hold; bus plan 89 station misses; scan flush 60,736 flops in 20 chains PASS; latency 9 and 12 cycles"
 058,rxp_lane,control_stage,ECO (routed),5.9,0.0,7.6,0,0,,53.4,"lane of 068e46c (control operations decided beside the pipeline, records with their closing writes, bank reread in held cycles, per-bank drain blocking) by make: placed at 4 threads -2.6 ps (TNS -4.4 ps, core_rst_n through the placer's reset buffers), 33,011 cells, 53.4% (0.538 by the floorplan check; the first control-stage version with a second state write port: 37,020 cells, 57.5%); at 8 threads tree +11.3 / +7.8 ps, global route +10.4 / +10.0 ps with no overflow, detailed route to 0 markers in 16 passes (1 h 55 min, 18.1 GB), routed -20.2 / +7.6 ps, 19 threshold swaps to +5.9 ps; lane_rate: no beat refused in the one-lane cases and in-order batches, sprayed batches 6 of 41,940 (542.9 Gb/s); balanced workload 542.9 Gb/s; final files, views and sign-off not ended at this landing"
 059,rxp_lane,arm_port,sign-off (final),7.4,0.0,6.5,0,0,7074.1,53.8,"lane of f32c310 (arm flag through a state table port of its own; head state takes its cycle's writes) with the restitch of fee8fd9 and the ECO stage of af71ada, by make at 8 threads in a worktree build folder: 33,021 cells at synthesis, placed +45.5 ps, 33,450 cells, 53.8% (0.542 by the floorplan check); tree +7.8 / +10.0 ps; global route +6.4 / +8.3 ps, no overflow; detailed route to 0 markers in 14 passes (1 h 48 min, 17.9 GB); routed -14.5 / +6.5 ps; 49 threshold swaps to +7.4 ps, no slew miss at any corner; whole sign-off run SIGNOFF PASS at 6 threads with --record (the first run failed only record); scan flush 10,208 flops in 4 chains PASS; run 058's equiv failure traced to the restitch moving a shared buffer"
-060,rxp_top,arm_port,tree (in progress),-86.6,-940.7,-4.2,,,,,"top by make from 3375bad's flow on run 059's lane views at 8 threads (make -o on the lane's views and GDS, which were built in a worktree build folder): placed -4.6 ps (TNS -29.3 ps), 87,104 cells; tree stage -86.6 ps (TNS -940.7 ps), -4.2 ps hold at the fast corner, 603 delay cells; the worst paths run from lane 1's out_ station count into the completion queue's entry clock gates (ENA, 72 ps setup of ICGx2) through 14 levels; global route and later stages running at this landing"
+060,rxp_top,arm_port,global route,-76.6,-660.1,-68.2,0,,,,"top by make from 3375bad's flow on run 059's lane views at 8 threads (make -o on the lane's views and GDS, which were built in a worktree build folder): placed -4.6 ps (TNS -29.3 ps), 87,104 cells; tree stage -86.6 ps (TNS -940.7 ps), -4.2 ps hold at the fast corner, 603 delay cells; the worst paths run from lane 1's out_ station count into the completion queue's entry clock gates (ENA, 72 ps setup of ICGx2) through 14 levels; global route -76.6 ps (TNS -660.1 ps), -68.2 ps hold, no overflow; make stopped by hand before detailed route, since timing is far from met"

@@ -258,9 +258,12 @@ Closed:
 Open:
 
 - The top has not been built on the current RTL. Its build by `make` on
-  run 059's lane views started in run 060 (placed at -4.6 ps, TNS -29.3
-  ps, 87,104 cells); the tree, route, ECO stages, final files and a
-  whole sign-off run of the top are still to come, and with them flat
+  run 059's lane views (run 060) placed at -4.6 ps (TNS -29.3 ps, 87,104
+  cells) and reached global route at -76.6 ps setup and -68.2 ps hold
+  with no overflow; the worst paths run from the lanes' `out_` station
+  counts into the completion queue's entry clock gates. `make` was
+  stopped there; the route, ECO stages, final files and a whole sign-off
+  run of the top are still to come, and with them flat
   timing, the scan flush, the latency run and the bus-plan check on it.
   Every top figure in the table is of the RTL before.
 - Sprayed batches refuse 6 of 41,940 offered cycles (`lane_rate` run):
