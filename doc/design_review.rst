@@ -218,8 +218,10 @@ floorplan check of that CI run were made.
        set requests two cycles apart so that the set queue keeps up.
      - axi, step "axi scanner behind" (lane 0's walk held about 200 ticks
        behind by completion back-pressure, 26 arms for one slot 246 ticks
-       ahead, one completes and the rest expire at their tick), messages
-       model, reference model tests
+       ahead, one completes and the rest expire at their tick), races,
+       step "race arm and early expires" (an arm's set beside two early
+       expires' sets on lane 2, swept over five rounds), messages model,
+       reference model tests
      - failed before the fix (an expire about 197 ticks early); passed
        after it in a sign-off bench run of this change, not yet in CI
    * - R19. L2 feedthrough has no route over L3

@@ -589,7 +589,10 @@ Its arms and expires all carry revolution 0, so the unit bench never sees
 an early expire or the hold that follows it. Those are covered by the
 top-level testbench only (the step "axi scanner behind" of the ``axi``
 run), where every early expire must be set again and the message must
-close at its deadline.
+close at its deadline. In the step "race arm and early expires" of the
+``races`` run, an arm waits in lane 2 behind two early expires, and five
+rounds move its base read a cycle at a time, so that its set meets theirs
+in some round and must wait.
 
 ========================================  ========
 Figure (STAGING_ENTRIES 2)                Measured

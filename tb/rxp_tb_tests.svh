@@ -241,6 +241,86 @@
       fail("the sweep of the last fragment did not cross its expiry");
   endtask
 
+  // An arm waits in lane 2 behind two early expires. In each round AW is held with the lane's
+  // staging full, so its pipeline stops on a row of six expiring messages and its scanner falls
+  // behind. Two arms for a row 20 ticks later are decided after the release, so the scanner reads
+  // their bits a revolution early. AW is held again before the scanner gets there, and an arm of a
+  // third message then waits in the lane behind the two early expires. After the release the three
+  // sets fall within a few cycles. The fragments left waiting behind the hold, one more in each
+  // round, move the arm's base read by a cycle, so the rounds sweep the arm's set across the early
+  // expires' sets. Every message must still give one record, after its deadline tick. The early
+  // rows expire about a revolution later, so their records are awaited with those of the next step.
+  task automatic race_arm_and_early_expires();
+    int held [6];
+    int held_use [6];
+    int filler;
+    int filler_use;
+    int early;
+    int behind;
+    int u;
+    int sent;
+    int lag;
+    int distance;
+    longint held_tick;
+    longint released;
+    for (int k = 0; k < 6; k++)
+      held[k] = message_id(14, 4 * k + 2);
+    filler = message_id(14, 30);
+    bases_shared(held[0], 8, 4);
+    bases_shared(message_id(15, 2), 15, 4);
+    arm_ok(filler, 256, slot_ahead(250), 21, filler_use);
+    use_expect[filler_use] = EXPECT_EXPIRE;
+    core_wait_until(use_arm_cyc[filler_use] + ARM_LEAD);
+    sent = 0;
+    lag = 23;
+    distance = 20;
+
+    for (int round = 0; round < 5; round++) begin
+      held_tick = next_tick(cyc) + 16;
+      for (int k = 0; k < 6; k++) begin
+        arm_ok(held[k], 1, int'(held_tick % 256), 22 + round, held_use[k]);
+        use_expect[held_use[k]] = EXPECT_EXPIRE;
+      end
+      core_wait_until(tick_cycle(held_tick) - 40);
+      aw_hold = 1'b1;
+      w_hold = 1'b1;
+      for (int f = 0; f < 12; f++)
+        void'(send_fragment(filler, sent++, 21));
+
+      // Early bits, decided while the scanner is behind
+      core_wait_until(tick_cycle(held_tick + lag));
+      for (int k = 0; k < 2; k++) begin
+        early = message_id(15, 8 * round + 4 * k + 2);
+        arm_ok(early, 2, int'((held_tick + distance) % 256), 22 + round, u);
+        use_expect[u] = EXPECT_EXPIRE;
+      end
+      released = cyc;
+      aw_hold = 1'b0;
+      w_hold = 1'b0;
+      for (int k = 0; k < 6; k++)
+        wait_use(held_use[k], 200);
+
+      // AW held again before the scanner, at three cycles a row, reaches the early row
+      aw_hold = 1'b1;
+      w_hold = 1'b1;
+      for (int f = 0; f < 7 + round; f++)
+        void'(send_fragment(filler, sent++, 21));
+      if (cyc > released + 3 * distance - 20)
+        fail("bench: AW held again too late for the early row");
+
+      // Arm behind the early expires
+      core_wait_until(released + 3 * distance + 60);
+      behind = message_id(15, 42 + 4 * round);
+      arm_ok(behind, 1, slot_ahead(200), 22 + round, u);
+      use_expect[u] = EXPECT_EXPIRE;
+      core_wait(40);
+      aw_hold = 1'b0;
+      w_hold = 1'b0;
+      core_wait(60);
+    end
+    $display("arm and early expires: 5 rounds, %0d fragments held, done at edge %0d", sent, cyc - edge0);
+  endtask
+
   task automatic race_arm_and_scan();
     int trials;
     int u [16];
@@ -424,6 +504,8 @@
     race_drops();
     step = "race stale expire";
     race_stale_expire();
+    step = "race arm and early expires";
+    race_arm_and_early_expires();
     step = "race arm and scan";
     race_arm_and_scan();
     wait_idle(32);
