@@ -149,6 +149,10 @@ module lane_tb;
   int         records [256];     // expire records per message
   int         set_cycle [256];   // latest set per message
   int         accept_cycles [$];
+  bit         watch_issues;      // count the lane's issue cycles
+  int         issue_count;
+  int         first_issue_cycle;
+  int         last_issue_cycle;
   int         last_reject_cycle;
   int         clears_displaced;
   int         credit_waits;      // cycles a fragment waited for a credit
@@ -289,6 +293,13 @@ module lane_tb;
       end
       if (ctl_accept) begin
         accept_cycles.push_back(cycle);
+      end
+      if (watch_issues && dut.issue) begin
+        issue_count++;
+        if (first_issue_cycle < 0) begin
+          first_issue_cycle = cycle;
+        end
+        last_issue_cycle = cycle;
       end
       if (ctl_reject) begin
         last_reject_cycle = cycle;
@@ -1282,6 +1293,81 @@ module lane_tb;
     $display("set meets clear: errors %0d", errors - start_errors);
   endtask
 
+  // An expire of a FREE message written spacing edges behind an arm of another FREE message,
+  // while a third message's 50 fragments arrive one per cycle. The expire is ignored. The arm's
+  // set leaves one edge after its ctl_accept, and the 50 fragments and the expire issue in 51
+  // cycles, one each: the expire decides well after the set.
+  task automatic expire_behind_arm(int spacing);
+    int start_errors;
+    int window;
+    int delay;
+    bit [7:0] msg;
+    bit [7:0] free_msg;
+    start_errors = errors;
+    msg      = 8'(200 + spacing);
+    free_msg = 8'(210 + spacing);
+    send_ctl(OP_BASE, msg, 58'he0_0000 + 58'(spacing * 256));
+    send_ctl(OP_BASE, 8'd100, 58'h60_0000);
+    arm(8'd100, 8'd255, 8'd40, 6'd1);
+    set_cycle[msg] = -1;
+    drain("expire behind arm setup");
+    accept_cycles.delete();
+    issue_count       = 0;
+    first_issue_cycle = -1;
+    last_issue_cycle  = -1;
+    watch_issues      = 1'b1;
+    fork
+      begin
+        for (int i = 0; i < 50; i++) begin
+          send_frag(8'd100, 8'(i), 6'd1);
+        end
+      end
+      begin
+        idle(20);
+        arm(msg, 8'd3, 8'd50, 6'd3);
+        idle(spacing - 1);
+        expire(free_msg, 8'd9);
+      end
+    join
+    drain($sformatf("expire behind arm spacing %0d", spacing));
+    watch_issues = 1'b0;
+    window = last_issue_cycle - first_issue_cycle + 1;
+    $display("FIGURE lane_expire_behind_arm spacing %0d: %0d issues in %0d cycles", spacing, issue_count,
+             window);
+    if (issue_count != 51 || window != 51) begin
+      $display("ERROR expire behind arm spacing %0d: 50 fragments and an expire issued %0d times over %0d cycles, expected 51 over 51",
+               spacing, issue_count, window);
+      errors++;
+    end
+    if (accept_cycles.size() != 1 || set_cycle[msg] < 0) begin
+      $display("ERROR expire behind arm spacing %0d: %0d arms accepted, set seen %0d", spacing,
+               accept_cycles.size(), set_cycle[msg] >= 0);
+      errors++;
+    end else begin
+      delay = set_cycle[msg] - accept_cycles[0];
+      if (delay != SET_AFTER_ACCEPT_EDGES) begin
+        $display("ERROR expire behind arm spacing %0d: the set came %0d edges after its ctl_accept", spacing,
+                 delay);
+        errors++;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      send_frag(msg, 8'(i), 6'd3);
+    end
+    close(8'd100);
+    drain($sformatf("expire behind arm spacing %0d close", spacing));
+    resync(start_errors);
+  endtask
+
+  task automatic test_expire_behind_arm();
+    int start_errors;
+    start_errors = errors;
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+      expire_behind_arm(spacing);
+    end
+    $display("expire behind arm: errors %0d", errors - start_errors);
+  endtask
+
   initial begin
     errors          = 0;
     unarmed_drops   = 0;
@@ -1309,6 +1395,10 @@ module lane_tb;
     credit_waits      = 0;
     credits_left_min  = FRAG_CREDITS;
     last_reject_cycle = -1;
+    watch_issues      = 1'b0;
+    issue_count       = 0;
+    first_issue_cycle = -1;
+    last_issue_cycle  = -1;
     for (int m = 0; m < 256; m++) begin
       model[m]     = '{default: '0};
       closes[m]    = 0;
@@ -1344,6 +1434,7 @@ module lane_tb;
     test_base_behind_arm();
     test_set_under_stream();
     test_set_meets_clear();
+    test_expire_behind_arm();
 
     $display("COVER hold %0d, bank park %0d, context park %0d, context skip %0d, control beside %0d, zero word wait %0d, bitmap forward %0d, claim stall %0d, context write %0d",
              cover_hold, cover_bank_park, cover_context_park, cover_context_skip, cover_control_beside,
