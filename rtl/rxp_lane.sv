@@ -161,6 +161,7 @@ module rxp_lane #(
   logic [57:0]  control_base;
   logic [3:0]   clear_waiting;           // banks still to take an arm's zero word
   logic         armed_waiting;           // an arm's state write and wheel set still to come
+  logic         armed_write;             // they are made in this cycle
   logic [7:0]   armed_slot;
   logic         set_blocked;
   logic [7:0]   clear_row;               // row of both
@@ -175,7 +176,8 @@ module rxp_lane #(
   // ISSUE
   // A fragment waits while its message has a control operation at the buffer head, a context
   // write in the write register or a zero word on its way to a write buffer, so the pipeline
-  // never needs forwarding from the control stage. An expire at the head goes first.
+  // never needs forwarding from the control stage. An expire at the head goes first. It waits
+  // while an arm's state write and set wait, and issues in the cycle that makes them.
   op_t          candidate;
   logic [7:0]   candidate_msg;
   logic         candidate_valid;
@@ -194,7 +196,7 @@ module rxp_lane #(
                             || ((clear_waiting != 4'd0 || armed_waiting) && clear_row == frag_head_msg);
   assign expire_blocked   = (context_write_waiting && context_write_row == ctl_head_msg)
                             || (clear_waiting != 4'd0 && clear_row == ctl_head_msg)
-                            || armed_waiting;
+                            || (armed_waiting && !armed_write);
 
   logic [3:0]   frag_bank;                   // one-hot bank of the fragment head
 
@@ -329,7 +331,6 @@ module rxp_lane #(
   logic       control_arms;
 
   // An arm sets its flag through a port of its own, beside ST's writes.
-  logic       armed_write;
 
   assign armed_write = armed_waiting && !set_blocked;
 
@@ -643,8 +644,9 @@ module rxp_lane #(
 
   // WRITES OF AN ARM
   // After its decision an arm's zero words wait for their banks, and its state write and wheel
-  // set for a cycle that keeps sets two cycles apart. Expires wait at issue meanwhile, so the
-  // wait ends once the expires in flight have decided.
+  // set for a cycle that keeps sets two cycles apart. Expires wait at issue until that cycle, so
+  // the wait ends once the expires in flight have decided, and the hold keeps an expire that
+  // issues in it from deciding right after the set.
   always_ff @(posedge clk) begin
     if (control_arms) begin
       clear_row  <= ctl_head_msg;
