@@ -23,6 +23,7 @@ module rxp_completion (
   input  logic [7:0]   record_msg [4],
   input  logic [270:0] record_body [4],
   output logic [3:0]   record_room,
+  input  logic [3:0]   head_valid,        // each lane's out_ skid holds a head
 
   // completion port
   output logic         cpl_valid_q,       // gated with the reset at the top
@@ -172,14 +173,24 @@ module rxp_completion (
     logic [PointerBits-1:0] read_pointer;
     logic [PointerBits:0]   count;
 
+    // The free entry at the write pointer takes the lane's head in every cycle that the lane's
+    // skid has one, and a push only moves the pointer past it. The entries' clock gate enables
+    // thus come from registers, and the merge unit's grant reaches no gate enable.
+    logic free_entry_open;
+
+    assign free_entry_open = head_valid[k] & (count != (PointerBits + 1)'(QueueDepth));
+
     for (genvar i = 0; i < QueueDepth; i++) begin : g_entry
       logic         entry_clk;
       logic [7:0]   msg;
       logic [270:0] body;
+      logic         free;
+
+      assign free = free_entry_open & (write_pointer == PointerBits'(i));
 
       rxp_clock_gate u_entry_gate (
         .clk_in  (clk),
-        .enable  ((record_push[k] & (write_pointer == PointerBits'(i))) | !rst_n),
+        .enable  (free | !rst_n),
         .scan_en (scan_en),
         .clk_out (entry_clk)
       );
@@ -195,7 +206,7 @@ module rxp_completion (
       always_ff @(posedge clk) begin
         if (!rst_n)
           entry_owed[i] <= 6'd0;
-        else if (record_push[k] && write_pointer == PointerBits'(i))
+        else if (free)
           entry_owed[i] <= outstanding[k] + {5'd0, record_closing[k]} - {5'd0, b_done[k]};
         else if (b_done[k] && entry_owed[i] != 6'd0)
           entry_owed[i] <= entry_owed[i] - 6'd1;
@@ -345,6 +356,8 @@ module rxp_completion (
       for (int k = 0; k < 4; k++) begin
         assert (!(b_done[k] && outstanding[k] == 6'd0))
           else $error("write response for AWID %0d with no write outstanding", k);
+        assert (!(record_push[k] && !head_valid[k]))
+          else $error("record of lane %0d pushed with no head in its skid", k);
       end
     end
   end

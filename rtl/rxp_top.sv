@@ -618,6 +618,7 @@ module rxp_top (
     .record_msg     (record_msg),
     .record_body    (record_body),
     .record_room    (record_room),
+    .head_valid     (head_valid),
     .cpl_valid_q    (cpl_valid_q),
     .cpl_ready      (cpl_ready),
     .cpl_record     (cpl_record),
