@@ -126,7 +126,9 @@ the expire cannot issue. A fragment head waits while:
   buffers.
 
 An expire waits for the last two in the same way, and also while an arm's
-state write and set wait (Control stage, step 4). These rules keep every
+state write and set wait (Control stage, step 4), up to the cycle that
+makes them: it issues in that cycle, and its state read in AC finds the
+arm's flag. These rules keep every
 operation in the pipeline clear of the control stage's writes, so the
 pipeline needs no forwarding from it.
 
@@ -452,7 +454,8 @@ expire first                   a waiting expire blocks the fragment head
 message waits                  a fragment or expire waits while its message has a control
                                operation at the head (fragment only), a context write not yet in
                                the SRAM or a zero word not yet in a write buffer, and an expire
-                               while an arm's state write and set wait
+                               while an arm's state write and set wait, up to the cycle that
+                               makes them
 control waits                  the control stage waits for its settled cycle, the context port,
                                the writes of the last arm or base write and the set spacing, as
                                listed under Control stage
@@ -491,8 +494,10 @@ Rates
   operation is at the head waits for it, and so does the fragment behind
   it in the buffer.
 * An expire takes a pipeline cycle. It takes one more when it would
-  decide right after a wheel set, and it waits at issue while an arm's
-  set waits.
+  decide right after a wheel set. Behind an arm it waits at issue until
+  the cycle of the arm's state write and set and issues in that cycle, so
+  an expire written right behind an arm costs no cycle of its own beyond
+  its pipeline cycle.
 * Worst case, every fragment on one bank in rows that miss its write
   buffer: one fragment per two cycles.
 * With ``out_ready`` held low, staging fills after ``STAGING_ENTRIES``

@@ -939,7 +939,7 @@ begin
   if expire_head then
     candidate := ctl_head;
     i := candidate.msg;
-    candidate_ok := !s.armed_waiting;
+    candidate_ok := !s.armed_waiting | armed_write;
     if s.write_waiting then
       if s.write_row = i then candidate_ok := false; end;
     end;

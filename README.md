@@ -308,8 +308,10 @@ Open:
   fragments of different messages come back to back: a base read, context
   write or zero word that finds no free cycle for four cycles takes one
   (at most three beats an arm, one a base write). An expire takes a
-  pipeline cycle, and one more when it decides right after a wheel set,
-  so expires inside a stream of one lane's beats back to back refuse a
+  pipeline cycle, and one more when it decides right after a wheel set;
+  behind an arm it issues in the cycle of the arm's state write and set,
+  and loses no cycle to it (lane bench `test_expire_behind_arm`).
+  Expires inside a stream of one lane's beats back to back refuse a
   beat each once the lane's two spare credits are spent (5 beats for
   seven expires in the step "arm sets under a stream"). An expire record
   needs an `out_` transfer of its own, so no change inside the lane
