@@ -14,6 +14,9 @@ module rxp_merge (
   input  logic [57:0]  head_addr [4],
   input  logic [511:0] head_data [4],
   output logic [3:0]   pop,
+  input  logic [3:0]   head_valid_next,  // the heads' state after this edge
+  input  logic [3:0]   head_record_next,
+  input  logic [3:0]   head_full_next,
 
   // AXI write address and data
   output logic         aw_pending,
@@ -51,10 +54,11 @@ module rxp_merge (
   logic [3:0] closing_issued;
   logic [3:0] write_alone;        // closing write issued while the queue is full
   logic [3:0] head_record_push;
+  logic [3:0] head_sent_next;
+  logic [3:0] outstanding_full_next;
   logic       load;
 
   for (genvar k = 0; k < 4; k++) begin : g_head
-    assign write_wanted[k] = head_valid[k] & !head_record[k] & !head_sent[k] & !outstanding_full[k];
     assign closing_issued[k] = write_grant[k] & load & head_closing[k];
     assign record_closing[k] = closing_issued[k] & record_room[k];
     assign write_alone[k] = closing_issued[k] & !record_room[k];
@@ -64,11 +68,10 @@ module rxp_merge (
     assign record_msg[k] = head_msg[k];
     assign record_body[k] = head_record[k] ? head_data[k][270:0] : {1'b0, head_result[k], 256'd0};
 
+    assign head_sent_next[k] = rst_n & (head_sent[k] | write_alone[k]) & !pop[k];
+
     always_ff @(posedge clk) begin
-      if (!rst_n)
-        head_sent[k] <= 1'b0;
-      else
-        head_sent[k] <= (head_sent[k] | write_alone[k]) & !pop[k];
+      head_sent[k] <= head_sent_next[k];
     end
   end
 
@@ -77,40 +80,45 @@ module rxp_merge (
   // others round robin after them. A lane that gets one beat after another
   // fills its skid, and without the priority the round robin would give it
   // a quarter of the writes while its beats keep coming, until its buffers
-  // fill and ingress stops. Each possible last grant has its own fixed
-  // priority chain, and last_grant, a register, only picks one of the
-  // results. The grant selects the whole write bus, so it is kept a few
-  // gates from the flops, and head_full comes from the skids' registers.
+  // fill and ingress stops.
+  //
+  // Every input of the grant is a register (the skids' counts and head
+  // flags, head_sent, the outstanding full flags and last_grant), so the
+  // grant of the next cycle is computed from their next values and held in
+  // a register. It equals the grant of this cycle's registers, which a check
+  // below compares, and the select of the 572-bit write bus then starts at a
+  // flop rather than behind the arbitration.
+  function automatic logic [3:0] grant_of(logic [3:0] wanted, logic [3:0] full, logic [1:0] last);
+    logic [3:0] candidates;
+    logic [3:0] pick;
+    logic [1:0] lane;
+    candidates = ((wanted & full) != 4'd0) ? (wanted & full) : wanted;
+    pick = 4'd0;
+    for (int step = 1; step <= 4; step++) begin
+      lane = last + 2'(step);
+      if (pick == 4'd0 && candidates[lane]) begin
+        pick[lane] = 1'b1;
+      end
+    end
+    return pick;
+  endfunction
+
   logic [1:0] last_grant;
-  logic [3:0] urgent_wanted;
-  logic [3:0] grant_after [4];
-  logic [3:0] urgent_after [4];
+  logic [1:0] last_grant_next;
+  logic [3:0] write_wanted_next;
   logic [1:0] grant_index;
   logic       any_grant;
-  logic       any_urgent;
 
-  assign urgent_wanted = write_wanted & head_full;
+  assign write_wanted = head_valid & ~head_record & ~head_sent & ~outstanding_full;
+  assign write_wanted_next = head_valid_next & ~head_record_next & ~head_sent_next & ~outstanding_full_next;
+  assign last_grant_next = !rst_n ? 2'd3 : (load ? grant_index : last_grant);
 
-  for (genvar l = 0; l < 4; l++) begin : g_priority
-    localparam int First = (l + 1) % 4;
-    localparam int Second = (l + 2) % 4;
-    localparam int Third = (l + 3) % 4;
-
-    assign grant_after[l][First] = write_wanted[First];
-    assign grant_after[l][Second] = write_wanted[Second] & !write_wanted[First];
-    assign grant_after[l][Third] = write_wanted[Third] & !write_wanted[First] & !write_wanted[Second];
-    assign grant_after[l][l] = write_wanted[l] & !write_wanted[First] & !write_wanted[Second] & !write_wanted[Third];
-
-    assign urgent_after[l][First] = urgent_wanted[First];
-    assign urgent_after[l][Second] = urgent_wanted[Second] & !urgent_wanted[First];
-    assign urgent_after[l][Third] = urgent_wanted[Third] & !urgent_wanted[First] & !urgent_wanted[Second];
-    assign urgent_after[l][l] = urgent_wanted[l] & !urgent_wanted[First] & !urgent_wanted[Second] & !urgent_wanted[Third];
+  always_ff @(posedge clk) begin
+    write_grant <= grant_of(write_wanted_next, head_full_next, last_grant_next);
   end
 
-  assign any_urgent = urgent_wanted != 4'd0;
-  assign write_grant = any_urgent ? urgent_after[last_grant] : grant_after[last_grant];
   assign grant_index = {write_grant[3] | write_grant[2], write_grant[3] | write_grant[1]};
-  assign any_grant = write_wanted != 4'd0;
+  assign any_grant = write_grant != 4'd0;
 
   // WRITE PAIR
   // Two equal entries hold the write on AW and W and the one behind it, and
@@ -143,7 +151,6 @@ module rxp_merge (
       read_slot <= '0;
       aw_pending <= 1'b0;
       w_pending <= 1'b0;
-      last_grant <= 2'd3;
     end else begin
       count <= count_next;
       read_slot <= read_slot ^ {SlotCopies{port_done}};
@@ -154,9 +161,11 @@ module rxp_merge (
         aw_pending <= aw_pending & !axi_awready;
         w_pending <= w_pending & !axi_wready;
       end
-      if (load)
-        last_grant <= grant_index;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    last_grant <= last_grant_next;
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_entry
@@ -211,14 +220,29 @@ module rxp_merge (
     assign issued = write_grant[k] & load;
     assign outstanding_next = outstanding[k] + {5'd0, issued} - {5'd0, b_done[k]};
 
+    assign outstanding_full_next[k] = rst_n & (outstanding_next == 6'(MaxOutstanding));
+
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n)
         outstanding[k] <= 6'd0;
-        outstanding_full[k] <= 1'b0;
-      end else begin
+      else
         outstanding[k] <= outstanding_next;
-        outstanding_full[k] <= outstanding_next == 6'(MaxOutstanding);
-      end
+      outstanding_full[k] <= outstanding_full_next[k];
+    end
+  end
+
+  // CHECKS
+  // Checks start after the first edge that samples rst_n low, since the registers keep their
+  // power-up values until then.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+    if (rst_n && checks_on) begin
+      assert (write_grant == grant_of(write_wanted, head_full, last_grant))
+        else $error("registered grant %b differs from the grant of this cycle's registers", write_grant);
     end
   end
 

@@ -20,7 +20,12 @@ module rxp_out_skid (
   output logic [7:0]   head_msg,
   output logic [57:0]  head_addr,
   output logic [511:0] head_data,
-  input  logic         pop
+  input  logic         pop,
+
+  // the head's state after this edge, for the merge unit's registered grant
+  output logic         head_valid_next,
+  output logic         head_record_next,
+  output logic         head_full_next
 );
 
   logic       write_pointer;
@@ -86,8 +91,12 @@ module rxp_out_skid (
   // wait for the entry mux, whose select fans out to the whole bus.
   assign read_pointer_next = rst_n & (read_pointer ^ pop);
 
+  assign head_record_next = read_pointer_next ? record_next[1] : record_next[0];
+  assign head_valid_next = rst_n & (count_next != 2'd0);
+  assign head_full_next = !rst_n | (count_next == 2'd2);
+
   always_ff @(posedge clk) begin
-    head_record_q <= read_pointer_next ? record_next[1] : record_next[0];
+    head_record_q <= head_record_next;
     head_closing_q <= read_pointer_next ? closing_next[1] : closing_next[0];
   end
 

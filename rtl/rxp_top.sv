@@ -250,6 +250,9 @@ module rxp_top (
 
   // PER-LANE UNITS
   logic [3:0]   head_valid;
+  logic [3:0]   head_valid_next;
+  logic [3:0]   head_record_next;
+  logic [3:0]   head_full_next;
   logic [3:0]   head_record;
   logic [3:0]   head_closing;
   logic [13:0]  head_result [4];
@@ -391,7 +394,10 @@ module rxp_top (
       .head_msg     (head_msg[k]),
       .head_addr    (head_addr[k]),
       .head_data    (head_data[k]),
-      .pop          (pop[k])
+      .pop          (pop[k]),
+      .head_valid_next  (head_valid_next[k]),
+      .head_record_next (head_record_next[k]),
+      .head_full_next   (head_full_next[k])
     );
   end
 
@@ -559,6 +565,9 @@ module rxp_top (
     .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_full      (~out_ready),
+    .head_valid_next  (head_valid_next),
+    .head_record_next (head_record_next),
+    .head_full_next   (head_full_next),
     .head_record    (head_record),
     .head_closing   (head_closing),
     .head_result    (head_result),
