@@ -29,6 +29,26 @@ utl::teeStringBegin
 global_route -congestion_iterations 30 -congestion_report_file reports/9_grt_congestion.rpt -allow_congestion -verbose
 set router_messages [utl::teeStringEnd]
 
+# CONGESTION AFTER THE FIRST ROUTE
+# The incremental router of the repairs stops with GRT-0232 on a route that
+# has any overflow. The lane of 13c97cc (run 061) left one edge over at the
+# first route (capacity 23, usage 24 on the south pin row at x = 119 um,
+# among frag_data's input nets), and the stage stopped there. Such a route
+# is made again with every layer adjustment 0.05 lower.
+if { [string match "*GRT-0115*" $router_messages] } {
+  utl::warn FLW 146 "the first global route left congestion; routing again with every layer adjustment 0.05 lower"
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    [expr { $::env(ROUTING_ADJUSTMENT) - 0.05 }]
+  if { [info exists ::env(ROUTING_LAYER_ADJUSTMENTS)] } {
+    foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer [expr { max(0.0, $adjustment - 0.05) }]
+    }
+  }
+  utl::teeStringBegin
+  global_route -congestion_iterations 30 -congestion_report_file reports/9_grt_congestion_again.rpt -allow_congestion -verbose
+  append router_messages [utl::teeStringEnd]
+}
+
 # INCREMENTAL ROUTE AFTER REPAIR
 # On the top of run 043 the incremental route ended with congestion (GRT-0115)
 # after 1,968 hold cells went in beside the parser's bus register at the
