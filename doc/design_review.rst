@@ -375,3 +375,17 @@ with tests in both testbenches.
        ``test_set_meets_clear``; testbench step "arm sets under a stream"
        (``registers`` run)
      - passed after the fix: every set one edge after its ``ctl_accept``
+   * - R26. Expire behind an arm holds the lane for a cycle
+     - An expire that reached the control buffer head one or two edges
+       behind an arm could not issue in the cycle of the arm's state write
+       and set, because its wait ended only at that cycle's edge, and the
+       fragments behind it waited too: under a stream of 50 fragments an
+       ignored expire cost a 52nd cycle.
+     - low
+     - The expire issues in the cycle of the arm's state write; its state
+       read in AC finds the arm's flag, and the hold still keeps it from
+       deciding right after the set.
+     - lane unit bench, ``test_expire_behind_arm``
+     - failed before the fix at spacings 1 and 2 (51 issues over 52
+       cycles); passed after it at staging depths 2, 3 and 4, every set
+       one edge after its ``ctl_accept``

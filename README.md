@@ -43,9 +43,13 @@ station is full first, the completion unit keeps four records a lane, a
 core-domain register read that ends without PSLVERR after `core_rst_n`
 falls returns the value from before the reset, and the lane's revolution
 check takes a scan as early only when the deadline is one or two
-revolutions ahead. The lane of this RTL (f32c310) is signed off (run 059,
-built by `make` from f32c310 with the flow of af71ada). The top has not
-yet been built on it: its figures are of runs 056 and 057 (RTL of 913f172
+revolutions ahead. An expire that waits behind an arm issues in the cycle
+of the arm's state write and set (13c97cc), the completion unit's record
+queues load their free entry whenever the lane's skid holds a head
+(7d83334), and the merge unit's write grant is a register computed from
+the next values of its inputs (8bdeac7). The lane of this RTL is run 061
+(built by `make` from b23a1b9); the lane of f32c310 was run 059. The top
+has not yet been built on either: its figures are of runs 056 and 057 (RTL of 913f172
 and cfc688c), which were built by `make` through detailed route and judged
 as routed, without the top's ECO stages. Top figures of runs 049 to 053
 are of the RTL before 913f172.
@@ -74,9 +78,9 @@ are of the RTL before 913f172.
 | Static IR drop, top | 2% of 0.7 V | 1.13% VDD, 1.45% VSS in sign-off's ir on the ECO stage's top of the RTL before (each lane at its run's 41.07 mW); on run 057's top ir cannot count 848 delay cells whose supply pins the route left on no net (the top's ECO stage ties them); the project's script read 1.47% and 1.60% on run 038's global route (estimate) | run 051 on run 050, e62d2d3; run 057 |
 | Flat timing with extracted parasitics | closes at both corners | top 056 routed, no ECO stage, with lane 055: -49.4 ps setup slow (lane 3's staging into its output station through the top's hold cell), -17.3 ps hold slow, -8.5 ps hold fast (`ing_header[0]` into `u_parser.ing_ready_q`), shift -3.9 ps hold slow; on the RTL before, -299.4 ps setup (run 051) (estimate) | `scripts/flat_timing`, run 057 |
 | Top sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF FAIL on the routed top with no ECO stage: grid and ir (848 held delay cells' supply pins on no net), drc (40 V7.AUX.1 markers where the lane grids' M7 straps end), slack, clocks (one clock pin's slew at TT), electrical (one pin at 0.354 ns of slew) and record; crossings, equiv, rtl, gatesim, lvs, routing, levels and 16 more pass. The top's ECO stage ties the supplies and takes out those vias (run 051 on the RTL before: grid, ir, drc and clocks passed) | run 057 on run 056, 821125d |
-| Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | pass at the top on f32c310: 28 of 30 and 16 of 20 in control. Survivors: 20 (the inverted clock of one clock gate in lane 2's state table, which loads a value half a cycle early that no port or register reads before the next rising edge); 24 (bit 53 of one bitmap write buffer entry of lane 3 stuck at 0, which only a duplicate of fragment 215 of a message held in that entry shows); control 91 (a bank's drain choice that can choose the entry draining in the same cycle, or skip one whose drain a read put off: the first repeats a write of the same word to the same row, the second delays a drain by a cycle, and no bench run shows either); 102 (a fragment's wait for its message's context write, which the testbench cannot reach through DESC_RESULT, since the write drains within a few cycles of the arm's decision); 106 (an early expire two revolutions ahead: a scanner owes 257 ticks only in the cycle after a tick, and an arm's set takes longer to reach its row, so no scan of this RTL reaches that gap); 108 (an arm's set sent beside an early expire's set or right after a set: no bench step makes an early expire decide in the cycle of an arm's set, so it has no test yet). In the lane's draw (run 059) survivors 7, 17 and 19 are caught by the latency run's steps of 3f70e5f in a mutants run by hand, and 29 (a context read one cycle earlier after a hold, which moves an arm's decision by a cycle and changes no outcome that the testbench reads) survives | function run of 8d74de7; lane run 059 and a mutants run of 3f70e5f |
+| Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | pass at the top on 8bdeac7: 28 of 30 and 17 of 20 in control (one set aside by the command). Survivors: 20 (the inverted clock of one clock gate in lane 2's state table, which loads a value half a cycle early that no port or register reads before the next rising edge); 24 (bit 53 of one bitmap write buffer entry of lane 3 stuck at 0, which only a duplicate of fragment 215 of a message held in that entry shows); control 91 (a bank's drain choice that can choose the entry draining in the same cycle, or skip one whose drain a read put off: the first repeats a write of the same word to the same row, the second delays a drain by a cycle, and no bench run shows either); 103 (a fragment's wait for its message's context write, which the testbench cannot reach through DESC_RESULT, since the write drains within a few cycles of the arm's decision); 107 (an early expire two revolutions ahead: a scanner owes 257 ticks only in the cycle after a tick, and an arm's set takes longer to reach its row, so no scan of this RTL reaches that gap). Mutant 109 (an arm's set sent beside an early expire's set, 108 in the draw on f32c310) is caught by the races run's step "race arm and early expires" of f2be2d9. In the lane's draw (run 059) survivors 7, 17 and 19 are caught by the latency run's steps of 3f70e5f in a mutants run by hand, and 29 (a context read one cycle earlier after a hold, which moves an arm's decision by a cycle and changes no outcome that the testbench reads) survives | top function run on the RTL of 8bdeac7; lane run 059 and a mutants run of 3f70e5f |
 | Coverage (sign-off) | 90% of lines and branches | pass | function run of f32c310 |
-| Protocol models (`make model`) | no error | messages 8.7 M states, lane pipeline 1.0 M states at one index with ticks and 1.0 M at two indices without ticks, no error; copies with the old head state and with the arm's flag through ST's port find both faults; the pipeline model leaves out early expires, the yield and reserved operations | model run on the RTL of f32c310 |
+| Protocol models (`make model`) | no error | messages 8.7 M states, lane pipeline 1.0 M states at one index with ticks and 1.0 M at two indices without ticks, no error; copies with the old head state and with the arm's flag through ST's port find both faults; the pipeline model leaves out early expires, the yield and reserved operations | model run on the RTL of 13c97cc (an expire behind an arm issues in the cycle of its state write) |
 
 ## Sign-off runs
 
@@ -208,7 +212,11 @@ Closed:
   (cfc688c); the lane decides arms, base writes and reserved operations
   beside its pipeline, a closing write carries its record, the merge
   serves full stations first and the completion unit keeps four records a
-  lane (5c360e1 to 068e46c), and an arm sets its flag through a state table port of its own (f32c310). The Murphi models, the Python reference model and the
+  lane (5c360e1 to 068e46c), an arm sets its flag through a state table
+  port of its own (f32c310), an expire behind an arm issues in the cycle
+  of the arm's state write (13c97cc), the completion queues' gate enables
+  come from registers (7d83334) and the merge unit's write grant is a
+  register (8bdeac7). The Murphi models, the Python reference model and the
   self-checking testbench meet the sign-off bars for mutants and coverage,
   in CI, which also runs the bench's long runs (a 66,000-tick completion
   stall and one lane at line rate). The survivors of both draws are
@@ -258,14 +266,24 @@ Closed:
 Open:
 
 - The top has not been built on the current RTL. Its build by `make` on
-  run 059's lane views (run 060) placed at -4.6 ps (TNS -29.3 ps, 87,104
-  cells) and reached global route at -76.6 ps setup and -68.2 ps hold
-  with no overflow; the worst paths run from the lanes' `out_` station
-  counts into the completion queue's entry clock gates. `make` was
-  stopped there; the route, ECO stages, final files and a whole sign-off
-  run of the top are still to come, and with them flat
-  timing, the scan flush, the latency run and the bus-plan check on it.
-  Every top figure in the table is of the RTL before.
+  run 059's lane views (run 060, RTL of f32c310) placed at -4.6 ps and
+  reached global route at -76.6 ps setup and -68.2 ps hold with no
+  overflow, on paths from the lanes' `out_` station counts into the
+  completion queue's entry clock gates. 7d83334 and 8bdeac7 take the
+  arbitration off those gate enables and off the select of the write bus.
+  Placed on run 061's tree-stage lane views (an experiment, run 063), the
+  top of 8bdeac7 reads -59.4 ps (TNS -291.2 ps), against -105.6 ps (TNS
+  -46.4 ns) for 7d83334 alone (run 062). Its worst paths are now
+  `u_ctl_mux.head_msg` into each lane's `u_ctl_mux.head_ready` (-59.4 ps,
+  over the -47-ps limit for placement), the completion unit's error flag
+  lookup (-28.5 ps), a wheel's `walk_empty` (-17.0 ps) and `ing_header`
+  into `u_parser.ing_ready_q` (-9.1 ps). A `make` build of the top on run
+  061's final views, its route, ECO stages, final files and a whole
+  sign-off run are still to come, and with them flat timing, the scan
+  flush, the latency run and the bus-plan check on it. Every top figure in
+  the table is of the RTL before. The last finished layouts are the lane
+  of run 061 (RTL of 13c97cc) and the top of run 056 (RTL of 913f172 and
+  cfc688c).
 - Sprayed batches refuse 6 of 41,940 offered cycles (`lane_rate` run):
   where one lane carries most of a batch and the `out_` stations of other
   lanes are full too, the merge still serves them in turn. The rate there
