@@ -59,3 +59,6 @@ run,level,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 058,rxp_lane,control_stage,ECO (routed),5.9,0.0,7.6,0,0,,53.4,"lane of 068e46c (control operations decided beside the pipeline, records with their closing writes, bank reread in held cycles, per-bank drain blocking) by make: placed at 4 threads -2.6 ps (TNS -4.4 ps, core_rst_n through the placer's reset buffers), 33,011 cells, 53.4% (0.538 by the floorplan check; the first control-stage version with a second state write port: 37,020 cells, 57.5%); at 8 threads tree +11.3 / +7.8 ps, global route +10.4 / +10.0 ps with no overflow, detailed route to 0 markers in 16 passes (1 h 55 min, 18.1 GB), routed -20.2 / +7.6 ps, 19 threshold swaps to +5.9 ps; lane_rate: no beat refused in the one-lane cases and in-order batches, sprayed batches 6 of 41,940 (542.9 Gb/s); balanced workload 542.9 Gb/s; final files, views and sign-off not ended at this landing"
 059,rxp_lane,arm_port,sign-off (final),7.4,0.0,6.5,0,0,7074.1,53.8,"lane of f32c310 (arm flag through a state table port of its own; head state takes its cycle's writes) with the restitch of fee8fd9 and the ECO stage of af71ada, by make at 8 threads in a worktree build folder: 33,021 cells at synthesis, placed +45.5 ps, 33,450 cells, 53.8% (0.542 by the floorplan check); tree +7.8 / +10.0 ps; global route +6.4 / +8.3 ps, no overflow; detailed route to 0 markers in 14 passes (1 h 48 min, 17.9 GB); routed -14.5 / +6.5 ps; 49 threshold swaps to +7.4 ps, no slew miss at any corner; whole sign-off run SIGNOFF PASS at 6 threads with --record (the first run failed only record); scan flush 10,208 flops in 4 chains PASS; run 058's equiv failure traced to the restitch moving a shared buffer"
 060,rxp_top,arm_port,global route,-76.6,-660.1,-68.2,0,,,,"top by make from 3375bad's flow on run 059's lane views at 8 threads (make -o on the lane's views and GDS, which were built in a worktree build folder): placed -4.6 ps (TNS -29.3 ps), 87,104 cells; tree stage -86.6 ps (TNS -940.7 ps), -4.2 ps hold at the fast corner, 603 delay cells; the worst paths run from lane 1's out_ station count into the completion queue's entry clock gates (ENA, 72 ps setup of ICGx2) through 14 levels; global route -76.6 ps (TNS -660.1 ps), -68.2 ps hold, no overflow; make stopped by hand before detailed route, since timing is far from met"
+061,rxp_lane,expire_behind_arm,sign-off (final),11.3,0.0,3.7,0,0,,53.5,"lane of 13c97cc (an expire behind an arm issues in the cycle of the arm's state write) by make at 8 threads on a new machine: 32,990 cells at synthesis, placed +73.9 ps, 33,039 cells, 53.5% (0.539 by the floorplan check); tree +10.7 / +9.4 ps; the first global route left one overflowing edge (south pin row, frag_data) and the repairs' incremental route stopped with GRT-0232; rerun with the stage of b23a1b9 (second route 0.05 lower on every layer): +16.8 / +10.0 ps, no overflow; detailed route to 0 markers in 14 passes (3 h 15 min beside 6-thread top experiments, 18.3 GB); routed -3.1 / +3.7 ps; 19 threshold swaps to +11.3 ps, no slew miss; scan flush 10,208 flops in 4 chains PASS; whole sign-off run: see runs/061"
+062,rxp_top,completion_free_entry,tree stage (stopped),-58.9,,-43.0,,,,32.7,"experiment, not a make build of record: top of 7d83334 (completion queue entries load while the skid holds a head) on run 061's tree-stage lane views written by hand, worktree build folder, 6 threads: placed -105.6 ps (TNS -46,439.8 ps), 86,106 cells, hold -43.0 ps; worst paths from a skid's head_record through the merge arbitration and the 572-bit write bus select into the write pair entries; tree stage -190.5 ps before repair (TNS -175.4 ns), repair at -58.9 ps after 1 h 45 min when stopped"
+063,rxp_top,registered_grant,placement,-59.4,-291.2,-42.7,,,,32.6,"experiment as run 062 on the RTL of 8bdeac7 (registered merge grant): placed -59.4 ps (TNS -291.2 ps), 85,802 cells; worst paths u_ctl_mux.head_msg into each lane's head_ready (lane 3's flop reaches all four lanes' head_ready, so synthesis merged the four equal registers) through the 256-bit walk-bit select (-59.4 ps), the completion error flag lookup into the record pair (-28.5 ps), a wheel's walk_empty (-17.0 ps), ing_header into u_parser.ing_ready_q (-9.1 ps); tree stage started beside the lane's sign-off"

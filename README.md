@@ -47,8 +47,8 @@ revolutions ahead. An expire that waits behind an arm issues in the cycle
 of the arm's state write and set (13c97cc), the completion unit's record
 queues load their free entry whenever the lane's skid holds a head
 (7d83334), and the merge unit's write grant is a register computed from
-the next values of its inputs (8bdeac7). The lane of this RTL is run 061
-(built by `make` from b23a1b9); the lane of f32c310 was run 059. The top
+the next values of its inputs (8bdeac7). The lane of this RTL is signed off (run 061,
+built by `make` from b23a1b9); the lane of f32c310 was run 059. The top
 has not yet been built on either: its figures are of runs 056 and 057 (RTL of 913f172
 and cfc688c), which were built by `make` through detailed route and judged
 as routed, without the top's ECO stages. Top figures of runs 049 to 053
@@ -61,24 +61,24 @@ are of the RTL before 913f172.
 | Wheel tick to completion record | at most 14 cycles | 12 cycles in RTL; 12 on the routed netlists of top 056 with lane 055 | as above |
 | Arm rate | one arm per 20.75 ns (22 fragments at line rate) | one per 20.0 ns | bench `test=registers`, 21a937b |
 | Lane outline | at most 15,800 um2 | 126.36 x 125 um = 15,795 um2 | 6be9a4e |
-| Lane placed utilization | 54% within about a point | 53.8% placed (0.542 of the free core by the floorplan check) and 33,450 cells on the current RTL | run 059, f32c310 |
-| Lane setup, slow corner | meets 0.943 ns | +7.4 ps in the whole sign-off run (routed -14.5 ps, +7.4 ps after 49 threshold swaps in its ECO stage) (estimate) | run 059, f32c310 |
-| Lane hold | met at every corner | +6.5 ps at the fast corner in the sign-off run (estimate) | run 059, f32c310 |
-| Lane clock slew at TT | at most 60 ps | 37.0 ps, no pin over; port registers 37.6 ps from the mean at SS against 47 ps | run 059, f32c310 |
-| Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 28 groups passed, on the current RTL (runs 034 to 055 on earlier RTL: SIGNOFF PASS) | run 059, f32c310 |
+| Lane placed utilization | 54% within about a point | 53.5% placed (0.539 of the free core by the floorplan check) and 33,039 cells on the current RTL; 53.8% on the RTL of f32c310 (run 059) | run 061, 13c97cc |
+| Lane setup, slow corner | meets 0.943 ns | +11.3 ps in the whole sign-off run (routed -3.1 ps, +11.3 ps after 19 threshold swaps in its ECO stage) (estimate) | run 061, 13c97cc |
+| Lane hold | met at every corner | +3.7 ps at the fast corner in the sign-off run (estimate) | run 061, 13c97cc |
+| Lane clock slew at TT | at most 60 ps | 33.0 ps; port registers 22.9 ps from the mean against 47 ps | run 061, 13c97cc |
+| Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 28 groups passed, on the current RTL (runs 034 to 059 on earlier RTL: SIGNOFF PASS) | run 061, 13c97cc with the flow of b23a1b9 |
 | Top setup at placement, slow corner | WNS no worse than -47 ps | -8.7 ps (TNS -42.1 ps) on the RTL of 913f172 and cfc688c with lane 055's views (run 056); on the RTL before, -13.2 ps (TNS -68.0 ps) on lane 044's views with input slew limits; 0.0 ps after the tree stage's repairs (run 046 on the views without them: -137.1 ps, TNS -837.4 ps; run 031: -55.4 ps) | run 056, 108fb79; run 053, 8dac493; run 046, 3a17ba2 |
 | Top tree, port registers from the mean | within 47 ps at every corner | sign-off port skew 46.4 ps at SS, 39.1 ps at TT, 36.8 ps at FF, no register over, on the routed top with no ECO stage; clock slew at TT 64.7 ps at one pin (`u_core_regs.rejected[3]`) of 18,975, over the 60-ps limit (run 057); on the RTL before, after the top's ECO stage: 27.9 ps and 53.9 ps (run 051) | run 057 on run 056, 821125d; run 051, e62d2d3 |
 | Top timing at global route | meets 0.943 ns, hold met | -15.1 ps setup (TNS -15.1 ps, `ing_data[67]` into the parser's bus register through its input delay cell) and -11.2 ps hold at the fast corner (`ing_header[0]` into `u_parser.ing_ready_q`), no overflow, 241 delay cells at data pins and 141 resized, on lane 055's views (estimate; run 056); on the RTL before, -17.1 ps and -6.6 ps (run 053) | run 056, 821125d; run 053, 7035354 |
 | Top routed timing | meets 0.943 ns, hold met | routed by `make` to no router marker, judged without the ECO stages: -51.7 ps setup at SS on 181 endpoints (`ing_data[67]` into the parser's bus register), -8.7 ps output setup on 7 (merge read slot to `axi_wdata`), -6.4 ps hold at FF on 5 (lane 3's output station into a scan input of its control mux); the project's extraction reads -42.4 ps (lane 3's `out_data[61]` through a hold cell driving 280 ps of slew) and -11.9 ps hold; on the RTL before, after the top's ECO stage: -242.1 ps (run 051) (estimate) | run 057 on run 056, 821125d; run 051, e62d2d3 |
-| Cells per lane | about 32,500 (limit 42,000) | 33,021 at synthesis (10,208 flops) and 33,450 placed on the current RTL | run 059, f32c310 |
+| Cells per lane | about 32,500 (limit 42,000) | 32,990 at synthesis (10,208 flops) and 33,039 placed on the current RTL | run 061, 13c97cc |
 | Cells at the top | about 70,000 (limit 140,000) | 75,256 by the sign-off count at synthesis and 97,987 kit cells in the routed netlist, lanes not counted (run 057, RTL of 913f172); 70,306 at synthesis in run 020 | run 057; run 020 |
 | SLVT share of cells | at most 32% | lane 8.0% final (run 037); top 6.9% placed, 6.6% final (run 020) | `scripts/targets`, runs 037 and 020 |
 | Plain channels between lanes | at most 12 um | 10.17 um gaps, which hold rows | run 017 |
-| Static IR drop, lane | 1% of 0.7 V | 0.31% VDD, 0.32% VSS in the sign-off run; the project's script read 0.68% and 0.69% (0.84% and 0.85% at 0.63 V) on lane 037 inside run 038's top (estimate) | run 059, f32c310; `scripts/targets/ir_drop.py` |
+| Static IR drop, lane | 1% of 0.7 V | 0.32% (2.22 mV) in the sign-off run of run 061 (0.31% VDD and 0.32% VSS in run 059); the project's script read 0.68% and 0.69% (0.84% and 0.85% at 0.63 V) on lane 037 inside run 038's top (estimate) | run 061, 13c97cc; run 059, f32c310; `scripts/targets/ir_drop.py` |
 | Static IR drop, top | 2% of 0.7 V | 1.13% VDD, 1.45% VSS in sign-off's ir on the ECO stage's top of the RTL before (each lane at its run's 41.07 mW); on run 057's top ir cannot count 848 delay cells whose supply pins the route left on no net (the top's ECO stage ties them); the project's script read 1.47% and 1.60% on run 038's global route (estimate) | run 051 on run 050, e62d2d3; run 057 |
 | Flat timing with extracted parasitics | closes at both corners | top 056 routed, no ECO stage, with lane 055: -49.4 ps setup slow (lane 3's staging into its output station through the top's hold cell), -17.3 ps hold slow, -8.5 ps hold fast (`ing_header[0]` into `u_parser.ing_ready_q`), shift -3.9 ps hold slow; on the RTL before, -299.4 ps setup (run 051) (estimate) | `scripts/flat_timing`, run 057 |
 | Top sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF FAIL on the routed top with no ECO stage: grid and ir (848 held delay cells' supply pins on no net), drc (40 V7.AUX.1 markers where the lane grids' M7 straps end), slack, clocks (one clock pin's slew at TT), electrical (one pin at 0.354 ns of slew) and record; crossings, equiv, rtl, gatesim, lvs, routing, levels and 16 more pass. The top's ECO stage ties the supplies and takes out those vias (run 051 on the RTL before: grid, ir, drc and clocks passed) | run 057 on run 056, 821125d |
-| Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | pass at the top on 8bdeac7: 28 of 30 and 17 of 20 in control (one set aside by the command). Survivors: 20 (the inverted clock of one clock gate in lane 2's state table, which loads a value half a cycle early that no port or register reads before the next rising edge); 24 (bit 53 of one bitmap write buffer entry of lane 3 stuck at 0, which only a duplicate of fragment 215 of a message held in that entry shows); control 91 (a bank's drain choice that can choose the entry draining in the same cycle, or skip one whose drain a read put off: the first repeats a write of the same word to the same row, the second delays a drain by a cycle, and no bench run shows either); 103 (a fragment's wait for its message's context write, which the testbench cannot reach through DESC_RESULT, since the write drains within a few cycles of the arm's decision); 107 (an early expire two revolutions ahead: a scanner owes 257 ticks only in the cycle after a tick, and an arm's set takes longer to reach its row, so no scan of this RTL reaches that gap). Mutant 109 (an arm's set sent beside an early expire's set, 108 in the draw on f32c310) is caught by the races run's step "race arm and early expires" of f2be2d9. In the lane's draw (run 059) survivors 7, 17 and 19 are caught by the latency run's steps of 3f70e5f in a mutants run by hand, and 29 (a context read one cycle earlier after a hold, which moves an arm's decision by a cycle and changes no outcome that the testbench reads) survives | top function run on the RTL of 8bdeac7; lane run 059 and a mutants run of 3f70e5f |
+| Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | pass at the top on 8bdeac7: 28 of 30 and 17 of 20 in control (one set aside by the command). Survivors: 20 (the inverted clock of one clock gate in lane 2's state table, which loads a value half a cycle early that no port or register reads before the next rising edge); 24 (bit 53 of one bitmap write buffer entry of lane 3 stuck at 0, which only a duplicate of fragment 215 of a message held in that entry shows); control 91 (a bank's drain choice that can choose the entry draining in the same cycle, or skip one whose drain a read put off: the first repeats a write of the same word to the same row, the second delays a drain by a cycle, and no bench run shows either); 103 (a fragment's wait for its message's context write, which the testbench cannot reach through DESC_RESULT, since the write drains within a few cycles of the arm's decision); 107 (an early expire two revolutions ahead: a scanner owes 257 ticks only in the cycle after a tick, and an arm's set takes longer to reach its row, so no scan of this RTL reaches that gap). Mutant 109 (an arm's set sent beside an early expire's set, 108 in the draw on f32c310) is caught by the races run's step "race arm and early expires" of f2be2d9. In the lane's draw of run 061 (29 of 30) only 29 survives (a context read one cycle earlier after a hold, which moves an arm's decision by a cycle and changes no outcome that the testbench reads); run 059's draw also left 7, 17 and 19, which the latency run's steps of 3f70e5f catch | top function run on the RTL of 8bdeac7; lane run 061 |
 | Coverage (sign-off) | 90% of lines and branches | pass | function run of f32c310 |
 | Protocol models (`make model`) | no error | messages 8.7 M states, lane pipeline 1.0 M states at one index with ticks and 1.0 M at two indices without ticks, no error; copies with the old head state and with the arm's flag through ST's port find both faults; the pipeline model leaves out early expires, the yield and reserved operations | model run on the RTL of 13c97cc (an expire behind an arm issues in the cycle of its state write) |
 
@@ -224,11 +224,13 @@ Closed:
 - The limits of RTL freeze: the lane outline (15,795 um2) placed at 53.8%,
   the top's cell count under its limit, and the lane's port budgets given
   their modes.
-- The lane partition of the RTL of f32c310: SIGNOFF PASS on the
-  126.36-um outline (run 059, built by `make` with the flow of af71ada;
-  on earlier RTL runs 034 to 055), its views written one corner a session
+- The lane partition of the RTL of 13c97cc: SIGNOFF PASS on the
+  126.36-um outline (run 061, built by `make` with the flow of b23a1b9;
+  on earlier RTL runs 034 to 059), its views written one corner a session
   from that build, and its scan flush on the final netlist (10,208 flops
-  in 4 chains). The scan restitch moves only the part of a chain's
+  in 4 chains). The global-route stage routes a first route that leaves
+  overflow again 0.05 lower on every layer, since the repairs'
+  incremental router stops on any overflow (run 061). The scan restitch moves only the part of a chain's
   `scan_out` path that serves the port alone (run 058's final lane had
   handed a shared buffer's logic load to another flop), and the ECO stage
   repairs slew misses at any corner.
