@@ -66,5 +66,6 @@ registers (each loads the shared descriptor bus), and one flop drives four
 setup at placement is -47 ps, so
 the control mux path has to be shortened, or met by the tree stage's
 repair, before a ``make`` build of the top on the final lane views. The
-tree stage of run 063 was started beside the lane's final stages; see
-``runs.csv`` for where it stood at this landing.
+tree stage of run 063 ran beside the lane's sign-off and was stopped in
+its hold repair (``u_parser.pin_header[0]`` at -71.8 ps of hold before
+repair), so it gave no tree-stage figure.

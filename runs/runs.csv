@@ -61,4 +61,4 @@ run,level,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 060,rxp_top,arm_port,global route,-76.6,-660.1,-68.2,0,,,,"top by make from 3375bad's flow on run 059's lane views at 8 threads (make -o on the lane's views and GDS, which were built in a worktree build folder): placed -4.6 ps (TNS -29.3 ps), 87,104 cells; tree stage -86.6 ps (TNS -940.7 ps), -4.2 ps hold at the fast corner, 603 delay cells; the worst paths run from lane 1's out_ station count into the completion queue's entry clock gates (ENA, 72 ps setup of ICGx2) through 14 levels; global route -76.6 ps (TNS -660.1 ps), -68.2 ps hold, no overflow; make stopped by hand before detailed route, since timing is far from met"
 061,rxp_lane,expire_behind_arm,sign-off (final),11.3,0.0,3.7,0,0,,53.5,"lane of 13c97cc (an expire behind an arm issues in the cycle of the arm's state write) by make at 8 threads on a new machine: 32,990 cells at synthesis, placed +73.9 ps, 33,039 cells, 53.5% (0.539 by the floorplan check); tree +10.7 / +9.4 ps; the first global route left one overflowing edge (south pin row, frag_data) and the repairs' incremental route stopped with GRT-0232; rerun with the stage of b23a1b9 (second route 0.05 lower on every layer): +16.8 / +10.0 ps, no overflow; detailed route to 0 markers in 14 passes (3 h 15 min beside 6-thread top experiments, 18.3 GB); routed -3.1 / +3.7 ps; 19 threshold swaps to +11.3 ps, no slew miss; scan flush 10,208 flops in 4 chains PASS; whole sign-off run: see runs/061"
 062,rxp_top,completion_free_entry,tree stage (stopped),-58.9,,-43.0,,,,32.7,"experiment, not a make build of record: top of 7d83334 (completion queue entries load while the skid holds a head) on run 061's tree-stage lane views written by hand, worktree build folder, 6 threads: placed -105.6 ps (TNS -46,439.8 ps), 86,106 cells, hold -43.0 ps; worst paths from a skid's head_record through the merge arbitration and the 572-bit write bus select into the write pair entries; tree stage -190.5 ps before repair (TNS -175.4 ns), repair at -58.9 ps after 1 h 45 min when stopped"
-063,rxp_top,registered_grant,placement,-59.4,-291.2,-42.7,,,,32.6,"experiment as run 062 on the RTL of 8bdeac7 (registered merge grant): placed -59.4 ps (TNS -291.2 ps), 85,802 cells; worst paths u_ctl_mux.head_msg into each lane's head_ready (lane 3's flop reaches all four lanes' head_ready, so synthesis merged the four equal registers) through the 256-bit walk-bit select (-59.4 ps), the completion error flag lookup into the record pair (-28.5 ps), a wheel's walk_empty (-17.0 ps), ing_header into u_parser.ing_ready_q (-9.1 ps); tree stage started beside the lane's sign-off"
+063,rxp_top,registered_grant,placement,-59.4,-291.2,-42.7,,,,32.6,"experiment as run 062 on the RTL of 8bdeac7 (registered merge grant): placed -59.4 ps (TNS -291.2 ps), 85,802 cells; worst paths u_ctl_mux.head_msg into each lane's head_ready (lane 3's flop reaches all four lanes' head_ready, so synthesis merged the four equal registers) through the 256-bit walk-bit select (-59.4 ps), the completion error flag lookup into the record pair (-28.5 ps), a wheel's walk_empty (-17.0 ps), ing_header into u_parser.ing_ready_q (-9.1 ps); tree stage stopped by this landing in its hold repair (u_parser.pin_header[0] at -71.8 ps hold before repair), no tree-stage figure"
