@@ -1329,6 +1329,10 @@
     apb_expect(REG_BASE_LO, 32'hFFFF_FFC0, '1, "BASE_LO");
     apb_write_ok(REG_BASE_HI, 32'hDEAD_BEEF);
     apb_expect(REG_BASE_HI, 32'hDEAD_BEEF, '1, "BASE_HI");
+    // Every read drives random PWDATA, and the bus keeps its address and data after an access,
+    // so a read must leave the register as it was: each is read again after the other's read.
+    apb_expect(REG_BASE_LO, 32'hFFFF_FFC0, '1, "BASE_LO read again");
+    apb_expect(REG_BASE_HI, 32'hDEAD_BEEF, '1, "BASE_HI read again");
     base_lo_reg = 32'hFFFF_FFC0;
     base_hi_reg = 32'hDEAD_BEEF;
     apb_write_ok(REG_TICK, 32'd3);
