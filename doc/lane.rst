@@ -590,11 +590,21 @@ counts the ``ctl_accept`` pulses against its model and fails when
 ``ctl_accept`` and ``ctl_reject`` are high together, and when messages of
 four fragments back to back take more than one cycle per fragment.
 
-Its arms and expires all carry revolution 0, so the unit bench never sees
-an early expire or the hold that follows it. Those are covered by the
-top-level testbench only (the step "axi scanner behind" of the ``axi``
-run), where every early expire must be set again and the message must
-close at its deadline. In the step "race arm and early expires" of the
+Early expires are driven by ``test_revolutions``. It arms one message at
+revolutions 0, 1, 2, 255, 256, 257, 384, 510 and 511 and expires it, in its
+slot, at gaps (the arm's revolution minus the expire's, modulo 512) of 0,
+1, 2, 3, 255, 256, 257 and 511, draining the lane after each operation.
+Gaps 1 and 2 must leave the message ARMED with a set of its index and slot
+on ``whl_``, the fragment sent next must be written, and an expire at the
+other early gap and then one at the deadline's own revolution must follow
+with a second set and the record. Every other gap must close the message
+with its record. Every other step's arms and expires carry revolution 0,
+and since this step drains between operations, the unit bench never sees
+the hold that follows an early expire's set beside other traffic. That
+hold, and early expires made by the wheel, are covered by the top-level
+testbench only (the step "axi scanner behind" of the ``axi`` run), where
+every early expire must be set again and the message must close at its
+deadline. In the step "race arm and early expires" of the
 ``races`` run, an arm waits in lane 2 behind two early expires, and five
 rounds move its base read a cycle at a time, so that its set meets theirs
 in some round and must wait.

@@ -96,6 +96,7 @@ module lane_tb;
     bit [7:0]  count_m1;
     bit [7:0]  slot;
     bit [5:0]  gen;
+    bit [8:0]  revolution;    // of the deadline, from the arm
     bit [255:0] bitmap;
   } message_t;
 
@@ -157,6 +158,7 @@ module lane_tb;
   int         clears_displaced;
   int         credit_waits;      // cycles a fragment waited for a credit
   int         credits_left_min;
+  int         early_expires;     // early expires of an ARMED message with its slot, by the model
 
   function automatic bit [511:0] payload(bit [7:0] msg, bit [7:0] num, bit [5:0] gen, int tag);
     return {16{msg, num, 2'b00, gen, tag[7:0]}};
@@ -203,9 +205,10 @@ module lane_tb;
       end else begin
         accept_expected++;
         m.base     = c.arg;
-        m.count_m1 = '0;
-        m.slot     = '0;
-        m.gen      = '0;
+        m.count_m1   = '0;
+        m.slot       = '0;
+        m.gen        = '0;
+        m.revolution = '0;
       end
     end else if (c.op == OP_ARM) begin
       if (m.armed) begin
@@ -217,11 +220,18 @@ module lane_tb;
         m.count_m1 = c.arg[7:0];
         m.slot     = c.arg[15:8];
         m.gen      = c.arg[21:16];
+        m.revolution = c.arg[30:22];
         m.bitmap   = '0;
         whl_expected.push_back({1'b1, c.msg, c.arg[15:8]});
       end
     end else if (c.op == OP_EXPIRE) begin
-      if (m.armed && m.slot == c.arg[7:0]) begin
+      bit [8:0] gap;
+      gap = m.revolution - c.arg[16:8];
+      if (m.armed && m.slot == c.arg[7:0] && (gap == 9'd1 || gap == 9'd2)) begin
+        // Early: the message stays ARMED and its wheel bit is set again in the same row.
+        whl_expected.push_back({1'b1, c.msg, m.slot});
+        early_expires++;
+      end else if (m.armed && m.slot == c.arg[7:0]) begin
         out_item_t r;
         bit [255:0] holes;
         for (int i = 0; i < 256; i++) begin
@@ -440,12 +450,23 @@ module lane_tb;
     ctl_valid = 1'b0;
   endtask
 
+  // An arm and an expire of revolution 0, so that every expire of these is on time or late.
   task automatic arm(bit [7:0] msg, bit [7:0] count_m1, bit [7:0] slot, bit [5:0] gen);
     send_ctl(OP_ARM, msg, {36'd0, gen, slot, count_m1});
   endtask
 
   task automatic expire(bit [7:0] msg, bit [7:0] slot);
     send_ctl(OP_EXPIRE, msg, {50'd0, slot});
+  endtask
+
+  // The deadline's revolution goes in bits 30:22 of an arm, the scan's in bits 16:8 of an expire.
+  task automatic arm_at(bit [7:0] msg, bit [7:0] count_m1, bit [7:0] slot, bit [5:0] gen,
+                        bit [8:0] revolution);
+    send_ctl(OP_ARM, msg, {27'd0, revolution, gen, slot, count_m1});
+  endtask
+
+  task automatic expire_at(bit [7:0] msg, bit [7:0] slot, bit [8:0] revolution);
+    send_ctl(OP_EXPIRE, msg, {41'd0, revolution, slot});
   endtask
 
   task automatic idle(int cycles);
@@ -481,9 +502,10 @@ module lane_tb;
     $display("%s done at cycle %0d, errors %0d", name, cycle, errors);
   endtask
 
-  // Closes a message by expiring it, so that it can be armed again.
+  // Closes a message by an expire of its slot in its deadline's revolution, so that it can be
+  // armed again.
   task automatic close(bit [7:0] msg);
-    expire(msg, model[msg].slot);
+    expire_at(msg, model[msg].slot, model[msg].revolution);
   endtask
 
   // TESTS
@@ -1143,7 +1165,7 @@ module lane_tb;
   endtask
 
   // An arm's set leaves in the cycle after its decision, one edge after its ctl_accept. Only an
-  // early expire's set can hold it longer, and this bench sends no early expire.
+  // early expire's set can hold it longer, and the cases that measure this send no early expire.
   localparam int SET_AFTER_ACCEPT_EDGES = 1;
 
   // Four arms decided while another message's fragments arrive one per cycle. Every set must
@@ -1368,6 +1390,79 @@ module lane_tb;
     $display("expire behind arm: errors %0d", errors - start_errors);
   endtask
 
+  // EARLY EXPIRES
+  // For each revolution of the arm and each gap (the arm's revolution minus the expire's, modulo
+  // 512), one arm and one expire of its slot. Gaps 1 and 2 are early: the message stays ARMED, its
+  // wheel bit is set again, and a fragment sent after it is written. Every other gap closes the
+  // message with a record. The arm's revolutions cross bit 8 and the wrap at 512. Each step
+  // drains before the next, so that fragments and expires decide in the order sent.
+  task automatic test_revolutions();
+    int start_errors;
+    int start_early;
+    int early_cases;
+    int arm_revolutions [9] = '{0, 1, 2, 255, 256, 257, 384, 510, 511};
+    int gaps [8] = '{1, 2, 0, 3, 255, 256, 257, 511};
+    bit [7:0] msg;
+    bit [7:0] slot;
+    bit [5:0] gen;
+    bit [8:0] revolution;
+    string name;
+    int records_before;
+    int writes_before;
+    int writes_expected;
+    int case_errors;
+    start_errors = errors;
+    start_early  = early_expires;
+    early_cases  = 0;
+    msg = 8'd70;
+    send_ctl(OP_BASE, msg, 58'h70_0000);
+    foreach (arm_revolutions[i]) begin
+      foreach (gaps[j]) begin
+        name       = $sformatf("revolution %0d gap %0d", arm_revolutions[i], gaps[j]);
+        slot       = 8'(i * 8 + j);
+        gen        = 6'(i + j);
+        revolution = 9'(arm_revolutions[i]);
+        records_before  = records[msg];
+        writes_before   = write_count;
+        writes_expected = 0;
+        case_errors     = errors;
+        arm_at(msg, 8'd3, slot, gen, revolution);
+        drain({name, " arm"});
+        expire_at(msg, slot, revolution - 9'(gaps[j]));
+        drain(name);
+        // A case that has failed stops at once, since each further step would wait out the drain.
+        if ((gaps[j] == 1 || gaps[j] == 2) && errors == case_errors) begin
+          early_cases++;
+          writes_expected = 2;
+          // a fragment, the other early gap, a fragment, then the deadline's own revolution
+          for (int step = 0; step < 4 && errors == case_errors; step++) begin
+            case (step)
+              0: send_frag(msg, 8'd1, gen);
+              1: expire_at(msg, slot, revolution - 9'(3 - gaps[j]));
+              2: send_frag(msg, 8'd2, gen);
+              default: expire_at(msg, slot, revolution);
+            endcase
+            drain($sformatf("%s step %0d", name, step + 1));
+          end
+        end
+        if (records[msg] != records_before + 1 || write_count != writes_before + writes_expected) begin
+          $display("ERROR %s: %0d records and %0d writes, expected 1 and %0d", name,
+                   records[msg] - records_before, write_count - writes_before, writes_expected);
+          errors++;
+        end
+        resync(case_errors);
+      end
+    end
+    // Each early case sends two early expires of an ARMED message with its slot.
+    if (errors == start_errors && early_expires - start_early != 2 * early_cases) begin
+      $display("ERROR revolutions: the model took %0d early expires, expected %0d",
+               early_expires - start_early, 2 * early_cases);
+      errors++;
+    end
+    $display("revolutions: %0d arm revolutions, %0d gaps, %0d early expires, errors %0d",
+             $size(arm_revolutions), $size(gaps), early_expires - start_early, errors - start_errors);
+  endtask
+
   initial begin
     errors          = 0;
     unarmed_drops   = 0;
@@ -1394,6 +1489,7 @@ module lane_tb;
     clears_displaced  = 0;
     credit_waits      = 0;
     credits_left_min  = FRAG_CREDITS;
+    early_expires     = 0;
     last_reject_cycle = -1;
     watch_issues      = 1'b0;
     issue_count       = 0;
@@ -1435,6 +1531,7 @@ module lane_tb;
     test_set_under_stream();
     test_set_meets_clear();
     test_expire_behind_arm();
+    test_revolutions();
 
     $display("COVER hold %0d, bank park %0d, context park %0d, context skip %0d, control beside %0d, zero word wait %0d, bitmap forward %0d, claim stall %0d, context write %0d",
              cover_hold, cover_bank_park, cover_context_park, cover_context_skip, cover_control_beside,
