@@ -78,7 +78,7 @@ are of the RTL before 913f172.
 | Static IR drop, top | 2% of 0.7 V | 1.13% VDD, 1.45% VSS in sign-off's ir on the ECO stage's top of the RTL before (each lane at its run's 41.07 mW); on run 057's top ir cannot count 848 delay cells whose supply pins the route left on no net (the top's ECO stage ties them); the project's script read 1.47% and 1.60% on run 038's global route (estimate) | run 051 on run 050, e62d2d3; run 057 |
 | Flat timing with extracted parasitics | closes at both corners | top 056 routed, no ECO stage, with lane 055: -49.4 ps setup slow (lane 3's staging into its output station through the top's hold cell), -17.3 ps hold slow, -8.5 ps hold fast (`ing_header[0]` into `u_parser.ing_ready_q`), shift -3.9 ps hold slow; on the RTL before, -299.4 ps setup (run 051) (estimate) | `scripts/flat_timing`, run 057 |
 | Top sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF FAIL on the routed top with no ECO stage: grid and ir (848 held delay cells' supply pins on no net), drc (40 V7.AUX.1 markers where the lane grids' M7 straps end), slack, clocks (one clock pin's slew at TT), electrical (one pin at 0.354 ns of slew) and record; crossings, equiv, rtl, gatesim, lvs, routing, levels and 16 more pass. The top's ECO stage ties the supplies and takes out those vias (run 051 on the RTL before: grid, ir, drc and clocks passed) | run 057 on run 056, 821125d |
-| Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | pass at the top on 8bdeac7: 28 of 30 and 17 of 20 in control (one set aside by the command). Survivors: 20 (the inverted clock of one clock gate in lane 2's state table, which loads a value half a cycle early that no port or register reads before the next rising edge); 24 (bit 53 of one bitmap write buffer entry of lane 3 stuck at 0, which only a duplicate of fragment 215 of a message held in that entry shows); control 91 (a bank's drain choice that can choose the entry draining in the same cycle, or skip one whose drain a read put off: the first repeats a write of the same word to the same row, the second delays a drain by a cycle, and no bench run shows either); 103 (a fragment's wait for its message's context write, which the testbench cannot reach through DESC_RESULT, since the write drains within a few cycles of the arm's decision); 107 (an early expire two revolutions ahead: a scanner owes 257 ticks only in the cycle after a tick, and an arm's set takes longer to reach its row, so no scan of this RTL reaches that gap). Mutant 109 (an arm's set sent beside an early expire's set, 108 in the draw on f32c310) is caught by the races run's step "race arm and early expires" of f2be2d9. In the lane's draw of run 061 (29 of 30) only 29 survives (a context read one cycle earlier after a hold, which moves an arm's decision by a cycle and changes no outcome that the testbench reads); run 059's draw also left 7, 17 and 19, which the latency run's steps of 3f70e5f catch | top function run on the RTL of 8bdeac7; lane run 061 |
+| Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | pass at the top on 8bdeac7 and, with the same draw and survivors, on the benches of ec7aab0 (RTL unchanged): 28 of 30 and 17 of 20 in control (one set aside by the command). Survivors: 20 (the inverted clock of one clock gate in lane 2's state table, which loads a value half a cycle early that no port or register reads before the next rising edge); 24 (bit 53 of one bitmap write buffer entry of lane 3 stuck at 0, which only a duplicate of fragment 215 of a message held in that entry shows); control 91 (a bank's drain choice that can choose the entry draining in the same cycle, or skip one whose drain a read put off: the first repeats a write of the same word to the same row, the second delays a drain by a cycle, and no bench run shows either); 103 (a fragment's wait for its message's context write, which the testbench cannot reach through DESC_RESULT, since the write drains within a few cycles of the arm's decision); 107 (an early expire two revolutions ahead: a scanner owes 257 ticks only in the cycle after a tick, and an arm's set takes longer to reach its row, so no scan of this RTL reaches that gap; the lane unit bench's `test_revolutions` drives gap 2 at the lane's ports and fails on this fault, run by hand on a copy of the RTL of ec7aab0). Mutant 109 (an arm's set sent beside an early expire's set, 108 in the draw on f32c310) is caught by the races run's step "race arm and early expires" of f2be2d9. In the lane's draw of run 061 (29 of 30) only 29 survives (a context read one cycle earlier after a hold, which moves an arm's decision by a cycle and changes no outcome that the testbench reads); run 059's draw also left 7, 17 and 19, which the latency run's steps of 3f70e5f catch | top function runs on 8bdeac7 and ec7aab0; lane run 061 |
 | Coverage (sign-off) | 90% of lines and branches | pass | function run of f32c310 |
 | Protocol models (`make model`) | no error | messages 8.7 M states, lane pipeline 1.0 M states at one index with ticks and 1.0 M at two indices without ticks, no error; copies with the old head state and with the arm's flag through ST's port find both faults; the pipeline model leaves out early expires, the yield and reserved operations | model run on the RTL of 13c97cc (an expire behind an arm issues in the cycle of its state write) |
 
