@@ -544,7 +544,11 @@ copies in the merge unit and 8 in the completion unit, each selecting about
 36 mux bits, because one flop with a buffer tree to all 572 selects left
 the placed top at -85.1 ps (slow corner) on ``axi_wdata``. The round-robin
 grants of both units are flattened, and the skid's head record bit, the
-outstanding-full flag and the wheel's walk-empty flag are registers.
+outstanding-full flag and the wheel's walk-empty flag are registers. The
+completion unit looks up the error flag of each lane's queue head before
+its round robin picks a lane, the wheel holds the bit of its write stage
+decoded as two one-hot halves of 16, and the parser's ready register takes
+the ingress header's lane bits through the last mux only.
 
 The first version kept a port register with a spare entry behind it. This
 brought the placed top from -760 to about -70 ps. The latencies stayed 9

@@ -236,7 +236,11 @@ since that model has no revolutions).
 
 The mux copies the index and kind of the head descriptor at the edge after
 the head appears, looks up bit m from that copy in the next cycle, and
-registers the decision whether the head may be sent. This keeps the head
+registers the decision whether the head may be sent. The copy loads only
+while the head is for the mux's lane, so each lane keeps a copy of its own
+beside its walk register (the four lanes share the descriptor bus, and
+copies loaded in every cycle would be equal registers, which synthesis
+merges). This keeps the head
 mux of the pair buffer, the limit of eight undecided descriptors and the
 256-bit select of bit m out of the send path, and it puts the select in a
 cycle of its own, after the head mux. A head that is valid for a lane and

@@ -306,8 +306,17 @@ module rxp_completion (
   end
 
   // Record fields: holes, msg_id, gen, count_m1, expired, error.
+  // Each lane's head looks up its own error flag, and pick selects among
+  // the four results, so that the round robin does not sit ahead of the
+  // 256-bit flag select.
+  logic [3:0] head_error;
+
+  for (genvar k = 0; k < 4; k++) begin : g_head_error
+    assign head_error[k] = error_flag[k][queue_msg[k]];
+  end
+
   assign body = queue_body[pick];
-  assign error = error_flag[pick][release_msg];
+  assign error = head_error[pick];
   assign record = {6'd0, error, body[270], body[269:262], body[261:256], release_msg, pick, body[255:0]};
 
   for (genvar k = 0; k < 2; k++) begin : g_pair

@@ -66,9 +66,17 @@ module rxp_ctl_mux #(
     end
   end
 
+  // The copy loads only while this lane's descriptor is valid. The
+  // descriptor bus is shared by the four lanes, so a copy that loaded in
+  // every cycle would equal the other lanes' copies, and synthesis would
+  // merge the four into one register far from three of the walk selects.
+  // head_msg and head_arm are read only when head_seen shows that the
+  // copy loaded in the cycle before.
   always_ff @(posedge clk) begin
-    head_msg <= desc_msg;
-    head_arm <= desc_arm;
+    if (desc_valid) begin
+      head_msg <= desc_msg;
+      head_arm <= desc_arm;
+    end
   end
 
   assign arm_held = head_arm & scan_reading;

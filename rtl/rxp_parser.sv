@@ -65,11 +65,17 @@ module rxp_parser #(
   // stalled beat. Ready is the prediction that it will not hold one in the
   // next cycle, so it falls only for a beat whose lane has no credit.
   logic       pin_valid_next;
-  logic [1:0] lane_next;
+  logic       ready_next;
   logic       pin_clk;
 
   assign pin_valid_next = hold | accept;
-  assign lane_next = hold ? pin_lane : ing_header[1:0];
+
+  // A held beat keeps ready on its own lane's credit. Otherwise the register
+  // takes the pins, and ready falls only for an accepted beat whose lane has
+  // no credit. The pins select last, so that they meet only one mux ahead of
+  // the register.
+  assign ready_next = hold ? credit_available_next[pin_lane]
+                           : (!accept | credit_available_next[ing_header[1:0]]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,7 +85,7 @@ module rxp_parser #(
     end else begin
       credit_return <= frag_credit;
       pin_valid <= pin_valid_next;
-      ing_ready_q <= !(pin_valid_next & !credit_available_next[lane_next]);
+      ing_ready_q <= ready_next;
     end
   end
 

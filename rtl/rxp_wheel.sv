@@ -123,7 +123,8 @@ module rxp_wheel (
   logic       write_valid;
   op_t        write_op;
   logic [7:0] write_row;
-  logic [7:0] write_bit;
+  logic [15:0] write_group;             // one-hot group of the written bit
+  logic [15:0] write_offset;            // one-hot bit within the group
   logic [255:0] row_data;
   logic [7:0]   walk_row;
   logic [255:0] write_data;
@@ -197,13 +198,19 @@ module rxp_wheel (
     else
       write_op <= OpScan;
     write_row <= data_row;
-    write_bit <= data_bit;
+    write_group <= 16'd1 << data_bit[7:4];
+    write_offset <= 16'd1 << data_bit[3:0];
   end
 
   // WRITE DATA
   logic [255:0] bit_mask;
 
-  assign bit_mask = 256'd1 << write_bit;
+  // The written bit is held decoded in two one-hot halves, so that the
+  // mask is one gate from registers and no 8-to-256 decoder sits ahead of
+  // the write data and the empty flag's 256-bit reduction.
+  for (genvar g = 0; g < 16; g++) begin : g_bit_mask
+    assign bit_mask[16*g +: 16] = {16{write_group[g]}} & write_offset;
+  end
 
   always_comb begin
     case (write_op)
