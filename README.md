@@ -23,8 +23,9 @@ final DEF: the lane column (three lanes) and the fourth lane in the short
 leg as abstracts (hatched), the four wheel SRAMs along the north edge, and
 the spine of top logic and its wiring (solid) between the column and the
 notch, which is the empty rectangle at the east.
-`doc/images/rxp_top_placed.png` is the placed top of run 046, drawn by
-`make images`.
+`doc/images/rxp_top_placed.png` is the placed top of run 066 (the RTL of
+d1e2103 on run 064's final lane views), drawn with the commands of `make
+images`.
 
 ## Targets and results
 
@@ -47,17 +48,25 @@ revolutions ahead. An expire that waits behind an arm issues in the cycle
 of the arm's state write and set (13c97cc), the completion unit's record
 queues load their free entry whenever the lane's skid holds a head
 (7d83334), and the merge unit's write grant is a register computed from
-the next values of its inputs (8bdeac7). The lane of this RTL is signed off (run 061,
-built by `make` from b23a1b9); the lane of f32c310 was run 059. The top
-has not yet been built on either: its figures are of runs 056 and 057 (RTL of 913f172
-and cfc688c), which were built by `make` through detailed route and judged
-as routed, without the top's ECO stages. Top figures of runs 049 to 053
-are of the RTL before 913f172.
+the next values of its inputs (8bdeac7). For placed timing at the top,
+each lane's control mux keeps its own copy of the descriptor head, the
+completion unit looks up each queue head's error flag before its
+round-robin select, a wheel holds its write bit as two one-hot halves,
+and the parser's ready register takes the pins' lane select last
+(d1e2103). The lane of this RTL is signed off (run 061, built by `make`
+from b23a1b9, and built again with the same figures in run 064 for the
+top's views); the lane of f32c310 was run 059. The top of this RTL is
+being built by `make` on run 064's final lane views (run 066): its
+placement, tree and global-route figures are below, and it has not yet
+been routed. The top's routed figures are still those of runs 056 and 057
+(RTL of 913f172 and cfc688c), which were built by `make` through
+detailed route and judged as routed, without the top's ECO stages. Top
+figures of runs 049 to 053 are of the RTL before 913f172.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Ingress throughput (`bench_ingress_gbps`) | at least 542.7 Gb/s (543 Gb/s in the requirements) | 542.9 Gb/s on the balanced workload; no beat refused for one lane's messages in order, for a 256-fragment message under eight arms of its lane or for sustained in-order batches of 16 messages (542.9 Gb/s); sprayed batches refuse 6 of 41,940 offered cycles (542.9 Gb/s), where several lanes' `out_` stations are full at once; four arms and seven expires inside one lane's 256-fragment stream refuse 5 beats, one for each expire less the two a lane absorbs, as the interface's rate rule allows | bench `test=workload` and `test=registers` (step "arm sets under a stream"), f32c310; `tests/bench/run.sh lane_rate`, f32c310 |
-| Fragment header to AXI write request | at most 18 cycles | 9 cycles in RTL; 9 on the routed netlists of top 056 (RTL of 913f172, no ECO stage) with lane 055 | bench `test=latency`, f32c310; `scripts/netlist_latency`, run 057 |
+| Ingress throughput (`bench_ingress_gbps`) | at least 542.7 Gb/s (543 Gb/s in the requirements) | 542.9 Gb/s on the balanced workload; no beat refused for one lane's messages in order, for a 256-fragment message under eight arms of its lane or for sustained in-order batches of 16 messages (542.9 Gb/s); sprayed batches refuse 6 of 41,940 offered cycles (542.9 Gb/s), where several lanes' `out_` stations are full at once; four arms and seven expires inside one lane's 256-fragment stream refuse 5 beats, one for each expire less the two a lane absorbs, as the interface's rate rule allows | bench `test=workload` and `test=registers` (step "arm sets under a stream"), f32c310; function run and `tests/bench/run.sh lane_rate` of `make ci` on d1e2103 (the same figures) |
+| Fragment header to AXI write request | at most 18 cycles | 9 cycles in RTL; 9 on the routed netlists of top 056 (RTL of 913f172, no ECO stage) with lane 055 | bench `test=latency`, function run of `make ci` on d1e2103; `scripts/netlist_latency`, run 057 |
 | Wheel tick to completion record | at most 14 cycles | 12 cycles in RTL; 12 on the routed netlists of top 056 with lane 055 | as above |
 | Arm rate | one arm per 20.75 ns (22 fragments at line rate) | one per 20.0 ns | bench `test=registers`, 21a937b |
 | Lane outline | at most 15,800 um2 | 126.36 x 125 um = 15,795 um2 | 6be9a4e |
@@ -65,10 +74,10 @@ are of the RTL before 913f172.
 | Lane setup, slow corner | meets 0.943 ns | +11.3 ps in the whole sign-off run (routed -3.1 ps, +11.3 ps after 19 threshold swaps in its ECO stage) (estimate) | run 061, 13c97cc |
 | Lane hold | met at every corner | +3.7 ps at the fast corner in the sign-off run (estimate) | run 061, 13c97cc |
 | Lane clock slew at TT | at most 60 ps | 33.0 ps; port registers 22.9 ps from the mean against 47 ps | run 061, 13c97cc |
-| Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 28 groups passed, on the current RTL (runs 034 to 059 on earlier RTL: SIGNOFF PASS) | run 061, 13c97cc with the flow of b23a1b9 |
-| Top setup at placement, slow corner | WNS no worse than -47 ps | -8.7 ps (TNS -42.1 ps) on the RTL of 913f172 and cfc688c with lane 055's views (run 056); on the RTL before, -13.2 ps (TNS -68.0 ps) on lane 044's views with input slew limits; 0.0 ps after the tree stage's repairs (run 046 on the views without them: -137.1 ps, TNS -837.4 ps; run 031: -55.4 ps) | run 056, 108fb79; run 053, 8dac493; run 046, 3a17ba2 |
+| Lane sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF PASS, 28 groups passed, on the current RTL; the same build again by `make` for the top's views, SIGNOFF PASS with 29 groups and run 061's recorded figures (run 064); runs 034 to 059 on earlier RTL: SIGNOFF PASS | run 061, 13c97cc with the flow of b23a1b9; run 064, d1e2103 (lane sources of 13c97cc) |
+| Top setup at placement, slow corner | WNS no worse than -47 ps | +15.8 ps (TNS 0.0 ps, 87,350 cells, 33.0%) on the RTL of d1e2103 with run 064's final lane views, and +4.0 ps setup and -16.9 ps hold after the tree stage (run 066); -8.7 ps (TNS -42.1 ps) on the RTL of 913f172 and cfc688c with lane 055's views (run 056); on the RTL before, -13.2 ps (TNS -68.0 ps) on lane 044's views with input slew limits; 0.0 ps after the tree stage's repairs (run 046 on the views without them: -137.1 ps, TNS -837.4 ps; run 031: -55.4 ps) | run 066, d1e2103; run 056, 108fb79; run 053, 8dac493; run 046, 3a17ba2 |
 | Top tree, port registers from the mean | within 47 ps at every corner | sign-off port skew 46.4 ps at SS, 39.1 ps at TT, 36.8 ps at FF, no register over, on the routed top with no ECO stage; clock slew at TT 64.7 ps at one pin (`u_core_regs.rejected[3]`) of 18,975, over the 60-ps limit (run 057); on the RTL before, after the top's ECO stage: 27.9 ps and 53.9 ps (run 051) | run 057 on run 056, 821125d; run 051, e62d2d3 |
-| Top timing at global route | meets 0.943 ns, hold met | -15.1 ps setup (TNS -15.1 ps, `ing_data[67]` into the parser's bus register through its input delay cell) and -11.2 ps hold at the fast corner (`ing_header[0]` into `u_parser.ing_ready_q`), no overflow, 241 delay cells at data pins and 141 resized, on lane 055's views (estimate; run 056); on the RTL before, -17.1 ps and -6.6 ps (run 053) | run 056, 821125d; run 053, 7035354 |
+| Top timing at global route | meets 0.943 ns, hold met | -5.4 ps setup on 1 endpoint (`u_completion.g_queue[0].read_pointer[0]` into the released record's error flag) and -2.3 ps hold at the slow corner (`ing_header[0]` into `u_parser.pin_header[0]`), no overflow after the second route, on the RTL of d1e2103 with run 064's final lane views (estimate; run 066); on the RTL of 913f172, -15.1 ps setup (TNS -15.1 ps, `ing_data[67]` into the parser's bus register through its input delay cell) and -11.2 ps hold at the fast corner (`ing_header[0]` into `u_parser.ing_ready_q`), no overflow, 241 delay cells at data pins and 141 resized, on lane 055's views (estimate; run 056); on the RTL before, -17.1 ps and -6.6 ps (run 053) | run 066, d1e2103; run 056, 821125d; run 053, 7035354 |
 | Top routed timing | meets 0.943 ns, hold met | routed by `make` to no router marker, judged without the ECO stages: -51.7 ps setup at SS on 181 endpoints (`ing_data[67]` into the parser's bus register), -8.7 ps output setup on 7 (merge read slot to `axi_wdata`), -6.4 ps hold at FF on 5 (lane 3's output station into a scan input of its control mux); the project's extraction reads -42.4 ps (lane 3's `out_data[61]` through a hold cell driving 280 ps of slew) and -11.9 ps hold; on the RTL before, after the top's ECO stage: -242.1 ps (run 051) (estimate) | run 057 on run 056, 821125d; run 051, e62d2d3 |
 | Cells per lane | about 32,500 (limit 42,000) | 32,990 at synthesis (10,208 flops) and 33,039 placed on the current RTL | run 061, 13c97cc |
 | Cells at the top | about 70,000 (limit 140,000) | 75,256 by the sign-off count at synthesis and 97,987 kit cells in the routed netlist, lanes not counted (run 057, RTL of 913f172); 70,306 at synthesis in run 020 | run 057; run 020 |
@@ -78,7 +87,7 @@ are of the RTL before 913f172.
 | Static IR drop, top | 2% of 0.7 V | 1.13% VDD, 1.45% VSS in sign-off's ir on the ECO stage's top of the RTL before (each lane at its run's 41.07 mW); on run 057's top ir cannot count 848 delay cells whose supply pins the route left on no net (the top's ECO stage ties them); the project's script read 1.47% and 1.60% on run 038's global route (estimate) | run 051 on run 050, e62d2d3; run 057 |
 | Flat timing with extracted parasitics | closes at both corners | top 056 routed, no ECO stage, with lane 055: -49.4 ps setup slow (lane 3's staging into its output station through the top's hold cell), -17.3 ps hold slow, -8.5 ps hold fast (`ing_header[0]` into `u_parser.ing_ready_q`), shift -3.9 ps hold slow; on the RTL before, -299.4 ps setup (run 051) (estimate) | `scripts/flat_timing`, run 057 |
 | Top sign-off (`signoff run`, whole) | SIGNOFF PASS | SIGNOFF FAIL on the routed top with no ECO stage: grid and ir (848 held delay cells' supply pins on no net), drc (40 V7.AUX.1 markers where the lane grids' M7 straps end), slack, clocks (one clock pin's slew at TT), electrical (one pin at 0.354 ns of slew) and record; crossings, equiv, rtl, gatesim, lvs, routing, levels and 16 more pass. The top's ECO stage ties the supplies and takes out those vias (run 051 on the RTL before: grid, ir, drc and clocks passed) | run 057 on run 056, 821125d |
-| Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | pass at the top on 8bdeac7 and, with the same draw and survivors, on the benches of ec7aab0 (RTL unchanged): 28 of 30 and 17 of 20 in control (one set aside by the command). Survivors: 20 (the inverted clock of one clock gate in lane 2's state table, which loads a value half a cycle early that no port or register reads before the next rising edge); 24 (bit 53 of one bitmap write buffer entry of lane 3 stuck at 0, which only a duplicate of fragment 215 of a message held in that entry shows); control 91 (a bank's drain choice that can choose the entry draining in the same cycle, or skip one whose drain a read put off: the first repeats a write of the same word to the same row, the second delays a drain by a cycle, and no bench run shows either); 103 (a fragment's wait for its message's context write, which the testbench cannot reach through DESC_RESULT, since the write drains within a few cycles of the arm's decision); 107 (an early expire two revolutions ahead: a scanner owes 257 ticks only in the cycle after a tick, and an arm's set takes longer to reach its row, so no scan of this RTL reaches that gap; the lane unit bench's `test_revolutions` drives gap 2 at the lane's ports and fails on this fault, run by hand on a copy of the RTL of ec7aab0). Mutant 109 (an arm's set sent beside an early expire's set, 108 in the draw on f32c310) is caught by the races run's step "race arm and early expires" of f2be2d9. In the lane's draw of run 061 (29 of 30) only 29 survives (a context read one cycle earlier after a hold, which moves an arm's decision by a cycle and changes no outcome that the testbench reads); run 059's draw also left 7, 17 and 19, which the latency run's steps of 3f70e5f catch | top function runs on 8bdeac7 and ec7aab0; lane run 061 |
+| Mutants caught (sign-off) | 26 of 30, 14 of 20 in control | pass at the top on 8bdeac7 and, with the same draw and survivors, on the benches of ec7aab0 (RTL unchanged) and on d1e2103 (`make ci`): 28 of 30 and 17 of 20 in control (one set aside by the command). Survivors: 20 (the inverted clock of one clock gate in lane 2's state table, which loads a value half a cycle early that no port or register reads before the next rising edge); 24 (bit 53 of one bitmap write buffer entry of lane 3 stuck at 0, which only a duplicate of fragment 215 of a message held in that entry shows); control 91 (a bank's drain choice that can choose the entry draining in the same cycle, or skip one whose drain a read put off: the first repeats a write of the same word to the same row, the second delays a drain by a cycle, and no bench run shows either); 103 (a fragment's wait for its message's context write, which the testbench cannot reach through DESC_RESULT, since the write drains within a few cycles of the arm's decision); 107 (an early expire two revolutions ahead: a scanner owes 257 ticks only in the cycle after a tick, and an arm's set takes longer to reach its row, so no scan of this RTL reaches that gap; the lane unit bench's `test_revolutions` drives gap 2 at the lane's ports and fails on this fault, run by hand on a copy of the RTL of ec7aab0). Mutant 109 (an arm's set sent beside an early expire's set, 108 in the draw on f32c310) is caught by the races run's step "race arm and early expires" of f2be2d9. In the lane's draw of run 061 (29 of 30) only 29 survives (a context read one cycle earlier after a hold, which moves an arm's decision by a cycle and changes no outcome that the testbench reads); run 059's draw also left 7, 17 and 19, which the latency run's steps of 3f70e5f catch | top function runs on 8bdeac7, ec7aab0 and d1e2103; lane run 061 |
 | Coverage (sign-off) | 90% of lines and branches | pass | function run of f32c310 |
 | Protocol models (`make model`) | no error | messages 8.7 M states, lane pipeline 1.0 M states at one index with ticks and 1.0 M at two indices without ticks, no error; copies with the old head state and with the arm's flag through ST's port find both faults; the pipeline model leaves out early expires, the yield and reserved operations | model run on the RTL of 13c97cc (an expire behind an arm issues in the cycle of its state write) |
 
@@ -267,25 +276,17 @@ Closed:
 
 Open:
 
-- The top has not been built on the current RTL. Its build by `make` on
-  run 059's lane views (run 060, RTL of f32c310) placed at -4.6 ps and
-  reached global route at -76.6 ps setup and -68.2 ps hold with no
-  overflow, on paths from the lanes' `out_` station counts into the
-  completion queue's entry clock gates. 7d83334 and 8bdeac7 take the
-  arbitration off those gate enables and off the select of the write bus.
-  Placed on run 061's tree-stage lane views (an experiment, run 063), the
-  top of 8bdeac7 reads -59.4 ps (TNS -291.2 ps), against -105.6 ps (TNS
-  -46.4 ns) for 7d83334 alone (run 062). Its worst paths are now
-  `u_ctl_mux.head_msg` into each lane's `u_ctl_mux.head_ready` (-59.4 ps,
-  over the -47-ps limit for placement), the completion unit's error flag
-  lookup (-28.5 ps), a wheel's `walk_empty` (-17.0 ps) and `ing_header`
-  into `u_parser.ing_ready_q` (-9.1 ps). A `make` build of the top on run
-  061's final views, its route, ECO stages, final files and a whole
-  sign-off run are still to come, and with them flat timing, the scan
-  flush, the latency run and the bus-plan check on it. Every top figure in
-  the table is of the RTL before. The last finished layouts are the lane
-  of run 061 (RTL of 13c97cc) and the top of run 056 (RTL of 913f172 and
-  cfc688c).
+- The top of the current RTL (d1e2103) is built by `make` on run 064's
+  final lane views (run 066) through global route: placed +15.8 ps (TNS
+  0.0 ps) against the -47-ps limit, tree stage +4.0 ps setup and -16.9 ps
+  hold, global route -5.4 ps setup on one endpoint and -2.3 ps hold with
+  no overflow (estimates). Its detailed route had not ended at this
+  landing; its ECO stages, final files by `make`, whole sign-off run, flat
+  timing, scan flush, latency run and bus-plan check have not run on it.
+  The top's routed figures in the table are of the RTL of 913f172 and
+  cfc688c, which has neither repair of the current RTL. The last finished
+  layouts are the lane of runs 061 and 064 (RTL of 13c97cc) and the top of
+  run 056 (RTL of 913f172 and cfc688c).
 - Sprayed batches refuse 6 of 41,940 offered cycles (`lane_rate` run):
   where one lane carries most of a batch and the `out_` stations of other
   lanes are full too, the merge still serves them in turn. The rate there
