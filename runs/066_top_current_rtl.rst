@@ -8,6 +8,27 @@ of 13c97cc, whose RTL the top carries; views one corner a session from
 RTL, which holds the core-register read repair (652835f) and the rate
 repairs at the top (a159622, 53d4fc4, 7d83334 and 8bdeac7).
 
+Checks on the RTL of this build
+-------------------------------
+
+On d1e2103, the function run of ``make ci`` passes (542.9 Gb/s, 9 and 12
+cycles, mutants 28 of 30 and 17 of 20 in control, survivors 20, 24, 91,
+103 and 107), and ``tests/bench/run.sh lane_rate`` refuses no beat in
+the one-lane cases or in-order batches and 6 of 41,940 offered cycles in
+sprayed batches (542.9 Gb/s). Each repair's test still fails on a copy
+of this RTL with its repair taken out (``tests/bench/run.sh``, one
+thread):
+
+- ``command_result`` cleared again on the core reset in
+  ``rxp_core_regs``: ``reset_crossing`` fails with "TICK_INTERVAL read
+  ending 19.1 ns after core_rst_n fell returned 00000000 without PSLVERR,
+  not 00000085".
+- The completion unit at two records a lane in place of four (one part of
+  the rate repair at the top; the ``out_`` skid's closing record and the
+  merge's priority for a full station were not taken out): ``lane_rate``
+  fails with "batches in order: ing_ready low for 7 of 42308 offered
+  cycles".
+
 Placement and tree stage
 ------------------------
 
