@@ -77,7 +77,22 @@ The one setup miss (slow corner) runs from
 route at -15.1 ps and -11.2 ps. The stage ended at 04:20, 44 minutes
 after the tree stage; detailed route began at once.
 
+An early sign-off run on the placed database (``signoff run
+signoff/rxp_top.toml --early build/flow/rxp_top/7_place.odb``, ideal
+clocks, no parasitics) passes lock, placement (taps), exceptions,
+constrained and sdc (95,225 timed endpoints, 18 exceptions); its verdict
+is SIGNOFF PARTIAL, as every early run's is.
+
 Detailed route
 --------------
 
-The first pass had 19,673 markers at 60%.
+At 12 threads beside the lane's sign-off run and the function checks
+above, the router's first pass ended with 42,445 markers after 29
+minutes (35.4 GB peak) and its second with 7,155 after 49 more. The
+third pass was running at this landing, which ends the run, so this run
+has no routed figure. ``make -f flow/Makefile NUM_CORES=12
+rxp_top-final`` goes on from ``9_grt.odb`` where the build folder
+survives (the stamps hash content), and otherwise rebuilds the top from
+synthesis in about 1 h 25 min to global route; after detailed route come
+the top's ECO stage (10_top_eco), the flow's ECO stage, final files and
+GDS.
