@@ -224,8 +224,9 @@ Closed:
   lane (5c360e1 to 068e46c), an arm sets its flag through a state table
   port of its own (f32c310), an expire behind an arm issues in the cycle
   of the arm's state write (13c97cc), the completion queues' gate enables
-  come from registers (7d83334) and the merge unit's write grant is a
-  register (8bdeac7). The Murphi models, the Python reference model and the
+  come from registers (7d83334), the merge unit's write grant is a
+  register (8bdeac7), and each lane's control mux keeps its own head copy,
+  with three more top paths shortened for placed timing (d1e2103). The Murphi models, the Python reference model and the
   self-checking testbench meet the sign-off bars for mutants and coverage,
   in CI, which also runs the bench's long runs (a 66,000-tick completion
   stall and one lane at line rate). The survivors of both draws are
