@@ -88,8 +88,9 @@ Detailed route
 
 At 12 threads beside the lane's sign-off run and the function checks
 above, the router's first pass ended with 42,445 markers after 29
-minutes (35.4 GB peak) and its second with 7,155 after 49 more. The
-third pass was running at this landing, which ends the run, so this run
+minutes (35.4 GB peak), its second with 7,155 after 49 more and its
+third with 5,141 at 06:11, 1 h 51 min after the route began. The fourth
+pass was running at this landing, which ends the run, so this run
 has no routed figure. ``make -f flow/Makefile NUM_CORES=12
 rxp_top-final`` goes on from ``9_grt.odb`` where the build folder
 survives (the stamps hash content), and otherwise rebuilds the top from

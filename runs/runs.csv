@@ -64,4 +64,4 @@ run,level,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilizatio
 063,rxp_top,registered_grant,placement,-59.4,-291.2,-42.7,,,,32.6,"experiment as run 062 on the RTL of 8bdeac7 (registered merge grant): placed -59.4 ps (TNS -291.2 ps), 85,802 cells; worst paths u_ctl_mux.head_msg into each lane's head_ready (lane 3's flop reaches all four lanes' head_ready, so synthesis merged the four equal registers) through the 256-bit walk-bit select (-59.4 ps), the completion error flag lookup into the record pair (-28.5 ps), a wheel's walk_empty (-17.0 ps), ing_header into u_parser.ing_ready_q (-9.1 ps); tree stage stopped by this landing in its hold repair (u_parser.pin_header[0] at -71.8 ps hold before repair), no tree-stage figure"
 064,rxp_lane,rebuild,sign-off (final),11.3,0.0,3.7,0,0,6978.7,53.5,"lane of 13c97cc (flow of b23a1b9) built again by make at 8 threads in an empty build folder for the top's final views, after a machine stop took run 061's: every stage with run 061's figures (33,039 cells, 53.5%; placed +73.9 ps, tree +10.7 / +9.4 ps, first global route congested and routed again as in run 061, +16.8 / +10.0 ps; detailed route to 0 markers in 14 passes, 1 h 27 min, 18.3 GB; routed -3.1 / +3.7 ps; 19 threshold swaps to +11.3 ps); views one corner a session from 11_final.odb; whole sign-off run SIGNOFF PASS at 3 threads (29 passed; record matches run 061's figures)"
 065,rxp_top,head_copies,tree stage,5.1,0.0,7.9,,,,33.0,"experiment, not a make build of record: top of d1e2103 (each lane's control mux keeps its own head copy; completion error flag looked up per queue head; wheel write bit as two one-hot halves; parser ready with the lane select last) on run 064's tree-stage lane views written by hand, worktree build folder, 6 threads: 83,567 cells at synthesis (21,518 flops), placed +3.3 ps (TNS 0.0 ps), 87,346 cells, -42.4 ps hold; head_ready +5.5 ps (run 063: -59.4 ps), the record error bit +17.9 ps, walk_empty +3.8 ps; tree stage: -187.0 ps before repair, +6.4 ps after setup repair, hold repair of 16,187 endpoints in 10 min, 477 delay cells at data pins, +5.1 ps setup, +7.9 ps hold; global route stopped by hand when run 066 reached it"
-066,rxp_top,current_rtl,global route,-5.4,-5.4,-2.3,0,,,33.0,"top of d1e2103 by make (rxp_top-final) at 12 threads on run 064's final lane views: 83,567 cells at synthesis (21,518 flops), placed +15.8 ps (TNS 0.0 ps), 87,350 cells; tree stage 614 balance delay cells, -238.2 ps before repair, hold repair of 16,980 endpoints, 300 delay cells at data pins, +4.0 / -16.9 ps; first global route 43 overflowing edges, second route none; global route -5.4 ps setup (completion read pointer into the released record's error flag) and -2.3 ps hold (ing_header[0] into u_parser.pin_header[0]); early sign-off on the placed database PARTIAL with lock, placement, exceptions, constrained and sdc passed; detailed route 42,445 markers after its first pass and 7,155 after its second, stopped by this landing in its third"
+066,rxp_top,current_rtl,global route,-5.4,-5.4,-2.3,0,,,33.0,"top of d1e2103 by make (rxp_top-final) at 12 threads on run 064's final lane views: 83,567 cells at synthesis (21,518 flops), placed +15.8 ps (TNS 0.0 ps), 87,350 cells; tree stage 614 balance delay cells, -238.2 ps before repair, hold repair of 16,980 endpoints, 300 delay cells at data pins, +4.0 / -16.9 ps; first global route 43 overflowing edges, second route none; global route -5.4 ps setup (completion read pointer into the released record's error flag) and -2.3 ps hold (ing_header[0] into u_parser.pin_header[0]); early sign-off on the placed database PARTIAL with lock, placement, exceptions, constrained and sdc passed; detailed route 42,445 markers after its first pass, 7,155 after its second and 5,141 after its third (1 h 51 min), stopped by this landing in its fourth"

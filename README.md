@@ -281,8 +281,8 @@ Open:
   final lane views (run 066) through global route: placed +15.8 ps (TNS
   0.0 ps) against the -47-ps limit, tree stage +4.0 ps setup and -16.9 ps
   hold, global route -5.4 ps setup on one endpoint and -2.3 ps hold with
-  no overflow (estimates). Its detailed route had not ended at this
-  landing; its ECO stages, final files by `make`, whole sign-off run, flat
+  no overflow (estimates). Its detailed route was stopped by this
+  landing in its fourth pass (5,141 router markers after the third); its ECO stages, final files by `make`, whole sign-off run, flat
   timing, scan flush, latency run and bus-plan check have not run on it.
   The top's routed figures in the table are of the RTL of 913f172 and
   cfc688c, which has neither repair of the current RTL. The last finished
